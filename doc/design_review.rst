@@ -1,0 +1,251 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who had only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets, and rows R1 to R15 are their findings.
+The revised design was reviewed again, and rows S1 to S6 are the findings of
+that second review. Every fix is part of the specification or the interface
+document.
+
+The last column names the testbench run (``+test=NAME``) and check, or the
+flow run, that covers each case. A row stays "planned" until that run has
+passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 17 5
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R1
+     - A full-line write issued two cycles after a read of the same line put
+       its new check word into the cache before the read's data returned, so
+       the read was decoded against the wrong check word.
+     - serious
+     - A write slot waits until every older read of its line has read its
+       check word.
+     - ``+test=ordering``, read then write of one line, data differing in 1
+       to 4 and in more than 4 symbols
+     - planned
+   * - R2
+     - Valid and dirty bits kept in the single-port tag macros were updated
+       from stale copies. Two writes to words 0 and 1 of one check line left
+       only word 1 dirty, and the eviction lost word 0.
+     - serious
+     - Per-word valid, dirty and fill-pending state in flops. The tag macro is
+       written only at allocation.
+     - ``+test=ordering``, writes to all four words of a check line, eviction,
+       read-back
+     - planned
+   * - R3
+     - Four streaming reads of lines sharing one uncached check line each
+       issued a fill, which cut the data rate while the PHY rate still looked
+       full.
+     - serious
+     - A fill-pending bit per cached line, and the workload run also reports
+       the data rate at the core port.
+     - ``+test=workload``, read stream from a cold cache, fill count
+     - planned
+   * - R4
+     - Sixteen return-buffer lines cover 32 cycles, but the loop from issue to
+       the core port is about 48, so a stream of reads reached only 19 to 29
+       bytes per cycle.
+     - serious
+     - 24 return-buffer lines, with the sequencers' 36-cycle read bound stated
+       at the ports.
+     - ``+test=workload``, read-only phase at the stated latency
+     - planned
+   * - R5
+     - Sequencer A accepted a write slot at t and B at t+3, but both halves
+       were driven one write latency after issue, so B wrote the wrong data.
+       Waiting for both readies before raising valid could deadlock a legal
+       sequencer.
+     - moderate
+     - A write-data queue per channel, released by that channel's own
+       acceptance and the write latency.
+     - ``+test=stalls``, independent random ready stalls on both sequencers
+       during writes, with read-back
+     - planned
+   * - R6
+     - After rst_n the tag macros held stale rows. The first lookup made the
+       sequencer valids unknown in a four-state simulation, and stale dirty
+       bits sent garbage write-backs. The reset CHK_BASE sent fills to line 0.
+     - serious
+     - Cache state in flops, reset by rst_n. The core port stays closed until
+       firmware sets CTRL.enable, and firmware flushes before a planned reset.
+     - ``+test=resets``, request in the first cycle after rst_n, rst_n in
+       mid-traffic, and the four-state reset simulation
+     - planned
+   * - R7
+     - With rst_n released before PHY training, the FIFO write pointers
+       (synchronous reset) kept random values until rclk started, so the core
+       side popped phantom entries and the lanes slipped.
+     - serious
+     - Asynchronous-reset write pointers and a lane-ready flag. The core side
+       treats a channel's FIFOs as empty until the flag arrives.
+     - ``+test=resets``, rclk held stopped through the release and started
+       later
+     - planned
+   * - R8
+     - rst_n in mid-traffic cleared the read tracker, but reads already
+       accepted by the sequencers still returned data, so every later read was
+       paired with a stale line.
+     - serious
+     - seq_a_idle and seq_b_idle inputs. After rst_n nothing issues and PHY
+       read data is discarded until both are idle and the FIFOs are empty.
+     - ``+test=resets``, rst_n in mid-traffic with reads still returning
+     - planned
+   * - R9
+     - A partial write merged into a line whose other codeword was
+       uncorrectable re-encoded the bad data as clean, so later reads returned
+       wrong data marked clean.
+     - serious
+     - The line is written with the poison pattern, the error is logged, and
+       the write is acknowledged with status 2.
+     - ``+test=errors``, partial write onto a line with 5 symbol errors in the
+       other codeword, then a read
+     - planned
+   * - R10
+     - With read DBI on, one DMI bit error inverted a bit in eight symbols of a
+       codeword, and a stuck DMI pin made every line uncorrectable.
+     - serious
+     - Read DBI is not used, and the read DMI inputs are left unread. No test
+       is needed because the function is removed.
+     - none
+     - n/a
+   * - R11
+     - A scan flop's clock-to-output (97 ps at SS) against the wclk gate's
+       31 ps put the write data 66 ps after wclk, and 102 ps with OCV and
+       uncertainty, outside the 60 ps window at both corners.
+     - serious
+     - A matched delay after each wclk clock gate, sized at layout for both
+       corners.
+     - port report per lane and corner, sign-off timing at SS and FF
+     - planned
+   * - R12
+     - With one pin marked failed, nearly every codeword had non-zero
+       syndromes and went to the 12-cycle correction units, which gave 5.3
+       bytes per cycle with two units.
+     - serious
+     - A full-rate erasure path repairs codewords whose only errors are on
+       the marked pin. Only the rest go to the correction units.
+     - ``+test=workload``, one marked pin, with and without added random
+       errors
+     - planned
+   * - R13
+     - The plan put the FIFO storage on a later rclk branch than the capture
+       flops, which makes hold worse, about -49 ps at SS on every capture
+       output.
+     - moderate
+     - The FIFO is written on the falling edge of rclk, which gives the path
+       half a cycle of hold margin.
+     - sign-off hold at SS and FF on the rclk domains after the clock tree
+     - planned
+   * - R14
+     - The cell estimate left out hold repair at about 1,400 macro inputs
+       (55 ps of hold with the derate) and the clock trees.
+     - moderate
+     - Both are carried in the estimate, and the macro channels are sized for
+       the hold buffers.
+     - cell and buffer counts after clock tree and repair, recorded in runs/
+     - planned
+   * - R15
+     - Sizing for the nearest 50,000 instances picks one correction unit and
+       halves the correction capacity.
+     - moderate
+     - Kept, because the requirements ask for it. The erasure path (R12)
+       removes the cost of a marked pin, so one unit still serves random
+       errors.
+     - first synthesis for each CORR_UNITS value, recorded with the choice in
+       runs/
+     - planned
+   * - S1
+     - The core sends a partial write W0 of line L, a read R of L and a write
+       W1 of L. R waits for W0's write-merge entry, which stays open while its
+       old-line read takes more than 40 cycles, so W1 merges into it. The entry
+       issues with both writes and R returns W1's bytes, although R was
+       accepted before W1. If the write instead waits for the older read of
+       its line, entry and read wait on each other and both hang.
+     - serious
+     - A read that hits an open write-merge entry waits at the core port, with
+       core_req_ready at 0, until the entry's write has issued. W1 is then
+       not accepted before the entry has issued.
+     - ``+test=ordering``, partial write, read and write of one line while
+       the old line is outstanding, the read returning only the first write
+     - planned
+   * - S2
+     - After reset every set allocates the same way first. Reads of lines 0,
+       4, 8 and so on each need a new check line in the next set, so the PHY
+       delivers a fill and a data line every 4 cycles. With one macro per
+       way, the fill's four words and the data line's check-word read make 5
+       accesses in 4 cycles to one single-port macro. The backlog grows, and
+       because the PHY cannot be stalled, the 8-entry FIFOs overflow within
+       about ten reads.
+     - serious
+     - The cache data is banked by word. Macro w holds word w of every line
+       at row {set, way}, a fill writes two macros a cycle and a write-back
+       reads all four at once.
+     - ``+test=workload``, reads four lines apart from a cold cache, with the
+       FIFO occupancy check
+     - planned
+   * - S3
+     - Nothing bounded the skew between the channels. With read latencies of
+       20 cycles on A and 36 on B, both within the 36-cycle bound, and a read
+       every two cycles, A delivers 16 beats before B's first. Likewise, if B
+       holds ready low for 20 cycles during a refresh, A accepts ten more
+       reads. Either way A's 8-entry FIFOs overflow.
+     - serious
+     - The next slot is offered only after both channels accepted the
+       previous one, the interface limits the difference between the
+       channels' read latencies to 2 cycles, and the FIFOs are sized for that
+       difference plus the crossing.
+     - ``+test=stalls``, one sequencer holding ready low for 20 cycles and
+       latencies 2 cycles apart, with the FIFO occupancy check
+     - planned
+   * - S4
+     - Read capture needs rclk edges before and after the data, but rclk could
+       be stopped then. If rclk is stopped when rst_n ends, its first edges
+       come with the data while the rclk reset synchronizer still needs about
+       two edges to release, so beats of a line are lost and the lanes stay
+       misaligned. If rclk stops right after a burst, the last beat stays in
+       the capture flops.
+     - serious
+     - The interface requires rclk to run whenever read data can arrive and
+       for at least 8 cycles after it. No read or fill issues until both
+       synchronized lane-ready flags are set.
+     - ``+test=resets``, rclk started late after rst_n with reads waiting,
+       and rclk stopped 8 cycles after the last read data
+     - planned
+   * - S5
+     - With a write latency of 12 and a write every two cycles, at least 6
+       half-lines per channel wait for their data cycles, but the write-data
+       queues held two half-lines, and the plan gave no maximum write
+       latency. Write slots were held back and writes could not reach full
+       rate.
+     - serious
+     - WRITE_LAT is limited to 6 to 12, the queues hold 8 half-lines per
+       channel, and their flops are carried in the cell estimate.
+     - ``+test=workload``, full-rate writes at WRITE_LAT 12, and
+       ``+test=regs``, WRITE_LAT written outside 6 to 12
+     - planned
+   * - S6
+     - A partial write of line L is followed by 16 reads of L. The reads fill
+       the 16-entry scheduler queue while they wait for the write-merge entry,
+       and the entry's write then finds no free queue entry, so nothing
+       issues again.
+     - serious
+     - Reads that hit an open write-merge entry wait at the core port and
+       never inside the queue, as for S1.
+     - ``+test=ordering``, partial write then 16 reads of one line, with the
+       old line delayed
+     - planned
+
+The cases S1 to S6 were found by reading the plan and the requirements
+alone, and none of them has been run. The tests in their last column are
+planned, and each is recorded here as it lands.

@@ -1,0 +1,515 @@
+=========================
+crowberry-ibecc interface
+=========================
+
+``ibecc`` has four interfaces: the core port and the sequencer command ports
+on clk_core, the two PHY lanes on their forwarded clocks, and the register
+port on cfg_clk. The scan ports come in addition. Signals are active high unless their
+name ends in ``_n``. On every valid/ready interface a transfer happens at a
+rising clock edge at which valid and ready are both 1. The data format, the
+pipelines and the sizes behind these rules are given in the specification
+(*crowberry-ibecc specification*).
+
+Ports
+=====
+
+The ports appear in the module header in the order of these tables.
+
+Clocks and resets
+-----------------
+
+=========  ===  =====  ===========================================
+port       dir  width  description
+=========  ===  =====  ===========================================
+clk_core   in   1      core clock, 1.0 GHz
+rst_n      in   1      core reset, asynchronous, active low
+=========  ===  =====  ===========================================
+
+cfg_clk and cfg_rst_n, rclk_a and rclk_b, and wclk_a and wclk_b are listed
+with their interfaces below.
+
+Core port
+---------
+
+All core ports are on clk_core.
+
+================  ===  =====  ===================================================
+port              dir  width  description
+================  ===  =====  ===================================================
+core_req_valid    in   1      request valid
+core_req_ready    out  1      request accepted when valid and ready are 1
+core_req_addr     in   28     data line address (64-byte lines)
+core_req_id       in   8      request id, returned with the response
+core_req_write    in   1      1 for a write, 0 for a read
+core_wr_valid     in   1      write beat valid
+core_wr_ready     out  1      write beat accepted when valid and ready are 1
+core_wr_data      in   256    beat k holds bytes 32k to 32k+31 of the line, byte
+                              i of the beat on bits [8i+7:8i]
+core_wr_strb      in   32     bit i enables byte i of the beat
+core_rd_valid     out  1      read beat valid
+core_rd_ready     in   1      read beat taken when valid and ready are 1
+core_rd_data      out  256    as core_wr_data
+core_rd_id        out  8      id of the read, on both beats
+core_rd_status    out  2      status of the beat's codeword (see `Status codes`_)
+core_rd_last      out  1      1 on beat 1
+core_wack_valid   out  1      write acknowledge valid
+core_wack_ready   in   1      acknowledge taken when valid and ready are 1
+core_wack_id      out  8      id of the write
+core_wack_status  out  2      status of the write (see `Status codes`_)
+================  ===  =====  ===================================================
+
+PHY lanes
+---------
+
+Channel B has the same ports as channel A, with ``b`` in place of ``a``.
+
+============  ===  =====  =========  ==========================================
+port          dir  width  clock      description
+============  ===  =====  =========  ==========================================
+rclk_a        in   1                 read clock forwarded by the PHY, 1.0 GHz
+phy_a_rvalid  in   1      rclk_a     read data valid
+phy_a_rdata   in   128    rclk_a     bit 8p+b is DQ pin p, beat b
+phy_a_rdmi    in   16     rclk_a     read DMI, not used (read DBI is off)
+wclk_a        out  1                 write clock forwarded with the write data
+phy_a_wvalid  out  1      wclk_a     write data valid
+phy_a_wdata   out  128    wclk_a     bit 8p+b is DQ pin p, beat b
+phy_a_wdmi    out  16     wclk_a     bit 8l+b is the DMI of byte lane l (pins
+                                     8l to 8l+7) in beat b, 1 = masked
+============  ===  =====  =========  ==========================================
+
+Sequencer commands
+------------------
+
+All sequencer ports are on clk_core. Channel B has the same ports as channel A.
+
+===========  ===  =====  ====================================================
+port         dir  width  description
+===========  ===  =====  ====================================================
+seq_a_valid  out  1      command valid
+seq_a_ready  in   1      command accepted when valid and ready are 1
+seq_a_write  out  1      1 for a write, 0 for a read
+seq_a_mask   out  1      1 for a masked write (check-line write-back)
+seq_a_addr   out  28     DRAM line address (a data line or a check line)
+seq_a_idle   in   1      1 when the sequencer has no command in flight
+===========  ===  =====  ====================================================
+
+Register port
+-------------
+
+==========  ===  =====  =========  ==============================================
+port        dir  width  clock      description
+==========  ===  =====  =========  ==============================================
+cfg_clk     in   1                 register port clock, 200 MHz
+cfg_rst_n   in   1      async      register port reset, active low
+reg_req     in   1      cfg_clk    four-phase request
+reg_ack     out  1      cfg_clk    four-phase acknowledge
+reg_write   in   1      cfg_clk    1 for a write
+reg_addr    in   8      cfg_clk    byte address of a 32-bit register
+reg_wdata   in   32     cfg_clk    write data
+reg_rdata   out  32     cfg_clk    read data, valid while reg_ack is 1
+reg_err     out  1      cfg_clk    error, valid while reg_ack is 1
+reg_irq     out  1      cfg_clk    interrupt, level
+==========  ===  =====  =========  ==============================================
+
+Scan
+----
+
+==========  ===  =====  ===========================================================
+port        dir  width  description
+==========  ===  =====  ===========================================================
+scan_en     in   1      scan shift enable
+test_mode   in   1      test mode, clock gates transparent
+scan_in     in   16     chain inputs
+scan_out    out  16     chain outputs, tied low until the chains are stitched
+==========  ===  =====  ===========================================================
+
+Port timing
+-----------
+
+=====================================  ==========  ==============================
+ports                                  clock       budget at the pins
+=====================================  ==========  ==============================
+core_*, seq_*, scan_in, scan_out       clk_core    450 ps input and output delay
+reg_*                                  cfg_clk     2.5 ns input and output delay
+phy_a_r*, phy_b_r*                     rclk_x      data changes 100 to 450 ps
+                                                   after the rising rclk edge
+phy_a_w*, phy_b_w*                     wclk_x      data and mask switch within
+                                                   60 ps of the rising wclk edge
+=====================================  ==========  ==============================
+
+rst_n and cfg_rst_n are asynchronous and synchronized inside the block.
+test_mode is static in each mode.
+
+Core port
+=========
+
+Handshakes
+----------
+
+Once a sender raises valid, it keeps valid at 1 and the payload stable until
+the transfer. This holds for the SoC on core_req and core_wr, and for the
+block on core_rd and core_wack. The block may lower a ready output without a
+transfer.
+
+The SoC must not make core_rd_ready or core_wack_ready wait for any other
+output of the block, and it must deliver the beats of an accepted write
+without waiting for any other output. Otherwise the port can deadlock.
+
+Requests
+--------
+
+Requests are accepted in order, one per transfer. The block does not
+interpret core_req_id, and ids need not be unique. A stalled request holds up
+every later request.
+
+Write data
+----------
+
+For each accepted write request the block takes exactly two beats on
+core_wr, beat 0 and then beat 1. Beats belong to write requests in request
+order. core_wr_ready is 1 only while the block expects a beat of a write
+request that it has accepted, and the block may accept further requests
+before the beats of an earlier write have arrived. A write is full when all
+64 strobes of its two beats are 1, and partial otherwise, including a write
+with no strobe set.
+
+Read data
+---------
+
+For each read the block returns exactly two beats on core_rd, beat 0 and
+then beat 1, with core_rd_last = 1 on beat 1 and the read's id on both.
+Reads return in request order. The block may leave idle cycles between the
+beats of one line and between lines.
+
+Write acknowledge
+-----------------
+
+Every write gets exactly one acknowledge on core_wack. Acknowledges may come
+in any order, so the SoC matches them to writes by id. A full write, or a write
+that merges into a ready write-merge entry, is acknowledged after its beats
+have been written into the buffer. A partial write that opens a new entry is
+acknowledged after its old line has been merged. An acknowledge says that the
+write's data has been taken, not that it has reached DRAM. Ordering against
+later requests holds from acceptance (see `Requests that meet`_).
+
+Status codes
+------------
+
+=================  =====  =========================================================
+signal             value  meaning
+=================  =====  =========================================================
+core_rd_status     0      clean, the syndromes were zero
+core_rd_status     1      corrected, the syndromes were not zero and the decoder
+                          found a correctable pattern (even one confined to check
+                          symbols)
+core_rd_status     2      uncorrectable, the beat is returned as received
+core_rd_status     3      never driven
+core_wack_status   0      the write was taken
+core_wack_status   2      error, the write merged into an old line with an
+                          uncorrectable codeword, or into an entry already marked
+                          poisoned, and the line is written poisoned
+core_wack_status   1, 3   never driven
+=================  =====  =========================================================
+
+A poisoned line reads back with status 2 on both beats when no pin is marked
+failed. With failed pins marked, the status of a poisoned line is not
+specified.
+
+Stalls
+------
+
+core_req_ready is 0 while any of these holds:
+
+* rst_n is asserted, or CTRL.enable is 0,
+* the drain after rst_n is not finished (STATUS.drained is 0),
+* a flush is in progress (STATUS.flush_busy is 1),
+* the request is a read of a line that has an open write-merge entry, until
+  that entry's write has issued, or
+* the request is a write of a line whose entry is waiting for its old line,
+  until the old line has merged.
+
+It can also be 0 while the write-merge buffer (64 entries), the scheduler
+queue (16 slots) or the acknowledge queue is full, or while every
+return-buffer line (24) is reserved.
+
+Requests that meet
+==================
+
+This table gives the outcome wherever two requests, or a request and a
+register change, meet on one address or resource. Where it says that the
+order is free, the testbench accepts either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - read of L accepted before a write of L
+     - The read returns the line as it was before that write. The write's slot
+       does not issue until the read has read its check word.
+   * - write of L accepted before a read of L
+     - The read returns the line with that write, and every earlier write,
+       applied. If the write's entry has not issued when the read arrives, the
+       read waits at the port until it has.
+   * - two writes of L
+     - The later write merges into the earlier one's entry if that entry is
+       ready and has not issued, and its strobed bytes overwrite. If the entry
+       is waiting for its old line, the later write waits at the port until
+       the old line has merged. If the entry has issued, the later write opens
+       a new entry. The line always ends with the writes applied in request
+       order, and each write gets its own acknowledge.
+   * - full write of L after a partial write of L
+     - Waits at the port while the partial write's entry waits for its old
+       line, then merges. The line holds the full write's data. If the entry
+       was poisoned, the full write is acknowledged with status 2 and the line
+       is written poisoned.
+   * - partial write of L after a full write of L
+     - Merges into the ready entry without reading the old line.
+   * - writes of different lines that share a check line
+     - Each write updates only its own word of the check line. The order
+       between them is free, and the write-back of the check line carries
+       every dirty word.
+   * - reads of different lines that share a check line that is not cached
+     - The first read issues one FILL of the check line and the others issue
+       no fill of their own. At most one FILL of a check line is issued while
+       it stays in the cache.
+   * - write of a word whose check line has a fill pending
+     - The fill does not overwrite the word that the write has written, and
+       later reads use the write's check word. The order of the fill's return
+       and the write's check-word update is free.
+   * - eviction of a check line that reads or writes still use
+     - A check line is not evicted while a read still has to read its check
+       word, a write still has to write its check word, or its fill is
+       pending. If every way of the set is held so, the lookup waits. A
+       write-back of a check line is issued before any fill that reads it
+       again.
+   * - the two sequencers accept one slot in different cycles
+     - Each channel's valid falls after that channel's own acceptance, and the
+       next slot is offered only after both have accepted. Each channel's half
+       of a write is driven WRITE_LAT cycles after its own acceptance. Read
+       halves are paired whatever the skew between the channels.
+   * - PIN_FAIL_A or PIN_FAIL_B written during traffic
+     - Codewords that reach the syndrome stage after the write is acknowledged
+       use the new mask. For codewords already in flight, which mask applies
+       is free.
+   * - CHK_BASE or WRITE_LAT written while CTRL.enable is 1
+     - The write is ignored and answered with reg_err = 1.
+   * - CTRL.enable cleared during traffic
+     - Not supported. The write clocks stop at once, so writes still in the
+       block are not guaranteed to reach DRAM. Clear CTRL.enable only after
+       the procedure under `Planned reset`_.
+   * - CTRL.flush set during traffic
+     - The port stalls from the flush until STATUS.flush_busy is 0. Requests
+       accepted before the flush complete normally. When flush_busy falls,
+       every write accepted before the flush has issued and every dirty check
+       word has been written back.
+   * - counter or IRQ_STATUS cleared in the cycle of a new event
+     - Whether the event is counted or its bit stays set is free.
+   * - rst_n during a register access
+     - The access is served once the register bank leaves reset, with exactly
+       one acknowledge. A write that meets the start of rst_n takes effect
+       either before the reset, and is then lost, or after it. The order is
+       free.
+   * - cfg_rst_n during a register access
+     - The access is abandoned without an acknowledge. A write may or may not
+       have taken effect.
+   * - rst_n during core traffic
+     - Every request not yet completed is dropped without a response. Writes
+       not yet driven on the PHY lanes may or may not reach DRAM, and dirty
+       check words are lost.
+
+PHY lanes
+=========
+
+Read data
+---------
+
+For every read command that a channel accepted, its PHY raises phy_x_rvalid
+in two consecutive rclk cycles, with the channel's half of codeword 0 and
+then of codeword 1. Read data comes in command order. The block captures the
+data on the rising edge of rclk_x and ignores phy_x_rdmi. Read data that
+arrives while no read is outstanding is discarded, and after such data the
+result of later reads is not specified.
+
+Write data
+----------
+
+For every write command that a channel accepted, the block raises
+phy_x_wvalid in two consecutive cycles with the channel's half of codeword 0
+and then of codeword 1. A testbench that samples at rising clk_core edges
+sees the command transfer at edge t and phy_x_wvalid at 1 at edges
+t + WRITE_LAT and t + WRITE_LAT + 1. Data lines are written whole, with
+phy_x_wdmi at 0. In a check-line write-back, a cycle that carries a clean word
+has all 16 bits of phy_x_wdmi at 1. While no write data is driven,
+phy_x_wvalid, phy_x_wdata and phy_x_wdmi are 0.
+
+wclk_x is clk_core delayed to match the data, and the data and mask switch at
+its rising edges. It runs while CTRL.enable is 1 or test_mode is 1, and it is
+held low otherwise.
+
+Sequencer commands
+==================
+
+A slot is one command to each sequencer with the same address, write flag and
+mask flag. The block raises seq_a_valid and seq_b_valid in the same cycle.
+Each channel's valid falls after that channel has accepted. The next slot is
+offered only after both channels accepted the previous one. The block offers
+each sequencer at most one command every two cycles, so two commands accepted
+by one channel lie at least two clk_core edges apart. The block sends four
+kinds of command:
+
+==============  =====  ====  ===================================================
+command         write  mask  address
+==============  =====  ====  ===================================================
+data read       0      0     the data line L
+data write      1      0     the data line L
+check read      0      0     the check line CHK_BASE + L[27:2]
+check write     1      1     the check line, with clean words masked
+==============  =====  ====  ===================================================
+
+The block relies on these rules, and the testbench's sequencer model obeys
+them:
+
+* Each sequencer executes its commands in acceptance order.
+* Read data for an accepted command appears a fixed latency after acceptance.
+  The last beat is captured at most 36 clk_core cycles after acceptance, and
+  the latencies of the two channels differ by at most 2 cycles.
+* Write data is taken from the PHY lane exactly WRITE_LAT cycles after
+  acceptance, as above.
+* seq_x_idle is 1 only when no accepted command of that channel still has
+  data to transfer.
+* rclk_x runs continuously at 1.0 GHz whenever read data can arrive, and for
+  at least 8 rclk cycles after the last read data.
+
+Register port
+=============
+
+An access uses a four-phase handshake on cfg_clk:
+
+#. The requester sets reg_write, reg_addr and reg_wdata and raises reg_req.
+   They stay stable while reg_req is 1.
+#. The block performs the access and raises reg_ack, with reg_rdata and
+   reg_err valid.
+#. The requester lowers reg_req.
+#. The block lowers reg_ack.
+
+The next access starts only after reg_ack is low. The number of cycles to the
+acknowledge is not fixed, because the access crosses to clk_core and back. A
+write has taken effect in the registers when reg_ack rises. reg_irq is a level
+that follows IRQ_STATUS and IRQ_ENABLE through a synchronizer.
+
+Registers
+=========
+
+The registers are 32 bits wide on clk_core. Bits not listed read as 0 and
+ignore writes. On rst_n every register and counter resets to 0, except
+WRITE_LAT, which resets to 8. STATUS shows the live state and ID is a
+constant.
+
+=======  ==============  ===================  =======================================
+address  name            access               bits
+=======  ==============  ===================  =======================================
+0x00     CTRL            read/write           [0] enable, [1] flush (write 1 to start
+                                              a flush, reads 0)
+0x04     STATUS          read-only            [0] enabled, [1] flush_busy,
+                                              [2] drained, [3] lane_ready_a,
+                                              [4] lane_ready_b, [5] seq_idle_a,
+                                              [6] seq_idle_b
+0x08     CHK_BASE        read/write           [27:0] check-region base line address
+0x0C     WRITE_LAT       read/write           [3:0] write latency in clk_core cycles,
+                                              legal 6 to 12
+0x10     PIN_FAIL_A      read/write           [15:0] failed DQ pins of channel A
+0x14     PIN_FAIL_B      read/write           [15:0] failed DQ pins of channel B
+0x18     CNT_CORRECTED   read, write clears   codewords corrected, saturating
+0x1C     CNT_UNCORR      read, write clears   codewords found uncorrectable,
+                                              saturating
+0x20     ERR_ADDR        read-only            [27:0] line address of the first error
+                                              recorded in ERR_INFO
+0x24     ERR_INFO        read, write 1 to     [31] valid, [1:0] kind: 1 read
+                         [31] clears          uncorrectable, 2 poisoned write
+0x28     IRQ_STATUS      read, write 1 to     [0] uncorrectable codeword seen,
+                         clear                [1] flush done
+0x2C     IRQ_ENABLE      read/write           [1:0] enables of the IRQ_STATUS bits
+0x30     ID              read-only            0x1BEC0100
+=======  ==============  ===================  =======================================
+
+Notes on the fields:
+
+* CNT_CORRECTED counts codewords with status 1 and CNT_UNCORR codewords with
+  status 2, including the old lines read for partial writes. A write of any
+  value clears the counter.
+* ERR_ADDR and ERR_INFO record the first uncorrectable codeword or poisoned
+  write while ERR_INFO[31] is 0, and keep it until you write 1 to
+  ERR_INFO[31].
+* IRQ_STATUS[0] is set for every uncorrectable codeword and IRQ_STATUS[1] when
+  flush_busy falls. reg_irq is 1 while any bit of IRQ_STATUS AND IRQ_ENABLE
+  is 1.
+* Writes of CHK_BASE and WRITE_LAT while CTRL.enable is 1 are ignored and
+  answered with reg_err = 1.
+* A write of a WRITE_LAT value outside 6 to 12 is ignored and answered with
+  reg_err = 1, and WRITE_LAT keeps its value.
+* A read of an address that is not listed, including one that is not a
+  multiple of 4, returns 0 with reg_err = 1. A write to such an address, or to
+  STATUS, ERR_ADDR or ID, is ignored and answered with reg_err = 1.
+
+Resets at the ports
+===================
+
+The logic reaches its reset state at the first clock edge after a reset is
+asserted, so clk_core and cfg_clk must run while their resets are asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - ports
+     - while rst_n is asserted
+     - after rst_n is released
+   * - core_req_ready, core_wr_ready
+     - 0
+     - 0 until you set CTRL.enable and the drain has finished
+   * - core_rd_valid, core_wack_valid
+     - 0
+     - normal operation
+   * - seq_a_valid, seq_b_valid
+     - 0
+     - 0 until both seq_x_idle are 1 and the FIFOs are empty (STATUS.drained),
+       and for reads of data or check lines also until both lane-ready flags
+       are set
+   * - phy_x_rvalid, phy_x_rdata
+     - ignored
+     - discarded until STATUS.drained is 1
+   * - phy_x_wvalid, phy_x_wdata, phy_x_wdmi
+     - 0
+     - normal operation
+   * - wclk_a, wclk_b
+     - low (CTRL.enable is 0)
+     - run once you set CTRL.enable
+   * - reg_ack
+     - a request waits without an acknowledge
+     - the waiting request is served
+   * - reg_irq
+     - falls to 0 (IRQ_STATUS is 0)
+     - normal operation
+
+While cfg_rst_n alone is asserted, reg_ack and reg_irq are 0 and a request is
+not answered. Core traffic and the register values are not affected, and
+reg_irq follows the registers again a few cfg_clk cycles after the release.
+A register access that starts in the first cycle after either reset ends is
+served normally. A core request in the first cycle after rst_n ends waits,
+because CTRL.enable is 0.
+
+Planned reset
+-------------
+
+Dirty check words are lost on rst_n. Before a planned reset:
+
+#. Stop sending core requests and wait until every read has returned and
+   every write has been acknowledged.
+#. Set CTRL.flush and wait until STATUS.flush_busy is 0.
+#. Wait until STATUS.seq_idle_a and STATUS.seq_idle_b are both 1.
+#. Assert rst_n, or clear CTRL.enable.
+
+After the reset, program CHK_BASE, WRITE_LAT and the PIN_FAIL registers, and
+then set CTRL.enable.

@@ -1,0 +1,741 @@
+=============================
+crowberry-ibecc specification
+=============================
+
+crowberry-ibecc is the in-band chipkill ECC engine for one LPDDR5X channel
+pair of the automotive SoC. It sits between the SoC's core fabric and the
+sequencers and PHYs of two x16 channels (A and B) at 8000 MT/s. Every 64-byte
+line is stored across both channels as two Reed-Solomon codewords, and the
+check symbols are kept in a check region of the same DRAM, which the block
+caches on chip. The block moves one line every two core cycles, which is 32
+bytes per cycle at the 1.0 GHz core clock. The SoC has four copies.
+
+The block is one flat level, ``ibecc``, implemented in ASAP7. Its ports and
+registers are specified in the interface document (*crowberry-ibecc
+interface*), and the findings of the design review and their fixes are listed
+in *Design review*.
+
+.. include:: figures/dataflow.txt
+   :literal:
+
+Function
+========
+
+A core read is looked up in the check-line cache and then issued to both
+sequencers as one slot. The two halves of the line come back on the PHY
+lanes, cross into the core clock through per-lane FIFOs and are paired again.
+The syndrome unit checks each codeword at full rate. A clean line goes to the
+core port at once. A codeword with errors only on a failed pin is repaired by
+the erasure path at full rate, and any other errored codeword goes to a
+correction unit.
+
+A core write enters the write-merge buffer. A full line is ready at once. A
+partial line first reads the old line, and the old bytes fill the positions
+whose strobes are clear. When the entry issues, the encoder computes the check
+symbols, each channel's half-line waits in that channel's write-data queue
+until the programmed write latency has passed, and the check word is written
+into the cache. Dirty check words go back to DRAM when their cache line is
+evicted or when you request a flush.
+
+Before you enable the block you program the check-region base (CHK_BASE), the
+write latency (WRITE_LAT) and the failed-pin masks. The block accepts no core
+request until you set CTRL.enable.
+
+Data format
+===========
+
+Lines and codewords
+-------------------
+
+A data line has a 28-bit line address L and holds 64 bytes. It is stored as
+two codewords. Codeword k (k = 0, 1) holds core beat k, which is bytes 32k to
+32k+31 of the line, and both codewords travel in one slot, codeword 0 in the
+first core cycle and codeword 1 in the second.
+
+The code is RS(40,32), shortened, over GF(2^8) with the field polynomial
+x^8+x^4+x^3+x^2+1 (0x11D) and alpha = 0x02. The generator polynomial is the
+product of (x + alpha^i) for i = 0 to 7. In the codeword polynomial
+c(x) = c_0 + c_1 x + ... + c_39 x^39, positions 0 to 7 hold check symbols 0 to
+7 and position 8+j holds data byte j. The code is systematic, and the check
+symbols are the remainder of d(x) x^8 divided by the generator, where
+d(x) has data byte j as the coefficient of x^j. The syndromes are
+S_i = c(alpha^i) for i = 0 to 7, and the locator of position n is alpha^n. The
+decoder corrects any pattern of e errors and f erasures with 2e + f <= 8.
+
+Pins
+----
+
+A symbol is the eight beats of one DQ pin within one core cycle, so a failed
+pin spoils exactly one symbol of each codeword.
+
+=========  ====================================================================
+channel    pin p (0 to 15) in core cycle k carries
+=========  ====================================================================
+A          byte 32k + p of the line, which is data byte p of codeword k
+B          byte 32k + 16 + p of the line, which is data byte 16 + p of codeword k
+=========  ====================================================================
+
+Beat b of pin p carries bit b of that byte. The PHY buses carry one core cycle
+of a channel as 128 bits, and bit 8p+b is pin p, beat b.
+
+Check lines and address map
+---------------------------
+
+The block does not translate addresses. A data line L goes to both sequencers
+with address L. Its check symbols lie in the check line
+
+    C = CHK_BASE + L[27:2]  (28-bit sum, wrapping),
+
+in the 16-byte word w = L[1:0] of that line. Byte 8k+i of the word is check
+symbol i of codeword k, so one check line holds the check words of four
+neighbouring data lines. A check line is carried on the pins exactly like a
+data line, so word w lies in core cycle w/2 (rounded down) on channel w mod 2,
+and byte j of the word is on pin j.
+
+The check region is a quarter of the size of the data region it protects. If
+the core uses data lines 0 to N-1, you set CHK_BASE to N or above and keep
+CHK_BASE + N/4 within the DRAM. The block does not check that core addresses
+stay out of the check region.
+
+The DRAM's write mask works on DRAM bytes, and a DRAM byte is one beat on eight
+pins, so it crosses eight symbols. The block therefore masks only whole core cycles of a channel. Data
+lines are always written whole, and a check-line write-back masks the cycles
+that carry clean words. Read DBI is not used, because one DMI bit error would
+then spoil eight symbols of a codeword.
+
+Erasures
+--------
+
+PIN_FAIL_A and PIN_FAIL_B mark failed pins. A failed pin p of channel A erases
+data byte p (position 8+p) of both codewords, and pin p of channel B erases
+data byte 16+p (position 24+p). When the check word of the line lies on the
+channel of a failed pin p, check symbol p mod 8 of codeword p/8, rounded down (position p mod 8), is
+erased as well. Check symbols so marked are treated as erasures even when the
+word came from the encoder through the cache, which is harmless. One failed pin therefore gives at most two erasures per codeword.
+
+Poison
+------
+
+When a partial write merges into an old line that has an uncorrectable
+codeword, the line is written with the merged data and with its correct check
+symbols XOR a fixed pattern, 0xFF on check symbols 0 to 4 of both codewords.
+The code is linear, so a poisoned codeword has the syndromes of the pattern
+alone, whatever the data. The pattern has weight 5, and no error pattern of
+weight 4 or less has the same syndromes, so the decoder must report every
+poisoned codeword as uncorrectable when no pin is marked failed. A known-answer
+test of the reference model checks this outcome. With failed pins marked the
+outcome for a poisoned line is not specified. The write is acknowledged with
+an error status (see the interface document).
+
+Units and pipelines
+===================
+
+========================  ===================================================  =========
+unit                      function                                             cells
+========================  ===================================================  =========
+read capture (2)          capture flops at the pins on rclk_a and rclk_b        0.3k
+crossing FIFOs (4)        one per byte lane, 8 entries of 64 bits, Gray         4k
+                          pointers, two-flop synchronizers
+line assembly and         pairs the four lanes into codewords, two-stage         9k
+syndrome                  syndrome, full-rate erasure path
+correction units          errors and erasures decoder, about 12 cycles per      7k each
+(CORR_UNITS)              codeword
+read return buffer        24 lines in order, clock-gated per line               22k
+write-merge buffer        64 entries, address CAM in flops, old-line merge      5k
+encoder and write path    two-stage encoder, write-data queues of 8             10k
+                          half-lines per channel, output flops
+check-line cache          4-way, 64 sets, pseudo-LRU, per-word valid, dirty     5k
+controller                and fill-pending state in flops
+paired-channel scheduler  16-entry queue, one slot every two cycles             3k
+register bank and port    cfg_clk front end, registers on clk_core              1.5k
+========================  ===================================================  =========
+
+The cell counts are estimates from the plan and are replaced by the first
+synthesis's figures. With two correction units they sum to about 74k cells,
+and hold repair at the macro inputs and the clock trees add about 8k more.
+The requirements estimate about 50,000 instances, and CORR_UNITS (1 to 4) is
+chosen after the first synthesis to come nearest that figure. The read return
+buffer accounts for most of the difference (see `Sizes of the queues`_).
+
+Read path
+---------
+
+The scheduler looks up the check line when it accepts a request. A read
+whose check word is valid, or whose check line already has a fill pending,
+issues a READ slot. Otherwise a FILL of the check line is issued ahead of the
+READ and the line is marked fill-pending, so that later reads of the same
+check line issue no fill of their own. A fill writes only the words that are
+not yet valid.
+
+Each issued READ or FILL leaves a record in the tracker, in issue order. When
+both codewords of the head slot have crossed the FIFOs, the return side reads
+the check word from the cache way and word that the record names. Until then
+the check line is pinned against eviction. The two codewords then pass the
+syndrome unit and the decision stage. A clean line goes straight to the output
+register when the return buffer is empty. Otherwise it waits in the return
+buffer, and lines leave the buffer in order.
+
+The clean-read latency is counted in clk_core edges from the capture of the
+later channel's second cycle to the cycle in which core_rd_valid is high with
+core_rd_last.
+The specification's bound is 10 clk_core cycles without contention. The
+planned pipeline takes 7 or 8, depending on the rclk phase.
+
+==================  ========================================================
+clk_core edge       step
+==================  ========================================================
+0.5                 FIFO entry and Gray write pointer written on the falling
+                    rclk edge, half a cycle after the capture
+1 or 2              first synchronizer stage takes the write pointer (the
+                    rclk phase is unknown)
+2 or 3              second synchronizer stage, the lanes read as non-empty
+3 or 4              pop of all four lanes into the alignment register, check
+                    word read from the cache data macro
+4 or 5              syndrome stage 1
+5 or 6              syndrome stage 2
+6 or 7              clean decision and erasure path
+7 or 8              output register, the line is on the core port in the
+                    cycle that begins here
+==================  ========================================================
+
+Beat 0 (codeword 0) was captured one cycle earlier and may leave one cycle
+before beat 1.
+
+Write path
+----------
+
+A slot is issued when the scheduler offers it to both sequencers. At issue of
+a WRITE slot the entry's two rows are read from the write-merge macros and
+encoded, the check word is written into the cache macro of word L[1:0] (word
+valid and dirty), and both half-lines are pushed into the two write-data
+queues. The push happens at most 4 cycles after issue. Each queue drives its
+half-line exactly WRITE_LAT cycles after its own channel accepted the command,
+and WRITE_LAT is at least 6, so the data is always in the queue at least two
+cycles before it is needed, whenever each channel accepts. A poisoned entry
+gets the poison pattern on its check symbols at this point.
+
+A WB slot reads the dirty line's four words from the cache at issue and sends
+them as a masked write in which the cycles of clean words are masked.
+
+Lookup pipeline
+---------------
+
+One lookup takes two cycles. In the first, the four tag macros are read at
+the set. In the second, the tags are compared, a victim is chosen on a miss,
+the per-word state in flops is updated and, on allocation, the tag macro is
+written. The next lookup starts after the second cycle, so it reads the
+updated tag without a bypass. Lookups come from the core port (reads and the
+old-line reads of partial writes), from the write-merge buffer's ready entries
+(writes) and from the flush walker. Ready writes go first while the
+write-merge buffer is more than half full, and otherwise the sources
+alternate.
+
+==============================  ===============================================
+lookup                          outcome
+==============================  ===============================================
+read, hit, word valid           READ
+read, hit, fill pending         READ
+read, hit, word not valid,      FILL then READ, line marked fill-pending
+no fill pending
+read, miss                      victim chosen, WB if it has dirty words,
+                                allocation, FILL then READ
+write, hit                      WRITE
+write, miss                     victim chosen, WB if it has dirty words,
+                                allocation without fill, WRITE
+==============================  ===============================================
+
+The victim is an invalid way if there is one, and otherwise the pseudo-LRU
+choice among the ways that are not pinned. If every way of the set is pinned,
+the lookup is retried later. A read pins its check line until it has read its
+check word, a write until it has written its check word, and a fill until it
+has returned.
+
+Scheduler and slots
+-------------------
+
+A slot is one command to each sequencer with the same address, kind and mask
+flag. The scheduler offers a slot to both sequencers in the same cycle, each
+channel's valid drops once that channel has accepted, and the next slot is
+offered only after both channels accepted the previous one. The scheduler
+offers each sequencer at most one command every two cycles, because every
+command holds its channel's data bus for two cycles. The queue holds 16 slots
+and issues strictly in order, so per-address order holds across both
+channels.
+
+=======  ==================  =============================================
+slot     command             issued when
+=======  ==================  =============================================
+READ     read, L             a return-buffer line is free and both lanes
+                             are ready
+WRITE    write, L            each write-data queue has a free entry and no
+                             older READ of L is still to read its check word
+FILL     read, C             both lanes are ready
+WB       masked write, C     each write-data queue has a free entry
+=======  ==================  =============================================
+
+"Both lanes are ready" means that the lane-ready flags of both channels have
+been set since the last reset, so that no read data can arrive while a
+channel's read side is still in reset.
+
+Correction
+----------
+
+The decision stage sorts every codeword into one of three outcomes. A
+codeword with zero syndromes is clean. A codeword whose syndromes are
+explained exactly by one or two erased positions is repaired by the erasure
+path in the same cycle. Every other codeword goes to a free correction unit,
+which returns an error mask or reports the codeword uncorrectable. An
+uncorrectable codeword is returned as received. Correction costs no
+throughput while only one pin is marked failed and no other error occurs,
+because the erasure path runs at full rate.
+
+Memories
+========
+
+The block holds 13 macros, each behind a wrapper with its own behavioural
+model. Every macro has only a typical timing view, so it is timed with a 10%
+derate (access 218 ps becomes 240 ps, hold 50 ps becomes 55 ps), and every
+figure that rests on these views is an estimate.
+
+===================  =====  ========================================  =============  ========
+macro                count  use and organisation                      size (um)      area
+                                                                                     (um^2)
+===================  =====  ========================================  =============  ========
+fakeram_256x128      4      check-line cache data, banked by word.    16.72 x 84.0   5,618
+                            Macro w holds word w of every cached
+                            line, row {set[5:0], way[1:0]}.
+fakeram7_64x28       4      cache tags, one per way, row set[5:0],    14.63 x 6.0    351
+                            word {6'b0, C[27:6]}, written only at
+                            allocation
+fakeregfile_128x64   4      write-merge data, row {entry[5:0],        8.36 x 33.6    1,124
+                            beat}, 256 bits across the four
+fakeregfile_64x64    1      write-merge byte masks, one row per       8.36 x 28.0    234
+                            entry
+total                13                                                              7,327
+===================  =====  ========================================  =============  ========
+
+Banking the cache data by word lets one slot's accesses go to different
+macros. A read reads macro L[1:0], a write writes macro L[1:0], a fill writes
+macros 0 and 1 in its first cycle and 2 and 3 in its second, and a write-back
+reads all four at once. The return side's accesses (check-word reads and fill
+writes) have priority, and an issue-side access (a check-word write or a
+write-back read) waits a cycle when its macro is busy.
+
+Sizes of the queues
+===================
+
+Return buffer
+-------------
+
+A READ slot holds a return-buffer line from issue until the core takes the
+line's last beat. Without contention this loop is at most 48 cycles: up to 2
+from issue to acceptance, at most 36 from acceptance to the last capture, and
+at most 10 from the capture to the core port. At one read slot every two
+cycles the loop needs 24 lines.
+
+Write-data queues
+-----------------
+
+A half-line holds its queue entry from the issue of its slot until its second
+data cycle, WRITE_LAT + 1 cycles after its channel accepted the command. The
+scheduler offers a channel at most one command in two cycles, and a slot is
+offered only after both channels accepted the previous one, so at most one
+issued slot is still waiting for a channel's acceptance. At the largest
+write latency (12), the entries held in any cycle belong to commands accepted
+in the last 14 cycles, which are at most 7, and to the one waiting slot. That
+is 8 entries, which is the queue depth, so the queues never hold back a write
+slot while the sequencers accept at full rate. The legal range of WRITE_LAT is 6 to 12. Its
+lower end hides the encoder and its upper end sets the depth.
+
+Crossing FIFOs
+--------------
+
+The PHY cannot be stalled, so each FIFO must hold everything that arrives
+before the core side pops it. The write side has no full flag, and the depth
+is sized instead. The core side pops a codeword as soon as all four lanes hold
+one, and nothing behind it stops the pop, because the return-buffer line was
+reserved at issue, the check-word read is always granted and the syndrome
+pipeline does not stall. Each lane receives one entry per rclk cycle.
+
+An entry of the later channel is popped at most 4 clk_core cycles after it was
+written (see the latency table), so that channel's lanes hold at most 4
+entries. The earlier channel's lanes also hold its lead over the later one.
+The two read latencies differ by at most 2 cycles. A channel can accept slot
+n+1 no sooner than one cycle after the other channel accepted slot n, because
+of the both-accepted rule, and the scheduler offers each channel at most one
+command in two cycles. Working through the arrival times, the lead is at most
+3 entries, so a lane holds at most 7 of its 8 entries. Without the
+both-accepted rule, one channel could run ahead by a slot for every cycle in
+which the other sequencer holds ready low, and its FIFOs would overflow.
+
+Resets
+======
+
+There are two reset inputs, rst_n and cfg_rst_n. Each is asserted
+asynchronously and released synchronously in every domain it reaches, through
+a reset synchronizer. All other flops use a synchronous reset from those
+synchronizers, because no ASAP7 scan flop has an asynchronous reset. The
+exceptions are the FIFO write pointers and the lane-ready flag of each rclk
+domain, which reset asynchronously so that a FIFO is empty even while rclk is
+stopped. These flops and the reset synchronizers are not scanned.
+
+=====================  ==================================================================
+reset alone            effect
+=====================  ==================================================================
+rst_n                  Resets the clk_core logic and the register bank (every register
+                       to its reset value, so CTRL.enable is 0). Clears the FIFO write
+                       pointers and lane-ready flags of both channels at once, so every
+                       FIFO is empty even while rclk is stopped. The
+                       cfg_clk front end keeps running, and a register request waits
+                       unacknowledged until the bank leaves reset. The cache comes out
+                       empty because its state is in flops, so dirty check words are
+                       lost. After release the block issues nothing and discards all
+                       read data from the PHYs until both sequencers report idle and
+                       all FIFOs are empty, because commands accepted before the reset
+                       still return data. Reads and fills also wait for both lane-ready
+                       flags. The core port accepts nothing until you set
+                       CTRL.enable.
+cfg_rst_n              Resets only the cfg_clk front end of the register port. Core
+                       traffic goes on and the registers keep their values. A register
+                       access in progress is abandoned.
+rclk_a, rclk_b         These domains have no reset input of their own and are reset
+                       through rst_n as above. Stopping and restarting rclk while no
+                       read data can arrive changes nothing.
+=====================  ==================================================================
+
+Dirty check words are lost on rst_n, so before a planned reset you stop core
+traffic and flush the cache (see the interface document for the procedure).
+After an unplanned reset, lines written since the last flush can read as
+uncorrectable.
+
+Sequencer assumptions
+=====================
+
+The design relies on these properties of the sequencers and PHYs. The
+interface document states them as rules at the ports, and the testbench's
+sequencer model obeys them.
+
+==========================================  ===========================================
+assumption                                  what depends on it
+==========================================  ===========================================
+each sequencer executes commands in         pairing of read halves and release of
+acceptance order                            write data in push order
+read data follows a fixed latency, with     return-buffer size (24 lines)
+the last beat at most 36 cycles after
+acceptance
+the two channels' read latencies differ     FIFO occupancy (7 of 8)
+by at most 2 cycles
+write data is expected exactly WRITE_LAT    write-data queue depth (8) and the encoder
+(6 to 12) cycles after acceptance           latency
+rclk runs whenever read data can arrive     FIFO writes and the lane-ready flags
+==========================================  ===========================================
+
+Sizes and margins
+=================
+
+Area and outline
+----------------
+
+The outline is 3:2 with the long edge south. The core size follows from the
+area of cells and macros at 56% utilization. The first estimate uses the
+plan's cell count, about 14,000 um^2 of standard cells (taps included), and
+the 7,327 um^2 of macros above. It is replaced by the first synthesis's
+figures.
+
+=====================================  ===================
+quantity                               value (estimate)
+=====================================  ===================
+standard cells                         14,000 um^2
+macros                                 7,327 um^2
+core area at 56%                       38,100 um^2
+core, 3:2                              240 x 160 um
+utilization at 240 x 160 um            55.5%
+die                                    core plus the edge
+                                       margin of the
+                                       floorplan, kept 3:2
+=====================================  ===================
+
+The pins fit the edges comfortably. The south edge carries 584 pins (145 read
+and 145 write signals, rclk and wclk for each channel) at an average spacing
+of 0.41 um, and the north edge 612 at 0.39 um, against a vertical pin layer
+pitch of 0.048 um. The east edge carries 66 sequencer pins and the west edge
+113 register, reset and scan pins.
+
+Read input window
+-----------------
+
+Each lane's data changes between 100 and 450 ps after its rclk edge at the
+pins. The specification allows at most 90 ps of rclk insertion to that lane's
+capture flops with a spread of at most 30 ps, and the rclk tree is built for 60
+to 90 ps. A capture flop takes the data launched at one rclk edge with the next
+edge. The constraint values below are for the scan flop at the slow
+corner with 20 ps slews, read from the kit's Liberty.
+
+=========================================  ===========  ==========
+term (ps, slow corner)                     setup        hold
+=========================================  ===========  ==========
+rclk period                                +1000
+data change at the pin                     -450         +100
+capture clock insertion                    +60 (early)  -90 (late)
+flop setup or hold                         -36          -9
+uncertainty                                -30          -8
+margin without delay from pin to flop      +544         -7
+=========================================  ===========  ==========
+
+Hold is the tight side, and the setup margin is large. A delay of 40 to
+120 ps (early and late values, with OCV) is therefore kept between each read
+pin and its capture flop. This leaves at least 33 ps of hold margin and at
+least 424 ps of setup margin at the slow corner. At the fast corner the clock
+insertion shrinks with the cells while the window at the pins stays fixed, so
+hold improves. The margins per lane and corner are to be measured by the
+port report after routing.
+
+Write output window
+-------------------
+
+Each lane's data and mask must switch within 60 ps of its wclk edge at the
+pins. With the setup uncertainty (30 ps) and the hold uncertainty (8 ps), the
+data edge must lie between 52 ps before and 30 ps after the wclk edge, so the
+aim is a data edge 11 ps before wclk, which leaves 41 ps on each side.
+
+Each channel's output flops and its wclk clock gate hang from one clk_core
+branch, so their clocks share a long common path and only the leaves differ.
+After the branch, the data goes through the flop's clock-to-output and the
+clock through the gate, and a matched delay of buffer cells after the gate
+makes up the difference.
+
+==========================================  ==========  ==========
+term (ps)                                   slow (SS)   fast (FF)
+==========================================  ==========  ==========
+scan flop clock-to-output                   97          48
+clock gate                                  31          17
+matched delay after the gate                77          about 38
+data edge minus wclk edge, nominal          -11         about -7
+OCV, 5% of the paths after the branch       +/-11       +/-6
+left for leaf skew and pin wires            30          31
+==========================================  ==========  ==========
+
+The matched delay is built from the same kind of cells as the flop's output
+stage, so it scales between corners almost as the flop does, and the offset
+stays within a few picoseconds of the aim at both corners. Its stage count is
+set at layout. The spread per lane and corner is to be measured by the port
+report after routing.
+
+Tag read and compare
+--------------------
+
+The write-merge decision needs the tag read and the 4-way compare within one
+cycle, in the second cycle of a lookup.
+
+=====================================================  ======
+term (ps, slow corner)                                 value
+=====================================================  ======
+tag macro access, 218 ps with the 10% derate           240
+4-way compare and hit select, about eight gates        240
+wire from the four tag macros to the compare           40
+flop setup                                             36
+setup uncertainty                                      30
+clk_core skew, the specification's bound               80
+total                                                  666
+margin in the 1000 ps cycle, before OCV                334
+=====================================================  ======
+
+A gate is taken as about 30 ps (a NAND2 or XNOR2 at SS with a fanout of
+about three). The margin leaves room for OCV and for the allocation logic
+that follows the compare in the same cycle. These are estimates on
+typical-only macro views, to be measured by sign-off timing.
+
+Clock tree of clk_core
+----------------------
+
+The specification's bounds for clk_core are 350 ps of insertion and 80 ps of
+skew. The clock enters at the north centre, and the farthest sinks (the write
+lanes in the south corners) lie about 280 um of routed distance away. The
+trunk therefore runs on M6 and M7 under a non-default rule of double width and
+double spacing, which lowers its resistance per micron and its coupling to
+signal wires. Insertion and skew are to be measured after the clock tree is
+built.
+
+Threshold voltage and IR drop
+-----------------------------
+
+Synthesis and repair may use RVT, LVT and SLVT cells, and at most 32% of the
+cells may be SLVT. The share is to be measured after repair.
+
+Static IR drop is limited to 3% per rail, which is 19 mV at the slow
+corner's 0.63 V. The block is one level, so the whole limit applies from its
+supply pins on the M8 and M9 mesh to the cells. The macros draw 21 mW
+(3 mW per fakeram_256x128, 1.5 mW per fakeregfile_128x64, 0.5 mW per
+fakeram7_64x28 and 1 mW for the fakeregfile_64x64), about 33 mA at 0.63 V,
+most of it in the four cache data macros at the west and east sides. The
+standard cells' power comes from the workload run's activity and is to be
+measured, and the drop is to be measured by the sign-off power-grid check.
+
+Floorplan
+=========
+
+The pin sides are fixed by the requirements. The PHY lanes are on the south
+edge, with channel A on the west half and channel B on the east half and each
+lane's pins around its clock pin. The core ports are on the north edge, the
+sequencer commands on the east edge, and the register port, resets and scan
+on the west edge. On the south edge the two read groups lie toward the middle,
+close to the syndrome unit, and the write groups toward the corners.
+
+.. include:: figures/floorplan.txt
+   :literal:
+
+=============================  ======================================================
+region                         contents
+=============================  ======================================================
+south middle                   read capture strips within about 25 um of rclk_a and
+                               rclk_b, then the four FIFOs
+south corners                  write-data queues, output flops, and each channel's
+                               wclk clock gate and matched delay
+centre                         lane alignment, syndrome unit and encoder, with the
+                               320-bit XOR trees kept compact
+north-east                     read return buffer and correction units, under the
+                               core_rd_* pins
+north-west                     write-merge control and its five regfiles, under the
+                               core_req_* and core_wr_* pins
+west and east sides,           cache data macros, words 0 and 1 on the west and words
+middle band                    2 and 3 on the east, with their pin edges toward the
+                               centre and a logic channel in front of each macro's pins
+east, upper                    scheduler, cache state and the four tag macros, near
+                               the seq_* pins
+west, upper                    register bank and cfg_clk front end
+=============================  ======================================================
+
+Macros sit flush with the core edge or leave channels wide enough for taps
+(rows under 14 um get none) and for about five hold buffers at each input,
+since about 1,400 macro inputs need 55 ps of hold. Each macro is oriented so
+that its pin edge faces the logic that uses it. Signals route on M1 to M7.
+The power grid uses M1 and M2 followpins, M5 and M6 straps and an M8 and M9
+mesh that carries the block's supply pins.
+
+Clocking
+========
+
+=================  ===============================  =======  ==============================
+clock              source                           period   contents
+=================  ===============================  =======  ==============================
+clk_core           input port                       1.0 ns   everything not listed below
+cfg_clk            input port, asynchronous         5.0 ns   register port front end
+rclk_a, rclk_b     input ports, forwarded by each   1.0 ns   that channel's capture flops
+                   PHY, asynchronous to clk_core             and the write side of its two
+                   and to each other                         FIFOs
+wclk_a, wclk_b     generated on the output ports    1.0 ns   none inside the block, they
+                   from clk_core, divide by 1                are forwarded with the write
+                                                             data
+=================  ===============================  =======  ==============================
+
+There are two modes. In the functional mode the clocks have the periods
+above. In the shift mode scan_en and test_mode are 1, and every clock has a
+period of 10 ns (100 MHz), with the write clocks following clk_core.
+
+The clock domains meet only at these crossings:
+
+==================  ==================  ================================================
+from                to                  crossing
+==================  ==================  ================================================
+rclk_a, rclk_b      clk_core            FIFO data through the 8-entry FIFOs, write
+                                        pointers in Gray code through two-flop
+                                        synchronizers, lane-ready flag through a
+                                        two-flop synchronizer
+cfg_clk             clk_core            four-phase request through a two-flop
+                                        synchronizer, address and data held stable
+clk_core            cfg_clk             acknowledge through a two-flop synchronizer,
+                                        read data and error held stable, interrupt level
+                                        through a two-flop synchronizer
+rst_n               every domain        reset synchronizer per domain
+==================  ==================  ================================================
+
+Forwarded clocks
+----------------
+
+rclk_a and rclk_b are mesochronous with clk_core at an unknown phase and are
+treated as asynchronous. Each has a dedicated shallow tree: the pin buffer,
+one trunk on a spaced non-default route, and four to six leaf buffers into the
+capture flops, for at most 90 ps of insertion and 30 ps of spread. A wide,
+spaced clock route lowers the wire's resistance and its coupling to neighbours
+(*Smart Non-Default Routing for Clock Power Reduction*, Section 4.1). The FIFO
+storage and write pointers hang from a deeper branch and are written on the
+falling edge of rclk, which gives the path from the capture flops half a cycle
+of hold margin against the later clock.
+
+wclk_a and wclk_b are clk_core through a clock gate and the matched delay.
+They run while CTRL.enable is 1 (or while test_mode is 1) and are held low
+otherwise.
+
+Clock-tree plans
+----------------
+
+The clk_core trunk uses the double-width, double-spacing rule and larger
+buffers on its shared part, which keeps the latency range across corners and
+voltage small (*A Dual-MST Approach for Clock Network Synthesis*, Background
+and Methodology). Each channel's write lane hangs from one branch that drives
+both its output flops and its wclk gate, and each read lane's capture flops
+hang from one short rclk trunk. These long common paths keep the part of the
+clock path on which OCV acts short, which is what the write window and the
+read hold margin depend on (*Clock Design Methodology for Energy and
+Computation Efficient Bitcoin Mining Machines*, "Advanced Node OCV Effect" and
+Conclusion).
+
+Test
+====
+
+Flops are swapped for scan flops after the floorplan and stitched by location
+after the first global placement into 16 chains, 13 on clk_core and one each
+on rclk_a, rclk_b and cfg_clk. No chain crosses a clock domain, so no lockup
+latches are needed, and no chain ends on a synchronizer's first stage.
+scan_en has its own buffer tree, and every clock gate takes test_mode on its
+test enable. scan_out is tied low in the RTL until the chains are stitched.
+
+Protocol models
+===============
+
+The ordering rules of the scheduler, the check-line cache and the write-merge
+buffer are checked with two Murphi models in model/ before their RTL is
+written. The message model describes the units as agents that exchange
+requests, lookups, slots, fills, write-backs and returned data, and a message
+that a state does not expect is an error. The pipeline model follows the
+lookup pipeline cycle by cycle, with the tags, the per-word state, the pins,
+the fill-pending bits and the write-merge entries, and with only the stalls
+and bypasses that this specification states. Both run at the smallest size at
+which requests collide on one data line, one check line and one cache set.
+They check ownership (pins and write-merge entries), the data that every read
+returns, per-address order and the absence of deadlock. You run them with
+``make model``, which is not part of CI.
+
+.. note::
+
+   **Findings and omissions (pending the first model runs).** This paragraph
+   will state what the models found, the decisions that writing them
+   required, which parts of the design they leave out, and their run times.
+   Each counterexample becomes a test of the testbench. No result is claimed
+   here until the models have run.
+
+Targets
+=======
+
+========================================  =======================  ===================  ===============
+target                                    limit                    measured by          result
+========================================  =======================  ===================  ===============
+PHY throughput, steady state of at        at least 31.9 bytes      workload run         to be measured
+least 4,000 cycles, check lines included  per cycle
+clean-read latency without contention     at most 10 cycles        latency run          to be measured
+read setup and hold margin, per lane      at least 0 ps            port report          to be measured
+and corner
+write data-to-clock spread, per lane      within +/-60 ps          port report          to be measured
+and corner
+clk_core insertion and skew               350 ps and 80 ps         sign-off timing      to be measured
+utilization                               56%                      floorplan check      to be measured
+SLVT share of cells                       at most 32%              cell report          to be measured
+static IR drop per rail                   at most 3%               sign-off power grid  to be measured
+instances                                 about 50,000 estimated,  first synthesis      to be measured
+                                          at most 100,000
+========================================  =======================  ===================  ===============
+
+The workload run also reports the data rate at the core port. It is lower
+than the PHY rate whenever check lines share the PHY, for example about 25.6
+bytes per cycle for a stream of reads through a cold cache, which needs one
+fill for every four data lines.
