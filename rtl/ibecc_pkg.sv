@@ -27,7 +27,7 @@ package ibecc_pkg;
   // pipeline latencies of the datapath units
   localparam int ENC_LAT = 2;
   localparam int SYN_LAT = 2;
-  localparam int ERA_LAT = 1;
+  localparam int ERA_LAT = 2;
 
   // write latency register range
   localparam int WRITE_LAT_MIN = 6;
