@@ -71,7 +71,8 @@ module ibecc_rd_channel (
       .read_allow(lane_ready),
       .read_empty(lane_empty[lane]),
       .read_pop(lane_pop[lane]),
-      .read_data(lane_data[64*lane +: 64])
+      .read_data(lane_data[64*lane +: 64]),
+      .test_en(test_mode)
     );
   end
 

@@ -13,16 +13,19 @@ module ibecc_wr_queue
   input  logic [3:0] write_lat,
   output logic phy_wvalid,
   output logic [127:0] phy_wdata,
-  output logic [15:0] phy_wdmi
+  output logic [15:0] phy_wdmi,
+  input  logic test_en
 );
 
   localparam int INDEX_W = $clog2(WQ_DEPTH);
   localparam int DELAY_STAGES = WRITE_LAT_MAX - 1;
 
-  logic [255:0] data_q [WQ_DEPTH];
-  logic [1:0] mask_q [WQ_DEPTH];
+  logic [255:0] entry_data [WQ_DEPTH];
+  logic [1:0] entry_mask [WQ_DEPTH];
+  logic [WQ_DEPTH-1:0] entry_load;
+  logic [WQ_DEPTH-1:0] entry_clk;
   logic [INDEX_W-1:0] push_index_q;
-  logic [INDEX_W-1:0] head_index_q;
+  logic [WQ_DEPTH-1:0] head_select_q;
   logic [3:0] free_q;
   logic [DELAY_STAGES-1:0] accepted_delay_q;
   logic [DELAY_STAGES-1:0] launch_select_q;
@@ -31,12 +34,27 @@ module ibecc_wr_queue
   logic [255:0] head_data;
   logic [1:0] head_mask;
 
-  // store pushed half-lines
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      data_q[push_index_q] <= push_data;
-      mask_q[push_index_q] <= push_mask;
+  // Load each entry on its own gated clock, so its 258 flops need no recirculating multiplexer.
+  for (genvar entry = 0; entry < WQ_DEPTH; entry++) begin : entry_store
+    logic [255:0] data_q;
+    logic [1:0] mask_q;
+
+    assign entry_load[entry] = push_valid && push_index_q == INDEX_W'(entry);
+
+    ibecc_clock_gate u_clock_gate (
+      .clk(clk),
+      .en(entry_load[entry]),
+      .test_en(test_en),
+      .gclk(entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      data_q <= push_data;
+      mask_q <= push_mask;
     end
+
+    assign entry_data[entry] = data_q;
+    assign entry_mask[entry] = mask_q;
   end
 
   // Delay each acceptance by the write latency. Stage k is high k + 1 cycles after the acceptance, and the first
@@ -54,8 +72,16 @@ module ibecc_wr_queue
   end
 
   assign launch_first = |(accepted_delay_q & launch_select_q);
-  assign head_data = data_q[head_index_q];
-  assign head_mask = mask_q[head_index_q];
+
+  // select the head with a one-hot pointer
+  always_comb begin
+    head_data = '0;
+    head_mask = '0;
+    for (int entry = 0; entry < WQ_DEPTH; entry++) begin
+      head_data = head_data | (entry_data[entry] & {256{head_select_q[entry]}});
+      head_mask = head_mask | (entry_mask[entry] & {2{head_select_q[entry]}});
+    end
+  end
 
   // drive the two cycles of the head
   always_ff @(posedge clk) begin
@@ -86,14 +112,14 @@ module ibecc_wr_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       push_index_q <= '0;
-      head_index_q <= '0;
+      head_select_q <= WQ_DEPTH'(1);
       free_q <= 4'(WQ_DEPTH);
     end else begin
       if (push_valid) begin
         push_index_q <= push_index_q + 1'b1;
       end
       if (launch_second_q) begin
-        head_index_q <= head_index_q + 1'b1;
+        head_select_q <= {head_select_q[WQ_DEPTH-2:0], head_select_q[WQ_DEPTH-1]};
       end
       free_q <= free_q - 4'(push_valid) + 4'(launch_second_q);
     end

@@ -30,3 +30,12 @@ module BUFx2_ASAP7_75t_R (
   assign Y = A;
 
 endmodule
+
+module INVx2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = !A;
+
+endmodule

@@ -4,7 +4,7 @@
 set -u
 
 root="$(cd "$(dirname "$0")/../../.." && pwd)"
-build="$root/build/phy"
+build="${BUILD_DIR:-$root/build/phy}"
 seed="${SEED:-1}"
 mkdir -p "$build"
 
@@ -18,9 +18,9 @@ sources[tb_macros]="$rtl/ibecc_ram_chk_data.sv $rtl/ibecc_ram_chk_tag.sv $rtl/ib
   $rtl/ibecc_rf_wmb_mask.sv $macros/fakeram_256x128.sv $macros/fakeram7_64x28.sv $macros/fakeregfile_128x64.sv
   $macros/fakeregfile_64x64.sv"
 sources[tb_wclk_fwd]="$cells $rtl/ibecc_clock_gate.sv $rtl/ibecc_wclk_fwd.sv"
-sources[tb_rd_channel]="$rtl/ibecc_pkg.sv $rtl/ibecc_sync2.sv $rtl/ibecc_reset_sync.sv $rtl/ibecc_async_fifo.sv
-  $rtl/ibecc_rd_channel.sv"
-sources[tb_wr_queue]="$rtl/ibecc_pkg.sv $rtl/ibecc_wr_queue.sv"
+sources[tb_rd_channel]="$cells $rtl/ibecc_pkg.sv $rtl/ibecc_sync2.sv $rtl/ibecc_reset_sync.sv
+  $rtl/ibecc_clock_gate.sv $rtl/ibecc_async_fifo.sv $rtl/ibecc_rd_channel.sv"
+sources[tb_wr_queue]="$cells $rtl/ibecc_pkg.sv $rtl/ibecc_clock_gate.sv $rtl/ibecc_wr_queue.sv"
 sources[tb_regs]="$rtl/ibecc_pkg.sv $rtl/ibecc_sync2.sv $rtl/ibecc_reset_sync.sv $rtl/ibecc_regs.sv
   $rtl/ibecc_cfg_port.sv"
 

@@ -60,7 +60,8 @@ module tb_wr_queue;
       .write_lat(write_lat),
       .phy_wvalid(phy_wvalid[channel]),
       .phy_wdata(phy_wdata[channel]),
-      .phy_wdmi(phy_wdmi[channel])
+      .phy_wdmi(phy_wdmi[channel]),
+      .test_en(1'b0)
     );
   end
 
@@ -172,6 +173,16 @@ module tb_wr_queue;
     end else begin
       push_data[0] = {8{$urandom()}};
       push_data[1] = {8{$urandom()}};
+    end
+  end
+
+  // Change the push inputs just after each edge, as the issue side's flops do, so that a gated storage clock
+  // arriving after the flop updates would load the wrong data.
+  always @(posedge clk) begin
+    push_valid <= 1'($urandom());
+    for (int channel = 0; channel < 2; channel++) begin
+      push_data[channel] <= {8{$urandom()}};
+      push_mask[channel] <= 2'($urandom());
     end
   end
 
