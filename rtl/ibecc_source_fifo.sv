@@ -1,0 +1,74 @@
+// Lookup source queue
+
+module ibecc_source_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic push_valid,
+  input  logic [WIDTH-1:0] push_data,
+  output logic full,
+  output logic empty,
+  output logic lookup_valid,
+  output logic [WIDTH-1:0] lookup_data,
+  input  logic lookup_take,
+  input  logic commit,
+  input  logic rewind,
+  output logic [DEPTH-1:0] pending,
+  output logic [DEPTH-1:0][WIDTH-1:0] slot_data
+);
+
+  localparam int INDEX_W = $clog2(DEPTH);
+
+  logic [DEPTH-1:0][WIDTH-1:0] data_q;
+  logic [INDEX_W:0] write_ptr_q;
+  logic [INDEX_W:0] lookup_ptr_q;
+  logic [INDEX_W:0] commit_ptr_q;
+  logic [INDEX_W:0] count;
+  logic [DEPTH-1:0][INDEX_W-1:0] offset;
+
+  // store entries
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      data_q[write_ptr_q[INDEX_W-1:0]] <= push_data;
+    end
+  end
+
+  // The lookup pointer runs ahead of the commit pointer while lookups are in flight; a retried lookup rewinds it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr_q <= '0;
+      lookup_ptr_q <= '0;
+      commit_ptr_q <= '0;
+    end else begin
+      if (push_valid) begin
+        write_ptr_q <= write_ptr_q + 1'b1;
+      end
+      if (commit) begin
+        commit_ptr_q <= commit_ptr_q + 1'b1;
+      end
+      if (rewind) begin
+        lookup_ptr_q <= commit_ptr_q;
+      end else if (lookup_take) begin
+        lookup_ptr_q <= lookup_ptr_q + 1'b1;
+      end
+    end
+  end
+
+  assign count = write_ptr_q - commit_ptr_q;
+  assign full = count == (INDEX_W + 1)'(DEPTH);
+  assign empty = count == '0;
+  assign lookup_valid = lookup_ptr_q != write_ptr_q;
+  assign lookup_data = data_q[lookup_ptr_q[INDEX_W-1:0]];
+  assign slot_data = data_q;
+
+  // mark uncommitted slots
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      offset[i] = INDEX_W'(i) - commit_ptr_q[INDEX_W-1:0];
+      pending[i] = {1'b0, offset[i]} < count;
+    end
+  end
+
+endmodule
