@@ -1,0 +1,130 @@
+{
+  "top": "ibecc",
+  "files": [
+    "rtl/ibecc_pkg.sv",
+    "rtl/ibecc_gf_pkg.sv",
+    "rtl/ibecc.sv",
+    "rtl/ibecc_async_fifo.sv",
+    "rtl/ibecc_cache_data.sv",
+    "rtl/ibecc_cache_state.sv",
+    "rtl/ibecc_cfg_port.sv",
+    "rtl/ibecc_clock_gate.sv",
+    "rtl/ibecc_corr_chien.sv",
+    "rtl/ibecc_corr_erasure_select.sv",
+    "rtl/ibecc_corr_kes.sv",
+    "rtl/ibecc_corr_pool.sv",
+    "rtl/ibecc_corr_unit.sv",
+    "rtl/ibecc_decode_path.sv",
+    "rtl/ibecc_encode_path.sv",
+    "rtl/ibecc_encoder.sv",
+    "rtl/ibecc_erasure_fix.sv",
+    "rtl/ibecc_flush.sv",
+    "rtl/ibecc_issue.sv",
+    "rtl/ibecc_lookup.sv",
+    "rtl/ibecc_ram_chk_data.sv",
+    "rtl/ibecc_ram_chk_tag.sv",
+    "rtl/ibecc_rd_align.sv",
+    "rtl/ibecc_rd_channel.sv",
+    "rtl/ibecc_regs.sv",
+    "rtl/ibecc_reset_sync.sv",
+    "rtl/ibecc_return.sv",
+    "rtl/ibecc_return_buf.sv",
+    "rtl/ibecc_return_line.sv",
+    "rtl/ibecc_rf_wmb_data.sv",
+    "rtl/ibecc_rf_wmb_mask.sv",
+    "rtl/ibecc_sched.sv",
+    "rtl/ibecc_source_fifo.sv",
+    "rtl/ibecc_sync2.sv",
+    "rtl/ibecc_syndrome.sv",
+    "rtl/ibecc_tracker.sv",
+    "rtl/ibecc_wclk_fwd.sv",
+    "rtl/ibecc_wmb.sv",
+    "rtl/ibecc_wmb_cam.sv",
+    "rtl/ibecc_wr_queue.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rclk_a",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rclk_b",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ibecc_tb",
+    "files": [
+      "model/ref/ibecc_ref_gf_pkg.sv",
+      "model/ref/ibecc_ref_rs_pkg.sv",
+      "model/ref/ibecc_ref_map_pkg.sv",
+      "model/ref/ibecc_ref_memory_pkg.sv",
+      "tb/ibecc_tb_pkg.sv",
+      "tb/ibecc_tb_core.sv",
+      "tb/ibecc_tb_sequencer.sv",
+      "tb/ibecc_tb_regs.sv",
+      "tb/ibecc_tb_slot_monitor.sv",
+      "tb/ibecc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=errors",
+      "+test=ordering",
+      "+test=stalls",
+      "+test=resets",
+      "+test=regs"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ref/ibecc_ref_rs_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/ibecc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_phy_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
