@@ -301,9 +301,11 @@ order is free, the testbench accepts either order.
        the procedure under `Planned reset`_.
    * - CTRL.flush set during traffic
      - The port stalls from the flush until STATUS.flush_busy is 0. Requests
-       accepted before the flush complete normally. When flush_busy falls,
-       every write accepted before the flush has issued and every dirty check
-       word has been written back.
+       accepted before the flush complete normally. The cache is walked only
+       after every write accepted before the flush has issued and written its
+       check word. When flush_busy falls, every dirty check word has been
+       issued in a write-back, but the data of the last write-backs can still
+       wait in the write-data queues (see `Planned reset`_).
    * - counter or IRQ_STATUS cleared in the cycle of a new event
      - Whether the event is counted or its bit stays set is free.
    * - rst_n during a register access
@@ -508,7 +510,9 @@ Dirty check words are lost on rst_n. Before a planned reset:
 #. Stop sending core requests and wait until every read has returned and
    every write has been acknowledged.
 #. Set CTRL.flush and wait until STATUS.flush_busy is 0.
-#. Wait until STATUS.seq_idle_a and STATUS.seq_idle_b are both 1.
+#. Wait until STATUS.seq_idle_a and STATUS.seq_idle_b are both 1. A
+   write-back can still be in the write-data queues after flush_busy falls,
+   and a reset would lose it.
 #. Assert rst_n, or clear CTRL.enable.
 
 After the reset, program CHK_BASE, WRITE_LAT and the PIN_FAIL registers, and

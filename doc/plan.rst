@@ -204,18 +204,33 @@ before beat 1.
 Write path
 ----------
 
-A slot is issued when the scheduler offers it to both sequencers. At issue of
-a WRITE slot the entry's two rows are read from the write-merge macros and
-encoded, the check word is written into the cache macro of word L[1:0] (word
-valid and dirty), and both half-lines are pushed into the two write-data
-queues. The push happens at most 4 cycles after issue. Each queue drives its
-half-line exactly WRITE_LAT cycles after its own channel accepted the command,
-and WRITE_LAT is at least 6, so the data is always in the queue at least two
-cycles before it is needed, whenever each channel accepts. A poisoned entry
-gets the poison pattern on its check symbols at this point.
+A slot is issued in the cycle in which the scheduler first offers it to both
+sequencers. When a WRITE slot issues, the valid and dirty bits of word L[1:0]
+are set and the write-merge entry closes, so a later read of the line no
+longer waits for it and a later write of the line opens a new entry. The
+entry's two rows are then read from the write-merge macros and encoded, the
+check word is written into the cache macro of word L[1:0], and both
+half-lines are pushed into the two write-data queues. The rows are free for
+reuse once they have been read. The push happens at most 4 cycles after
+issue, counted from the offer and not from either channel's acceptance. Each
+queue drives its half-line exactly WRITE_LAT cycles after its own channel
+accepted the command, and WRITE_LAT is at least 6, so the data is always in
+the queue at least two cycles before it is needed, whenever each channel
+accepts. A poisoned entry gets the poison pattern on its check symbols at
+this point.
 
-A WB slot reads the dirty line's four words from the cache at issue and sends
-them as a masked write in which the cycles of clean words are masked.
+A WB slot sends the dirty words of a check line as a masked write in which
+the cycles of clean words are masked. The four words are read from the four
+cache data macros before the slot is offered, and only after every older
+WRITE has written its check word, so the write-back carries the newest
+words. Both half-lines are pushed no later than the cycle after the offer.
+
+A flush starts when you write 1 to CTRL.flush, and the core port stalls until
+STATUS.flush_busy is 0. The walker starts only when the write-merge buffer is
+empty and every buffered write has issued and written its check word. It
+then visits every cache line once, queues a WB slot for each line with dirty
+words and clears their dirty bits. flush_busy falls after the last write-back
+has issued, when its data can still be in the write-data queues.
 
 Lookup pipeline
 ---------------
@@ -228,7 +243,9 @@ updated tag without a bypass. Lookups come from the core port (reads and the
 old-line reads of partial writes), from the write-merge buffer's ready entries
 (writes) and from the flush walker. Ready writes go first while the
 write-merge buffer is more than half full, and otherwise the sources
-alternate.
+alternate. A write does not enter the lookup while an older read of the same
+line still waits for its own lookup, because its slot and its check word
+would otherwise pass that read.
 
 ==============================  ===============================================
 lookup                          outcome
@@ -317,9 +334,10 @@ total                13                                                         
 Banking the cache data by word lets one slot's accesses go to different
 macros. A read reads macro L[1:0], a write writes macro L[1:0], a fill writes
 macros 0 and 1 in its first cycle and 2 and 3 in its second, and a write-back
-reads all four at once. The return side's accesses (check-word reads and fill
-writes) have priority, and an issue-side access (a check-word write or a
-write-back read) waits a cycle when its macro is busy.
+reads all four. The return side's accesses (check-word reads and fill writes)
+have priority. A check-word write waits while the return side uses its macro.
+A write-back reads each macro in a cycle that the return side leaves free, and
+it does so before its slot is offered (see `Write path`_).
 
 Sizes of the queues
 ===================
@@ -694,25 +712,137 @@ Protocol models
 ===============
 
 The ordering rules of the scheduler, the check-line cache and the write-merge
-buffer are checked with two Murphi models in model/ before their RTL is
-written. The message model describes the units as agents that exchange
-requests, lookups, slots, fills, write-backs and returned data, and a message
-that a state does not expect is an error. The pipeline model follows the
-lookup pipeline cycle by cycle, with the tags, the per-word state, the pins,
-the fill-pending bits and the write-merge entries, and with only the stalls
-and bypasses that this specification states. Both run at the smallest size at
-which requests collide on one data line, one check line and one cache set.
-They check ownership (pins and write-merge entries), the data that every read
-returns, per-address order and the absence of deadlock. You run them with
-``make model``, which is not part of CI.
+buffer were checked with two Murphi models in model/ before their RTL was
+written. You run both with ``make model``, which needs the Debian package
+rumur and is not part of CI. In both models the data of a line is the number
+of writes to it, and every read must return the count at its acceptance and
+be decoded with the check word of that same count. Both run at the smallest
+size at which requests collide on one data line, one check line and one cache
+set. They check ownership (pins and write-merge entries), the data that each
+read returns, per-address order and the absence of deadlock.
 
-.. note::
+ibecc_messages describes the units as agents that exchange requests, lookups,
+slots, fills, write-backs and returned data, and a message that a state does
+not expect is an error. All rules except a new request and the start of a
+flush must lower a weighted count of outstanding work, which is asserted, so
+no run can cycle. Together with the verifier's stuck detection and a final
+rule that is enabled only when nothing is outstanding, this shows that every
+accepted request completes.
 
-   **Findings and omissions (pending the first model runs).** This paragraph
-   will state what the models found, the decisions that writing them
-   required, which parts of the design they leave out, and their run times.
-   Each counterexample becomes a test of the testbench. No result is claimed
-   here until the models have run.
+ibecc_lookup follows the lookup pipeline cycle by cycle, with only the stalls
+and bypasses that this specification states. A lookup reads the tags in one
+cycle and compares, allocates and updates in the next, without a bypass. The
+model holds per-word valid and dirty bits, per-line fill-pending bits and
+pins. Slots issue in order, one every two cycles, and each is offered only
+after both channels accepted the previous one. A WRITE writes its check word 3
+cycles after issue, waiting while the return side uses the macro, a READ reads
+its check word when it returns, and a fill writes only invalid words. After
+the search the verifier proves the liveness property that each accepted
+request completes.
+
+.. list-table:: Sizes and results of the model runs
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - ibecc_messages
+     - ibecc_lookup
+   * - data lines
+     - 3 (L0 and L1 are words 0 and 1 of check line C0, L2 is word 0 of C1)
+     - 4 (C0 holds L0 and L1, C1 holds L2, C2 holds L3)
+   * - check-line cache
+     - one set with one way, which forces evictions
+     - one set with two ways and least-recently-used replacement, which equals
+       pseudo-LRU at two ways
+   * - queues
+     - write-merge buffer of 2 entries, slot queue of 4, 2 commands per
+       sequencer, 2 return-buffer credits
+     - slot queue of 4, tracker of 2
+   * - traffic
+     - 4 core requests and one flush
+     - 4 core requests
+   * - states
+     - 5,199,158
+     - 725,317
+   * - rules fired
+     - 18,692,257
+     - 3,270,387
+   * - run time
+     - about 60 s on 4 threads
+     - about 110 s, of which about 85 s is the single-threaded liveness proof
+
+Each model was also run with one rule broken at a time, and each such run
+failed, which shows that the properties detect the loss of each rule. The
+broken variants were:
+
+* no wait of a WRITE slot behind an older READ of its line (R1 in *Design
+  review*),
+* no port stall for a read that hits an open write-merge entry,
+* no stall for a write behind an entry that waits for its old line,
+* fills that overwrite valid words,
+* no write-back of dirty words,
+* pins ignored,
+* lookup priority given to the core port,
+* a write-back mask that misses a word,
+* a second fill for a pending line,
+* a pinned line evicted,
+* one lookup per cycle without a bypass.
+
+The models found faults in the rules as first written. The rules that settled
+them are stated in this specification and in the interface document.
+
+.. list-table:: Findings of the models
+   :header-rows: 1
+   :widths: 45 55
+
+   * - finding
+     - rule
+   * - A flush could finish while an acknowledged full write still sat in the
+       write-merge buffer, and a reset then lost it. The walker could also
+       pass a check line that a queued WRITE dirtied afterwards.
+     - The walk starts only when the write-merge buffer is empty and every
+       buffered write has issued and written its check word, with the core
+       port stalled throughout. flush_busy falls after the last write-back has
+       issued.
+   * - With an issue-side access waiting a cycle for a busy macro, a
+       write-back's cache read could wait four cycles behind an older WRITE's
+       check-word write, both halves of a fill and a READ's check-word read.
+       Its data could then reach the write-data queues too late for a channel
+       that accepts in the issue cycle.
+     - A write-back's words are read from all four data macros before its slot
+       is offered, after every older check word has been written, and its
+       half-lines are pushed no later than the cycle after the offer.
+   * - The push bound of a WRITE was counted from the later channel's
+       acceptance, which lets the earlier channel's data arrive late. This was
+       found by reading the models' timing, not by a counterexample.
+     - The push of a WRITE or write-back is bounded from the slot's first
+       offer.
+   * - A write-back can still be in the write-data queues after flush_busy
+       falls.
+     - Before a planned reset, you wait for flush_busy = 0 and for both
+       seq_idle flags (interface document, Planned reset).
+
+The two counterexamples are planned as the directed tests "ordering: flush
+with writes in flight" and "ordering: write-back read collision", which the
+testbench does not contain yet. Writing the models also fixed rules that the
+first text left open, and they are now stated where they belong. These are
+when a write is acknowledged (interface document, Write acknowledge), when a
+write-merge entry closes and when valid and dirty are set (`Write path`_), and
+the order of a write behind a read of the same line at the lookup (`Lookup
+pipeline`_).
+
+ibecc_messages leaves out all timing, which the lookup model covers. It also
+leaves out pseudo-LRU beyond one way and more than one set, words 2 and 3 of
+a check line, the CHK_BASE arithmetic, the write-acknowledge port and a slow
+core, the write-data queues and WRITE_LAT, poison and uncorrectable lines,
+resets, and more than 4 requests.
+
+ibecc_lookup leaves out the write-merge buffer, so the old-line read of a
+partial write is a plain read, and the flush walker. It also leaves out
+return-buffer credits beyond 2, real DRAM and FIFO latencies, the write-data
+queues, resets, more than two ways or one set, and more than 4 requests. It
+reads a write-back's words no later than the cycle after the offer and holds
+the return side in that cycle, while the design reads them before the offer.
 
 Targets
 =======
