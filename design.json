@@ -101,7 +101,10 @@
       "+test=ordering",
       "+test=stalls",
       "+test=resets",
-      "+test=regs"
+      "+test=regs",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",
