@@ -375,8 +375,10 @@ them:
 
 * Each sequencer executes its commands in acceptance order.
 * Read data for an accepted command appears a fixed latency after acceptance.
-  The last beat is captured at most 36 clk_core cycles after acceptance, and
-  the latencies of the two channels differ by at most 2 cycles.
+  The last beat is captured at least 16 and at most 36 clk_core cycles after
+  acceptance, and the latencies of the two channels differ by at most 2
+  cycles. The lower bound covers the few cycles for which a read's tracker
+  record can wait behind an older write's check word.
 * Write data is taken from the PHY lane exactly WRITE_LAT cycles after
   acceptance, as above.
 * seq_x_idle is 1 only when no accepted command of that channel still has

@@ -21,20 +21,24 @@ module ibecc_corr_pool
   input  logic [15:0] pin_fail_a,
   input  logic [15:0] pin_fail_b,
 
-  // results to the return buffer
+  // results to the return buffer, error patterns in release order
   output logic res_valid,
   output logic [4:0] res_line,
   output logic res_beat,
   output logic res_uncorr,
-  output logic [255:0] res_err
+  output logic [255:0] err_data,
+  input  logic err_release
 );
 
-  localparam int TAGW = 6;
   localparam int JOBS = 2 * RB_LINES;
+  // Three error slots a unit cover the 25 or so cycles from dispatch to release at one start every 10 cycles.
+  localparam int ERR_SLOTS = 3 * CORR_UNITS;
+  localparam int SLOT_W = $clog2(ERR_SLOTS);
+  localparam int TAGW = 6 + SLOT_W;
   localparam int UNIT_W = (CORR_UNITS > 1) ? $clog2(CORR_UNITS) : 1;
 
   // job queue
-  logic [TAGW-1:0] job_tag [JOBS];
+  logic [5:0] job_tag [JOBS];
   logic [5:0] job_wr_ptr;
   logic [5:0] job_rd_ptr;
   logic [5:0] job_count;
@@ -43,17 +47,24 @@ module ibecc_corr_pool
 
   // head register
   logic head_valid;
-  logic [TAGW-1:0] head_tag;
+  logic [5:0] head_tag;
   logic head_take;
 
   // dispatch register
   logic disp_valid;
   logic [63:0] disp_syn;
   logic [39:0] disp_era_mask;
-  logic [TAGW-1:0] disp_tag;
+  logic [5:0] disp_tag;
   logic disp_start;
   logic [15:0] check_pins;
   logic [7:0] check_era;
+
+  // error store, one slot per codeword from dispatch to release
+  logic [255:0] err_store [ERR_SLOTS];
+  logic [SLOT_W-1:0] err_alloc;
+  logic [SLOT_W-1:0] err_head;
+  logic [SLOT_W:0] err_count;
+  logic err_room;
 
   // units
   logic [CORR_UNITS-1:0] unit_ready;
@@ -67,12 +78,12 @@ module ibecc_corr_pool
   // result hold per unit
   logic [CORR_UNITS-1:0] hold_valid;
   logic [CORR_UNITS-1:0] hold_uncorr;
-  logic [TAGW-1:0] hold_tag [CORR_UNITS];
-  logic [255:0] hold_err [CORR_UNITS];
+  logic [5:0] hold_tag [CORR_UNITS];
   logic [CORR_UNITS-1:0] hold_grant;
   logic [UNIT_W-1:0] grant_index;
 
-  // Queue every codeword that the erasure path could not settle. The return-buffer credits bound the queue to two codewords a line.
+  // Queue every codeword that the erasure path could not settle. The return-buffer credits bound the queue to two
+  // codewords a line.
   assign job_push = dec_valid & dec_to_unit;
   assign head_take = head_valid & (~disp_valid | disp_start);
   assign job_pop = (job_count != '0) & (~head_valid | head_take);
@@ -142,20 +153,39 @@ module ibecc_corr_pool
     end
   end
 
-  // start the lowest free unit
+  // Start the lowest free unit once an error slot is free. Slots go out in dispatch order, which is the release order.
   assign unit_free = unit_ready & ~hold_valid;
+  assign err_room = (err_count != (SLOT_W + 1)'(ERR_SLOTS));
 
   always_comb begin
     unit_start = '0;
     for (int unit = CORR_UNITS - 1; unit >= 0; unit--) begin
       if (unit_free[unit]) begin
         unit_start = '0;
-        unit_start[unit] = disp_valid;
+        unit_start[unit] = disp_valid & err_room;
       end
     end
   end
 
-  assign disp_start = disp_valid & (|unit_free);
+  assign disp_start = disp_valid & err_room & (|unit_free);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_alloc <= '0;
+      err_head <= '0;
+      err_count <= '0;
+    end else begin
+      if (disp_start) begin
+        err_alloc <= (err_alloc == SLOT_W'(ERR_SLOTS - 1)) ? '0 : err_alloc + 1'b1;
+      end
+      if (err_release) begin
+        err_head <= (err_head == SLOT_W'(ERR_SLOTS - 1)) ? '0 : err_head + 1'b1;
+      end
+      err_count <= err_count + (SLOT_W + 1)'(disp_start) - (SLOT_W + 1)'(err_release);
+    end
+  end
+
+  assign err_data = err_store[err_head];
 
   for (genvar unit = 0; unit < CORR_UNITS; unit++) begin : units
     ibecc_corr_unit #(
@@ -167,14 +197,14 @@ module ibecc_corr_pool
       .ready(unit_ready[unit]),
       .syn(disp_syn),
       .era_mask(disp_era_mask),
-      .tag_in(disp_tag),
+      .tag_in({disp_tag, err_alloc}),
       .done(unit_done[unit]),
       .tag_out(unit_tag[unit]),
       .uncorrectable(unit_uncorr[unit]),
       .err(unit_err[unit])
     );
 
-    // hold the result until the return buffer takes it
+    // hold the outcome until the return buffer takes it
     always_ff @(posedge clk) begin
       if (rst) begin
         hold_valid[unit] <= 1'b0;
@@ -188,13 +218,21 @@ module ibecc_corr_pool
     always_ff @(posedge clk) begin
       if (unit_done[unit]) begin
         hold_uncorr[unit] <= unit_uncorr[unit];
-        hold_tag[unit] <= unit_tag[unit];
-        hold_err[unit] <= unit_err[unit];
+        hold_tag[unit] <= unit_tag[unit][TAGW-1:SLOT_W];
       end
     end
   end
 
-  // one result a cycle, lowest unit first
+  // store error patterns as the units finish
+  always_ff @(posedge clk) begin
+    for (int unit = 0; unit < CORR_UNITS; unit++) begin
+      if (unit_done[unit]) begin
+        err_store[unit_tag[unit][SLOT_W-1:0]] <= unit_err[unit];
+      end
+    end
+  end
+
+  // one outcome a cycle, lowest unit first
   always_comb begin
     hold_grant = '0;
     grant_index = '0;
@@ -211,6 +249,5 @@ module ibecc_corr_pool
   assign res_line = hold_tag[grant_index][5:1];
   assign res_beat = hold_tag[grant_index][0];
   assign res_uncorr = hold_uncorr[grant_index];
-  assign res_err = hold_err[grant_index];
 
 endmodule
