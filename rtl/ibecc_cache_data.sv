@@ -40,15 +40,16 @@ module ibecc_cache_data (
   logic [3:0][127:0] macro_write_data;
   logic [1:0] cw_word_q;
 
-  // Macro w holds word w of every line at row {set, way}. The return side always wins; the issue side waits.
+  // Macro w holds word w of every line at row {set, way}. The return side always wins. A write-back read goes
+  // ahead of a check-word write, which never targets the rows of a victim, so the write-back's slot is not held.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       return_read[w] = cw_rd_req & (cw_rd_word == 2'(w));
       return_write[w] = fill_wr_valid & (fill_wr_half == w[1]);
       return_busy[w] = return_read[w] | return_write[w];
       op_here[w] = op_write_valid & (op_write_word == 2'(w));
-      op_grant[w] = op_here[w] & ~return_busy[w];
       wb_read_grant[w] = wb_read_valid[w] & ~return_busy[w];
+      op_grant[w] = op_here[w] & ~return_busy[w] & ~wb_read_valid[w];
       macro_enable[w] = return_read[w] | (return_write[w] & ~fill_skip[w % 2]) | op_grant[w] | wb_read_grant[w];
       macro_write[w] = return_write[w] | op_grant[w];
       if (return_write[w]) begin
@@ -57,11 +58,11 @@ module ibecc_cache_data (
       end else if (return_read[w]) begin
         macro_address[w] = {cw_rd_set, cw_rd_way};
         macro_write_data[w] = op_write_data;
-      end else if (op_here[w]) begin
-        macro_address[w] = op_write_row;
+      end else if (wb_read_valid[w]) begin
+        macro_address[w] = wb_read_row;
         macro_write_data[w] = op_write_data;
       end else begin
-        macro_address[w] = wb_read_row;
+        macro_address[w] = op_write_row;
         macro_write_data[w] = op_write_data;
       end
     end

@@ -57,18 +57,30 @@ module ibecc_cache_state
   logic [LINES-1:0][3:0] valid_next;
   logic [LINES-1:0][3:0] dirty_next;
   logic [LINES-1:0] fill_next;
+  logic [CACHE_SETS-1:0] lookup_select;
+  logic [LINES-1:0] fill_select;
+  logic [3:0] fill_words;
 
   assign update_line = {update_set, update_way};
   assign fill_line = {fill_set, fill_way};
   assign fill_last = fill_valid & fill_half;
 
-  // read one set
+  // Read one set through a decoded AND-OR select, which maps to far fewer cells than an indexed multiplexer.
   always_comb begin
-    for (int w = 0; w < CACHE_WAYS; w++) begin
-      lookup_allocated[w] = allocated_q[{lookup_set, 2'(w)}];
-      lookup_valid[w] = valid_q[{lookup_set, 2'(w)}];
-      lookup_dirty[w] = dirty_q[{lookup_set, 2'(w)}];
-      lookup_fill[w] = fill_q[{lookup_set, 2'(w)}];
+    for (int s = 0; s < CACHE_SETS; s++) begin
+      lookup_select[s] = lookup_set == 6'(s);
+    end
+    lookup_allocated = '0;
+    lookup_valid = '0;
+    lookup_dirty = '0;
+    lookup_fill = '0;
+    for (int s = 0; s < CACHE_SETS; s++) begin
+      for (int w = 0; w < CACHE_WAYS; w++) begin
+        lookup_allocated[w] = lookup_allocated[w] | (lookup_select[s] & allocated_q[4*s+w]);
+        lookup_valid[w] = lookup_valid[w] | ({4{lookup_select[s]}} & valid_q[4*s+w]);
+        lookup_dirty[w] = lookup_dirty[w] | ({4{lookup_select[s]}} & dirty_q[4*s+w]);
+        lookup_fill[w] = lookup_fill[w] | (lookup_select[s] & fill_q[4*s+w]);
+      end
     end
   end
 
@@ -93,7 +105,15 @@ module ibecc_cache_state
 
   // A fill writes only the words that are not valid, so a word whose WRITE issued before the fill returned keeps
   // the encoder's check word.
-  assign fill_skip = fill_half ? valid_q[fill_line][3:2] : valid_q[fill_line][1:0];
+  always_comb begin
+    fill_words = '0;
+    for (int i = 0; i < LINES; i++) begin
+      fill_select[i] = fill_line == 8'(i);
+      fill_words = fill_words | ({4{fill_select[i]}} & valid_q[i]);
+    end
+  end
+
+  assign fill_skip = fill_half ? fill_words[3:2] : fill_words[1:0];
 
   // decode the updated lines
   assign update_hit = {LINES{update_valid}} & (LINES'(1) << update_line);
@@ -117,15 +137,17 @@ module ibecc_cache_state
   always_ff @(posedge clk) begin
     if (rst) begin
       allocated_q <= '0;
-      valid_q <= '0;
-      dirty_q <= '0;
-      fill_q <= '0;
     end else begin
       allocated_q <= allocated_next;
-      valid_q <= valid_next;
-      dirty_q <= dirty_next;
-      fill_q <= fill_next;
     end
+  end
+
+  // The valid, dirty and fill-pending bits of a line matter only while it is allocated, and an allocation rewrites
+  // all three, so only the allocated bits are reset.
+  always_ff @(posedge clk) begin
+    valid_q <= valid_next;
+    dirty_q <= dirty_next;
+    fill_q <= fill_next;
   end
 
   // Tree pseudo-LRU: bit 0 points at the victim half, bits 1 and 2 at the victim way of each half.

@@ -31,6 +31,8 @@ module ibecc_encode_path
   // write-back reads from the cache
   input  logic wb_fetch_request,
   input  logic [7:0] wb_fetch_line,
+  input  logic [3:0] wb_fetch_dirty,
+  output logic wb_fetch_take,
   output logic wb_fetch_done,
   output logic [3:0] wb_read_valid,
   output logic [7:0] wb_read_row,
@@ -45,6 +47,7 @@ module ibecc_encode_path
   // outstanding check-word writes
   output logic [OP_SLOTS-1:0] op_valid,
   output logic [OP_SLOTS-1:0][9:0] op_line,
+  output logic writes_idle,
   output logic ev_poison,
   output logic [27:0] ev_poison_addr,
   input  logic test_en
@@ -94,14 +97,17 @@ module ibecc_encode_path
   logic [OP_W:0] slot_count_q;
   logic [63:0] poison_mask;
 
-  // write-back fetch
-  logic fetch_active_q;
-  logic [3:0] fetch_captured_q;
-  logic [3:0] fetch_pending_q;
+  // write-back fetch and its word buffer
+  logic fetch_valid_q;
   logic [7:0] fetch_line_q;
-  logic fetch_ready_q;
-  logic wb_push_q;
-  logic pipeline_idle;
+  logic [3:0] fetch_done_q;
+  logic [3:0] fetch_pending_q;
+  logic [3:0] fetch_clk;
+  logic [3:0][127:0] fetch_word_q;
+  logic [3:0] wb_dirty_q;
+  logic wb_stage1_q;
+  logic wb_stage2_q;
+  logic wb_stage3_q;
 
   // follow an issued WRITE through its row reads
   always_ff @(posedge clk) begin
@@ -110,11 +116,17 @@ module ibecc_encode_path
       stage2_valid_q <= 1'b0;
       stage3_valid_q <= 1'b0;
       stage4_valid_q <= 1'b0;
+      wb_stage1_q <= 1'b0;
+      wb_stage2_q <= 1'b0;
+      wb_stage3_q <= 1'b0;
     end else begin
       stage1_valid_q <= issue_write;
       stage2_valid_q <= stage1_valid_q;
       stage3_valid_q <= stage2_valid_q;
       stage4_valid_q <= stage3_valid_q;
+      wb_stage1_q <= issue_wb;
+      wb_stage2_q <= wb_stage1_q;
+      wb_stage3_q <= wb_stage2_q;
     end
   end
 
@@ -133,11 +145,12 @@ module ibecc_encode_path
 
   // Capture rows into the push register, each quarter on its own gated clock. Channel A pin p carries byte p of a
   // beat and channel B pin p byte 16 + p, so each channel's half of a beat is already in pin format. A write-back
-  // fills quarter w with check-line word w.
-  assign push_load[0] = stage2_valid_q | fetch_pending_q[0];
-  assign push_load[1] = stage2_valid_q | fetch_pending_q[1];
-  assign push_load[2] = stage3_valid_q | fetch_pending_q[2];
-  assign push_load[3] = stage3_valid_q | fetch_pending_q[3];
+  // copies its fetched words two cycles after its issue, once a WRITE issued one slot earlier has pushed, and word
+  // w fills quarter w.
+  assign push_load[0] = stage2_valid_q | wb_stage2_q;
+  assign push_load[1] = stage2_valid_q | wb_stage2_q;
+  assign push_load[2] = stage3_valid_q | wb_stage2_q;
+  assign push_load[3] = stage3_valid_q | wb_stage2_q;
   assign push_from_row = stage2_valid_q | stage3_valid_q;
 
   for (genvar q = 0; q < 4; q++) begin : g_push
@@ -151,7 +164,7 @@ module ibecc_encode_path
     logic [127:0] stored_q;
 
     always_ff @(posedge push_clk[q]) begin
-      stored_q <= push_from_row ? row_read_data[128*(q % 2) +: 128] : word_read_data[q];
+      stored_q <= push_from_row ? row_read_data[128*(q % 2) +: 128] : fetch_word_q[q];
     end
 
     assign push_q[q] = stored_q;
@@ -267,62 +280,88 @@ module ibecc_encode_path
     end
   end
 
-  // Fetch write-back words only when no issued WRITE still owes its check word, so the fetch sees it.
-  assign pipeline_idle = ~stage1_valid_q & ~stage2_valid_q & ~stage3_valid_q & ~stage4_valid_q & (slot_count_q == '0);
+  // No check-word write is pending on a victim's rows, because a queued or unwritten WRITE pins its line, so the
+  // words of the oldest queued write-back are fetched as soon as the buffer is free. The next write-back is taken
+  // in the issue cycle, because words read one cycle later land at the edge where the issued one copies the buffer.
+  assign wb_fetch_take = wb_fetch_request & (~fetch_valid_q | issue_wb);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fetch_active_q <= 1'b0;
-      fetch_captured_q <= '0;
+      fetch_valid_q <= 1'b0;
+      fetch_done_q <= '0;
       fetch_pending_q <= '0;
-      fetch_ready_q <= 1'b0;
-      wb_push_q <= 1'b0;
     end else begin
-      wb_push_q <= issue_wb;
       fetch_pending_q <= wb_read_grant;
-      if (issue_wb) begin
-        fetch_ready_q <= 1'b0;
-      end else if (fetch_active_q & (&(fetch_captured_q | fetch_pending_q))) begin
-        fetch_active_q <= 1'b0;
-        fetch_ready_q <= 1'b1;
-      end else if (wb_fetch_request & ~fetch_active_q & ~fetch_ready_q & pipeline_idle) begin
-        fetch_active_q <= 1'b1;
-        fetch_captured_q <= '0;
-      end
-      if (fetch_active_q) begin
-        fetch_captured_q <= fetch_captured_q | fetch_pending_q;
+      if (wb_fetch_take) begin
+        fetch_valid_q <= 1'b1;
+        fetch_done_q <= ~wb_fetch_dirty;
+      end else if (issue_wb) begin
+        fetch_valid_q <= 1'b0;
+        fetch_done_q <= '0;
+      end else begin
+        fetch_done_q <= fetch_done_q | wb_read_grant;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wb_fetch_request & ~fetch_active_q) begin
+    if (wb_fetch_take) begin
       fetch_line_q <= wb_fetch_line;
     end
   end
 
-  assign wb_read_valid = {4{fetch_active_q}} & ~fetch_captured_q & ~fetch_pending_q;
+  // Read only the dirty words; clean ones are masked on the pins.
+  assign wb_read_valid = {4{fetch_valid_q}} & ~fetch_done_q;
   assign wb_read_row = fetch_line_q;
-  assign wb_fetch_done = fetch_ready_q;
+  assign wb_fetch_done = fetch_valid_q & (&fetch_done_q);
 
-  // Mask the cycles of clean words: word w of a check line lies in cycle w / 2 on channel w % 2.
+  // hold fetched words, each on its own gated clock
+  for (genvar w = 0; w < 4; w++) begin : g_fetch
+    ibecc_clock_gate u_clock_gate (
+      .clk(clk),
+      .en(fetch_pending_q[w]),
+      .test_en(test_en),
+      .gclk(fetch_clk[w])
+    );
+
+    logic [127:0] stored_q;
+
+    always_ff @(posedge fetch_clk[w]) begin
+      stored_q <= word_read_data[w];
+    end
+
+    assign fetch_word_q[w] = stored_q;
+  end
+
+  // Mask the cycles of clean words: word w of a check line lies in cycle w / 2 on channel w % 2. The mask is loaded
+  // with the push register, so it stays with its own push.
+  always_ff @(posedge clk) begin
+    if (issue_wb) begin
+      wb_dirty_q <= issue_dirty;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       mask_a_q <= '0;
       mask_b_q <= '0;
-    end else if (issue_wb) begin
-      mask_a_q <= {~issue_dirty[2], ~issue_dirty[0]};
-      mask_b_q <= {~issue_dirty[3], ~issue_dirty[1]};
-    end else if (issue_write) begin
+    end else if (wb_stage2_q) begin
+      mask_a_q <= {~wb_dirty_q[2], ~wb_dirty_q[0]};
+      mask_b_q <= {~wb_dirty_q[3], ~wb_dirty_q[1]};
+    end else if (stage3_valid_q) begin
       mask_a_q <= '0;
       mask_b_q <= '0;
     end
   end
 
-  assign wq_push_valid = stage4_valid_q | wb_push_q;
+  // push both halves of a WRITE or write-back 4 or 3 cycles after its issue, so pushes keep slot order
+  assign wq_push_valid = stage4_valid_q | wb_stage3_q;
   assign wq_a_push_data = {push_a1, push_a0};
   assign wq_b_push_data = {push_b1, push_b0};
   assign wq_a_push_mask = mask_a_q;
   assign wq_b_push_mask = mask_b_q;
+
+  // report an empty write pipeline to the flush
+  assign writes_idle = ~stage1_valid_q & ~stage2_valid_q & ~stage3_valid_q & ~stage4_valid_q & (slot_count_q == '0);
 
 endmodule

@@ -7,8 +7,10 @@ module ibecc_flush
   input  logic rst,
   input  logic flush_start,
   input  logic drain_idle,
+  input  logic writes_idle,
   input  logic queue_empty,
   input  logic lookup_idle,
+  input  logic slot_idle,
   input  logic [CACHE_SETS*CACHE_WAYS-1:0] line_dirty,
   output logic walk_valid,
   output logic [7:0] walk_line,
@@ -36,7 +38,9 @@ module ibecc_flush
   assign dirty_here = line_dirty[line_q];
   assign last_line = line_q == 8'hFF;
 
-  // Wait until every buffered write has issued and set its dirty bits, then visit every line once.
+  // Wait until every buffered write has issued and written its check word, then visit every line once. Write-back
+  // words are fetched without waiting for check-word writes, so the walk must not start earlier. The flush ends
+  // once both sequencers have accepted the last slot, so that their idle flags cover its data.
   always_ff @(posedge clk) begin
     if (rst) begin
       state_q <= FLUSH_IDLE;
@@ -54,7 +58,7 @@ module ibecc_flush
         FLUSH_DRAIN: begin
           line_q <= '0;
           inflight_q <= 1'b0;
-          if (drain_idle) begin
+          if (drain_idle & writes_idle) begin
             state_q <= FLUSH_WALK;
           end
         end
@@ -79,7 +83,7 @@ module ibecc_flush
           end
         end
         default: begin
-          if (queue_empty & lookup_idle) begin
+          if (queue_empty & lookup_idle & slot_idle) begin
             state_q <= FLUSH_IDLE;
             ev_flush_done <= 1'b1;
           end

@@ -163,11 +163,13 @@ module ibecc_issue
   logic [SCHED_DEPTH-1:0] queue_pin_valid;
   logic [SCHED_DEPTH-1:0][7:0] queue_pin_line;
   logic tracker_room;
-  logic [27:0] head_line;
+  logic [27:0] order_line;
   logic r1_block;
   logic op_room;
   logic wb_fetch_request;
   logic [7:0] wb_fetch_line;
+  logic [3:0] wb_fetch_dirty;
+  logic wb_fetch_take;
   logic wb_fetch_done;
   logic issue_read;
   logic issue_fill;
@@ -197,6 +199,7 @@ module ibecc_issue
   logic [7:0] wb_read_row;
   logic [3:0] wb_read_grant;
   logic [3:0][127:0] word_read_data;
+  logic writes_idle;
 
   // Issue nothing before the start-up drain, both lanes and the first enable. Later disables only close the port,
   // so accepted work and a flush still complete.
@@ -389,7 +392,7 @@ module ibecc_issue
     .seq_b_addr(seq_b_addr),
     .rb_credit_return(rb_credit_return),
     .tracker_room(tracker_room),
-    .head_line(head_line),
+    .order_line(order_line),
     .r1_block(r1_block),
     .wq_a_free(wq_a_free),
     .wq_b_free(wq_b_free),
@@ -400,6 +403,8 @@ module ibecc_issue
     .head_entry(head_entry),
     .wb_fetch_request(wb_fetch_request),
     .wb_fetch_line(wb_fetch_line),
+    .wb_fetch_dirty(wb_fetch_dirty),
+    .wb_fetch_take(wb_fetch_take),
     .wb_fetch_done(wb_fetch_done),
     .issue_read(issue_read),
     .issue_fill(issue_fill),
@@ -451,7 +456,7 @@ module ibecc_issue
     .trk_id(trk_id),
     .trk_pop(trk_pop),
     .op_valid(op_valid),
-    .write_line(head_line),
+    .write_line(order_line),
     .r1_block(r1_block),
     .pin_valid(tracker_pin_valid),
     .pin_line(tracker_pin_line),
@@ -483,6 +488,8 @@ module ibecc_issue
     .op_write_grant(op_write_grant),
     .wb_fetch_request(wb_fetch_request),
     .wb_fetch_line(wb_fetch_line),
+    .wb_fetch_dirty(wb_fetch_dirty),
+    .wb_fetch_take(wb_fetch_take),
     .wb_fetch_done(wb_fetch_done),
     .wb_read_valid(wb_read_valid),
     .wb_read_row(wb_read_row),
@@ -495,6 +502,7 @@ module ibecc_issue
     .wq_b_push_mask(wq_b_push_mask),
     .op_valid(op_valid),
     .op_line(op_line),
+    .writes_idle(writes_idle),
     .ev_poison(ev_poison),
     .ev_poison_addr(ev_poison_addr),
     .test_en(test_mode)
@@ -530,8 +538,10 @@ module ibecc_issue
     .rst(rst),
     .flush_start(flush_start),
     .drain_idle(drain_idle),
+    .writes_idle(writes_idle),
     .queue_empty(queue_empty),
     .lookup_idle(lookup_idle),
+    .slot_idle(~seq_a_valid & ~seq_b_valid),
     .line_dirty(line_dirty),
     .walk_valid(walk_valid),
     .walk_line(walk_line),

@@ -77,7 +77,6 @@ module ibecc_lookup
   localparam logic [1:0] SOURCE_WALK = 2'd3;
 
   // arbitration
-  logic phase_q;
   logic [1:0] last_source_q;
   logic [3:0] inflight;
   logic room;
@@ -212,9 +211,10 @@ module ibecc_lookup
     end
   end
 
-  // Start a lookup every other cycle, so tag reads and allocation writes of the tag macros alternate. A lookup
-  // that must retry squashes the one behind it, so no selection is made in that cycle.
-  assign select_fire = ~phase_q & select_any & room & ~(decide_valid_q & decide_retry_q);
+  // Start a lookup at most every other cycle. A lookup started three cycles earlier writes its allocated tag in
+  // the cycle in which this one would read the tags, so no lookup starts then either. A lookup that must retry
+  // squashes the one behind it, so no selection is made in that cycle.
+  assign select_fire = ~select_valid_q & ~compare_valid_q & select_any & room & ~(decide_valid_q & decide_retry_q);
   assign read_take = select_fire & (select_source == SOURCE_READ);
   assign old_take = select_fire & (select_source == SOURCE_OLD);
   assign ready_take = select_fire & (select_source == SOURCE_READY);
@@ -223,11 +223,9 @@ module ibecc_lookup
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase_q <= 1'b0;
       last_source_q <= SOURCE_READY;
       select_valid_q <= 1'b0;
     end else begin
-      phase_q <= ~phase_q;
       select_valid_q <= select_fire;
       if (select_fire & (select_source != SOURCE_WALK)) begin
         last_source_q <= select_source;
@@ -268,7 +266,7 @@ module ibecc_lookup
     end
   end
 
-  // read the tags of the set; allocation writes use the other phase
+  // read the tags of the set; the start rule keeps allocation writes off the read cycles
   for (genvar w = 0; w < CACHE_WAYS; w++) begin : g_tag
     ibecc_ram_chk_tag u_tag (
       .clk(clk),

@@ -39,7 +39,7 @@ module ibecc_sched
   // resources
   input  logic rb_credit_return,
   input  logic tracker_room,
-  output logic [27:0] head_line,
+  output logic [27:0] order_line,
   input  logic r1_block,
   input  logic [3:0] wq_a_free,
   input  logic [3:0] wq_b_free,
@@ -51,6 +51,8 @@ module ibecc_sched
   // write-back data
   output logic wb_fetch_request,
   output logic [7:0] wb_fetch_line,
+  output logic [3:0] wb_fetch_dirty,
+  input  logic wb_fetch_take,
   input  logic wb_fetch_done,
   // issued slot
   output logic issue_read,
@@ -89,7 +91,9 @@ module ibecc_sched
   logic [INDEX_W-1:0] head_q;
   logic [INDEX_W-1:0] tail_q;
   logic [INDEX_W:0] count_q;
-  logic head_stable_q;
+  logic [INDEX_W-1:0] fetch_q;
+  logic [INDEX_W:0] fetch_count_q;
+  logic fetch_pass;
   logic wb_done_q;
   logic fill_done_q;
 
@@ -99,6 +103,7 @@ module ibecc_sched
   logic head_main;
   logic head_write_kind;
   logic [5:0] head_set;
+  logic [27:0] head_line;
   logic kind_wb;
   logic kind_fill;
   logic kind_read;
@@ -140,14 +145,12 @@ module ibecc_sched
             line_q[i], merge_q[i], entry_q[i], id_q[i]} = stored_q;
   end
 
-  // The head is held for one cycle after it changes, so that the registered R1 check matches it.
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= '0;
       head_q <= '0;
       tail_q <= '0;
       count_q <= '0;
-      head_stable_q <= 1'b0;
       wb_done_q <= 1'b0;
       fill_done_q <= 1'b0;
     end else begin
@@ -160,7 +163,6 @@ module ibecc_sched
         head_q <= head_q + 1'b1;
       end
       count_q <= count_q + (INDEX_W + 1)'(push_valid) - (INDEX_W + 1)'(pop);
-      head_stable_q <= ~pop & ~(push_valid & (count_q == '0));
       if (pop) begin
         wb_done_q <= 1'b0;
         fill_done_q <= 1'b0;
@@ -195,6 +197,10 @@ module ibecc_sched
   assign head_set = set_q[head_q];
   assign head_line = line_q[head_q];
 
+  // The R1 check is registered, so it looks at the entry that a push into an empty queue makes the head. After a
+  // pop the next slot waits for the sequencers at least one cycle, which covers the new head.
+  assign order_line = (count_q == '0) ? push_line : head_line;
+
   assign head_write = head_valid & head_main & head_write_kind;
   assign head_entry = entry_q[head_q];
 
@@ -222,12 +228,28 @@ module ibecc_sched
     end
   end
 
-  assign fire = started & slot_free & head_valid & head_stable_q & kind_ok;
+  assign fire = started & slot_free & head_valid & kind_ok;
   assign pop = fire & last;
 
-  // fetch write-back words ahead of the slot
-  assign wb_fetch_request = head_valid & kind_wb;
-  assign wb_fetch_line = {head_set, way_q[head_q]};
+  // Walk the queue ahead of the head and hand each write-back to the fetch in queue order. Entries without one are
+  // passed at one a cycle, and slots issue at most every other cycle, so the walk never falls behind the head.
+  assign wb_fetch_request = (fetch_count_q != '0) & wb_q[fetch_q];
+  assign wb_fetch_line = {set_q[fetch_q], way_q[fetch_q]};
+  assign wb_fetch_dirty = wb_dirty_q[fetch_q];
+  assign fetch_pass = (fetch_count_q != '0) & (~wb_q[fetch_q] | wb_fetch_take);
+
+  // count the entries that the walk has not passed yet
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_q <= '0;
+      fetch_count_q <= '0;
+    end else begin
+      if (fetch_pass) begin
+        fetch_q <= fetch_q + 1'b1;
+      end
+      fetch_count_q <= fetch_count_q + (INDEX_W + 1)'(push_valid) - (INDEX_W + 1)'(fetch_pass);
+    end
+  end
 
   // slot address
   always_comb begin

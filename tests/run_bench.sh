@@ -4,7 +4,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb/bench
+# BENCH_BUILD picks another build folder, so that runs can go side by side
+build_root=${BENCH_BUILD:-build/tb}
+build=$build_root/bench
 
 # take the sources and runs from design.json, packages first otherwise
 if [ -f design.json ]; then
@@ -28,20 +30,20 @@ fi
 
 # check the reference model against its known answers first
 echo "run_bench: building the reference model self-test"
-mkdir -p build/tb/selftest
+mkdir -p "$build_root"/selftest
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ibecc_ref_selftest_tb \
-    -Mdir build/tb/selftest rtl/ibecc_pkg.sv model/ref/ibecc_ref_gf_pkg.sv model/ref/ibecc_ref_rs_pkg.sv \
+    -Mdir "$build_root"/selftest rtl/ibecc_pkg.sv model/ref/ibecc_ref_gf_pkg.sv model/ref/ibecc_ref_rs_pkg.sv \
     model/ref/ibecc_ref_map_pkg.sv model/ref/ibecc_ref_memory_pkg.sv tb/ibecc_ref_selftest_tb.sv \
-    > build/tb/selftest/build.log 2>&1; then
-  grep -E '%Error|error:' build/tb/selftest/build.log | head -20
-  echo "run_bench: self-test build failed, see build/tb/selftest/build.log"
+    > "$build_root"/selftest/build.log 2>&1; then
+  grep -E '%Error|error:' "$build_root"/selftest/build.log | head -20
+  echo "run_bench: self-test build failed, see $build_root/selftest/build.log"
   exit 1
 fi
-build/tb/selftest/Vibecc_ref_selftest_tb > build/tb/selftest/run.log 2>&1
-selftest=$(grep -E '^SELFTEST (PASS|FAIL)' build/tb/selftest/run.log | tail -n 1)
+"$build_root"/selftest/Vibecc_ref_selftest_tb > "$build_root"/selftest/run.log 2>&1
+selftest=$(grep -E '^SELFTEST (PASS|FAIL)' "$build_root"/selftest/run.log | tail -n 1)
 echo "run_bench: reference model self-test: ${selftest:-no verdict}"
 if [ "$selftest" != "SELFTEST PASS" ]; then
-  grep 'SELFTEST FAIL' build/tb/selftest/run.log | head -10
+  grep 'SELFTEST FAIL' "$build_root"/selftest/run.log | head -10
   exit 1
 fi
 

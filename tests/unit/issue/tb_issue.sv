@@ -914,6 +914,20 @@ module tb_issue;
     end
   end
 
+  // Once a flush is reported done, no slot may still wait for a channel and none may follow.
+  logic flush_quiet = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst && (ev_flush_done || flush_quiet) && (seq_a_valid || seq_b_valid)) begin
+      $display("FAIL cycle %0d: slot still offered after the flush finished", cycle);
+      errors++;
+    end
+    if (!rst && ev_flush_done && flush_busy) begin
+      $display("FAIL cycle %0d: flush done while still busy", cycle);
+      errors++;
+    end
+  end
+
   // ------------------------------------------------------------------
   // event trace with +trace
 
@@ -950,6 +964,9 @@ module tb_issue;
       if (u_issue.update_valid) begin
         $display("  %0d lookup set=%0d way=%0d allocate=%0d fill=%0d clear=%0d", cycle, u_issue.update_set,
                  u_issue.update_way, u_issue.update_allocate, u_issue.update_fill, u_issue.update_clear_dirty);
+      end
+      if (ev_flush_done) begin
+        $display("  %0d flush done, valid A %0d B %0d", cycle, seq_a_valid, seq_b_valid);
       end
       if (u_issue.push_valid) begin
         $display("  %0d queue wb=%0d fill=%0d main=%0d write=%0d line=%h entry=%0d", cycle, u_issue.push_wb,
@@ -1058,6 +1075,10 @@ module tb_issue;
   longint read_accept;
   logic ready_low_seen;
   int random_requests;
+  int stream_slots;
+  int stream_late;
+  longint stream_first;
+  longint stream_last;
 
   initial begin
     $display("- tb_issue: reset");
@@ -1189,6 +1210,42 @@ module tb_issue;
     end
     wait_quiet("eviction read back");
 
+    // read stream through new check lines, each evicting a dirty one
+    $display("- read stream evicting dirty lines");
+    for (int k = 0; k < 256; k++) begin
+      send_write(28'h1_0000 + 28'(4 * k), random_line(), '1);
+    end
+    wait_quiet("dirty lines");
+    wb_before = slot_count[KIND_WB];
+    start = cycle;
+    for (int k = 0; k < 1024; k++) begin
+      send_read(28'h2_0000 + 28'(k));
+    end
+    wait_quiet("evicting reads");
+    stream_slots = 0;
+    stream_late = 0;
+    stream_first = -1;
+    stream_last = 0;
+    foreach (slots[i]) begin
+      if (slots[i].offered >= start) begin
+        stream_slots++;
+        if (stream_slots == 16) begin
+          stream_first = slots[i].offered;
+        end
+        if (stream_slots > 16) begin
+          stream_last = slots[i].offered;
+          if (slots[i].kind == KIND_WB && slots[i].offered - slots[i-1].offered > 2) begin
+            stream_late++;
+          end
+        end
+      end
+    end
+    $display("- %0d slots with %0d WB, %0.3f cycles a slot after the first 16, %0d WB slots late", stream_slots,
+             slot_count[KIND_WB] - wb_before, real'(stream_last - stream_first) / (stream_slots - 16), stream_late);
+    expect_true(slot_count[KIND_WB] - wb_before >= 192, "read stream evicted too few dirty lines");
+    expect_true(stream_late == 0, $sformatf("%0d WB slots offered later than two cycles after the previous slot",
+                stream_late));
+
     // poisoned merge
     $display("- partial write onto an uncorrectable line");
     line = 28'h700;
@@ -1241,6 +1298,8 @@ module tb_issue;
 
     // flush in the middle of writes: every dirty check word reaches DRAM
     $display("- flush during traffic");
+    // dirty a line of the last set, so the walk ends right after its write-back
+    send_write(28'h30FC, random_line(), '1);
     for (int k = 0; k < 16; k++) begin
       send_write(28'h3000 + 28'(k * 5), random_line(), (k % 3 == 0) ? 64'h0F0F_0000_FFFF_00F0 : '1);
       send_read(28'h3100 + 28'(k));
@@ -1253,6 +1312,8 @@ module tb_issue;
     @(negedge clk);
     flush_start = 1'b0;
     request_gap = 100;
+    // keep channel B mostly not ready, so the last write-back waits for it
+    ready_mode_b = 2;
     ready_low_seen = 1'b1;
     while (!ev_flush_done) begin
       @(posedge clk);
@@ -1267,8 +1328,11 @@ module tb_issue;
     expect_true(ready_low_seen, "core port accepted a request during the flush");
     expect_true(u_issue.u_cache_state.line_dirty == '0, "dirty lines left after the flush");
     $display("- flush wrote back %0d lines in %0d cycles", slot_count[KIND_WB] - wb_before, cycle - start);
+    flush_quiet = 1'b1;
     wait_cycles(WRITE_LAT + 10);
     check_dram_consistent("flush");
+    flush_quiet = 1'b0;
+    ready_mode_b = 0;
     request_gap = 0;
     wait_quiet("after flush");
 
