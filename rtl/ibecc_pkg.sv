@@ -14,7 +14,7 @@ package ibecc_pkg;
   localparam int CODE_SYMBOLS = 40;
 
   // unit sizes
-  localparam int CORR_UNITS = 2;
+  localparam int CORR_UNITS = 1;
   localparam int RB_LINES = 24;
   localparam int WMB_ENTRIES = 64;
   localparam int SCHED_DEPTH = 16;
