@@ -6,12 +6,14 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who had only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets, and rows R1 to R15 are their findings.
 The revised design was reviewed again, and rows S1 to S6 are the findings of
-that second review. Every fix is part of the specification or the interface
-document.
+that second review. Rows M1 and M2 are the counterexamples of the protocol
+models (specification, section *Protocol models*). Every fix is part of the
+specification or the interface document.
 
-The last column names the testbench run (``+test=NAME``) and check, or the
-flow run, that covers each case. A row stays "planned" until that run has
-passed.
+The column "covered by" names the testbench run (``+test=NAME``) and its
+checks, or the flow run, that covers each case. The status is "passes" when
+that testbench run passes, "done" when the flow run is recorded in runs/, and
+"open" while the flow has not reached the step.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +32,10 @@ passed.
      - serious
      - A write slot waits until every older read of its line has read its
        check word.
-     - ``+test=ordering``, read then write of one line, data differing in 1
-       to 4 and in more than 4 symbols
-     - planned
+     - ``+test=ordering``, read then write of one line with data differing
+       in 1, 2, 3, 4, 5, 8, 32 and 64 symbols, full and partial, checks
+       ``read_data``, ``read_status`` and ``dram_check_word``
+     - passes
    * - R2
      - Valid and dirty bits kept in the single-port tag macros were updated
        from stale copies. Two writes to words 0 and 1 of one check line left
@@ -40,9 +43,10 @@ passed.
      - serious
      - Per-word valid, dirty and fill-pending state in flops. The tag macro is
        written only at allocation.
-     - ``+test=ordering``, writes to all four words of a check line, eviction,
-       read-back
-     - planned
+     - ``+test=ordering``, checks ``write_back_all_words`` (dirty words
+       1111), ``write_back_mask`` (0101, and DMI all or nothing in each
+       cycle) and ``dram_check_line`` after a flush
+     - passes
    * - R3
      - Four streaming reads of lines sharing one uncached check line each
        issued a fill, which cut the data rate while the PHY rate still looked
@@ -50,8 +54,9 @@ passed.
      - serious
      - A fill-pending bit per cached line, and the workload run also reports
        the data rate at the core port.
-     - ``+test=workload``, read stream from a cold cache, fill count
-     - planned
+     - ``+test=ordering`` and ``+test=workload``, check
+       ``fill_once_per_check_line``
+     - passes
    * - R4
      - Sixteen return-buffer lines cover 32 cycles, but the loop from issue to
        the core port is about 48, so a stream of reads reached only 19 to 29
@@ -59,8 +64,9 @@ passed.
      - serious
      - 24 return-buffer lines, with the sequencers' 36-cycle read bound stated
        at the ports.
-     - ``+test=workload``, read-only phase at the stated latency
-     - planned
+     - ``+test=workload``, ``phy_bytes_per_cycle`` over a window of at least
+       4,000 cycles
+     - passes
    * - R5
      - Sequencer A accepted a write slot at t and B at t+3, but both halves
        were driven one write latency after issue, so B wrote the wrong data.
@@ -69,9 +75,12 @@ passed.
      - moderate
      - A write-data queue per channel, released by that channel's own
        acceptance and the write latency.
-     - ``+test=stalls``, independent random ready stalls on both sequencers
-       during writes, with read-back
-     - planned
+     - ``+test=stalls`` and ``+test=random`` (seeds 1 to 3), checks
+       ``write_latency``, ``dram_data_line``, ``slot_pairing``,
+       ``slot_after_accept`` and ``command_spacing``, with ready stalls of
+       25% and 10%, holds of 22 to 30 cycles and read latencies 2 cycles
+       apart
+     - passes
    * - R6
      - After rst_n the tag macros held stale rows. The first lookup made the
        sequencer valids unknown in a four-state simulation, and stale dirty
@@ -79,9 +88,10 @@ passed.
      - serious
      - Cache state in flops, reset by rst_n. The core port stays closed until
        firmware sets CTRL.enable, and firmware flushes before a planned reset.
-     - ``+test=resets``, request in the first cycle after rst_n, rst_n in
-       mid-traffic, and the four-state reset simulation
-     - planned
+     - ``+test=resets`` and ``+test=regs``, checks
+       ``accept_before_enable``, ``issue_before_enable``, ``slot_address``,
+       ``port_in_reset`` and ``four_state_outputs``
+     - passes
    * - R7
      - With rst_n released before PHY training, the FIFO write pointers
        (synchronous reset) kept random values until rclk started, so the core
@@ -89,9 +99,9 @@ passed.
      - serious
      - Asynchronous-reset write pointers and a lane-ready flag. The core side
        treats a channel's FIFOs as empty until the flag arrives.
-     - ``+test=resets``, rclk held stopped through the release and started
-       later
-     - planned
+     - ``+test=resets``, checks ``read_before_lane_ready`` and
+       ``drain_with_rclk_stopped``
+     - passes
    * - R8
      - rst_n in mid-traffic cleared the read tracker, but reads already
        accepted by the sequencers still returned data, so every later read was
@@ -99,8 +109,10 @@ passed.
      - serious
      - seq_a_idle and seq_b_idle inputs. After rst_n nothing issues and PHY
        read data is discarded until both are idle and the FIFOs are empty.
-     - ``+test=resets``, rst_n in mid-traffic with reads still returning
-     - planned
+     - ``+test=resets``, rst_n with 7 and 6 commands in flight and a
+       half-taken slot, checks ``issue_after_reset`` and
+       ``register_during_rst_n``
+     - passes
    * - R9
      - A partial write merged into a line whose other codeword was
        uncorrectable re-encoded the bad data as clean, so later reads returned
@@ -108,17 +120,17 @@ passed.
      - serious
      - The line is written with the poison pattern, the error is logged, and
        the write is acknowledged with status 2.
-     - ``+test=errors``, partial write onto a line with 5 symbol errors in the
-       other codeword, then a read
-     - planned
+     - ``+test=errors``, ``write_ack_status`` of 2, ``read_status`` of 2 on
+       both beats, the error log and the poisoned check word in DRAM
+     - passes
    * - R10
      - With read DBI on, one DMI bit error inverted a bit in eight symbols of a
        codeword, and a stuck DMI pin made every line uncorrectable.
      - serious
      - Read DBI is not used, and the read DMI inputs are left unread. No test
        is needed because the function is removed.
-     - none
-     - n/a
+     - every run, each of which drives random read DMI
+     - passes
    * - R11
      - A scan flop's clock-to-output (97 ps at SS) against the wclk gate's
        31 ps put the write data 66 ps after wclk, and 102 ps with OCV and
@@ -126,8 +138,9 @@ passed.
      - serious
      - A matched delay after each wclk clock gate, sized at layout for both
        corners.
-     - port report per lane and corner, sign-off timing at SS and FF
-     - planned
+     - port report per lane and corner, and sign-off timing after the clock
+       tree
+     - open
    * - R12
      - With one pin marked failed, nearly every codeword had non-zero
        syndromes and went to the 12-cycle correction units, which gave 5.3
@@ -135,9 +148,9 @@ passed.
      - serious
      - A full-rate erasure path repairs codewords whose only errors are on
        the marked pin. Only the rest go to the correction units.
-     - ``+test=workload``, one marked pin, with and without added random
-       errors
-     - planned
+     - ``+test=errors``, ``marked_pin_bytes_per_cycle`` with one stuck pin
+       marked, 31.95 bytes per cycle
+     - passes
    * - R13
      - The plan put the FIFO storage on a later rclk branch than the capture
        flops, which makes hold worse, about -49 ps at SS on every capture
@@ -146,15 +159,16 @@ passed.
      - The FIFO is written on the falling edge of rclk, which gives the path
        half a cycle of hold margin.
      - sign-off hold at SS and FF on the rclk domains after the clock tree
-     - planned
+     - open
    * - R14
      - The cell estimate left out hold repair at about 1,400 macro inputs
        (55 ps of hold with the derate) and the clock trees.
      - moderate
      - Both are carried in the estimate, and the macro channels are sized for
        the hold buffers.
-     - cell and buffer counts after clock tree and repair, recorded in runs/
-     - planned
+     - cell and buffer counts after the clock tree and repair, recorded in
+       runs/
+     - open
    * - R15
      - Sizing for the nearest 50,000 instances picks one correction unit and
        halves the correction capacity.
@@ -162,9 +176,10 @@ passed.
      - Kept, because the requirements ask for it. The erasure path (R12)
        removes the cost of a marked pin, so one unit still serves random
        errors.
-     - first synthesis for each CORR_UNITS value, recorded with the choice in
-       runs/
-     - planned
+     - run03, synthesis for each correction-unit count: 122,802 cells with
+       one unit, 135,364 with two, 146,081 with three and 160,656 with four.
+       One unit was chosen.
+     - done
    * - S1
      - The core sends a partial write W0 of line L, a read R of L and a write
        W1 of L. R waits for W0's write-merge entry, which stays open while its
@@ -176,9 +191,9 @@ passed.
      - A read that hits an open write-merge entry waits at the core port, with
        core_req_ready at 0, until the entry's write has issued. W1 is then
        not accepted before the entry has issued.
-     - ``+test=ordering``, partial write, read and write of one line while
-       the old line is outstanding, the read returning only the first write
-     - planned
+     - ``+test=ordering``, partial write, read and write of one line with
+       the old line held 45 cycles
+     - passes
    * - S2
      - After reset every set allocates the same way first. Reads of lines 0,
        4, 8 and so on each need a new check line in the next set, so the PHY
@@ -191,9 +206,10 @@ passed.
      - The cache data is banked by word. Macro w holds word w of every line
        at row {set, way}, a fill writes two macros a cycle and a write-back
        reads all four at once.
-     - ``+test=workload``, reads four lines apart from a cold cache, with the
-       FIFO occupancy check
-     - planned
+     - ``+test=workload``, reads four lines apart from a cold cache. An
+       overflow shows as wrong data or status, because the FIFO occupancy is
+       not visible at the ports.
+     - passes
    * - S3
      - Nothing bounded the skew between the channels. With read latencies of
        20 cycles on A and 36 on B, both within the 36-cycle bound, and a read
@@ -205,9 +221,9 @@ passed.
        previous one, the interface limits the difference between the
        channels' read latencies to 2 cycles, and the FIFOs are sized for that
        difference plus the crossing.
-     - ``+test=stalls``, one sequencer holding ready low for 20 cycles and
-       latencies 2 cycles apart, with the FIFO occupancy check
-     - planned
+     - as R5, ``+test=stalls`` and ``+test=random``, with holds of 22 to 30
+       cycles and read latencies 2 cycles apart
+     - passes
    * - S4
      - Read capture needs rclk edges before and after the data, but rclk could
        be stopped then. If rclk is stopped when rst_n ends, its first edges
@@ -219,9 +235,10 @@ passed.
      - The interface requires rclk to run whenever read data can arrive and
        for at least 8 cycles after it. No read or fill issues until both
        synchronized lane-ready flags are set.
-     - ``+test=resets``, rclk started late after rst_n with reads waiting,
-       and rclk stopped 8 cycles after the last read data
-     - planned
+     - ``+test=resets``, checks ``read_before_lane_ready`` and
+       ``drain_with_rclk_stopped``. Reads must finish with rclk stopped 8
+       cycles after the last data.
+     - passes
    * - S5
      - With a write latency of 12 and a write every two cycles, at least 6
        half-lines per channel wait for their data cycles, but the write-data
@@ -231,9 +248,10 @@ passed.
      - serious
      - WRITE_LAT is limited to 6 to 12, the queues hold 8 half-lines per
        channel, and their flops are carried in the cell estimate.
-     - ``+test=workload``, full-rate writes at WRITE_LAT 12, and
-       ``+test=regs``, WRITE_LAT written outside 6 to 12
-     - planned
+     - ``+test=workload``, full writes at WRITE_LAT 12. ``+test=regs``,
+       check ``write_latency_range``. ``+test=stalls``, WRITE_LAT 12 and
+       then 6.
+     - passes
    * - S6
      - A partial write of line L is followed by 16 reads of L. The reads fill
        the 16-entry scheduler queue while they wait for the write-merge entry,
@@ -242,10 +260,32 @@ passed.
      - serious
      - Reads that hit an open write-merge entry wait at the core port and
        never inside the queue, as for S1.
-     - ``+test=ordering``, partial write then 16 reads of one line, with the
-       old line delayed
-     - planned
+     - ``+test=ordering``, 16 reads behind a partial write of one line, with
+       the old line held 45 cycles
+     - passes
+   * - M1
+     - The message model flushed while an acknowledged full write still sat
+       in the write-merge buffer, and a reset then lost it. The walker could
+       also pass a check line that a queued WRITE dirtied afterwards.
+     - serious
+     - The walk starts once the write-merge buffer is empty, every buffered
+       write has issued and every check-word write is done. flush_busy falls
+       once both channels have accepted the last write-back.
+     - ``+test=ordering``, "flush with writes in flight", check
+       ``flush_writes_in_flight``
+     - passes
+   * - M2
+     - In the lookup model a write-back's cache read waited behind an older
+       WRITE's check-word write, both halves of a fill and a READ's
+       check-word read, so its data reached the write-data queues too late
+       for a channel that accepts in the issue cycle.
+     - serious
+     - A write-back fetches its dirty words into a four-word buffer as soon
+       as it is queued, ahead of pending check-word writes, and its slot is
+       offered only once the words are in the buffer.
+     - ``+test=ordering``, "write-back read collision"
+     - passes
 
-The cases S1 to S6 were found by reading the plan and the requirements
-alone, and none of them has been run. The tests in their last column are
-planned, and each is recorded here as it lands.
+All ten runs of the testbench pass: workload, latency, errors, ordering,
+stalls, resets, regs, and random with seeds 1, 2 and 3. R11, R13 and R14
+stay open until the flow has built the clock tree and run repair.

@@ -149,16 +149,17 @@ Physical integration
 Outline and pins
 ----------------
 
-The outline is 3:2 with the long edge south. Its size follows from the first
-synthesis at 56% utilization and is to be measured. Pins lie on M5 on the
-north and south edges and on M4 on the east and west edges, and their exact
-positions are given by the LEF abstract.
+The outline is 3:2 with the long edge south. The floorplan derives its size
+from the synthesized area at 56% utilization (specification, section *Area
+and outline*), and the first floorplan (run02) gives a die of 329.0 x 219.2
+um. Pins lie on M5 on the north and south edges and on M4 on the east and
+west edges, and their exact positions are given by the LEF abstract.
 
 =====  ===========================================================================
 edge   ports
 =====  ===========================================================================
-north  clk_core at the centre, core_req_* and core_wr_* on the west half,
-       core_rd_* and core_wack_* on the east half
+north  clk_core and rst_n at the centre, core_req_* and core_wr_* on the west
+       half, core_rd_* and core_wack_* on the east half
 south  channel A on the west half and channel B on the east half. In each half
        the read group (rclk_x, phy_x_r*) lies toward the middle and the write
        group (wclk_x, phy_x_w*) toward the corner, each around its clock pin.
@@ -212,13 +213,16 @@ rclk_a and rclk_b during shift. test_mode must stay constant within a mode.
 Known limits
 ============
 
-The block is not signed off, and none of the figures below has been measured.
+The block is not signed off. The die size comes from the first floorplan and
+the instance count from synthesis, and the other figures below have not been
+measured yet.
 
-=================================================  ================
+=================================================  ========================
 figure                                             value
-=================================================  ================
-die size                                           to be measured
-instances                                          to be measured
+=================================================  ========================
+die size                                           329.0 x 219.2 um (run02)
+instances                                          122,802 synthesized cells
+                                                   (run03)
 clk_core insertion and skew inside the block       to be measured
 rclk insertion and spread to the capture flops     to be measured
 read setup and hold margins, per lane and corner   to be measured
@@ -226,7 +230,7 @@ write data-to-clock spread, per lane and corner    to be measured
 power at the sustained workload                    to be measured
 static IR drop inside the block, per rail          to be measured
 SLVT share of the cells                            to be measured
-=================================================  ================
+=================================================  ========================
 
 Every memory has only a typical view. It is timed with the derate given in
 the specification (section *Memories*), and its power is the specification's
@@ -234,8 +238,8 @@ figure, so the figures that rest on these views are estimates even once
 measured. They include the timing through the memories (the tag read and
 compare among them), the hold repair at the memory inputs and the IR drop.
 
-The number of correction units is chosen after the first synthesis. It sets
-how many codewords with random errors the block can correct per cycle,
+The block has one correction unit, which takes a new codeword every 10
+cycles. It sets how many codewords with random errors the block can correct,
 whereas a single failed pin marked in PIN_FAIL_A or PIN_FAIL_B costs no
 throughput.
 

@@ -179,7 +179,9 @@ Read data
 For each read the block returns exactly two beats on core_rd, beat 0 and
 then beat 1, with core_rd_last = 1 on beat 1 and the read's id on both.
 Reads return in request order. The block may leave idle cycles between the
-beats of one line and between lines.
+beats of one line and between lines. When beat 1 of a line waits for the
+correction unit, beat 0 can leave first, and idle cycles then lie between the
+two beats.
 
 Write acknowledge
 -----------------
@@ -303,9 +305,9 @@ order is free, the testbench accepts either order.
      - The port stalls from the flush until STATUS.flush_busy is 0. Requests
        accepted before the flush complete normally. The cache is walked only
        after every write accepted before the flush has issued and written its
-       check word. When flush_busy falls, every dirty check word has been
-       issued in a write-back, but the data of the last write-backs can still
-       wait in the write-data queues (see `Planned reset`_).
+       check word. flush_busy falls once both sequencers have accepted the
+       last write-back, but its data can still wait in the write-data queues
+       until WRITE_LAT cycles after that acceptance (see `Planned reset`_).
    * - counter or IRQ_STATUS cleared in the cycle of a new event
      - Whether the event is counted or its bit stays set is free.
    * - rst_n during a register access
@@ -446,6 +448,9 @@ Notes on the fields:
 * ERR_ADDR and ERR_INFO record the first uncorrectable codeword or poisoned
   write while ERR_INFO[31] is 0, and keep it until you write 1 to
   ERR_INFO[31].
+* STATUS.drained is set after rst_n once both seq_x_idle inputs have been 1
+  and all four read FIFOs empty for 16 consecutive clk_core cycles, and it
+  stays set until the next rst_n.
 * IRQ_STATUS[0] is set for every uncorrectable codeword and IRQ_STATUS[1] when
   flush_busy falls. reg_irq is 1 while any bit of IRQ_STATUS AND IRQ_ENABLE
   is 1.
@@ -478,9 +483,8 @@ asserted, so clk_core and cfg_clk must run while their resets are asserted.
      - normal operation
    * - seq_a_valid, seq_b_valid
      - 0
-     - 0 until both seq_x_idle are 1 and the FIFOs are empty (STATUS.drained),
-       and for reads of data or check lines also until both lane-ready flags
-       are set
+     - 0 until STATUS.drained is 1, and for reads of data or check lines
+       also until both lane-ready flags are set
    * - phy_x_rvalid, phy_x_rdata
      - ignored
      - discarded until STATUS.drained is 1

@@ -131,15 +131,16 @@ Units and pipelines
 ===================
 
 ========================  ===================================================  =========
-unit                      function                                             cells
+unit                      function                                             planned
+                                                                               cells
 ========================  ===================================================  =========
 read capture (2)          capture flops at the pins on rclk_a and rclk_b        0.3k
 crossing FIFOs (4)        one per byte lane, 8 entries of 64 bits, Gray         4k
                           pointers, two-flop synchronizers
 line assembly and         pairs the four lanes into codewords, two-stage         9k
 syndrome                  syndrome, full-rate erasure path
-correction units          errors and erasures decoder, about 12 cycles per      7k each
-(CORR_UNITS)              codeword
+correction units          errors and erasures decoder, a new codeword every     7k each
+(CORR_UNITS)              10 cycles, 22 cycles from start to done
 read return buffer        24 lines in order, clock-gated per line               22k
 write-merge buffer        64 entries, address CAM in flops, old-line merge      5k
 encoder and write path    two-stage encoder, write-data queues of 8             10k
@@ -150,12 +151,35 @@ paired-channel scheduler  16-entry queue, one slot every two cycles             
 register bank and port    cfg_clk front end, registers on clk_core              1.5k
 ========================  ===================================================  =========
 
-The cell counts are estimates from the plan and are replaced by the first
-synthesis's figures. With two correction units they sum to about 74k cells,
-and hold repair at the macro inputs and the clock trees add about 8k more.
-The requirements estimate about 50,000 instances, and CORR_UNITS (1 to 4) is
-chosen after the first synthesis to come nearest that figure. The read return
-buffer accounts for most of the difference (see `Sizes of the queues`_).
+The cell counts in the table are the plan's estimates, which sum to about
+74k cells with two correction units. The requirements estimate about 50,000
+instances and allow 1 to 4 correction units, and CORR_UNITS is set to the
+count whose synthesis comes nearest that estimate. The design was synthesized
+at each count (run03, synthesis for each correction-unit count):
+
+================  ========
+correction units  cells
+================  ========
+1                 122,802
+2                 135,364
+3                 146,081
+4                 160,656
+================  ========
+
+The flops range from 43.3k to 48.5k over the four counts. CORR_UNITS is 1.
+
+The planned size of the block is therefore about 123,000 synthesized cells,
+and about 140,000 once placed with scan flops and repair, not 50,000. Most of
+it is storage that the specification itself requires:
+
+* the 24-line return buffer, about 17,000 flops with its syndromes,
+* the 64-entry write-merge CAM and the per-word cache state, about 13,800
+  flops on the issue side,
+* the two write-data queues of eight half-lines, about 4,100 flops,
+* the four byte-lane FIFOs of eight entries, 2,048 flops.
+
+The XOR trees of the correction unit, the syndrome unit, the erasure path and
+the encoder add about 25,000 cells.
 
 Read path
 ---------
@@ -220,17 +244,23 @@ accepts. A poisoned entry gets the poison pattern on its check symbols at
 this point.
 
 A WB slot sends the dirty words of a check line as a masked write in which
-the cycles of clean words are masked. The four words are read from the four
-cache data macros before the slot is offered, and only after every older
-WRITE has written its check word, so the write-back carries the newest
-words. Both half-lines are pushed no later than the cycle after the offer.
+the cycles of clean words are masked. A write-back fetches its dirty words
+from the word macros as soon as it is queued, in queue order, into a
+four-word buffer, and its slot is offered only once they are there. These
+reads go after the return side's accesses and ahead of any pending
+check-word write. A victim is never pinned, so no pending check-word write
+targets its rows, and the fetched words are the newest. The half-lines of a
+WB slot are pushed three cycles after the offer and those of a WRITE four
+cycles after it, so the pushes keep slot order.
 
 A flush starts when you write 1 to CTRL.flush, and the core port stalls until
-STATUS.flush_busy is 0. The walker starts only when the write-merge buffer is
-empty and every buffered write has issued and written its check word. It
-then visits every cache line once, queues a WB slot for each line with dirty
-words and clears their dirty bits. flush_busy falls after the last write-back
-has issued, when its data can still be in the write-data queues.
+STATUS.flush_busy is 0. The walk starts once the write-merge buffer is
+empty, every buffered write has issued and every check-word write is done.
+The walker then visits every cache line once, queues a WB slot for each line
+with dirty words and clears their dirty bits. flush_busy falls once both
+channels have accepted the last write-back. Its data can still wait in the
+write-data queues for up to WRITE_LAT cycles, and both sequencers report idle
+only once it has been sent.
 
 Lookup pipeline
 ---------------
@@ -287,7 +317,8 @@ READ     read, L             a return-buffer line is free and both lanes
 WRITE    write, L            each write-data queue has a free entry and no
                              older READ of L is still to read its check word
 FILL     read, C             both lanes are ready
-WB       masked write, C     each write-data queue has a free entry
+WB       masked write, C     each write-data queue has a free entry and
+                             the dirty words are in the write-back buffer
 =======  ==================  =============================================
 
 "Both lanes are ready" means that the lane-ready flags of both channels have
@@ -305,6 +336,15 @@ which returns an error mask or reports the codeword uncorrectable. An
 uncorrectable codeword is returned as received. Correction costs no
 throughput while only one pin is marked failed and no other error occurs,
 because the erasure path runs at full rate.
+
+The block has one correction unit (CORR_UNITS = 1). It takes a new codeword
+every 10 cycles and is done with it 22 cycles after the start. An errored
+codeword never stalls the FIFO pops, because it already has its line in the
+return buffer, and its syndromes are stored there with it. A 48-entry queue
+of buffer indices feeds the unit in order, and the unit's error pattern is
+applied as the beat leaves the buffer. A backlog at the unit therefore shows
+only as fewer free return-buffer credits, which slows the issue of reads.
+Beat 1 of a line can wait in the buffer for the unit after beat 0 has left.
 
 Memories
 ========
@@ -335,9 +375,9 @@ Banking the cache data by word lets one slot's accesses go to different
 macros. A read reads macro L[1:0], a write writes macro L[1:0], a fill writes
 macros 0 and 1 in its first cycle and 2 and 3 in its second, and a write-back
 reads all four. The return side's accesses (check-word reads and fill writes)
-have priority. A check-word write waits while the return side uses its macro.
-A write-back reads each macro in a cycle that the return side leaves free, and
-it does so before its slot is offered (see `Write path`_).
+have priority. A write-back reads each macro in a cycle that the return side
+leaves free, before its slot is offered (see `Write path`_). A check-word
+write waits while the return side or a write-back read uses its macro.
 
 Sizes of the queues
 ===================
@@ -454,28 +494,29 @@ Sizes and margins
 Area and outline
 ----------------
 
-The outline is 3:2 with the long edge south. The core size follows from the
-area of cells and macros at 56% utilization. The first estimate uses the
-plan's cell count, about 14,000 um^2 of standard cells (taps included), and
-the 7,327 um^2 of macros above. It is replaced by the first synthesis's
-figures.
+The outline is 3:2 with the long edge south. The floorplan derives it from
+the synthesized area. It adds the growth of the scan swap to the cell area,
+allows 20% more for port buffers, repair, the clock trees and hold buffers,
+adds the macros and divides the sum by the 56% utilization. The core is then
+shaped in whole rows and sites inside a 3:2 die. The plan's first estimate,
+about 14,000 um^2 of cells and a core near 240 x 160 um, is superseded by
+these figures of the first floorplan (run02), which are the current outline.
 
 =====================================  ===================
-quantity                               value (estimate)
+quantity                               value (run02)
 =====================================  ===================
-standard cells                         14,000 um^2
+standard cells after synthesis         23,174 um^2
+growth of the scan swap                3,242 um^2
+allowance for buffers and repair, 20%  5,283 um^2
 macros                                 7,327 um^2
-core area at 56%                       38,100 um^2
-core, 3:2                              240 x 160 um
-utilization at 240 x 160 um            55.5%
-die                                    core plus the edge
-                                       margin of the
-                                       floorplan, kept 3:2
+core area at 56%                       69,690 um^2
+core                                   324.6 x 214.9 um
+die                                    329.0 x 219.2 um
 =====================================  ===================
 
 The pins fit the edges comfortably. The south edge carries 584 pins (145 read
 and 145 write signals, rclk and wclk for each channel) at an average spacing
-of 0.41 um, and the north edge 612 at 0.39 um, against a vertical pin layer
+of 0.56 um, and the north edge 612 at 0.54 um, against a vertical pin layer
 pitch of 0.048 um. The east edge carries 66 sequencer pins and the west edge
 113 register, reset and scan pins.
 
@@ -800,18 +841,21 @@ them are stated in this specification and in the interface document.
    * - A flush could finish while an acknowledged full write still sat in the
        write-merge buffer, and a reset then lost it. The walker could also
        pass a check line that a queued WRITE dirtied afterwards.
-     - The walk starts only when the write-merge buffer is empty and every
-       buffered write has issued and written its check word, with the core
-       port stalled throughout. flush_busy falls after the last write-back has
-       issued.
+     - The walk starts once the write-merge buffer is empty, every buffered
+       write has issued and every check-word write is done, with the core
+       port stalled throughout. flush_busy falls once both channels have
+       accepted the last write-back.
    * - With an issue-side access waiting a cycle for a busy macro, a
        write-back's cache read could wait four cycles behind an older WRITE's
        check-word write, both halves of a fill and a READ's check-word read.
        Its data could then reach the write-data queues too late for a channel
        that accepts in the issue cycle.
-     - A write-back's words are read from all four data macros before its slot
-       is offered, after every older check word has been written, and its
-       half-lines are pushed no later than the cycle after the offer.
+     - The design fetches a write-back's dirty words earlier than the
+       model's rule, into a four-word buffer as soon as the write-back is
+       queued and ahead of pending check-word writes, and offers the slot
+       only once they are there (see `Write path`_). The lookup model still
+       reads them from all four macros at the offer, or at the latest in the
+       cycle after it, with the return side held for that cycle.
    * - The push bound of a WRITE was counted from the later channel's
        acceptance, which lets the earlier channel's data arrive late. This was
        found by reading the models' timing, not by a counterexample.
@@ -822,9 +866,9 @@ them are stated in this specification and in the interface document.
      - Before a planned reset, you wait for flush_busy = 0 and for both
        seq_idle flags (interface document, Planned reset).
 
-The two counterexamples are planned as the directed tests "ordering: flush
-with writes in flight" and "ordering: write-back read collision", which the
-testbench does not contain yet. Writing the models also fixed rules that the
+The two counterexamples are the directed tests "flush with writes in flight"
+and "write-back read collision" of the ordering run (M1 and M2 in *Design
+review*), and both pass. Writing the models also fixed rules that the
 first text left open, and they are now stated where they belong. These are
 when a write is acknowledged (interface document, Write acknowledge), when a
 write-merge entry closes and when valid and dirty are set (`Write path`_), and
@@ -841,8 +885,10 @@ ibecc_lookup leaves out the write-merge buffer, so the old-line read of a
 partial write is a plain read, and the flush walker. It also leaves out
 return-buffer credits beyond 2, real DRAM and FIFO latencies, the write-data
 queues, resets, more than two ways or one set, and more than 4 requests. It
-reads a write-back's words no later than the cycle after the offer and holds
-the return side in that cycle, while the design reads them before the offer.
+reads a write-back's words at the offer, or in the cycle after it, and holds
+the return side for that cycle. That timing is stricter than the design's,
+and the model leaves out the design's early fetch into the four-word buffer
+and the priority of that fetch over pending check-word writes.
 
 Targets
 =======
@@ -861,9 +907,12 @@ clk_core insertion and skew               350 ps and 80 ps         sign-off timi
 utilization                               56%                      floorplan check      to be measured
 SLVT share of cells                       at most 32%              cell report          to be measured
 static IR drop per rail                   at most 3%               sign-off power grid  to be measured
-instances                                 about 50,000 estimated,  first synthesis      to be measured
-                                          at most 100,000
+instances                                 about 50,000 estimated,  first synthesis      122,802 cells
+                                          at most 100,000                               (run03), not met
 ========================================  =======================  ===================  ===============
+
+The instance count is above its limit for the reasons given under `Units and
+pipelines`_.
 
 The workload run also reports the data rate at the core port. It is lower
 than the PHY rate whenever check lines share the PHY, for example about 25.6
