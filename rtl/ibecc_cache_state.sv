@@ -6,7 +6,7 @@ module ibecc_cache_state
   input  logic clk,
   input  logic rst,
   // snapshot of one set for the lookup
-  input  logic [5:0] lookup_set,
+  input  logic [CACHE_SETS-1:0] lookup_select,
   output logic [CACHE_WAYS-1:0] lookup_allocated,
   output logic [CACHE_WAYS-1:0][3:0] lookup_valid,
   output logic [CACHE_WAYS-1:0][3:0] lookup_dirty,
@@ -57,7 +57,6 @@ module ibecc_cache_state
   logic [LINES-1:0][3:0] valid_next;
   logic [LINES-1:0][3:0] dirty_next;
   logic [LINES-1:0] fill_next;
-  logic [CACHE_SETS-1:0] lookup_select;
   logic [LINES-1:0] fill_select;
   logic [3:0] fill_words;
 
@@ -67,13 +66,11 @@ module ibecc_cache_state
 
   // Read one set through a decoded AND-OR select, which maps to far fewer cells than an indexed multiplexer.
   always_comb begin
-    for (int s = 0; s < CACHE_SETS; s++) begin
-      lookup_select[s] = lookup_set == 6'(s);
-    end
     lookup_allocated = '0;
     lookup_valid = '0;
     lookup_dirty = '0;
     lookup_fill = '0;
+    lookup_plru = '0;
     for (int s = 0; s < CACHE_SETS; s++) begin
       for (int w = 0; w < CACHE_WAYS; w++) begin
         lookup_allocated[w] = lookup_allocated[w] | (lookup_select[s] & allocated_q[4*s+w]);
@@ -81,10 +78,9 @@ module ibecc_cache_state
         lookup_dirty[w] = lookup_dirty[w] | ({4{lookup_select[s]}} & dirty_q[4*s+w]);
         lookup_fill[w] = lookup_fill[w] | (lookup_select[s] & fill_q[4*s+w]);
       end
+      lookup_plru = lookup_plru | ({3{lookup_select[s]}} & plru_q[s]);
     end
   end
-
-  assign lookup_plru = plru_q[lookup_set];
 
   // Mark the word of an issued WRITE valid and dirty one cycle late, off the issue path. Its check word is written
   // later still, and reads of the line wait for it at the tracker head.

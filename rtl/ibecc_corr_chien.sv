@@ -26,14 +26,13 @@ module ibecc_corr_chien #(
   localparam int LAST_BATCH = 9;
 
   // evaluation and step matrices
-  // Lane p of a batch evaluates alpha^-(4b+p). The locator sums come out in the composite
-  // basis of the inverter. The evaluator terms carry an extra alpha^-8n so that the lane
-  // result is X^-8 * Omega(X^-1), ready for division.
+  // Lane p of a batch evaluates alpha^-(4b+p). The evaluator terms carry an extra alpha^-8n
+  // so that the lane result is X^-8 * Omega(X^-1), ready for division.
   function automatic logic [64*9*LANES-1:0] locator_lane_table();
     logic [64*9*LANES-1:0] table_bits;
     for (int p = 0; p < LANES; p++) begin
       for (int i = 0; i < 9; i++) begin
-        table_bits[64*(9*p+i) +: 64] = gf_matrix_product(TOWER_MAP, gf_mul_matrix(gf_alpha_pow(-i * p)));
+        table_bits[64*(9*p+i) +: 64] = gf_mul_matrix(gf_alpha_pow(-i * p));
       end
     end
     return table_bits;
@@ -162,7 +161,8 @@ module ibecc_corr_chien #(
     eval_omega <= omega_sum;
   end
 
-  // find roots and invert the derivative term
+  // Find roots and invert the derivative term. The inverse is the table form, because the smaller tower form
+  // missed the clock after the lane sums.
   always_ff @(posedge clk) begin
     if (rst) begin
       divide_valid <= 1'b0;
@@ -173,7 +173,7 @@ module ibecc_corr_chien #(
     divide_batch <= eval_batch;
     for (int p = 0; p < LANES; p++) begin
       divide_root[p] <= eval_even[p] == eval_odd[p];
-      divide_inverse[p] <= gf_tower_inverse(eval_odd[p]);
+      divide_inverse[p] <= gf_inverse_lookup(eval_odd[p]);
       divide_omega[p] <= eval_omega[p];
     end
   end

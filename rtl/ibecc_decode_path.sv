@@ -49,7 +49,7 @@ module ibecc_decode_path
   logic [255:0] err;
 
   logic [255:0] data_delay [DEPTH];
-  logic [39:0] era_delay [SYN_LAT];
+  logic [39:0] era_delay [SYN_LAT-1];
   logic [63:0] syn_delay [ERA_LAT];
   logic [5:0] tag_delay [DEPTH];
 
@@ -79,12 +79,12 @@ module ibecc_decode_path
 
   assign syn = data_syn ^ check_syn_delay[SYN_LAT-2];
 
-  // erasure path
+  // The erasure path takes the mask a cycle ahead of the syndromes.
   ibecc_erasure_fix u_erasure_fix (
     .clk(clk),
     .in_valid(syn_valid),
     .in_syn(syn),
-    .in_era_mask(era_delay[SYN_LAT-1]),
+    .in_era_mask(era_delay[SYN_LAT-2]),
     .out_valid(dec_valid),
     .out_clean(dec_clean),
     .out_fixed(dec_fixed),
@@ -101,7 +101,7 @@ module ibecc_decode_path
       data_delay[stage] <= data_delay[stage-1];
       tag_delay[stage] <= tag_delay[stage-1];
     end
-    for (int stage = 1; stage < SYN_LAT; stage++) begin
+    for (int stage = 1; stage < SYN_LAT - 1; stage++) begin
       era_delay[stage] <= era_delay[stage-1];
     end
     syn_delay[0] <= syn;

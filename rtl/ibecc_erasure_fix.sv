@@ -57,6 +57,12 @@ module ibecc_erasure_fix (
   logic [7:0] syndrome_in [8];
   logic [7:0] partial [6];
 
+  logic [31:0] mask_data_q;
+  logic [1:0] mask_count_q;
+  logic [7:0] sum1_q;
+  logic [7:0] sum2_q;
+  logic [7:0] sum3_q;
+
   logic valid_q;
   logic [63:0] syn_q;
   logic [31:0] data_mask_q;
@@ -105,13 +111,22 @@ module ibecc_erasure_fix (
     end
   end
 
+  // The mask comes one cycle ahead of its syndromes, so its power sums are registered before they meet them.
+  always_ff @(posedge clk) begin
+    mask_data_q <= in_era_mask[39:8];
+    mask_count_q <= erasure_count;
+    sum1_q <= sum1;
+    sum2_q <= sum2;
+    sum3_q <= sum3;
+  end
+
   // start the check with the terms linear in the mask
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       syndrome_in[i] = in_syn[8*i +: 8];
     end
     for (int i = 0; i < 6; i++) begin
-      partial[i] = gf_mul(syndrome_in[i+2], sum1) ^ gf_mul(syndrome_in[i+1], sum2);
+      partial[i] = gf_mul(syndrome_in[i+2], sum1_q) ^ gf_mul(syndrome_in[i+1], sum2_q);
     end
   end
 
@@ -119,11 +134,11 @@ module ibecc_erasure_fix (
   always_ff @(posedge clk) begin
     valid_q <= in_valid;
     syn_q <= in_syn;
-    data_mask_q <= in_era_mask[39:8];
-    count_q <= erasure_count;
+    data_mask_q <= mask_data_q;
+    count_q <= mask_count_q;
     partial_q <= partial;
-    product_q <= sum3 ^ gf_mul(sum1, sum2);
-    inverse_q <= gf_inverse_lookup(sum1);
+    product_q <= sum3_q ^ gf_mul(sum1_q, sum2_q);
+    inverse_q <= gf_inverse_lookup(sum1_q);
   end
 
   // finish the check

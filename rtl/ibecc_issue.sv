@@ -127,7 +127,7 @@ module ibecc_issue
 
   // lookup to cache state and scheduler
   logic lookup_idle;
-  logic [5:0] state_set;
+  logic [CACHE_SETS-1:0] state_select;
   logic [CACHE_WAYS-1:0] state_allocated;
   logic [CACHE_WAYS-1:0][3:0] state_valid;
   logic [CACHE_WAYS-1:0][3:0] state_dirty;
@@ -302,7 +302,7 @@ module ibecc_issue
     .op_pin_valid(op_valid),
     .op_pin_line(op_line),
     .lookup_idle(lookup_idle),
-    .state_set(state_set),
+    .state_select(state_select),
     .state_allocated(state_allocated),
     .state_valid(state_valid),
     .state_dirty(state_dirty),
@@ -334,7 +334,7 @@ module ibecc_issue
   ibecc_cache_state u_cache_state (
     .clk(clk),
     .rst(rst),
-    .lookup_set(state_set),
+    .lookup_select(state_select),
     .lookup_allocated(state_allocated),
     .lookup_valid(state_valid),
     .lookup_dirty(state_dirty),

@@ -41,7 +41,7 @@ module ibecc_lookup
   input  logic [OP_SLOTS-1:0][9:0] op_pin_line,
   output logic lookup_idle,
   // cache state
-  output logic [5:0] state_set,
+  output logic [CACHE_SETS-1:0] state_select,
   input  logic [CACHE_WAYS-1:0] state_allocated,
   input  logic [CACHE_WAYS-1:0][3:0] state_valid,
   input  logic [CACHE_WAYS-1:0][3:0] state_dirty,
@@ -87,11 +87,12 @@ module ibecc_lookup
   // select stage: request chosen, check-line address not yet formed
   logic select_valid_q;
   logic [1:0] select_source_q;
-  logic [27:0] select_line_q;
+  logic [27:0] select_read_line_q;
   logic [7:0] select_id_q;
   logic [5:0] select_entry_q;
   logic [7:0] select_walk_q;
-  logic [27:0] check_line;
+  logic [27:0] select_line;
+  logic [6:0] check_set_sum;
 
   // tag read stage
   logic tagread_valid_q;
@@ -100,8 +101,9 @@ module ibecc_lookup
   logic [7:0] tagread_id_q;
   logic [5:0] tagread_entry_q;
   logic [1:0] tagread_walk_way_q;
-  logic [21:0] tagread_tag_q;
+  logic tagread_carry_q;
   logic [5:0] tagread_set_q;
+  logic [21:0] check_tag;
 
   // compare stage
   logic compare_valid_q;
@@ -112,12 +114,13 @@ module ibecc_lookup
   logic [1:0] compare_walk_way_q;
   logic [21:0] compare_tag_q;
   logic [5:0] compare_set_q;
+  logic [CACHE_SETS-1:0] compare_select_q;
   logic [CACHE_WAYS-1:0][27:0] tag_read_data;
   logic [CACHE_WAYS-1:0] bypass;
   logic [CACHE_WAYS-1:0][21:0] effective_tag;
   logic [CACHE_WAYS-1:0] hit;
   logic [CACHE_WAYS-1:0] pinned;
-  logic retry;
+  logic full_miss;
 
   // decide stage
   logic decide_valid_q;
@@ -136,7 +139,8 @@ module ibecc_lookup
   logic [CACHE_WAYS-1:0] decide_fill_q;
   logic [2:0] decide_plru_q;
   logic [CACHE_WAYS-1:0] decide_pinned_q;
-  logic decide_retry_q;
+  logic decide_full_miss_q;
+  logic decide_retry;
   logic decide_walk;
   logic decide_write;
   logic decide_fire;
@@ -214,12 +218,12 @@ module ibecc_lookup
   // Start a lookup at most every other cycle. A lookup started three cycles earlier writes its allocated tag in
   // the cycle in which this one would read the tags, so no lookup starts then either. A lookup that must retry
   // squashes the one behind it, so no selection is made in that cycle.
-  assign select_fire = ~select_valid_q & ~compare_valid_q & select_any & room & ~(decide_valid_q & decide_retry_q);
+  assign select_fire = ~select_valid_q & ~compare_valid_q & select_any & room & ~(decide_valid_q & decide_retry);
   assign read_take = select_fire & (select_source == SOURCE_READ);
   assign old_take = select_fire & (select_source == SOURCE_OLD);
   assign ready_take = select_fire & (select_source == SOURCE_READY);
   assign walk_take = select_fire & (select_source == SOURCE_WALK);
-  assign cam_entry = (select_source == SOURCE_OLD) ? old_entry : ready_entry;
+  assign cam_entry = select_entry_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -233,18 +237,24 @@ module ibecc_lookup
     end
   end
 
+  // Keep only the entry of a write-merge source here. Its CAM line is read in the next cycle, off the head
+  // select of the source queue, and it cannot change meanwhile because the entry stays open until it issues.
   always_ff @(posedge clk) begin
     if (select_fire) begin
       select_source_q <= select_source;
-      select_line_q <= (select_source == SOURCE_READ) ? read_line : cam_line;
+      select_read_line_q <= read_line;
       select_id_q <= read_id;
-      select_entry_q <= cam_entry;
+      select_entry_q <= (select_source == SOURCE_OLD) ? old_entry : ready_entry;
       select_walk_q <= walk_line;
     end
   end
 
-  // form the check-line address
-  assign check_line = cfg_chk_base + {2'b00, select_line_q[27:2]};
+  assign select_line = (select_source_q == SOURCE_READ) ? select_read_line_q : cam_line;
+
+  // Form the check-line address over two cycles: the set and its carry here, the tag in the tag read stage, where
+  // it is not needed yet.
+  assign check_set_sum = 7'(cfg_chk_base[5:0]) + 7'(select_line[7:2]);
+  assign check_tag = cfg_chk_base[27:6] + {2'b00, tagread_line_q[27:8]} + 22'(tagread_carry_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -257,12 +267,12 @@ module ibecc_lookup
   always_ff @(posedge clk) begin
     if (select_valid_q) begin
       tagread_source_q <= select_source_q;
-      tagread_line_q <= select_line_q;
+      tagread_line_q <= select_line;
       tagread_id_q <= select_id_q;
       tagread_entry_q <= select_entry_q;
       tagread_walk_way_q <= select_walk_q[1:0];
-      tagread_tag_q <= check_line[27:6];
-      tagread_set_q <= (select_source_q == SOURCE_WALK) ? select_walk_q[7:2] : check_line[5:0];
+      tagread_carry_q <= check_set_sum[6];
+      tagread_set_q <= (select_source_q == SOURCE_WALK) ? select_walk_q[7:2] : check_set_sum[5:0];
     end
   end
 
@@ -283,7 +293,7 @@ module ibecc_lookup
     if (rst) begin
       compare_valid_q <= 1'b0;
     end else begin
-      compare_valid_q <= tagread_valid_q & ~(decide_valid_q & decide_retry_q);
+      compare_valid_q <= tagread_valid_q & ~(decide_valid_q & decide_retry);
     end
   end
 
@@ -294,14 +304,18 @@ module ibecc_lookup
       compare_id_q <= tagread_id_q;
       compare_entry_q <= tagread_entry_q;
       compare_walk_way_q <= tagread_walk_way_q;
-      compare_tag_q <= tagread_tag_q;
+      compare_tag_q <= check_tag;
       compare_set_q <= tagread_set_q;
+      for (int s = 0; s < CACHE_SETS; s++) begin
+        compare_select_q[s] <= tagread_set_q == 6'(s);
+      end
     end
   end
 
-  // The tag write of the previous lookup lands in this cycle, after this lookup read the macro, so bypass it.
-  assign state_set = compare_set_q;
+  // Read the cache state through a set select decoded one stage early, which keeps the decode off the compare.
+  assign state_select = compare_select_q;
 
+  // The tag write of the previous lookup lands in this cycle, after this lookup read the macro, so bypass it.
   always_comb begin
     for (int w = 0; w < CACHE_WAYS; w++) begin
       bypass[w] = tagwrite_valid_q & (tagwrite_set_q == compare_set_q) & (tagwrite_way_q == 2'(w));
@@ -330,7 +344,8 @@ module ibecc_lookup
     end
   end
 
-  assign retry = (compare_source_q != SOURCE_WALK) & ~(|hit) & (&state_allocated) & (&pinned);
+  // Finish the retry check in the decide stage, where the pins are registered.
+  assign full_miss = (compare_source_q != SOURCE_WALK) & ~(|hit) & (&state_allocated);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -357,9 +372,11 @@ module ibecc_lookup
       decide_fill_q <= state_fill;
       decide_plru_q <= state_plru;
       decide_pinned_q <= pinned;
-      decide_retry_q <= retry;
+      decide_full_miss_q <= full_miss;
     end
   end
+
+  assign decide_retry = decide_full_miss_q & (&decide_pinned_q);
 
   // hit way
   assign hit_any = |decide_hit_q;
@@ -399,7 +416,7 @@ module ibecc_lookup
   // decide the slots of this lookup
   assign decide_walk = decide_source_q == SOURCE_WALK;
   assign decide_write = decide_source_q == SOURCE_READY;
-  assign decide_fire = decide_valid_q & ~decide_retry_q;
+  assign decide_fire = decide_valid_q & ~decide_retry;
   assign way = decide_walk ? decide_walk_way_q : (hit_any ? hit_way : victim);
   assign word_valid = decide_valid_bits_q[way][decide_line_q[1:0]];
 
@@ -445,7 +462,7 @@ module ibecc_lookup
   assign old_commit = decide_fire & (decide_source_q == SOURCE_OLD);
   assign ready_commit = decide_fire & decide_write;
   assign walk_commit = decide_fire & decide_walk;
-  assign source_rewind = decide_valid_q & decide_retry_q;
+  assign source_rewind = decide_valid_q & decide_retry;
 
   // write the tag of an allocated line in the next cycle
   always_ff @(posedge clk) begin

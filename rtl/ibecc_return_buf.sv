@@ -82,6 +82,8 @@ module ibecc_return_buf
 
   logic [4:0] rel_line;
   logic rel_beat;
+  logic [2*RB_LINES-1:0] rel_select_q;
+  logic [255:0] head_data;
 
   // read stage
   logic r_valid;
@@ -156,7 +158,7 @@ module ibecc_return_buf
   assign o_free = ~o_valid | o_ready;
   assign r_to_o = r_valid & o_free;
   assign r_free = ~r_valid | o_free;
-  assign head_final = final_beat[rel_line][rel_beat];
+  assign head_final = |(final_beat & rel_select_q);
   assign r_load = head_final & r_free;
 
   // Bypass a finished codeword straight to the output register when it is next in order and nothing is ahead of it.
@@ -167,21 +169,24 @@ module ibecc_return_buf
   assign dec_status = dec_fixed ? STATUS_CORRECTED : STATUS_CLEAN;
 
   always_comb begin
-    if (uncorr_beat[rel_line][rel_beat]) begin
+    if (|(uncorr_beat & rel_select_q)) begin
       head_status = STATUS_UNCORRECTABLE;
-    end else if (corr_beat[rel_line][rel_beat]) begin
+    end else if (|(corr_beat & rel_select_q)) begin
       head_status = STATUS_CORRECTED;
     end else begin
       head_status = STATUS_CLEAN;
     end
   end
 
-  // release pointer
+  // Keep the release pointer also as a one-hot select of line and beat, bit 2 line + beat, which reads the head
+  // codeword without a decoder in the way.
   always_ff @(posedge clk) begin
     if (rst) begin
       rel_line <= '0;
       rel_beat <= 1'b0;
+      rel_select_q <= (2 * RB_LINES)'(1);
     end else if (advance) begin
+      rel_select_q <= {rel_select_q[2*RB_LINES-2:0], rel_select_q[2*RB_LINES-1]};
       rel_beat <= ~rel_beat;
       if (rel_beat) begin
         if (rel_line == 5'(RB_LINES - 1)) begin
@@ -223,9 +228,19 @@ module ibecc_return_buf
   end
 
   // Correct a codeword from the units as it leaves. Their error patterns come in the same order as the codewords.
-  assign head_unit = unit_beat[rel_line][rel_beat];
-  assign head_err = (head_unit && !uncorr_beat[rel_line][rel_beat]) ? err_data : '0;
+  assign head_unit = |(unit_beat & rel_select_q);
+  assign head_err = (head_unit && !(|(uncorr_beat & rel_select_q))) ? err_data : '0;
   assign err_release = r_load & head_unit;
+
+  // read the head codeword
+  always_comb begin
+    head_data = '0;
+    for (int line = 0; line < RB_LINES; line++) begin
+      for (int beat = 0; beat < 2; beat++) begin
+        head_data = head_data | ({256{rel_select_q[2*line+beat]}} & line_data[line][beat]);
+      end
+    end
+  end
 
   // read stage
   always_ff @(posedge clk) begin
@@ -240,7 +255,7 @@ module ibecc_return_buf
 
   always_ff @(posedge clk) begin
     if (r_load) begin
-      r_data <= line_data[rel_line][rel_beat] ^ head_err;
+      r_data <= head_data ^ head_err;
       r_status <= head_status;
       r_id <= line_id[rel_line];
       r_merge <= line_merge[rel_line];

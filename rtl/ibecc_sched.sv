@@ -89,6 +89,8 @@ module ibecc_sched
   logic [SCHED_DEPTH-1:0][7:0] id_q;
   logic [SCHED_DEPTH-1:0] entry_clk;
   logic [INDEX_W-1:0] head_q;
+  logic [INDEX_W-1:0] head_next;
+  logic [27:0] head_line_q;
   logic [INDEX_W-1:0] tail_q;
   logic [INDEX_W:0] count_q;
   logic [INDEX_W-1:0] fetch_q;
@@ -195,7 +197,19 @@ module ibecc_sched
   assign head_main = main_q[head_q];
   assign head_write_kind = write_q[head_q];
   assign head_set = set_q[head_q];
-  assign head_line = line_q[head_q];
+  assign head_line = head_line_q;
+
+  // Keep the head entry's line in a register, loaded from the entry behind the head or from the push, so that the
+  // R1 compare and the slot address start from a flop.
+  assign head_next = head_q + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_line_q <= (count_q > (INDEX_W + 1)'(1)) ? line_q[head_next] : push_line;
+    end else if (count_q == '0) begin
+      head_line_q <= push_line;
+    end
+  end
 
   // The R1 check is registered, so it looks at the entry that a push into an empty queue makes the head. After a
   // pop the next slot waits for the sequencers at least one cycle, which covers the new head.

@@ -47,19 +47,29 @@ module ibecc_tracker #(
   logic [DEPTH-1:0][27:0] line_q;
   logic [DEPTH-1:0][5:0] set_q;
   logic [DEPTH-1:0][1:0] way_q;
-  logic [DEPTH-1:0][1:0] word_q;
-  logic [DEPTH-1:0] merge_q;
-  logic [DEPTH-1:0][5:0] entry_q;
-  logic [DEPTH-1:0][7:0] id_q;
   logic [DEPTH-1:0][OP_SLOTS-1:0] wait_q;
   logic [DEPTH-1:0] record_clk;
   logic [OP_SLOTS-1:0] op_valid_q;
   logic [OP_SLOTS-1:0] op_done;
   logic [INDEX_W-1:0] head_q;
+  logic [INDEX_W-1:0] head_next;
+  logic [RECORD_W-1:0] push_record;
+  logic [RECORD_W-1:0] head_record_q;
+  logic [RECORD_W-1:0] record_data [DEPTH];
+  logic head_fill;
+  logic [27:0] head_line;
+  logic [5:0] head_set;
+  logic [1:0] head_way;
+  logic [1:0] head_word;
+  logic head_merge;
+  logic [5:0] head_entry;
+  logic [7:0] head_id;
   logic [INDEX_W-1:0] tail_q;
   logic [INDEX_W:0] count_q;
   logic head_hold;
   logic [DEPTH-1:0] same_line;
+
+  assign push_record = {push_fill, push_line, push_set, push_way, push_word, push_merge, push_entry, push_id};
 
   // store records, each on its own gated clock
   for (genvar i = 0; i < DEPTH; i++) begin : g_record
@@ -73,11 +83,26 @@ module ibecc_tracker #(
     logic [RECORD_W-1:0] record_q;
 
     always_ff @(posedge record_clk[i]) begin
-      record_q <= {push_fill, push_line, push_set, push_way, push_word, push_merge, push_entry, push_id};
+      record_q <= push_record;
     end
 
-    assign {fill_q[i], line_q[i], set_q[i], way_q[i], word_q[i], merge_q[i], entry_q[i], id_q[i]} = record_q;
+    assign record_data[i] = record_q;
+    assign {fill_q[i], line_q[i], set_q[i], way_q[i]} = record_q[RECORD_W-1:17];
   end
+
+  // Keep a copy of the head record in a register, loaded from the record behind the head or from the push, so that
+  // the check-word read and the fill write start from a flop.
+  assign head_next = head_q + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (trk_pop) begin
+      head_record_q <= (count_q > (INDEX_W + 1)'(1)) ? record_data[head_next] : push_record;
+    end else if (count_q == '0) begin
+      head_record_q <= push_record;
+    end
+  end
+
+  assign {head_fill, head_line, head_set, head_way, head_word, head_merge, head_entry, head_id} = head_record_q;
 
   // Forget a check-word write once it is done, so a reused slot never holds an older READ again.
   assign op_done = op_valid_q & ~op_valid;
@@ -122,17 +147,17 @@ module ibecc_tracker #(
   assign room = count_q != (INDEX_W + 1)'(DEPTH);
 
   // A READ that follows a WRITE of its check word is held until that word is in the cache.
-  assign head_hold = ~fill_q[head_q] & (|(wait_q[head_q] & op_valid));
+  assign head_hold = ~head_fill & (|(wait_q[head_q] & op_valid));
 
   assign trk_valid = valid_q[head_q] & ~head_hold;
-  assign trk_fill = fill_q[head_q];
-  assign trk_line_addr = line_q[head_q];
-  assign trk_set = set_q[head_q];
-  assign trk_way = way_q[head_q];
-  assign trk_word = word_q[head_q];
-  assign trk_merge = merge_q[head_q];
-  assign trk_entry = entry_q[head_q];
-  assign trk_id = id_q[head_q];
+  assign trk_fill = head_fill;
+  assign trk_line_addr = head_line;
+  assign trk_set = head_set;
+  assign trk_way = head_way;
+  assign trk_word = head_word;
+  assign trk_merge = head_merge;
+  assign trk_entry = head_entry;
+  assign trk_id = head_id;
 
   // A write waits while an older read of its line has not read its check word.
   always_comb begin

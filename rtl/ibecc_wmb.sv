@@ -79,6 +79,9 @@ module ibecc_wmb
   logic free_valid_q;
   logic [5:0] free_first;
   logic free_any;
+  logic [7:0] group_free;
+  logic [7:0][2:0] group_first;
+  logic [2:0] first_group;
 
   // request and decision stages
   logic core_req_ready_q;
@@ -288,15 +291,25 @@ module ibecc_wmb
   // pick the next free entry
   assign free_vector = ~(filling_q | waiting_q | ready_q | issued_q);
 
+  // Search groups of eight in parallel, then the groups, to keep the priority chain short.
   always_comb begin
-    free_first = '0;
-    free_any = 1'b0;
-    for (int i = WMB_ENTRIES - 1; i >= 0; i--) begin
-      if (free_vector[i]) begin
-        free_first = 6'(i);
-        free_any = 1'b1;
+    for (int g = 0; g < 8; g++) begin
+      group_free[g] = |free_vector[8*g +: 8];
+      group_first[g] = '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (free_vector[8*g + i]) begin
+          group_first[g] = 3'(i);
+        end
       end
     end
+    first_group = '0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_free[g]) begin
+        first_group = 3'(g);
+      end
+    end
+    free_any = |group_free;
+    free_first = {first_group, group_first[first_group]};
   end
 
   // Decisions come at most every other cycle, so the registered pick is never one that was just taken.

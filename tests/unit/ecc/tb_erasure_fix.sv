@@ -37,11 +37,19 @@ module tb_erasure_fix;
   logic out_fixed;
   logic [255:0] out_err;
   logic out_to_unit;
+  logic syn_valid_q;
+  logic [63:0] syn_q;
+
+  // Delay the syndromes by one register, because the unit takes the mask a cycle ahead of them.
+  always @(posedge clk) begin
+    syn_valid_q <= in_valid;
+    syn_q <= in_syn;
+  end
 
   ibecc_erasure_fix dut (
     .clk         (clk),
-    .in_valid    (in_valid),
-    .in_syn      (in_syn),
+    .in_valid    (syn_valid_q),
+    .in_syn      (syn_q),
     .in_era_mask (in_era_mask),
     .out_valid   (out_valid),
     .out_clean   (out_clean),
@@ -244,8 +252,8 @@ module tb_erasure_fix;
       latency++;
     end
     repeat (8) @(negedge clk);
-    $display("  latency %0d cycles, package constant %0d", latency, PACKAGE_LATENCY);
-    if (latency != PACKAGE_LATENCY) begin
+    $display("  latency %0d cycles with the syndrome register, package constant %0d", latency, PACKAGE_LATENCY);
+    if (latency != PACKAGE_LATENCY + 1) begin
       fail("latency differs from the package constant");
     end
     checking = 1'b1;
