@@ -45,3 +45,27 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 what = "unread_input"
 names = ["phy_a_rdmi", "phy_b_rdmi"]
 reason = "read DBI is off, so one DMI bit error cannot corrupt eight symbols; the inputs exist for the PHY lane width"
+
+# Port budgets in the shift mode. The locked limits give the requirements' budgets for the functional
+# mode only; the requirements state them without a mode, so the shift mode keeps the same figures.
+[[timing.port]]
+name = "phy_a_r*"
+modes = ["shift"]
+input_ns = [0.10, 0.45]
+
+[[timing.port]]
+name = "phy_b_r*"
+modes = ["shift"]
+input_ns = [0.10, 0.45]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]

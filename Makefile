@@ -1,0 +1,132 @@
+# ibecc build
+
+include tools/tools.mk
+include model/model.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+BUILD := build/flow
+export FLOW_OUT := $(BUILD)
+
+# RTL files from design.json, packages first without it; the memory models are not synthesized
+ifneq ($(wildcard design.json),)
+RTL := $(filter-out model/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+else
+RTL := rtl/ibecc_pkg.sv $(filter-out rtl/ibecc_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+SDC := $(sort $(wildcard constraints/*.sdc))
+
+# Record a hash of the inputs; the stamp changes only when their content does
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo "$(1)"; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-fails early equivalence ci-flow FORCE
+
+# Synthesis
+synth: $(BUILD)/synth/ibecc.v
+
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk)
+
+$(BUILD)/synth/ibecc.v: $(BUILD)/synth.stamp
+	@rm -rf $(BUILD)/synth.new && mkdir -p $(BUILD)/synth.new
+	$(SYNTHESIS) $(BUILD)/synth.new/ibecc.v $(BUILD)/synth.new/stages $(RTL) > $(BUILD)/synth.new/synth.log 2>&1 || { tail -20 $(BUILD)/synth.new/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(BUILD)/synth.new/synth.log | tee $(BUILD)/synth.new/summary.txt
+	@rm -rf $(BUILD)/synth && mv $(BUILD)/synth.new $(BUILD)/synth
+
+# Floorplan, grid, pins and scan swap
+FLOORPLAN_TCL := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+
+floorplan: $(BUILD)/floorplan.def
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth/ibecc.v FORCE
+	$(call stamp,$(BUILD)/synth/ibecc.v $(SDC) $(FLOORPLAN_TCL))
+
+$(BUILD)/floorplan.def: $(BUILD)/floorplan.stamp
+	NETLIST=$(BUILD)/synth/ibecc.v $(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+	@grep -E "^(floorplan|macros|pins|scan_swap):" $(BUILD)/floorplan.log
+
+# Placement, scan stitching and the placed timing
+PLACE_TCL := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+
+place: $(BUILD)/place.def
+
+$(BUILD)/place.stamp: $(BUILD)/floorplan.def FORCE
+	$(call stamp,$(BUILD)/floorplan.def $(SDC) $(PLACE_TCL))
+
+$(BUILD)/place.def: $(BUILD)/place.stamp
+	$(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
+	@grep -E "^(place|scan_stitch):|^(worst slack|tns) " $(BUILD)/place.log
+	@sed -n "/^Group   /,/^$$/p" $(BUILD)/place.log
+
+# Layout picture
+picture: doc/figures/ibecc_placed.png
+
+doc/figures/ibecc_placed.png: $(BUILD)/place.def flow/picture.tcl
+	@mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE=$(BUILD)/place.png openroad -no_init -exit flow/picture.tcl
+	convert $(BUILD)/place.png -resize 800x $@
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/place.def
+	CHECK_DEF=$(BUILD)/place.def openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Show that the check fails on a pin moved to the wrong edge
+check-floorplan-fails: $(BUILD)/place.def
+	CHECK_DEF=$(BUILD)/place.def BAD_DEF=$(BUILD)/moved_pin.def openroad -no_init -exit scripts/move_pin.tcl
+	@if CHECK_DEF=$(BUILD)/moved_pin.def openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/moved_pin.log 2>&1; then \
+	  echo "check-floorplan-fails: the check passed a pin on the wrong edge"; exit 1; fi
+	@grep "FAIL" $(BUILD)/moved_pin.log
+	@echo "check-floorplan-fails: the check failed as it must"
+
+# Constraints and taps before routing
+early: $(BUILD)/place.def
+	signoff run signoff/ibecc.toml --early $(BUILD)/place.def --out build/signoff-early
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(BUILD)/place.def
+	$(EQUIVALENCE) $(BUILD)/place.v $(BUILD)/synth/stages $(BUILD)/equivalence $(RTL)
+
+# Flow through placement with its checks
+ci-flow: $(BUILD)/place.def
+	MODE=func $(LAYOUT) flow/ci_checks.tcl > $(BUILD)/ci_checks_func.log 2>&1 || { grep "^ci_checks:" $(BUILD)/ci_checks_func.log; exit 1; }
+	MODE=shift $(LAYOUT) flow/ci_checks.tcl > $(BUILD)/ci_checks_shift.log 2>&1 || { grep "^ci_checks:" $(BUILD)/ci_checks_shift.log; exit 1; }
+	@grep -h "^ci_checks:" $(BUILD)/ci_checks_func.log $(BUILD)/ci_checks_shift.log
+
+FORCE:
+
+# Testbench, unit benches and the sign-off groups that need only the sources
+.PHONY: bench unit function ci ci-function ci-layout signoff
+
+bench:
+	tests/run_bench.sh
+
+unit:
+	tests/unit/ecc/run.sh
+	tests/unit/phy/run.sh
+	tests/unit/issue/run.sh
+	tests/unit/return/run.sh
+
+function:
+	signoff run signoff/ibecc.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# Continuous integration: the function checks beside the flow through placement
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function:
+	scripts/ci_step.sh function $(MAKE) function
+
+ci-layout:
+	scripts/ci_step.sh ci-flow $(MAKE) ci-flow
+	scripts/ci_step.sh equivalence $(MAKE) equivalence
+	scripts/ci_step.sh check-floorplan $(MAKE) check-floorplan
+	scripts/ci_step.sh check-floorplan-fails $(MAKE) check-floorplan-fails
+	scripts/ci_step.sh early $(MAKE) early
+
+# Full sign-off of the level
+signoff:
+	signoff run signoff/ibecc.toml --out build/signoff

@@ -1,0 +1,83 @@
+# ibecc placement
+
+source flow/setup.tcl
+set out $::env(FLOW_OUT)
+read_db $out/floorplan.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+read_sdc constraints/ibecc_func.sdc
+source $platform/setRC.tcl
+
+# Leave the write lanes' window to the clock tree stage. Before the tree the forwarded clocks have no latency,
+# because their master is ideal, so repair would chase a window that does not exist yet.
+set_false_path -to [get_ports {phy_a_w* phy_b_w*}]
+
+# Keep each channel's capture flops in a strip within 25 um of its read clock pin, for a short rclk tree
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach channel {a b} {
+  set pin [[lindex [[$block findBTerm rclk_$channel] getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set region [odb::dbRegion_create $block capture_$channel]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {$x - 25 * $dbu}] [$core yMin] [expr {$x + 25 * $dbu}] [expr {[$core yMin] + 10 * $dbu}]
+  set group [odb::dbGroup_create $region capture_$channel]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match u_rd_channel_$channel.capture_* [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "place: $count capture flops of channel $channel kept near rclk_$channel"
+}
+
+# Place once to learn where the flops sit
+puts "place: first global placement"
+global_placement -density 0.65 -skip_io
+
+# Stitch the chains by place
+source flow/scan_stitch.tcl
+
+# Buffer every port that switches
+buffer_ports -inputs -outputs
+
+# Place again with the chains and port buffers, for timing
+puts "place: timing-driven global placement"
+global_placement -density 0.65 -skip_io -timing_driven -incremental
+
+# Buffer long and high-fanout nets, scan_en among them
+estimate_parasitics -placement
+repair_design
+
+# Repair setup against the placed wires, then legalize
+puts "place: setup repair"
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+
+# Report setup at the slow corner with derates and uncertainty, clocks still ideal
+estimate_parasitics -placement
+puts "place: timing at SS"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -format slack_only -digits 1
+report_checks -path_delay max -group_path_count 2 -format full_clock_expanded -digits 1
+
+# Count cells by threshold, taps aside
+set counts {R 0 L 0 SL 0}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TAPCELL* $master] && [regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+    dict incr counts $vt
+  }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+puts [format "place: %d cells, RVT %d, LVT %d, SLVT %d (%.1f%%)" $total [dict get $counts R] [dict get $counts L] \
+  [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
+
+# Save the placement
+write_db $out/place.odb
+write_def $out/place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $out/place.v
+puts "place: done"
