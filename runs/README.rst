@@ -1,0 +1,59 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are
+setup at the slow corner (SS, 5% OCV, 30 ps uncertainty) unless a column says
+otherwise. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - `run01 <run01_first_synthesis.rst>`_
+     - synthesis, two correction units
+     - -301 (synthesis estimate)
+     - -1,187,573
+     - --
+     - --
+     - --
+     - 155,953
+     - 33,189 um2 of cells
+   * - `run02 <run02_first_placement.rst>`_
+     - global placement with scan
+     - -228
+     - -8,029
+     - --
+     - --
+     - --
+     - 141,642 placed
+     - die 329.0 x 219.2 um
+   * - `run03 <run03_correction_units.rst>`_
+     - synthesis at one to four correction units
+     - -265 to -174 (synthesis estimate)
+     - --
+     - --
+     - --
+     - --
+     - 122,802 to 160,656
+     - 28,678 to 34,234 um2 of cells
+   * - `run04 <run04_placed_timing.rst>`_
+     - global placement with scan, after the RTL path fixes
+     - -11.4
+     - -44.0
+     - --
+     - --
+     - --
+     - 126,310 placed
+     - die 318.4 x 212.2 um, utilization 50.2%
+
+Hold, overflow and DRC need the clock tree and routing, which no run has
+reached yet.
