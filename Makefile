@@ -62,6 +62,24 @@ $(BUILD)/place.def: $(BUILD)/place.stamp
 	@grep -E "^(place|scan_stitch):|^(worst slack|tns) " $(BUILD)/place.log
 	@sed -n "/^Group   /,/^$$/p" $(BUILD)/place.log
 
+# Clock trees, repair after the trees and the timing at SS
+CTS_TCL := flow/setup.tcl flow/cts.tcl
+
+.PHONY: cts clock-report
+
+cts: $(BUILD)/cts.def
+
+$(BUILD)/cts.stamp: $(BUILD)/place.def FORCE
+	$(call stamp,$(BUILD)/place.def $(SDC) $(CTS_TCL))
+
+$(BUILD)/cts.def: $(BUILD)/cts.stamp
+	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	@grep -E "^cts:|^(worst slack|tns) " $(BUILD)/cts.log
+
+# Clock insertion and skew against the specification's limits
+clock-report: $(BUILD)/cts.def
+	$(LAYOUT) scripts/clock_report.tcl
+
 # Layout picture
 picture: doc/figures/ibecc_placed.png
 

@@ -55,5 +55,14 @@ otherwise. A dash means that the stage did not produce the figure.
      - 126,310 placed
      - die 318.4 x 212.2 um, utilization 50.2%
 
-Hold, overflow and DRC need the clock tree and routing, which no run has
-reached yet.
+   * - `run05 <run05_first_clock_tree.rst>`_
+     - clock trees and repair, slow corner only
+     - -107.6
+     - -99,600
+     - +0.5 ps at SS
+     - --
+     - --
+     - 138,697
+     - SLVT 9.8%
+
+Overflow and DRC need routing, which no run has reached yet.

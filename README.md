@@ -14,8 +14,9 @@ The block is one flat level, `ibecc`, in ASAP7 at a 1.0 GHz core clock, with
 
 Figures come from the runs named (records in [runs/](runs/README.rst)) on
 commit `b6980d2` and later. The design is **not signed off**: it has been
-placed, not yet built with clock trees, routed or streamed to GDS, and the
-full sign-off has not run.
+placed and has had a first pass of clock trees at the slow corner (run05),
+but it is not yet routed or streamed to GDS, and the full sign-off has not
+run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -27,8 +28,10 @@ full sign-off has not run.
 | utilization (cells, taps, macros over the core) | 56% | 50.2% placed, sized for 56% after the clock tree and repair | run04 |
 | SLVT share | at most 32% of cells | 4.8% | run04 |
 | read margins, write spread per lane and corner | inside each window | not measured (needs the clock trees) | -- |
-| clk_core insertion and skew | 350 ps, 80 ps | not measured (needs the clock tree) | -- |
+| clk_core insertion and skew at SS | 350 ps, 80 ps | 313.7 ps, 31.9 ps (first tree pass; FF not checked) | run05 |
+| rclk insertion and spread at the capture flops, SS | 90 ps, 30 ps | 81.3 / 2.0 ps (A), 82.3 / 1.1 ps (B) | run05 |
 | static IR drop | at most 3% per rail | not measured | -- |
+| setup and hold after the clock tree, SS, estimated wires | no negative slack | setup -107.6 ps (test-pin and write-window paths), hold +0.5 ps | run05 |
 | setup and hold with extracted parasitics, both modes | no negative slack | not run | -- |
 
 The instance count is well above the requirements' estimate because the
@@ -50,7 +53,10 @@ within 50 ps of the period; equivalence of the placed netlist with the RTL.
 
 Open:
 
-- Clock trees, routing, GDS, the hand-off views and the full sign-off; the
+- Closing the clock-tree stage: the scan-enable and test-mode fanout misses
+  its port budget after the tree, and the write lanes' output flops and
+  matched delay must move next to their pins (run05). Then routing, GDS, the
+  hand-off views and the full sign-off; the
   checks that need them have not run, so [signoff/pending](signoff/pending)
   lists only what the CI runs show failing.
 - The per-lane port report (read setup and hold margins, write spread).
