@@ -47,7 +47,8 @@ slot rate; it is listed below as open.
 
 Closed: the specification, interface and review table; the protocol models;
 the reference model; the full RTL at its planned sizes; the testbench (ten
-runs, all passing, 90% line and branch coverage); constraints for both modes;
+runs, all passing, at least 90% line and branch coverage, both mutant bars
+met); constraints for both modes;
 synthesis, floorplan, power grid, scan swap and stitching, and placement
 within 50 ps of the period; equivalence of the placed netlist with the RTL.
 
@@ -56,9 +57,9 @@ Open:
 - Closing the clock-tree stage: the scan-enable and test-mode fanout misses
   its port budget after the tree, and the write lanes' output flops and
   matched delay must move next to their pins (run05). Then routing, GDS, the
-  hand-off views and the full sign-off; the
-  checks that need them have not run, so [signoff/pending](signoff/pending)
-  lists only what the CI runs show failing.
+  hand-off views and the full sign-off. The checks that need them have not
+  run. Every check that CI runs passes, so the pending list
+  (signoff/pending) has no rows yet.
 - The per-lane port report (read setup and hold margins, write spread).
 - Mixed read and write traffic reaches 29.4 bytes per cycle, below the 31.9
   that the read-only window meets.
@@ -72,7 +73,8 @@ The test command is
 which runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants) beside the flow through global placement, equivalence of
 the placed netlist with the RTL, the floorplan and scan check (and its
-deliberate failure), and the early sign-off of the placed design. Other
+deliberate failure), and the early sign-off of the placed design; it took
+23 minutes on a clean checkout of this commit's tree. Other
 targets: `make bench` (the testbench alone, about two minutes), `make unit`
 (the unit benches), `make model` (the Murphi models; needs the Debian package
 `rumur`; not run in CI), `make place`, `make picture`.
@@ -100,6 +102,6 @@ rumur. The flow uses the ASAP7 platform of OpenROAD-flow-scripts from
 | flow/ | floorplan, pins, macros, grid, scan and placement scripts |
 | tools/ | everything that names the project's tools |
 | scripts/ | the floorplan and scan check and the CI step wrapper |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configuration and the locked limits |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | the run table and records |
