@@ -8,8 +8,20 @@ create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 create_clock -name rclk_a -period 1000 [get_ports rclk_a]
 create_clock -name rclk_b -period 1000 [get_ports rclk_b]
 
+# Hold the test inputs low, since the clock gates and resets run in function
+set_case_analysis 0 [get_ports test_mode]
+if {![info exists ::scan_en_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Add write clocks, margins and the ports of both modes
 source [file join [file dirname [info script]] ibecc_ports.sdc]
+
+# Leave scan_en out of setup where the layout steps keep it free for the shift paths' hold repair. It is
+# static while clk_core runs at speed, and the shift mode holds it at 1.
+if {[info exists ::scan_en_free]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # PHY read lane A, 100 to 450 ps after rclk_a at the pins
 set_input_delay -clock rclk_a -max 450 [get_ports phy_a_r*]

@@ -15,16 +15,27 @@ foreach memory $memory_masters {
   read_lef $platform/lef/$memory.lef
 }
 
-# Read the slow corner, where setup is judged
-foreach vt {RVT LVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+# Read the slow corner, where setup is judged, and the fast one where CORNERS asks for it
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set process [dict get {slow SS fast FF} $corner]
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+      read_liberty {*}$corner_option [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
+    }
+    read_liberty {*}$corner_option [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_*.lib*]
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  foreach memory $memory_masters {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$memory.lib
+  }
 }
-foreach memory $memory_masters {
-  read_liberty $platform/lib/NLDM/$memory.lib
-}
+
+# Leave scan_en free in the layout steps, so that shift paths get hold repair; the sign-off modes hold it
+set ::scan_en_free 1
 
 # Bar DFFHQx4 and DFFLQx4, which have no scan twin, and the smallest cells, which crowd the pins
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
