@@ -73,8 +73,51 @@ $(BUILD)/cts.stamp: $(BUILD)/place.def FORCE
 	$(call stamp,$(BUILD)/place.def $(SDC) $(CTS_TCL))
 
 $(BUILD)/cts.def: $(BUILD)/cts.stamp
-	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	CORNERS="slow fast" $(LAYOUT) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
 	@grep -E "^cts:|^(worst slack|tns) " $(BUILD)/cts.log
+
+# Global routing with repair, then detailed routing, fill and the final views
+GLOBAL_ROUTE_TCL := flow/setup.tcl flow/global_route.tcl
+DETAIL_ROUTE_TCL := flow/setup.tcl flow/detail_route.tcl
+
+.PHONY: global-route route gds
+
+global-route: $(BUILD)/global_route.odb
+
+$(BUILD)/global_route.stamp: $(BUILD)/cts.def FORCE
+	$(call stamp,$(BUILD)/cts.def $(SDC) $(GLOBAL_ROUTE_TCL))
+
+$(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
+	CORNERS="slow fast" $(LAYOUT) flow/global_route.tcl > $(BUILD)/global_route.log 2>&1 || { tail -20 $(BUILD)/global_route.log; exit 1; }
+	@grep -E "^global_route:|^(worst slack|tns) |Total overflow|overflow" $(BUILD)/global_route.log | tail -20
+
+route: $(BUILD)/final.def
+
+$(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
+	$(call stamp,$(BUILD)/global_route.odb $(SDC) $(DETAIL_ROUTE_TCL))
+
+$(BUILD)/final.def: $(BUILD)/detail_route.stamp
+	$(LAYOUT) flow/detail_route.tcl > $(BUILD)/detail_route.log 2>&1 || { tail -20 $(BUILD)/detail_route.log; exit 1; }
+	@grep -E "^detail_route:" $(BUILD)/detail_route.log
+
+# Stream the final DEF with the cells' layouts; the memories have abstracts only, so their cells stay empty
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,fakeram_256x128 fakeram7_64x28 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM)/lef/$(memory).lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/klayout.lyt:
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(CELL_LEFS) --reference-dir $(BUILD)
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ibecc -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@mv $@.new $@
+	@grep -E "ERROR|WARNING" $(BUILD)/gds.log | head -20; ls -l $@
 
 # Clock insertion and skew against the specification's limits
 clock-report: $(BUILD)/cts.def

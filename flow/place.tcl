@@ -32,6 +32,46 @@ foreach channel {a b} {
   puts "place: $count capture flops of channel $channel kept near rclk_$channel"
 }
 
+# Keep each write lane's output flops in a strip along its pins, and its clock gate and matched delay at the
+# wclk pin, so that data and clock leave the branch they share over equal, short wires
+foreach channel {a b} {
+  set x_min [$core xMax]
+  set x_max [$core xMin]
+  foreach bterm [$block getBTerms] {
+    if {[string match phy_${channel}_w* [$bterm getName]]} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set x_min [expr {min($x_min, [$box xMin])}]
+      set x_max [expr {max($x_max, [$box xMax])}]
+    }
+  }
+  set region [odb::dbRegion_create $block write_$channel]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {$x_min - 2 * $dbu}] [$core yMin] [expr {$x_max + 2 * $dbu}] [expr {[$core yMin] + 8 * $dbu}]
+  set group [odb::dbGroup_create $region write_$channel]
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[string match u_wr_queue_$channel.phy_w* [$inst getName]]} {
+      $group addInst $inst
+      incr flops
+    }
+  }
+
+  set pin [[lindex [[$block findBTerm wclk_$channel] getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set region [odb::dbRegion_create $block forward_$channel]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {$x - 4 * $dbu}] [$core yMin] [expr {$x + 4 * $dbu}] [expr {[$core yMin] + 4 * $dbu}]
+  set group [odb::dbGroup_create $region forward_$channel]
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[string match u_wclk_fwd_$channel.* [$inst getName]]} {
+      $group addInst $inst
+      incr gates
+    }
+  }
+  puts "place: $flops output flops of write lane $channel along its pins, $gates wclk_$channel cells at its pin"
+}
+
 # Place once to learn where the flops sit
 puts "place: first global placement"
 global_placement -density 0.65 -skip_io
