@@ -157,6 +157,65 @@ ci-flow: $(BUILD)/place.def
 	MODE=shift $(LAYOUT) flow/ci_checks.tcl > $(BUILD)/ci_checks_shift.log 2>&1 || { grep "^ci_checks:" $(BUILD)/ci_checks_shift.log; exit 1; }
 	@grep -h "^ci_checks:" $(BUILD)/ci_checks_func.log $(BUILD)/ci_checks_shift.log
 
+# Project checks: control outputs after reset, utilization and SLVT share
+CHECKS := build/checks
+LAYOUT_DEF ?= $(BUILD)/place.def
+
+.PHONY: reset-x reset-x-fails utilization utilization-fails slvt-share slvt-share-fails
+
+# Control outputs known after reset, in a four-state simulation from X
+reset-x:
+	SIMULATION="$(SIMULATION)" RESET_X_BUILD=$(CHECKS)/reset scripts/reset_x.sh
+
+# Show that the check fails when seq_a_valid loses its reset
+reset-x-fails:
+	@mkdir -p $(CHECKS)/reset_bad
+	sed '/if (rst) begin/,/end else if (fire) begin/{/seq_a_valid_q <= 1.b0;/d}' rtl/ibecc_sched.sv > $(CHECKS)/reset_bad/ibecc_sched.sv
+	@if cmp -s rtl/ibecc_sched.sv $(CHECKS)/reset_bad/ibecc_sched.sv; then \
+	  echo "reset-x-fails: the edit left ibecc_sched.sv unchanged"; exit 1; fi
+	@if SIMULATION="$(SIMULATION)" RESET_X_BUILD=$(CHECKS)/reset_bad scripts/reset_x.sh \
+	    rtl/ibecc_sched.sv=$(CHECKS)/reset_bad/ibecc_sched.sv > $(CHECKS)/reset_bad/check.log 2>&1; then \
+	  echo "reset-x-fails: the check passed seq_a_valid without its reset"; exit 1; fi
+	@grep -q "seq_a_valid is unknown" $(CHECKS)/reset_bad/check.log || { \
+	  echo "reset-x-fails: the check failed for another reason, see $(CHECKS)/reset_bad/check.log"; exit 1; }
+	@grep -E "is unknown|after reset:" $(CHECKS)/reset_bad/check.log
+	@echo "reset-x-fails: the check failed as it must"
+
+# Standard cells, taps and macros over the core
+utilization: $(LAYOUT_DEF)
+	@mkdir -p $(CHECKS)
+	@CHECK_DEF=$(LAYOUT_DEF) openroad -no_init -exit scripts/utilization.tcl > $(CHECKS)/utilization.log 2>&1; \
+	  status=$$?; grep -E "^utilization:|ERROR" $(CHECKS)/utilization.log; exit $$status
+
+# Show that the check fails on the same cells in a core cut to its lower four fifths
+utilization-fails: $(LAYOUT_DEF)
+	@mkdir -p $(CHECKS)
+	awk 'NR == FNR { if ($$1 == "ROW" && $$5 > top) top = $$5; next } !($$1 == "ROW" && $$5 > 0.8 * top)' \
+	  $(LAYOUT_DEF) $(LAYOUT_DEF) > $(CHECKS)/short_core.def
+	@if CHECK_DEF=$(CHECKS)/short_core.def openroad -no_init -exit scripts/utilization.tcl > $(CHECKS)/short_core.log 2>&1; then \
+	  echo "utilization-fails: the check passed a core cut to four fifths"; exit 1; fi
+	@grep -q "limit 56%, FAIL" $(CHECKS)/short_core.log || { \
+	  echo "utilization-fails: the check failed for another reason, see $(CHECKS)/short_core.log"; exit 1; }
+	@grep -E "^utilization: (core|[0-9])" $(CHECKS)/short_core.log
+	@echo "utilization-fails: the check failed as it must"
+
+# SLVT cells over all standard cells
+slvt-share: $(LAYOUT_DEF)
+	@mkdir -p $(CHECKS)
+	@CHECK_DEF=$(LAYOUT_DEF) openroad -no_init -exit scripts/slvt_share.tcl > $(CHECKS)/slvt_share.log 2>&1; \
+	  status=$$?; grep -E "^slvt_share:|ERROR" $(CHECKS)/slvt_share.log; exit $$status
+
+# Show that the check fails once every RVT master is rewritten to SLVT
+slvt-share-fails: $(LAYOUT_DEF)
+	@mkdir -p $(CHECKS)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(LAYOUT_DEF) > $(CHECKS)/all_slvt.def
+	@if CHECK_DEF=$(CHECKS)/all_slvt.def openroad -no_init -exit scripts/slvt_share.tcl > $(CHECKS)/all_slvt.log 2>&1; then \
+	  echo "slvt-share-fails: the check passed a layout without RVT cells"; exit 1; fi
+	@grep -q "limit 32%, FAIL" $(CHECKS)/all_slvt.log || { \
+	  echo "slvt-share-fails: the check failed for another reason, see $(CHECKS)/all_slvt.log"; exit 1; }
+	@grep -E "^slvt_share: [0-9]" $(CHECKS)/all_slvt.log
+	@echo "slvt-share-fails: the check failed as it must"
+
 FORCE:
 
 # Testbench, unit benches and the sign-off groups that need only the sources
@@ -179,6 +238,8 @@ ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function:
+	scripts/ci_step.sh reset-x $(MAKE) reset-x
+	scripts/ci_step.sh reset-x-fails $(MAKE) reset-x-fails
 	scripts/ci_step.sh function $(MAKE) function
 
 ci-layout:
@@ -186,6 +247,10 @@ ci-layout:
 	scripts/ci_step.sh equivalence $(MAKE) equivalence
 	scripts/ci_step.sh check-floorplan $(MAKE) check-floorplan
 	scripts/ci_step.sh check-floorplan-fails $(MAKE) check-floorplan-fails
+	scripts/ci_step.sh utilization $(MAKE) utilization
+	scripts/ci_step.sh utilization-fails $(MAKE) utilization-fails
+	scripts/ci_step.sh slvt-share $(MAKE) slvt-share
+	scripts/ci_step.sh slvt-share-fails $(MAKE) slvt-share-fails
 	scripts/ci_step.sh early $(MAKE) early
 
 # Full sign-off of the level

@@ -1,0 +1,63 @@
+# ibecc global routing
+
+source flow/setup.tcl
+set out $::env(FLOW_OUT)
+read_db $out/cts.odb
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Count port budgets from the built trees
+set ::clock_tree_built 1
+read_sdc constraints/ibecc_func.sdc
+set_propagated_clock [all_clocks]
+set_false_path -to [get_ports {phy_a_w* phy_b_w*}]
+
+# Route signals on M2 to M7 and clocks on M4 to M7, under the M8 and M9 supply mesh
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Reserve more of M2 and M3, where the cells' pins are reached
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# Route, and keep a congested result for the report rather than stop
+puts "global_route: routing"
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $out/global_route_congestion.rpt
+
+# Time against the routed wires
+estimate_parasitics -global_routing
+puts "global_route: timing after routing"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Repair what the routed wires break, rerouting the changed nets only
+if {![info exists ::env(SKIP_ROUTE_REPAIR)]} {
+  global_route -start_incremental
+  puts "global_route: repair"
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/global_route_repaired.rpt
+  estimate_parasitics -global_routing
+}
+
+# Report timing and overflow after repair
+puts "global_route: timing after repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -format slack_only -digits 1
+report_checks -path_delay min -format slack_only -digits 1
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Save the routed guides with the design
+write_db $out/global_route.odb
+puts "global_route: done"
