@@ -216,6 +216,27 @@ slvt-share-fails: $(LAYOUT_DEF)
 	@grep -E "^slvt_share: [0-9]" $(CHECKS)/all_slvt.log
 	@echo "slvt-share-fails: the check failed as it must"
 
+# Scan flush through every chain of a netlist
+NETLIST ?= $(BUILD)/place.v
+
+.PHONY: scan-flush scan-flush-fails
+
+$(BUILD)/place.v: $(BUILD)/place.def ;
+$(BUILD)/cts.v: $(BUILD)/cts.def ;
+$(BUILD)/final.v: $(BUILD)/final.def ;
+
+scan-flush: $(NETLIST)
+	SIMULATION="$(SIMULATION)" scripts/scan_flush.sh $(NETLIST) $(BUILD)/scan_chains.tsv
+
+# Show that the flush fails on a chain that skips one flop
+scan-flush-fails: $(NETLIST)
+	@mkdir -p build/scan-flush
+	@if SIMULATION="$(SIMULATION)" scripts/scan_flush.sh --broken 5 $(NETLIST) $(BUILD)/scan_chains.tsv > build/scan-flush/broken.log 2>&1; then \
+	  echo "scan-flush-fails: the flush passed a broken chain"; exit 1; fi
+	@grep -E "^scan_flush: (chain 5 broken|trace chain 5: FAIL|chain 5 on .*FAIL|FAIL)" build/scan-flush/broken.log
+	@grep -qE "^scan_flush: chain 5 on .*FAIL" build/scan-flush/broken.log || { echo "scan-flush-fails: the simulation did not fail on chain 5"; exit 1; }
+	@echo "scan-flush-fails: the flush failed on the broken chain as it must"
+
 FORCE:
 
 # Testbench, unit benches and the sign-off groups that need only the sources
@@ -247,6 +268,8 @@ ci-layout:
 	scripts/ci_step.sh equivalence $(MAKE) equivalence
 	scripts/ci_step.sh check-floorplan $(MAKE) check-floorplan
 	scripts/ci_step.sh check-floorplan-fails $(MAKE) check-floorplan-fails
+	scripts/ci_step.sh scan-flush $(MAKE) scan-flush
+	scripts/ci_step.sh scan-flush-fails $(MAKE) scan-flush-fails
 	scripts/ci_step.sh utilization $(MAKE) utilization
 	scripts/ci_step.sh utilization-fails $(MAKE) utilization-fails
 	scripts/ci_step.sh slvt-share $(MAKE) slvt-share
