@@ -91,6 +91,38 @@ foreach channel {a b} {
   puts "cts: write lane $channel, [llength $loads] clock pins on one branch"
 }
 
+# Size each write lane's output path for a short and even data delay: the flop, its inverter and the port
+# buffer. Stronger LVT cells cut the spread across a lane at SS from about 100 ps to what the window holds.
+# Repair must keep them, since the window is left out of its timing.
+set db [ord::get_db]
+set stronger {SDFH SDFHx2_ASAP7_75t_L INV INVx3_ASAP7_75t_L BUF BUFx6f_ASAP7_75t_L}
+set resized 0
+foreach port [get_ports {phy_a_w* phy_b_w*}] {
+  set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+  while {[regexp {^(SDFH|INV|BUF)} [get_property $cell ref_name] -> kind]} {
+    set inst [sta::sta_to_db_inst $cell]
+    $inst swapMaster [$db findMaster [dict get $stronger $kind]]
+    $inst setDoNotTouch 1
+    incr resized
+    if {$kind eq "SDFH"} {
+      break
+    }
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+  }
+}
+puts "cts: $resized cells of the write lanes' output paths resized"
+
+# Set the matched delay after each wclk gate, two LVT and two SLVT buffers, which centres wclk in the data
+# window at SS and at FF with the output paths above
+foreach channel {a b} {
+  set stages [lsort [lmap cell [get_cells u_wclk_fwd_$channel.u_delay*] {get_full_name $cell}]]
+  foreach name $stages master {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} {
+    [sta::sta_to_db_inst [get_cells $name]] swapMaster [$db findMaster $master]
+  }
+}
+puts "cts: matched delays of wclk_a and wclk_b set"
+
 # Keep the forwarded write clocks' gates and matched delays as placed
 foreach channel {a b} {
   foreach cell [get_cells u_wclk_fwd_$channel.*] {
