@@ -20,7 +20,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Reserve more of M2 and M3, where the cells' pins are reached
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # Route, and keep a congested result for the report rather than stop
 puts "global_route: routing"
