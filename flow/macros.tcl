@@ -59,7 +59,7 @@ lassign [master_size fakeregfile_64x64] mask_w mask_h
 
 # Put the cache data in the middle band, clear of the write-merge row above
 set gap [expr {3 * $halo}]
-set data_y [expr {min(($core_h - $data_h) / 2, $core_h - $merge_h - $gap - $data_h)}]
+set data_y [expr {min(($core_h - $data_h) / 2, $core_h - $merge_h - 2 * $gap - $data_h)}]
 set data_y [expr {2.16 * floor(($core_y + $data_y) / 2.16) - $core_y}]
 
 # Cache words 0 and 1 west, pins facing east across a logic channel
@@ -79,11 +79,13 @@ foreach tag $found(fakeram7_64x28) {
   set tag_y [memory_top $tag]
 }
 
-# Write-merge regfiles along the north edge, west, back to back in pairs so two share each channel
-lassign $found(fakeregfile_128x64) merge0 merge1 merge2 merge3
-set merge_y [expr {$core_h - $merge_h}]
-place_memory $merge0 $channel $merge_y R0
-place_memory $merge1 [memory_right $merge0] $merge_y MY
-place_memory $merge2 [expr {[memory_right $merge1] + $channel}] $merge_y R0
-place_memory $merge3 [memory_right $merge2] $merge_y MY
-place_memory [lindex $found(fakeregfile_64x64) 0] [expr {[memory_right $merge3] + $channel}] [expr {$core_h - $mask_h}] R0
+# Write-merge regfiles in the north-west, pins west, each with a channel of its own. Two pin edges facing one
+# channel left 370 router violations at the pins, and a macro flush with the core edge crowded the core port
+# wires that pass over it, so a strip of rows stays free above them.
+set merge_y [expr {$core_h - $merge_h - $gap}]
+set x $channel
+foreach merge $found(fakeregfile_128x64) {
+  place_memory $merge $x $merge_y R0
+  set x [expr {[memory_right $merge] + $channel}]
+}
+place_memory [lindex $found(fakeregfile_64x64) 0] $x [expr {$core_h - $mask_h - $gap}] R0
