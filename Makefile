@@ -96,9 +96,19 @@ route: $(BUILD)/final.def
 $(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
 	$(call stamp,$(BUILD)/global_route.odb $(SDC) $(DETAIL_ROUTE_TCL))
 
-$(BUILD)/final.def: $(BUILD)/detail_route.stamp
+$(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 	$(LAYOUT) flow/detail_route.tcl > $(BUILD)/detail_route.log 2>&1 || { tail -20 $(BUILD)/detail_route.log; exit 1; }
-	@grep -E "^detail_route:" $(BUILD)/detail_route.log
+	@grep -E "^detail_route:|DRT-9910" $(BUILD)/detail_route.log
+
+# Reroute the nets with router violations, fill, and write the final design
+ROUTE_ECO_TCL := flow/setup.tcl flow/route_eco.tcl
+
+$(BUILD)/route_eco.stamp: $(BUILD)/detail_route.odb FORCE
+	$(call stamp,$(BUILD)/detail_route.odb $(ROUTE_ECO_TCL))
+
+$(BUILD)/final.def: $(BUILD)/route_eco.stamp
+	$(LAYOUT) flow/route_eco.tcl > $(BUILD)/route_eco.log 2>&1 || { tail -20 $(BUILD)/route_eco.log; exit 1; }
+	@grep -E "^route_eco:" $(BUILD)/route_eco.log
 
 # Stream the final DEF with the cells' layouts; the memories have abstracts only, so their cells stay empty
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -114,10 +124,26 @@ $(BUILD)/klayout.lyt:
 
 $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ibecc -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" \
-	  -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -rd seal_file="" -rd out_file=$(BUILD)/final.new.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
-	@mv $@.new $@
+	@mv $(BUILD)/final.new.gds $@
 	@grep -E "ERROR|WARNING" $(BUILD)/gds.log | head -20; ls -l $@
+
+# Hand-off views: GDS, abstract, timing views and parasitics at SS and FF, netlist and constraints
+.PHONY: views handoff
+
+views: $(BUILD)/views/ibecc_fast.lib
+
+$(BUILD)/views/ibecc_slow.lib: $(BUILD)/final.def flow/views.tcl
+	CORNERS=slow $(LAYOUT) flow/views.tcl > $(BUILD)/views_slow.log 2>&1 || { tail -20 $(BUILD)/views_slow.log; exit 1; }
+	@grep "^views:" $(BUILD)/views_slow.log
+
+$(BUILD)/views/ibecc_fast.lib: $(BUILD)/views/ibecc_slow.lib
+	CORNERS=fast $(LAYOUT) flow/views.tcl > $(BUILD)/views_fast.log 2>&1 || { tail -20 $(BUILD)/views_fast.log; exit 1; }
+	@grep "^views:" $(BUILD)/views_fast.log
+
+handoff: $(BUILD)/final.gds views
+	@ls -l $(BUILD)/final.gds $(BUILD)/views
 
 # Clock insertion and skew against the specification's limits
 clock-report: $(BUILD)/cts.def

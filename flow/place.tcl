@@ -116,6 +116,15 @@ set total [tcl::mathop::+ {*}[dict values $counts]]
 puts [format "place: %d cells, RVT %d, LVT %d, SLVT %d (%.1f%%)" $total [dict get $counts R] [dict get $counts L] \
   [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
 
+# Release the strips. Later steps add clock and hold buffers outside the groups and legalize cells across
+# the strip edges, which a kept region would count as misplaced.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Save the placement
 write_db $out/place.odb
 write_def $out/place.def
