@@ -123,6 +123,9 @@ scan_in     in   16     chain inputs
 scan_out    out  16     chain outputs, tied low until the chains are stitched
 ==========  ===  =====  ===========================================================
 
+While test_mode is 1, only the resets, the register port and the write clocks
+behave as in the functional mode, and the core port returns no valid data.
+
 Port timing
 -----------
 

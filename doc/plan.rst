@@ -257,8 +257,12 @@ A flush starts when you write 1 to CTRL.flush, and the core port stalls until
 STATUS.flush_busy is 0. The walk starts once the write-merge buffer is
 empty, every buffered write has issued and every check-word write is done.
 The walker then visits every cache line once, queues a WB slot for each line
-with dirty words and clears their dirty bits. flush_busy falls once both
-channels have accepted the last write-back. Its data can still wait in the
+with dirty words and clears their dirty bits. The walk takes one clk_core
+cycle for each clean cache line and five for each line with dirty words.
+While both sequencers accept at once, flush_busy therefore falls at most
+256 + 4D + 24 cycles after the flush starts, where D is the number of cache
+lines with dirty words. flush_busy falls once both channels have accepted the
+last write-back. Its data can still wait in the
 write-data queues for up to WRITE_LAT cycles, and both sequencers report idle
 only once it has been sent.
 
