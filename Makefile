@@ -23,7 +23,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-fails early equivalence ci-flow FORCE
+.PHONY: synth floorplan place picture routed-picture check-floorplan check-floorplan-fails early equivalence ci-flow FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/ibecc.v
@@ -145,9 +145,54 @@ $(BUILD)/views/ibecc_fast.lib: $(BUILD)/views/ibecc_slow.lib
 handoff: $(BUILD)/final.gds views
 	@ls -l $(BUILD)/final.gds $(BUILD)/views
 
-# Clock insertion and skew against the specification's limits
+# Port report and clock report at SS and FF
+PORT_REPORT := build/port-report
+PORT_DESIGN ?= $(BUILD)/cts.odb
+PORT_SPEF_SS ?=
+PORT_SPEF_FF ?=
+
+.PHONY: clock-report-fails port-report port-report-fails
+
+# Clock insertion and skew against the specification's limits, one corner a session
 clock-report: $(BUILD)/cts.def
-	$(LAYOUT) scripts/clock_report.tcl
+	@mkdir -p $(PORT_REPORT)
+	@status=0; for corner in SS FF; do \
+	  CORNER=$$corner $(LAYOUT) scripts/clock_report.tcl > $(PORT_REPORT)/clock_$$corner.log 2>&1 || status=1; \
+	  grep "^clock_report:" $(PORT_REPORT)/clock_$$corner.log; \
+	done; exit $$status
+
+# Show that the clock report fails on a capture flop taken off its leaf buffer
+clock-report-fails: $(BUILD)/cts.def
+	@mkdir -p $(PORT_REPORT)
+	CLOCK_DB=$(BUILD)/cts.odb BAD_DB=$(PORT_REPORT)/moved_clock.odb $(LAYOUT) scripts/move_capture_clock.tcl > $(PORT_REPORT)/moved_clock.log 2>&1 || { tail -5 $(PORT_REPORT)/moved_clock.log; exit 1; }
+	@grep "^move_capture_clock:" $(PORT_REPORT)/moved_clock.log
+	@if CORNER=SS CLOCK_DB=$(PORT_REPORT)/moved_clock.odb $(LAYOUT) scripts/clock_report.tcl > $(PORT_REPORT)/moved_clock_ss.log 2>&1; then \
+	  echo "clock-report-fails: the report passed a capture flop off its leaf buffer"; exit 1; fi
+	@grep -E "^clock_report: rclk_a +capture .*FAIL$$" $(PORT_REPORT)/moved_clock_ss.log || { \
+	  echo "clock-report-fails: the report failed, but not on the rclk_a spread"; tail -5 $(PORT_REPORT)/moved_clock_ss.log; exit 1; }
+	@echo "clock-report-fails: the report failed as it must"
+
+# Read margins and write window per lane; give PORT_DESIGN the routed DEF, and PORT_SPEF_SS and
+# PORT_SPEF_FF its parasitics, once they exist
+port-report: $(BUILD)/cts.def
+	@mkdir -p $(PORT_REPORT)
+	CORNER=SS PORT_DESIGN=$(PORT_DESIGN) PORT_SPEF=$(PORT_SPEF_SS) PORT_OUT=$(PORT_REPORT) $(LAYOUT) scripts/port_report.tcl > $(PORT_REPORT)/ports_ss.log 2>&1 || { grep "^port_report:" $(PORT_REPORT)/ports_ss.log; tail -3 $(PORT_REPORT)/ports_ss.log; exit 1; }
+	CORNER=FF PORT_DESIGN=$(PORT_DESIGN) PORT_SPEF=$(PORT_SPEF_FF) PORT_OUT=$(PORT_REPORT) $(LAYOUT) scripts/port_report.tcl > $(PORT_REPORT)/ports_ff.log 2>&1 || { grep "^port_report:" $(PORT_REPORT)/ports_ff.log; tail -3 $(PORT_REPORT)/ports_ff.log; exit 1; }
+	@sed -n "/^port_report: corner/,/^$$/p" $(PORT_REPORT)/ports_ss.log $(PORT_REPORT)/ports_ff.log
+	@{ cat $(PORT_REPORT)/ports_ss.tsv; tail -n +2 $(PORT_REPORT)/ports_ff.tsv; } > $(PORT_REPORT)/ports.tsv
+	@echo "port-report: $(PORT_REPORT)/ports.tsv"
+
+# Show that the port report fails on write pins left without output delays
+port-report-fails: $(BUILD)/cts.def
+	@mkdir -p $(PORT_REPORT)/no_write_delay
+	grep -v "set_output_delay -clock wclk_b" constraints/ibecc_func.sdc > $(PORT_REPORT)/no_write_delay/ibecc_func.sdc
+	cp constraints/ibecc_ports.sdc $(PORT_REPORT)/no_write_delay/
+	@if CORNER=SS PORT_DESIGN=$(PORT_DESIGN) PORT_SDC=$(PORT_REPORT)/no_write_delay/ibecc_func.sdc PORT_OUT=$(PORT_REPORT)/no_write_delay \
+	  $(LAYOUT) scripts/port_report.tcl > $(PORT_REPORT)/no_write_delay.log 2>&1; then \
+	  echo "port-report-fails: the report ran with unconstrained write pins"; exit 1; fi
+	@grep -E "^port_report: FAIL phy_b_w.* has no constrained max path$$" $(PORT_REPORT)/no_write_delay.log || { \
+	  echo "port-report-fails: the report failed, but not on the unconstrained pins"; tail -5 $(PORT_REPORT)/no_write_delay.log; exit 1; }
+	@echo "port-report-fails: the report failed as it must"
 
 # Layout picture
 picture: doc/figures/ibecc_placed.png
@@ -156,6 +201,14 @@ doc/figures/ibecc_placed.png: $(BUILD)/place.def flow/picture.tcl
 	@mkdir -p doc/figures
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place.def PICTURE=$(BUILD)/place.png openroad -no_init -exit flow/picture.tcl
 	convert $(BUILD)/place.png -resize 800x $@
+
+routed-picture: doc/figures/ibecc_routed.png
+
+doc/figures/ibecc_routed.png: $(BUILD)/final.def flow/picture.tcl
+	@mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE=$(BUILD)/routed.png PICTURE_HIDE="M1 V1 M8 M9 V7 V8" \
+	  openroad -no_init -exit flow/picture.tcl
+	convert $(BUILD)/routed.png -resize 800x $@
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place.def

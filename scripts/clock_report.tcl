@@ -1,36 +1,50 @@
 # Clock insertion and skew
 
-source flow/setup.tcl
+set corner [string toupper [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]]
+if {$corner ni {SS FF}} {
+  puts "clock_report: FAIL CORNER is $corner, not SS or FF"
+  exit 1
+}
+set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$::env(FLOW_OUT)/cts.odb"}]
+if {![file readable $database]} {
+  puts "clock_report: FAIL cannot read $database"
+  exit 1
+}
 set_thread_count 4
-set out $::env(FLOW_OUT)
-puts "clock_report: reading $out/cts.odb"
-read_db $out/cts.odb
-set ::clock_tree_built 1
-read_sdc constraints/ibecc_func.sdc
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
-# Name the corner by the process of the loaded cell libraries
-proc corner_name {scene} {
-  set processes {}
-  foreach library [get_libs *] {
-    if {[regexp {_(SS|TT|FF)_} [get_name $library] -> process] && $process ni $processes} {
-      lappend processes $process
+# Read one corner's cell libraries and the memories' only view. A generated clock's latency mixes
+# corners when several are loaded, so each corner gets a session of its own. FF has two SIMPLE_RVT
+# releases, so each file is named by its date.
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach vt {RVT LVT SLVT} {
+  foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123} {
+    set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
+    if {[llength $files] != 1} {
+      puts "clock_report: FAIL found [llength $files] libraries for $group $vt $corner"
+      exit 1
     }
+    read_liberty [lindex $files 0]
   }
-  if {[llength [sta::scenes]] == 1} {
-    return [join $processes /]
-  }
-  return $scene
+}
+foreach memory {fakeram_256x128 fakeram7_64x28 fakeregfile_128x64 fakeregfile_64x64} {
+  read_liberty $platform/lib/NLDM/$memory.lib
 }
 
+# Read the design with its trees
+puts "clock_report: corner $corner, reading $database"
+read_db $database
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/ibecc_func.sdc
+set_propagated_clock [all_clocks]
+
 # Return {early late} of the rising clock edge at each pin, in ps
-proc arrivals {pins clock scene} {
+proc arrivals {pins clock} {
   set found {}
   foreach pin $pins {
-    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
     if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
       lappend found [list $early $late]
     }
@@ -41,9 +55,9 @@ proc arrivals {pins clock scene} {
 # Check one clock's pins: insertion is the latest late arrival, and skew is the range of the arrivals midway
 # between early and late, so that the OCV derate is not counted as skew
 set failures 0
-proc check {clock label pins scene insertion_limit skew_limit} {
-  global failures
-  set times [arrivals $pins $clock $scene]
+proc check {clock label pins insertion_limit skew_limit} {
+  global failures corner
+  set times [arrivals $pins $clock]
   if {[llength $times] != [llength $pins] || [llength $pins] == 0} {
     puts "clock_report: FAIL $clock $label, arrivals found at [llength $times] of [llength $pins] pins"
     incr failures
@@ -58,8 +72,8 @@ proc check {clock label pins scene insertion_limit skew_limit} {
     set result FAIL
     incr failures
   }
-  puts [format "clock_report: %-8s %-8s %-5s %6d pins  early %6.1f  insertion %6.1f (limit %3d)  skew %5.1f (limit %2d)  %s" \
-    $clock $label [corner_name $scene] [llength $pins] $earliest $latest $insertion_limit $skew $skew_limit $result]
+  puts [format "clock_report: %-8s %-8s %-2s %6d pins  early %6.1f  insertion %6.1f (limit %3d)  skew %5.1f (limit %2d)  %s" \
+    $clock $label $corner [llength $pins] $earliest $latest $insertion_limit $skew $skew_limit $result]
 }
 
 # Collect the flops of clk_core, macros and clock gates aside
@@ -82,16 +96,14 @@ foreach channel {a b} {
   puts "clock_report: [llength $capture_pins($channel)] rclk_$channel capture flop clock pins"
 }
 
-# Check every loaded corner
-foreach scene [lmap scene [sta::scenes] {$scene name}] {
-  check clk_core registers $core_pins $scene 350 80
-  foreach channel {a b} {
-    check rclk_$channel capture $capture_pins($channel) $scene 90 30
-  }
+# Check the corner against the specification's limits
+check clk_core registers $core_pins 350 80
+foreach channel {a b} {
+  check rclk_$channel capture $capture_pins($channel) 90 30
 }
 
 if {$failures > 0} {
-  puts "clock_report: $failures checks failed"
+  puts "clock_report: $failures checks failed at $corner"
   exit 1
 }
-puts "clock_report: all checks passed"
+puts "clock_report: all checks passed at $corner"
