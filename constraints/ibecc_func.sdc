@@ -9,18 +9,19 @@ create_clock -name rclk_a -period 1000 [get_ports rclk_a]
 create_clock -name rclk_b -period 1000 [get_ports rclk_b]
 
 # Hold the test inputs low, since the clock gates and resets run in function
-set_case_analysis 0 [get_ports test_mode]
-if {![info exists ::scan_en_free]} {
+if {![info exists ::test_inputs_free]} {
+  set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
 
 # Add write clocks, margins and the ports of both modes
 source [file join [file dirname [info script]] ibecc_ports.sdc]
 
-# Leave scan_en out of setup where the layout steps keep it free for the shift paths' hold repair. It is
-# static while clk_core runs at speed, and the shift mode holds it at 1.
-if {[info exists ::scan_en_free]} {
-  set_false_path -setup -from [get_ports scan_en]
+# Leave the test inputs out of setup where the layout steps keep them free: scan_en for the shift paths'
+# hold repair, test_mode for the slew repair of its tree. Both are static while clk_core runs at speed,
+# and the shift mode holds them at 1.
+if {[info exists ::test_inputs_free]} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # PHY read lane A, 100 to 450 ps after rclk_a at the pins

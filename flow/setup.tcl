@@ -34,8 +34,9 @@ foreach corner $corners {
   }
 }
 
-# Leave scan_en free in the layout steps, so that shift paths get hold repair; the sign-off modes hold it
-set ::scan_en_free 1
+# Leave the test inputs free in the layout steps, so that shift paths get hold repair and the test_mode
+# tree gets slew repair; the sign-off modes hold both by case analysis
+set ::test_inputs_free 1
 
 # Bar DFFHQx4 and DFFLQx4, which have no scan twin, and the smallest cells, which crowd the pins
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
