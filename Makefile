@@ -355,6 +355,15 @@ ci-layout:
 	scripts/ci_step.sh slvt-share-fails $(MAKE) slvt-share-fails
 	scripts/ci_step.sh early $(MAKE) early
 
-# Full sign-off of the level
-signoff:
-	signoff run signoff/ibecc.toml --out build/signoff
+# Full sign-off: every stage to the GDS and the views, the sign-off command, then the project's own checks on
+# the final design. Each step runs even when one before it fails.
+signoff: handoff
+	@status=0; \
+	signoff run signoff/ibecc.toml --out build/signoff -j 4 || status=1; \
+	$(MAKE) scan-flush NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) utilization slvt-share LAYOUT_DEF=$(BUILD)/final.def || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) port-report PORT_DESIGN=$(BUILD)/final.odb PORT_SPEF_SS=$(BUILD)/views/ibecc_slow.spef \
+	  PORT_SPEF_FF=$(BUILD)/views/ibecc_fast.spef || status=1; \
+	exit $$status

@@ -658,7 +658,7 @@ centre                         lane alignment, syndrome unit and encoder, with t
                                320-bit XOR trees kept compact
 north-east                     read return buffer and correction units, under the
                                core_rd_* pins
-north-west                     write-merge control and its five regfiles, pins west,
+north-west                     write-merge control and its five regfiles, pins east,
                                each on a channel of its own, under a strip of rows
                                that carries the core_req_* and core_wr_* wires
 west and east sides,           cache data macros, words 0 and 1 on the west and words

@@ -79,13 +79,15 @@ foreach tag $found(fakeram7_64x28) {
   set tag_y [memory_top $tag]
 }
 
-# Write-merge regfiles in the north-west, pins west, each with a channel of its own. Two pin edges facing one
-# channel left 370 router violations at the pins, and a macro flush with the core edge crowded the core port
-# wires that pass over it, so a strip of rows stays free above them.
+# Write-merge regfiles in the north-west, each with a channel of its own. Two pin edges facing one channel
+# left 370 router violations at the pins, and a macro flush with the core edge crowded the core port wires
+# that pass over it, so a strip of rows stays free above them. The pins face east: mirrored, the pin edge
+# lies 4 nm inside an M5 track, where pins that lie in line with a supply rail of the view can be reached
+# without a short; facing west, the router left shorts at such pins on every regfile.
 set merge_y [expr {$core_h - $merge_h - $gap}]
 set x $channel
 foreach merge $found(fakeregfile_128x64) {
-  place_memory $merge $x $merge_y R0
+  place_memory $merge $x $merge_y MY
   set x [expr {[memory_right $merge] + $channel}]
 }
-place_memory [lindex $found(fakeregfile_64x64) 0] $x [expr {$core_h - $mask_h - $gap}] R0
+place_memory [lindex $found(fakeregfile_64x64) 0] $x [expr {$core_h - $mask_h - $gap}] MY

@@ -134,7 +134,7 @@ foreach inst $memories {
       check [expr {$centre_x > $middle && $centre_y > ($core_y0 + $core_y1) / 2 && $edge eq "west"}] "$name lies upper east, pins west"
     }
     default {
-      check [expr {$centre_x < $middle && $core_y1 - $y1 < 4 * $halo && $edge eq "west"}] "$name lies north-west under the core edge, pins west"
+      check [expr {$centre_x < $middle && $core_y1 - $y1 < 4 * $halo && $edge eq "east"}] "$name lies north-west under the core edge, pins east"
     }
   }
 }
