@@ -64,5 +64,12 @@ otherwise. A dash means that the stage did not produce the figure.
      - --
      - 138,697
      - SLVT 9.8%
-
-Overflow and DRC need routing, which no run has reached yet.
+   * - `run06 <run06_first_routing.rst>`_
+     - clock trees at SS and FF, global and detailed routing, fill, GDS
+     - +70.4 (global route, after repair)
+     - 0
+     - +5.0 ps at SS and FF (global route)
+     - 5 gcell edges, one track each
+     - 0 router violations
+     - 141,068
+     - utilization 52.7%, SLVT 4.2%
