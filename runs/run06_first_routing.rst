@@ -1,6 +1,6 @@
-===================
+====================
 run06: first routing
-===================
+====================
 
 This run took the design from the clock trees through global and detailed
 routing, fill and the GDS merge, in four passes. Each pass rebuilt every stage
