@@ -107,13 +107,3 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk_core]
 # Bound the crossing to one core period without a hold check, because the acknowledge synchronizer orders it
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks cfg_clk]
-
-# Test inputs from clk_core into rclk_a
-# Bound them without a hold check, because test_mode and scan_en hold still while rclk_a runs
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks rclk_a]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rclk_a]
-
-# Test inputs from clk_core into rclk_b
-# Bound them without a hold check, because test_mode and scan_en hold still while rclk_b runs
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks rclk_b]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rclk_b]
