@@ -69,3 +69,60 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+
+# no register field lies in bits 28 to 30
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]"]
+reason = "the register map defines no field in bits 28 to 30 of any register, so writes to them are ignored"
+
+# clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rd_channel_a.lane_fifo[*].u_fifo.write_gray_q", "u_rd_channel_b.lane_fifo[*].u_fifo.write_gray_q"]
+reason = "Gray-coded write pointers of the read FIFOs, two stages into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rd_channel_a.lane_ready_q", "u_rd_channel_b.lane_ready_q"]
+reason = "lane-ready level from each read clock, two stages into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.cross_req_q", "u_cfg_port.cross_ack_q", "u_regs.bank_irq"]
+reason = "request and acknowledge toggles of the register port, and the interrupt level into cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rd_channel_a.lane_fifo[*].u_fifo.entry_store[*].storage_q", "u_rd_channel_b.lane_fifo[*].u_fifo.entry_store[*].storage_q"]
+reason = "FIFO words, read in clk_core only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.request_addr_q", "u_cfg_port.request_write_q", "u_cfg_port.request_wdata_q"]
+reason = "register request held in cfg_clk from the request toggle until its acknowledge, taken in clk_core behind the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.response_rdata_q", "u_cfg_port.response_err_q"]
+reason = "register response held in clk_core until the next request, taken in cfg_clk behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.sync_stage*", "u_rd_channel_a.u_reset_sync.sync_stage*", "u_rd_channel_b.u_reset_sync.sync_stage*"]
+modes = ["func"]
+reason = "the core reset is released in clk_core, rclk_a and rclk_b through a two-stage synchronizer each"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "the register port reset is released in cfg_clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_rd_channel_a.lane_fifo[*]*", "u_rd_channel_b.lane_fifo[*]*", "u_rd_channel_a.lane_ready_q", "u_rd_channel_b.lane_ready_q"]
+modes = ["func"]
+reason = "the test-mode reset bypass is mapped with a redundant term in which rst_n meets the synchronized reset; with test_mode at 0 that term only repeats the synchronized reset, so rst_n asserts these flops asynchronously and their release follows the synchronizer"
