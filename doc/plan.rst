@@ -905,17 +905,17 @@ PHY throughput, steady state of at        at least 31.9 bytes      workload run 
 least 4,000 cycles, check lines included  per cycle                                     window, 29.43 in the
                                                                                         mixed phase
 clean-read latency without contention     at most 10 cycles        latency run          10
-read setup and hold margin, per lane      at least 0 ps            port report          to be measured
-and corner
-write data-to-clock spread, per lane      within +/-60 ps          port report          to be measured
-and corner
-clk_core insertion and skew               350 ps and 80 ps         sign-off timing      to be measured
-utilization                               56%                      floorplan check      50.2% placed (run04),
-                                                                                        before the tree and repair
-SLVT share of cells                       at most 32%              cell report          4.8% placed (run04)
-static IR drop per rail                   at most 3%               sign-off power grid  to be measured
-instances                                 about 50,000 estimated,  synthesis            122,802 cells (run03)
-                                          100,000 planned ceiling
+read setup and hold margin, per lane      at least 0 ps            port report          setup 461.2 ps, hold 33.4
+and corner                                                                              ps at least (SS, run08)
+write data-to-clock spread, per lane      within +/-60 ps          port report          inside, least margin 12.5
+and corner                                                                              ps (lane b0, SS, run08)
+clk_core insertion and skew               350 ps and 80 ps         clock report         289.4 and 26.2 ps (SS),
+                                                                                        187.4 and 23.6 ps (FF)
+utilization                               56%                      utilization check    52.7% routed (run08)
+SLVT share of cells                       at most 32%              SLVT check           4.4% routed (run08)
+static IR drop per rail                   at most 3%               sign-off power grid  3.81% (run07), see run08
+instances                                 about 50,000 estimated,  synthesis            118,658 synthesized,
+                                          100,000 planned ceiling                       141,069 routed (run08)
 ========================================  =======================  ===================  ==========================
 
 The throughput and latency figures come from the testbench's workload and

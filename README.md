@@ -8,31 +8,37 @@ four symbol errors per codeword, or a failed DQ pin as erasures at full rate.
 The block is one flat level, `ibecc`, in ASAP7 at a 1.0 GHz core clock, with
 13 SRAM macros.
 
-![Placed layout (run04)](doc/figures/ibecc_placed.png)
+![Routed layout (run06, pass 4)](doc/figures/ibecc_routed.png)
 
 ## Targets and results
 
-Figures come from the runs named (records in [runs/](runs/README.rst)) on
-commit `b6980d2` and later. The design is **not signed off**: it has been
-placed and has had a first pass of clock trees at the slow corner (run05),
-but it is not yet routed or streamed to GDS, and the full sign-off has not
-run.
+Figures come from the runs named (records in [runs/](runs/README.rst)). The
+design is **not signed off**: the full sign-off has run on the routed design
+(run07, then run08 on the layout that mends its misses), and the items that
+still fail are listed in [signoff/pending](signoff/pending) with their figures.
+
+RTL freeze: the RTL is frozen from this commit on. The routed design has a die
+of 318.384 x 212.220 um, a core of 314.064 x 207.900 um, a utilization of
+52.7% (cells, taps and macros over the core) and 141,069 standard cells, taps
+and fill aside (run08). A later RTL change needs a reason from a report, a
+review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| PHY throughput, workload, check lines included | at least 31.9 bytes per cycle | 31.99 (read-only window of 4,605 cycles); 29.43 in the mixed read and write phase | testbench `+test=workload` |
-| clean-read latency | at most 10 cycles | 10 (real 8.75 to 9.5 over six rclk phase pairs) | testbench `+test=latency` |
+| PHY throughput, workload, check lines included | at least 31.9 bytes per cycle | 31.99 (read-only window); 29.43 to 30.92 in the mixed read and write phase, by seed | testbench `+test=workload`, run07 |
+| clean-read latency | at most 10 cycles | 10 | testbench `+test=latency` |
 | marked pin at full rate | no throughput loss | 31.95 bytes per cycle | testbench `+test=errors` |
-| placed setup slack at SS (before the clock tree) | at least -50 ps | -11.4 ps, TNS -44 ps | run04 |
-| instances | about 50,000 estimated, 100,000 planned ceiling | 122,802 synthesized, 126,310 placed | run03, run04 |
-| utilization (cells, taps, macros over the core) | 56% | 50.2% placed, sized for 56% after the clock tree and repair | run04 |
-| SLVT share | at most 32% of cells | 4.8% | run04 |
-| read margins, write spread per lane and corner | inside each window | not measured (needs the clock trees) | -- |
-| clk_core insertion and skew at SS | 350 ps, 80 ps | 313.7 ps, 31.9 ps (first tree pass; FF not checked) | run05 |
-| rclk insertion and spread at the capture flops, SS | 90 ps, 30 ps | 81.3 / 2.0 ps (A), 82.3 / 1.1 ps (B) | run05 |
-| static IR drop | at most 3% per rail | not measured | -- |
-| setup and hold after the clock tree, SS, estimated wires | no negative slack | setup -107.6 ps (test-pin and write-window paths), hold +0.5 ps | run05 |
-| setup and hold with extracted parasitics, both modes | no negative slack | not run | -- |
+| setup and hold, both modes, SS, TT and FF, extracted | no negative slack | setup +4.3 ps (func, SS), hold +0.9 ps (FF) | run07 |
+| instances | about 50,000 estimated, 100,000 planned ceiling | 118,658 synthesized, 141,069 routed | run08 |
+| utilization (cells, taps, macros over the core) | 56% | 52.7% | run08 |
+| SLVT share | at most 32% of cells | 4.4% | run08 |
+| read margins per lane and corner | not negative | setup at least 467.0 ps, hold at least 34.7 ps (SS) | run06 port report |
+| write data-to-wclk spread per lane and corner | within +/-60 ps | inside on every lane; least margin 5.2 ps (lane b0, SS) | run06 port report |
+| clk_core insertion and skew, SS and FF | 350 ps, 80 ps | 289.4 / 26.2 ps (SS), 187.4 / 23.5 ps (FF) | run06 clock report |
+| rclk insertion and spread at the capture flops, SS and FF | 90 ps, 30 ps | 72.0 / 1.8 ps (A), 77.3 / 1.0 ps (B) at SS | run06 clock report |
+| static IR drop | at most 3% per rail | 3.81% (VSS) at the tag memories, 2.0% elsewhere | run07 |
+| DRC, LVS, router violations | none | 0 judged DRC markers, LVS pass, 0 | run07 |
+| line and branch coverage | 90% | 99.47% and 99.37% | run07 |
 
 The instance count is well above the requirements' estimate because the
 specification keeps the 24-line return buffer, the write-merge CAM, the
@@ -47,22 +53,28 @@ slot rate; it is listed below as open.
 
 Closed: the specification, interface and review table; the protocol models;
 the reference model; the full RTL at its planned sizes; the testbench (ten
-runs, all passing, at least 90% line and branch coverage, both mutant bars
-met); constraints for both modes;
-synthesis, floorplan, power grid, scan swap and stitching, and placement
-within 50 ps of the period; equivalence of the placed netlist with the RTL.
+runs, all passing, 99.5% of lines and 99.4% of branches, both mutant bars
+met); constraints for both modes; synthesis, floorplan, power grid, scan swap
+and stitching, placement, clock trees, global and detailed routing, routing
+repair, fill, the GDS and the hand-off views (`make handoff`); the full
+sign-off (`make signoff`) with the project's own checks: scan flush through
+all 16 chains of the routed netlist, utilization, SLVT share, four-state
+reset check, clock report at SS and FF, and the per-lane port report. Each of
+these own checks has a target that shows it failing on a bad input.
 
-Open:
+Open (rows in signoff/pending):
 
-- Closing the clock-tree stage: the scan-enable and test-mode fanout misses
-  its port budget after the tree, and the write lanes' output flops and
-  matched delay must move next to their pins (run05). Then routing, GDS, the
-  hand-off views and the full sign-off. The checks that need them have not
-  run. Every check that CI runs passes, so the pending list
-  (signoff/pending) has no rows yet.
-- The per-lane port report (read setup and hold margins, write spread).
-- Mixed read and write traffic reaches 29.4 bytes per cycle, below the 31.9
-  that the read-only window meets.
+- The rclk port skew: the capture flops are clocked within the
+  specification's 90 ps, but the clock's mean arrival is set by the 1,024
+  falling-edge FIFO flops of each channel, 100 ps later, and the sign-off
+  clocks check allows 50 ps between port registers and the mean. A
+  balanced, hand-built FIFO branch is needed; taking the tree builder's
+  buffers off it made the FIFO flops later, not earlier.
+- Mixed read and write traffic reaches 29.4 to 30.9 bytes per cycle, below
+  the 31.9 that the read-only window meets.
+- Two surviving control mutants are equivalent (rd_align take_read, the
+  flush's lookup_idle term); four lines stay uncovered because no input
+  reaches them (reasons in the testbench notes of run07's coverage).
 
 ## Running it
 
@@ -71,13 +83,17 @@ The test command is
     make ci
 
 which runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants) beside the flow through global placement, equivalence of
-the placed netlist with the RTL, the floorplan and scan check (and its
-deliberate failure), and the early sign-off of the placed design; it took
-23 minutes on a clean checkout of this commit's tree. Other
-targets: `make bench` (the testbench alone, about two minutes), `make unit`
-(the unit benches), `make model` (the Murphi models; needs the Debian package
-`rumur`; not run in CI), `make place`, `make picture`.
+coverage, mutants) and the four-state reset check beside the flow through
+global placement, equivalence of the placed netlist with the RTL, the
+floorplan and scan check, the scan flush, the utilization and SLVT checks
+(each with its deliberate failure), and the early sign-off of the placed
+design. Other targets: `make bench` (the testbench alone), `make unit` (the
+unit benches), `make model` (the Murphi models; needs the Debian package
+`rumur`; not run in CI), `make route` (every stage to the final DEF),
+`make handoff` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC),
+`make signoff` (all of it, then the sign-off command and the project's checks
+on the final design; about 90 minutes on 15 cores), `make port-report`,
+`make clock-report`.
 
 ## Tools
 
@@ -85,9 +101,10 @@ The project needs the machine's sign-off command, `signoff`, which is the
 project's sign-off; only its SIGNOFF PASS counts as signed off. Synthesis,
 place and route, simulation and equivalence run on the tools named in
 [tools/README.rst](tools/README.rst), with their versions and the step each
-one runs. Verilator 5 builds the testbench; OpenROAD draws the layout picture
-and reads the DEF for the floorplan check; Murphi models are checked with
-rumur. The flow uses the ASAP7 platform of OpenROAD-flow-scripts from
+one runs. Verilator 5 builds the testbench; OpenROAD draws the layout pictures
+and reads the DEF for the floorplan, utilization and SLVT checks; KLayout
+merges the GDS; Yosys writes the cell models for the scan flush; Murphi
+models are checked with rumur. The flow uses the ASAP7 platform of OpenROAD-flow-scripts from
 `$FLOW_HOME`.
 
 ## Layout of the repository
@@ -99,9 +116,9 @@ rumur. The flow uses the ASAP7 platform of OpenROAD-flow-scripts from
 | tb/ | the self-checking top-level testbench |
 | tests/ | the bench script, unit benches, typed-in cases and simulation models of kit cells |
 | constraints/ | SDC for the functional and shift modes |
-| flow/ | floorplan, pins, macros, grid, scan and placement scripts |
+| flow/ | floorplan, pins, macros, grid, scan, placement, clock tree, routing, routing repair and view scripts |
 | tools/ | everything that names the project's tools |
-| scripts/ | the floorplan and scan check and the CI step wrapper |
+| scripts/ | the project's checks (floorplan, scan flush, reset, utilization, SLVT, clock and port reports) and the CI step wrapper |
 | signoff/ | the sign-off configuration and the locked limits |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | the run table and records |
