@@ -2,7 +2,9 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Slacks are
+Each run that decided something has a record beside this table. The
+sign-off command writes signoff.csv here (``--record``), with the main
+figures of the last recorded run. Slacks are
 setup at the slow corner (SS, 5% OCV, 30 ps uncertainty) unless a column says
 otherwise. A dash means that the stage did not produce the figure.
 
@@ -73,3 +75,21 @@ otherwise. A dash means that the stage did not produce the figure.
      - 0 router violations
      - 141,068
      - utilization 52.7%, SLVT 4.2%
+   * - `run07 <run07_first_signoff.rst>`_
+     - full sign-off on run06, pass 4
+     - +4.3 (extracted, SS)
+     - 0
+     - +0.9 ps at FF
+     - --
+     - 0 judged markers
+     - 141,068
+     - FAIL: ir 3.81%, rclk port skew, exceptions, record
+   * - `run08 <run08_second_signoff.rst>`_
+     - rebuilt with the run07 fixes, full sign-off with its record
+     - +13.0 (extracted, SS)
+     - 0
+     - +1.2 ps at FF
+     - 6 gcell edges, one track each
+     - 0 judged markers, 0 router violations
+     - 141,069
+     - FAIL: rclk port skew only; IR drop 2.27%
