@@ -38,8 +38,9 @@ forwarded clock.
 
 The clk_core tree inside the block is built to the specification's bounds on
 insertion and skew (specification, section *Clock tree of clk_core*). The
-insertion is to be measured, and the Liberty model will carry it, so balance
-your tree against the model rather than against the bound.
+insertion is 289.4 ps at SS and 187.4 ps at FF on the routed design (run08),
+and the Liberty model carries it, so balance your tree against the model
+rather than against the bound.
 
 Resets and bring-up
 ===================
@@ -109,34 +110,35 @@ other output of the block (interface document, section *Handshakes*).
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from the routed database into
-build/handoff/ with ``make handoff``. None of them has been produced yet.
+The Makefile builds the hand-off views from the routed database with ``make
+handoff``, into build/flow/ and build/flow/views/. The timing views and
+parasitics are written one corner a session, and the timing views without the
+ports' driving cell, so that your tool adds your own drivers.
 
-============  =================================  ==============================  ============
-view          file                               contents                        state
-============  =================================  ==============================  ============
-GDS           build/handoff/ibecc.gds            layout, with the kit's cell     to be
-                                                 and memory layouts merged in    produced by
-                                                                                 the flow
-LEF abstract  build/handoff/ibecc.lef            outline, pins, supply mesh and  to be
-                                                 routing obstructions            produced by
-                                                                                 the flow
-Liberty       build/handoff/ibecc_ss.lib,        timing model at the slow and    to be
-              build/handoff/ibecc_ff.lib         fast corners                    produced by
-                                                                                 the flow
-netlist       build/handoff/ibecc.v              routed netlist with the scan    to be
-                                                 chains stitched                 produced by
-                                                                                 the flow
-SPEF          build/handoff/ibecc.spef           parasitics of the routed        to be
-                                                 layout                          produced by
-                                                                                 the flow
-SDC           build/handoff/ibecc_func.sdc,      constraints of the functional   to be
-              build/handoff/ibecc_shift.sdc      and scan shift modes            produced by
-                                                                                 the flow
-port report   build/handoff/ibecc_ports.rpt      read setup and hold margins     to be
-                                                 and write data-to-clock         produced by
-                                                 spread, per lane and corner     the flow
-============  =================================  ==============================  ============
+============  =====================================  ==============================
+view          file                                   contents
+============  =====================================  ==============================
+GDS           build/flow/final.gds                   layout, with the kit's cell
+                                                     layouts merged in; the
+                                                     memories are abstracts only
+LEF abstract  build/flow/views/ibecc.lef             outline, pins, and the
+                                                     obstruction of every layer used
+Liberty       build/flow/views/ibecc_slow.lib,       timing model at SS and FF
+              build/flow/views/ibecc_fast.lib
+netlist       build/flow/views/ibecc.v               routed netlist with the scan
+                                                     chains stitched, taps and fill
+                                                     left out
+SPEF          build/flow/views/ibecc_slow.spef,      parasitics of the routed
+              build/flow/views/ibecc_fast.spef       layout (ASAP7 has one set of
+                                                     rules, so both are equal)
+SDC           build/flow/views/ibecc.sdc, and        functional constraints as the
+              constraints/ibecc_func.sdc,            timer read them, and the
+              constraints/ibecc_shift.sdc            source constraints of both
+                                                     modes
+port report   build/port-report/ports.tsv            read setup and hold margins
+                                                     and write data-to-clock
+                                                     spread, per lane and corner
+============  =====================================  ==============================
 
 The netlist instantiates the kit's standard cells and four memory types
 (fakeram_256x128, fakeram7_64x28, fakeregfile_128x64 and fakeregfile_64x64).
