@@ -70,6 +70,11 @@ modes = ["shift"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
+# read capture flops, timed against the pins
+[[timing.offset]]
+name = ["u_rd_channel_a.capture_*", "u_rd_channel_b.capture_*"]
+reason = "each read lane's capture flops sit on a short rclk trunk of their own, at most 90 ps after the pin with at most 30 ps of spread, because the read window is specified at the pins; the 1,024 falling-edge FIFO flops of each channel hang from a deeper branch, so the clock's mean arrival lies about 100 ps after the capture flops"
+
 # no register field lies in bits 28 to 30
 [[allow]]
 what = "unread_input"
