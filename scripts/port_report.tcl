@@ -17,18 +17,17 @@ set corner [string toupper [option CORNER SS]]
 set design [option PORT_DESIGN ""]
 set spef [option PORT_SPEF ""]
 set sdc [option PORT_SDC constraints/ibecc_func.sdc]
-set clocks [option PORT_CLOCKS propagated]
 set out [option PORT_OUT build/port-report]
 if {$corner ni {SS FF}} {
   fail "CORNER is $corner, not SS or FF"
 }
-if {$clocks ni {propagated ideal}} {
-  fail "PORT_CLOCKS is $clocks, not propagated or ideal"
-}
 if {$design eq ""} {
-  fail "PORT_DESIGN names no DEF or ODB"
+  fail "PORT_DESIGN names no routed DEF or ODB"
 }
-foreach file [concat [list $design $sdc] $spef] {
+if {$spef eq ""} {
+  fail "PORT_SPEF names no parasitics of the routed design"
+}
+foreach file [list $design $spef $sdc] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -73,51 +72,33 @@ if {[file extension $design] eq ".def"} {
   read_db $design
 }
 
-# Give the wires their values. The constraints are read once the parasitics exist, so that the
-# port budgets' reference registers are chosen on real arrivals.
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-proc load_parasitics {} {
-  global spef
-  if {$spef ne ""} {
-    read_spef $spef
-  } else {
-    estimate_parasitics -placement
-  }
-}
-load_parasitics
-if {$clocks eq "propagated"} {
-  set ::clock_tree_built 1
-}
+# Read the constraints once the parasitics exist, so that the port budgets' reference registers are
+# chosen on real arrivals. Read the parasitics again after them, because a load set by the
+# constraints is timed wrongly until they are.
+read_spef $spef
+set ::clock_tree_built 1
 read_sdc $sdc
-if {$clocks eq "propagated"} {
-  set_propagated_clock [all_clocks]
-}
-
-# Load the parasitics again, because a load set after them is timed wrongly until they are
-load_parasitics
-set parasitics [expr {$spef eq "" ? "estimated from placement" : "from $spef"}]
-puts "port_report: $clocks clocks, parasitics $parasitics"
+set_propagated_clock [all_clocks]
+read_spef $spef
+puts "port_report: propagated clocks, parasitics from $spef"
 
 # List the drivers that the parasitics leave bare, so that no lane is timed through one
+with_output_to_variable text [list report_parasitic_annotation -report_unannotated]
 set bare {}
-if {$spef ne ""} {
-  with_output_to_variable text [list report_parasitic_annotation -report_unannotated]
-  set expected 0
-  foreach line [split $text \n] {
-    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
-      incr expected $count
-    } elseif {[regexp {^ (\S+)$} $line -> name]} {
-      dict set bare $name 1
-    } elseif {[string trim $line] ne ""} {
-      fail "cannot read the annotation report line: $line"
-    }
+set expected 0
+foreach line [split $text \n] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+    incr expected $count
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    dict set bare $name 1
+  } elseif {[string trim $line] ne ""} {
+    fail "cannot read the annotation report line: $line"
   }
-  if {[dict size $bare] != $expected} {
-    fail "the annotation report lists [dict size $bare] drivers of $expected"
-  }
-  puts "port_report: $expected drivers without parasitics in the design"
 }
+if {[dict size $bare] != $expected} {
+  fail "the annotation report lists [dict size $bare] drivers of $expected"
+}
+puts "port_report: $expected drivers without parasitics in the design"
 
 proc check_parasitics {pins what} {
   foreach pin $pins {
@@ -141,17 +122,21 @@ proc bits {name first count} {
 }
 
 # Group the ports by byte lane, DQ pins 8l to 8l+7 with their DMI bits, and the valids apart
-set lanes {0 1 valid}
+set lanes {}
 foreach channel {a b} {
   foreach lane {0 1} {
-    set read_ports($channel,$lane) [concat [bits phy_${channel}_rdata [expr {64 * $lane}] 64] \
+    lappend lanes $channel$lane
+    set lane_channel($channel$lane) $channel
+    set read_ports($channel$lane) [concat [bits phy_${channel}_rdata [expr {64 * $lane}] 64] \
       [bits phy_${channel}_rdmi [expr {8 * $lane}] 8]]
-    set write_ports($channel,$lane) [concat [bits phy_${channel}_wdata [expr {64 * $lane}] 64] \
+    set write_ports($channel$lane) [concat [bits phy_${channel}_wdata [expr {64 * $lane}] 64] \
       [bits phy_${channel}_wdmi [expr {8 * $lane}] 8]]
   }
+  lappend lanes "$channel valid"
+  set lane_channel($channel\ valid) $channel
   foreach {direction name} {read rvalid write wvalid} {
-    set ${direction}_ports($channel,valid) [get_ports -quiet phy_${channel}_$name]
-    if {[llength [set ${direction}_ports($channel,valid)]] != 1} {
+    set ${direction}_ports($channel\ valid) [get_ports -quiet phy_${channel}_$name]
+    if {[llength [set ${direction}_ports($channel\ valid)]] != 1} {
       fail "no port phy_${channel}_$name"
     }
   }
@@ -159,8 +144,8 @@ foreach channel {a b} {
   # Check that the groups hold every PHY data port of the channel exactly once
   foreach {direction pattern} {read r* write w*} {
     set grouped {}
-    foreach lane $lanes {
-      foreach port [set ${direction}_ports($channel,$lane)] {
+    foreach lane [list ${channel}0 ${channel}1 "$channel valid"] {
+      foreach port [set ${direction}_ports($lane)] {
         lappend grouped [get_full_name $port]
       }
     }
@@ -171,8 +156,8 @@ foreach channel {a b} {
   }
 }
 
-# Return {slack arrival pin} of the worst path through a port, and check that the path is the
-# one the lane is timed by: from rclk_x into a capture flop, or from clk_core out against wclk_x
+# Return the worst path through a port after checking that it is the one the lane is timed by:
+# from rclk_x into a capture flop, or from clk_core out against wclk_x
 proc worst_path {port direction channel min_max} {
   set name [get_full_name $port]
   if {$direction eq "read"} {
@@ -209,13 +194,12 @@ proc worst_path {port direction channel min_max} {
   if {$clock_path ne "NULL"} {
     check_parasitics [$clock_path pins] "the $min_max capture clock of $name"
   }
-  set arrival [get_property [lindex [get_property $path points] end] arrival]
-  return [list $slack $arrival $name]
+  return $path
 }
 
-# Return the entry with the least first element
-proc least {entries} {
-  return [lindex [lsort -real -index 0 $entries] 0]
+# Convert the timer's seconds to ps
+proc ps {seconds} {
+  return [sta::time_sta_ui $seconds]
 }
 
 # Return the pins from a forwarded clock's port back through its matched delay, gate and tree
@@ -250,7 +234,7 @@ proc forwarded_clock_pins {clock} {
   return $pins
 }
 
-# Return {early late} of the rising edge of a clock at its own pin
+# Return {early late} of the rising edge of a forwarded clock at its own pin
 proc clock_arrival {clock} {
   check_parasitics [forwarded_clock_pins $clock] $clock
   with_output_to_variable text [list report_arrival -digits 3 [get_ports $clock]]
@@ -260,97 +244,120 @@ proc clock_arrival {clock} {
   return [list $early $late]
 }
 
+# Keep the least margin of a lane with its pin
+proc keep_least {variable margin pin} {
+  upvar $variable least
+  if {$least eq "" || $margin < [lindex $least 0]} {
+    set least [list $margin $pin]
+  }
+}
+
 # Measure every lane
 puts "port_report: timing [llength [get_ports {phy_a_r* phy_a_w* phy_b_r* phy_b_w*}]] PHY data ports"
 set block [ord::get_db_block]
 set rows {}
-foreach channel {a b} {
+foreach lane $lanes {
+  set channel $lane_channel($lane)
   lassign [clock_arrival wclk_$channel] wclk_early wclk_late
-  foreach lane $lanes {
+  set period [get_property [get_clocks rclk_$channel] period]
 
-    # Read setup and hold from the input delays to the capture flops
-    set setups {}
-    set holds {}
-    set unused 0
-    foreach port $read_ports($channel,$lane) {
-      set net [[$block findBTerm [get_full_name $port]] getNet]
-      set loads 0
-      if {$net ne "NULL"} {
-        foreach iterm [$net getITerms] {
-          incr loads [$iterm isInputSignal]
-        }
-      }
-      if {$loads == 0} {
-        incr unused
-        continue
-      }
-      lappend setups [worst_path $port read $channel max]
-      lappend holds [worst_path $port read $channel min]
-    }
-    if {[llength $setups] == 0} {
-      fail "read lane $channel $lane has no port with a load"
-    }
-    set read_count [llength $setups]
-    lassign [least $setups] read_setup - read_setup_pin
-    lassign [least $holds] read_hold - read_hold_pin
-
-    # Write window: data edges against the wclk edge at the pins, early against early and late
-    # against late, so that the derate counts on both sides alike; the range covers both
-    set setups {}
-    set holds {}
-    set earliest ""
-    set latest ""
-    foreach port $write_ports($channel,$lane) {
-      set setup [worst_path $port write $channel max]
-      set hold [worst_path $port write $channel min]
-      lappend setups $setup
-      lappend holds $hold
-      set early [expr {[lindex $hold 1] - $wclk_early}]
-      set late [expr {[lindex $setup 1] - $wclk_late}]
-      if {$earliest eq "" || min($early, $late) < $earliest} {
-        set earliest [expr {min($early, $late)}]
-      }
-      if {$latest eq "" || max($early, $late) > $latest} {
-        set latest [expr {max($early, $late)}]
+  # Refer the read margins to the pins. The constraints' driving cell delays the data and rclk at
+  # their pins, so the slack is corrected by both delays to measure the window between the pins. The
+  # read DMI pins are not used and have no load.
+  set setup ""
+  set hold ""
+  set unused 0
+  foreach port $read_ports($lane) {
+    set name [get_full_name $port]
+    set net [[$block findBTerm $name] getNet]
+    set loads 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        incr loads [$iterm isInputSignal]
       }
     }
-    set write_count [llength $setups]
-    lassign [least $setups] write_setup - write_setup_pin
-    lassign [least $holds] write_hold - write_hold_pin
-
-    set status [expr {min($read_setup, $read_hold, $write_setup, $write_hold) < 0 ? "outside" : "inside"}]
-    lappend rows [list $corner $channel $lane $read_count $unused $read_setup $read_setup_pin $read_hold $read_hold_pin \
-      $write_count $wclk_early $wclk_late $earliest $latest $write_setup $write_setup_pin $write_hold $write_hold_pin $status]
+    if {$loads == 0 && [string match "phy_?_rdmi*" $name]} {
+      incr unused
+      continue
+    }
+    if {$loads == 0} {
+      fail "$name has no load, so lane $lane is not captured"
+    }
+    set late_path [worst_path $port read $channel max]
+    set early_path [worst_path $port read $channel min]
+    set late_edge [ps [$late_path target_clk_time]]
+    set early_edge [ps [$early_path target_clk_time]]
+    if {abs($early_edge) > 0.001 || abs($late_edge - $period) > 0.001} {
+      fail "$name is not timed from one rclk_$channel edge to the next (capture at $early_edge and $late_edge ps)"
+    }
+    set late_pin [get_property [lindex [get_property $late_path points] 0] arrival]
+    set early_pin [get_property [lindex [get_property $early_path points] 0] arrival]
+    set late_clock [[$late_path target_clk_path] start_path]
+    set early_clock [[$early_path target_clk_path] start_path]
+    foreach start [list $late_clock $early_clock] {
+      if {[get_full_name [$start pin]] ne "rclk_$channel"} {
+        fail "the capture clock of $name starts at [get_full_name [$start pin]], not at the rclk_$channel pin"
+      }
+    }
+    keep_least setup [expr {[get_property $late_path slack] + $late_pin - 450.0 - [ps [$late_clock arrival]]}] $name
+    keep_least hold [expr {[get_property $early_path slack] - $early_pin + 100.0 + [ps [$early_clock arrival]]}] $name
   }
+  set used [expr {[llength $read_ports($lane)] - $unused}]
+  if {$used == 0} {
+    fail "read lane $lane has no port with a load"
+  }
+  lappend rows [list $corner $lane read $used $unused {*}$setup {*}$hold - -]
+
+  # Measure each data edge against the wclk edge at the pins, with OCV and the common path's credit,
+  # and its margin to the window after the clock uncertainty (30 ps setup, 8 ps hold). The margins must
+  # equal the timer's slacks, which shows that the constraints hold the specification's window.
+  set earliest ""
+  set latest ""
+  foreach port $write_ports($lane) {
+    set name [get_full_name $port]
+    set late_path [worst_path $port write $channel max]
+    set early_path [worst_path $port write $channel min]
+    foreach path [list $late_path $early_path] {
+      if {abs([ps [$path target_clk_time]]) > 0.001} {
+        fail "$name is not timed against the wclk_$channel edge that leaves with its data"
+      }
+    }
+    set late [expr {[ps [$late_path data_arrival_time]] - [ps [$late_path target_clk_arrival]] \
+      - [ps [$late_path check_crpr]]}]
+    set early [expr {[ps [$early_path data_arrival_time]] - [ps [$early_path target_clk_arrival]] \
+      - [ps [$early_path check_crpr]]}]
+    foreach {margin slack} [list [expr {30.0 - $late}] [get_property $late_path slack] \
+        [expr {$early + 52.0}] [get_property $early_path slack]] {
+      if {abs($margin - $slack) > 0.05} {
+        fail "the constraints give $name a window other than +/-60 ps with 30 and 8 ps of uncertainty\
+          (margin $margin ps, slack $slack ps)"
+      }
+    }
+    if {$earliest eq "" || $early < [lindex $earliest 0]} {
+      set earliest [list $early $name]
+    }
+    if {$latest eq "" || $late > [lindex $latest 0]} {
+      set latest [list $late $name]
+    }
+  }
+  set write_setup [expr {30.0 - [lindex $latest 0]}]
+  set write_hold [expr {[lindex $earliest 0] + 52.0}]
+  lappend rows [list $corner $lane write [llength $write_ports($lane)] 0 $write_setup [lindex $latest 1] \
+    $write_hold [lindex $earliest 1] [lindex $earliest 0] [lindex $latest 0]]
+  puts [format "port_report: %-7s read setup %6.1f hold %5.1f, write %+6.1f to %+5.1f ps of wclk_%s at %.1f:%.1f ps" \
+    $lane [lindex $setup 0] [lindex $hold 0] [lindex $earliest 0] [lindex $latest 0] $channel $wclk_early $wclk_late]
 }
 
-# Print the table
-puts ""
-puts "port_report: corner $corner, $design, $clocks clocks, parasitics $parasitics"
-puts [format "%-7s %-5s | %5s %6s %8s %8s | %5s %13s %9s %9s %8s %8s | %s" \
-  channel lane pins unused setup hold pins "wclk at pin" earliest latest setup hold window]
-foreach row $rows {
-  lassign $row - channel lane read_count unused read_setup - read_hold - write_count wclk_early wclk_late \
-    earliest latest write_setup - write_hold - status
-  puts [format "%-7s %-5s | %5d %6d %8.1f %8.1f | %5d %6.1f:%-6.1f %+9.1f %+9.1f %8.1f %8.1f | %s" \
-    $channel $lane $read_count $unused $read_setup $read_hold $write_count $wclk_early $wclk_late \
-    $earliest $latest $write_setup $write_hold $status]
-}
-puts "(ps; read: worst setup and hold slack from the pins to the capture flops; write: data edges against\
-the wclk edge at the pins, early with early and late with late, and the slack of the +/-60 ps window)"
-puts ""
-
-# Write the table for the corner
+# Write the corner's table
 file mkdir $out
-set tsv [file join $out ports_[string tolower $corner].tsv]
-set tsv_file [open $tsv w]
-puts $tsv_file [join {corner channel lane read_pins read_unused read_setup_ps read_setup_pin read_hold_ps read_hold_pin
-  write_pins wclk_early_ps wclk_late_ps write_earliest_ps write_latest_ps write_setup_ps write_setup_pin
-  write_hold_ps write_hold_pin window} "\t"]
+set table [file join $out ports_[string tolower $corner].tsv]
+set file [open $table w]
+puts $file "# corner $corner design $design parasitics $spef constraints $sdc"
+puts $file [join {corner lane section pins unused setup_margin_ps setup_pin hold_margin_ps hold_pin earliest_ps latest_ps} "\t"]
 foreach row $rows {
-  puts $tsv_file [join [lmap value $row {
+  puts $file [join [lmap value $row {
     expr {[string is double -strict $value] && ![string is integer -strict $value] ? [format %.1f $value] : $value}
   }] "\t"]
 }
-close $tsv_file
-puts "port_report: wrote $tsv in [expr {[clock seconds] - $started}] s"
+close $file
+puts "port_report: wrote $table in [expr {[clock seconds] - $started}] s"
