@@ -8,7 +8,56 @@ edge, the sequencers of channels A and B on its east edge and their PHY lanes
 on its south edge, and firmware reaches its registers on the west edge. Its
 ports, registers and the rules at them are specified in the interface
 document (*crowberry-ibecc interface*), and its design and budgets in the
-specification (*crowberry-ibecc specification*).
+specification (*crowberry-ibecc specification*). The block is not signed off
+(see `Known misses`_).
+
+Outline and pins
+================
+
+.. The outline below is run08's. Replace |die| with the final outline once it
+   is fixed, and the pin figures with those of its abstract.
+
+.. |die| replace:: 318.384 x 212.220 um
+
+The outline is 3:2 with the long edge south. In run08 the die is |die|, and
+the final outline will be smaller. The figures in this section are those of
+run08. The LEF abstract gives the exact pin positions of each build, and
+``make check-views`` checks the rules below on it.
+
+=====  =====  ======  =========================================================
+edge   layer  pins    ports, from west to east or from south to north
+=====  =====  ======  =========================================================
+north  M5     612     core_wr_* and core_req_* on the west half, clk_core and
+                      rst_n at the centre, core_rd_* and core_wack_* on the
+                      east half
+south  M5     584     channel A write lane, channel A read lane, channel B read
+                      lane, channel B write lane
+east   M4     66      seq_a_* and seq_b_*, above the middle of the edge
+west   M4     113     scan_*, test_mode on the lower part, cfg_clk, cfg_rst_n
+                      and reg_* on the upper part
+=====  =====  ======  =========================================================
+
+Each PHY lane is one group of pins in bit order with its clock pin in the
+middle of the group. The two read groups lie toward the middle of the south
+edge, next to each other, and the two write groups toward the corners. Place
+the block so that each PHY lies directly south of its lanes.
+
+=============================  ======  ========  ===================
+group (south edge)             pins    clock     run08 span (um)
+=============================  ======  ========  ===================
+phy_a_wdata, phy_a_wdmi,       145     wclk_a    51.6 to 79.5
+phy_a_wvalid
+phy_a_rdata, phy_a_rdmi,       145     rclk_a    131.3 to 159.1
+phy_a_rvalid
+phy_b_rdata, phy_b_rdmi,       145     rclk_b    159.5 to 187.4
+phy_b_rvalid
+phy_b_wdata, phy_b_wdmi,       145     wclk_b    238.8 to 266.7
+phy_b_wvalid
+=============================  ======  ========  ===================
+
+The read and write windows apply at the block's pins, so the wires between a
+PHY and the pins come out of the PHY's side of the budget. Keep the wires of
+one lane and its clock matched.
 
 Clocks
 ======
@@ -30,28 +79,70 @@ wclk_b      output of the block          as wclk_a, for channel B
 
 Every crossing is synchronized inside the block, so you need no phase
 relation between the read clocks and clk_core, and none between cfg_clk and
-the others. Treat rclk_a and rclk_b as asynchronous in your own constraints.
-The write clocks run while CTRL.enable or test_mode is 1 and are held low
-otherwise. Your PHY must take the write data on wclk_a and wclk_b, not on its
-own copy of clk_core, because the output window is met only against the
-forwarded clock.
+the others. Declare rclk_a, rclk_b, cfg_clk and clk_core asynchronous to each
+other in your own constraints. The write clocks run while CTRL.enable or
+test_mode is 1 and are held low otherwise. Your PHY must take the write data
+on wclk_a and wclk_b, not on its own copy of clk_core, because the output
+window is met only against the forwarded clock.
 
-The clk_core tree inside the block is built to the specification's bounds on
-insertion and skew (specification, section *Clock tree of clk_core*). The
-insertion is 289.4 ps at SS and 187.4 ps at FF on the routed design (run08),
-and the Liberty model carries it, so balance your tree against the model
-rather than against the bound.
+The clock trees inside the block were measured on the routed design with its
+extracted parasitics (run08). The figures run from the earliest early to the
+latest late arrival, with OCV. Balance your clk_core tree against the
+block's insertion, which the timing views carry.
 
-Resets and bring-up
-===================
+====================================  ===============  ===============
+clock path                            SS (ps)          FF (ps)
+====================================  ===============  ===============
+clk_core pin to registers and         223.1 to 305.2   140.2 to 196.2
+memories
+clk_core pin to wclk_b pin            329.9 to 376.3   208.2 to 236.1
+cfg_clk pin to registers              108.0 to 126.9   78.9 to 91.8
+rclk_a pin to the falling-edge FIFO   153.2 to 199.1   100.9 to 126.9
+flops
+====================================  ===============  ===============
 
-rst_n resets the core logic, the register bank and the read side of both
-channels. cfg_rst_n resets only the register front end, so you can reset the
-register bus without disturbing traffic. Both resets are asserted
-asynchronously and released through synchronizers inside the block, and you
-can release them in either order. clk_core and cfg_clk must run while their
-resets are asserted, because the logic takes its reset state at a clock edge.
-rclk_a and rclk_b may be stopped during reset.
+Each read clock reaches its capture flops on a short tree of its own, 71.6 ps
+(rclk_a) and 77.3 ps (rclk_b) after its pin at SS with at most 1.4 ps of
+spread (run08 clock report, estimated wires).
+
+Resets
+======
+
+The block has two reset inputs. Each is asserted asynchronously and released
+in every domain it reaches through a reset synchronizer of that domain, on the
+second clock edge after the release. rst_n has three synchronizers, one on
+clk_core and one for each read channel on its own rclk. cfg_rst_n has one on
+cfg_clk. You can release the two resets in either order. clk_core and cfg_clk
+must run while their resets are asserted, because the logic takes its reset
+state at a clock edge.
+
+==========  ==================================  =====================================
+reset       while asserted alone                after release
+==========  ==================================  =====================================
+rst_n       The clk_core logic and the          The core side runs from the second
+            register bank are in reset, so      clk_core edge. Each read channel
+            CTRL.enable is 0, the write clocks  leaves reset on the second edge of
+            stop and dirty check words are      its rclk and sets its lane-ready
+            lost. The FIFO write pointers and   flag one edge later. The block
+            lane-ready flags of both channels   issues nothing and drops read data
+            clear at once, even with rclk       until STATUS.drained is 1, and
+            stopped. The cfg_clk front end      issues reads only once both
+            keeps running, and a register       lane-ready flags are set. The core
+            request waits without an            port accepts nothing until you set
+            acknowledge.                        CTRL.enable.
+cfg_rst_n   Only the cfg_clk front end is in    reg_irq follows the registers again
+            reset. reg_ack and reg_irq are 0,   a few cfg_clk cycles later, and an
+            an access in progress is abandoned  access in the first cycle after the
+            without an acknowledge, and core    release is served.
+            traffic and the register values
+            are not affected.
+==========  ==================================  =====================================
+
+The read channels have no reset input of their own. A channel whose rclk is
+stopped when rst_n is released stays in reset, with STATUS.lane_ready_a or
+STATUS.lane_ready_b at 0, until its rclk runs. In test mode the read channels
+and the cfg_clk front end take their resets straight from the pins, so that
+the tester controls them.
 
 Bring the block up in this order:
 
@@ -62,188 +153,293 @@ Bring the block up in this order:
    write latency of your PHYs in clk_core cycles, and PIN_FAIL_A and
    PIN_FAIL_B with the pins already known to have failed (0 on a first start).
 #. Wait until STATUS.drained, STATUS.lane_ready_a and STATUS.lane_ready_b are
-   all 1. The drain ends once both sequencers report idle and no read data
-   from before the reset is left, and each lane-ready flag rises once its
-   rclk runs after the reset.
+   all 1.
 #. Set CTRL.enable. The write clocks start and the core port begins to accept
    requests.
 
 CHK_BASE and WRITE_LAT take writes only while CTRL.enable is 0. The pin masks
 can be written at any time, for example when firmware marks a pin that has
-just failed.
-
-The block does not translate addresses. You reserve a check region a quarter
-of the size of the data region, outside the range of core addresses, and
-point CHK_BASE at it (specification, section *Check lines and address map*).
-The block does not check that core addresses stay out of that region.
-
-Planned reset
--------------
+just failed. The block does not translate addresses. You reserve a check
+region a quarter of the size of the data region, outside the range of core
+addresses, and point CHK_BASE at it (specification, section *Check lines and
+address map*).
 
 Dirty check words are held only in the block's cache and are lost on rst_n.
-Before a planned reset you stop core traffic and flush the cache, following
-the procedure in the interface document (section *Planned reset*), and only
-then assert rst_n. The same procedure must come before you clear
-CTRL.enable, because clearing it during traffic is not supported. After an
-unplanned reset, lines written since the last flush can read back as
-uncorrectable.
+Before a planned reset, or before you clear CTRL.enable, you stop core traffic
+and flush the cache as the interface document describes (section *Planned
+reset*). After an unplanned reset, lines written since the last flush can read
+back as uncorrectable.
 
-Sequencers and PHYs
-===================
+PHY lanes and sequencers
+========================
 
-The block relies on the sequencers and PHYs for command order, fixed read
-latencies, a bounded skew between the channels, the write latency, a correct
-idle flag and a read clock that runs whenever read data can arrive. These
-rules and their figures are stated once, in the interface document (section
-*Sequencer commands*), and the pin timing of the lanes in its section *Port
-timing*. Check your sequencers and PHYs against them before integration. The
-block does not detect a breach, and the result of later reads is then not
-specified.
+The block captures the read lanes and launches the write lanes at its pins,
+and it meets these windows there on every lane at SS and FF. The margins are
+those of the port report on the routed design (run08).
+
+=============  ===================================================  ==========================
+lane           window at the pins                                   least margin (run08)
+=============  ===================================================  ==========================
+read           data changes 100 to 450 ps after the rising rclk_x   setup 461.2 ps, hold
+               edge                                                 33.4 ps (b1, SS)
+write          data and mask switch within 60 ps of the rising      12.5 ps (b0, SS)
+               wclk_x edge
+=============  ===================================================  ==========================
+
+The block relies on the sequencers and PHYs for the rules below. The
+interface document states them (section *Sequencer commands*), and the block
+does not detect a breach. The result of later reads is then not specified.
+
+==========================================  =============================================
+rule                                        what depends on it
+==========================================  =============================================
+each sequencer executes its commands in     pairing of the two read halves, write data
+acceptance order                            in push order
+the last read beat is captured 16 to 36     return-buffer size
+clk_core cycles after acceptance
+the read latencies of the two channels      FIFO depth, 7 of 8 entries used
+differ by at most 2 cycles
+write data is taken exactly WRITE_LAT       write-data queue depth and the encoder
+(6 to 12) cycles after acceptance           latency
+seq_x_idle is 1 only when no accepted       the drain after rst_n and the planned reset
+command still has data to transfer
+rclk_x runs whenever read data can          FIFO writes and the lane-ready flags
+arrive, and for at least 8 rclk cycles
+after the last read data
+==========================================  =============================================
 
 Configure the DRAM with read DBI off and with the DMI pins acting as the write
 data mask. The block leaves phy_a_rdmi and phy_b_rdmi unread, and it masks
 the clean words of a check-line write-back through phy_a_wdmi and phy_b_wdmi.
-
 On the core side, core_rd_ready and core_wack_ready must not wait for any
 other output of the block (interface document, section *Handshakes*).
+
+Boundary budgets
+================
+
+The block was closed against these budgets, which constraints/ibecc_ports.sdc
+and constraints/ibecc_func.sdc set and the sign-off limits repeat. They assume
+that a BUFx2_ASAP7_75t_R drives every input and that 4 fF loads every output.
+The budgets of the clk_core and cfg_clk ports count from the mean arrival of
+that clock at the block's registers, not from its pin, so your launch and
+capture flops must be balanced against the block's insertion. The PHY windows
+count from the forwarded clock's edge at the block's pin.
+
+===========================  ===============  ===========  ===========  ====================
+ports                        clock            input delay  output       counted from
+                                                           delay
+===========================  ===============  ===========  ===========  ====================
+core_*                       clk_core         0 to 450 ps  0 to 450 ps  mean register clock
+seq_*                        clk_core         0 to 450 ps  0 to 450 ps  mean register clock
+reg_*                        cfg_clk          0 to 2.5 ns  0 to 2.5 ns  mean register clock
+scan_in, scan_out 0 to 12,   clk_core         0 to 450 ps  0 to 450 ps  mean register clock
+scan_en, test_mode
+scan_in, scan_out 13 and 14  rclk_a, rclk_b   0 to 450 ps  0 to 450 ps  mean register clock,
+                                                                        scan_in from the
+                                                                        falling edge
+scan_in, scan_out 15         cfg_clk          0 to 450 ps  0 to 450 ps  mean register clock
+phy_x_r*                     rclk_x           100 to 450                rclk_x at the pin
+                                              ps
+phy_x_w*                     wclk_x                        within       wclk_x at the pin
+                                                           +/-60 ps
+rst_n, cfg_rst_n             none             at most                   pin to every flop,
+                                              1000 ps                   no hold check
+===========================  ===============  ===========  ===========  ====================
+
+An output delay of 450 ps leaves the block 550 ps from the clock edge at its
+registers to its pin, and an input delay of 450 ps means that your data
+reaches the pin at most 450 ps after that edge.
+
+Power and routing
+=================
+
+The block has one supply. Its supply pins are the stripes of a mesh over the
+whole block, and you connect your grid to them. Inside, M7 straps join the
+mesh to M5 and M6 straps, which feed the M1 and M2 rails of the cells, and M5
+straps run over the memories.
+
+=====  ======  ==========  =========  =========  =========
+pin    layer   direction   stripes    width      pitch
+=====  ======  ==========  =========  =========  =========
+VDD    M8      horizontal  19         1.6 um     10.8 um
+VDD    M9      vertical    29         1.6 um     10.8 um
+VSS    M8      horizontal  19         1.6 um     10.8 um
+VSS    M9      vertical    29         1.6 um     10.8 um
+=====  ======  ==========  =========  =========  =========
+
+Each VSS stripe lies 3.2 um from its VDD stripe. The stripe counts are those
+of run08 and change with the outline.
+
+The specification limits the static IR drop to 3% per rail, and in a
+hierarchy the limit is shared between the levels because their drops add.
+The block takes 2.27% (VSS) and 2.24% (VDD) from its supply pins to its cells
+(run08, at TT with the power of the sustained workload, 111 mW), which leaves
+0.73% for your grid up to the block's pins. Agree the split before you size
+your grid.
+
+.. The IR drop figures are run08's. Update them from the run on the final
+   outline.
+
+Signals inside the block route on M1 to M7, and its mesh takes M8 and M9. The
+abstract obstructs M1 to M9 over the whole outline, so you can route no
+signal over the block, and your router reaches its pins only from outside the
+outline.
+
+Test
+====
+
+The block has 16 scan chains. Chain i runs from scan_in[i] to scan_out[i].
+
+=========  =========  ==================  ===============================
+chains     clock      flops (run08)       first flops
+=========  =========  ==================  ===============================
+0 to 12    clk_core   3,156 to 3,167      rising edge
+13         rclk_a     1,153               falling edge (FIFO storage)
+14         rclk_b     1,153               falling edge (FIFO storage)
+15         cfg_clk    77                  rising edge
+=========  =========  ==================  ===============================
+
+For shift, hold scan_en and test_mode at 1 and run every clock at 100 MHz, as
+the shift constraints (ibecc_shift.sdc) set. The PHYs or your test logic must
+therefore drive rclk_a and rclk_b during shift. test_mode must stay constant
+within a mode, and both scan_en and test_mode are 0 in the functional mode.
 
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views from the routed database with ``make
-handoff``, into build/flow/ and build/flow/views/. The timing views and
-parasitics are written one corner a session, and the timing views without the
-ports' driving cell, so that your tool adds your own drivers.
+``make handoff`` builds the views from the routed database into build/flow/
+and build/flow/views/. The timing views and parasitics are written one corner
+a session. ``make check-views`` then reads each view as you will use it and
+fails on a bad one, and ``make check-views-fails`` shows it failing on an
+abstract with one pin on the wrong edge and on a timing view with one arc
+changed.
 
 ============  =====================================  ==============================
 view          file                                   contents
 ============  =====================================  ==============================
-GDS           build/flow/final.gds                   layout, with the kit's cell
-                                                     layouts merged in; the
-                                                     memories are abstracts only
-LEF abstract  build/flow/views/ibecc.lef             outline, pins, and the
-                                                     obstruction of every layer used
+GDS           build/flow/final.gds                   layout with the kit's cell
+                                                     layouts merged in
+LEF abstract  build/flow/views/ibecc.lef             outline, signal and supply
+                                                     pins, obstructions
 Liberty       build/flow/views/ibecc_slow.lib,       timing model at SS and FF
               build/flow/views/ibecc_fast.lib
 netlist       build/flow/views/ibecc.v               routed netlist with the scan
-                                                     chains stitched, taps and fill
-                                                     left out
+                                                     chains stitched
 SPEF          build/flow/views/ibecc_slow.spef,      parasitics of the routed
-              build/flow/views/ibecc_fast.spef       layout (ASAP7 has one set of
-                                                     rules, so both are equal)
-SDC           build/flow/views/ibecc.sdc, and        functional constraints as the
-              constraints/ibecc_func.sdc,            timer read them, and the
-              constraints/ibecc_shift.sdc            source constraints of both
-                                                     modes
-port report   build/port-report/ports.tsv            read setup and hold margins
-                                                     and write data-to-clock
-                                                     spread, per lane and corner
+              build/flow/views/ibecc_fast.spef       layout
+SDC           build/flow/views/ibecc_func.sdc,       constraints of both modes as
+              build/flow/views/ibecc_shift.sdc       the timer read them
+port report   build/port-report/ports.txt            read margins and write spread
+                                                     per lane and corner, and the
+                                                     verdict
 ============  =====================================  ==============================
+
+The check looks at every file, reads the abstract against the die and the
+pin rules of `Outline and pins`_, and reads the constraints of each mode with
+the netlist in a timer session of their own. It then compares the timing
+views with the block's own timing at the same corner, with its parasitics and
+the functional constraints, for a read data pin, a core input, a core output,
+a write data pin and its wclk, and the register port, within 3 ps or 1%. On
+run08's routed database the views and the block agree within 0.8 ps.
 
 The netlist instantiates the kit's standard cells and four memory types
 (fakeram_256x128, fakeram7_64x28, fakeregfile_128x64 and fakeregfile_64x64).
 Their views are not part of the hand-off, and you take them from the ASAP7
 kit. The constraints that the views are built from are in constraints/.
 
-Physical integration
-====================
+What the views leave out
+------------------------
 
-Outline and pins
-----------------
+==============  ================================================================
+view            left out
+==============  ================================================================
+GDS             the memories' layouts, which the kit has only as abstracts
+LEF abstract    antenna data on the pins, and any free track over the block,
+                since every layer from M1 to M9 is obstructed whole
+Liberty         clock uncertainty, the OCV derate of the delay arcs, power,
+                the shift mode, the path exceptions that name a -through or
+                -to point, and a TT corner
+netlist         taps, fill and decaps, and the supply connections
+SPEF            a second extraction corner, because ASAP7 has one set of
+                extraction rules, so both files are equal
+SDC             anything of the SoC, since both files constrain the block
+                alone and name its internal pins
+==============  ================================================================
 
-The outline is 3:2 with the long edge south. The floorplan derives its size
-from the synthesized area at 56% utilization (specification, section *Area
-and outline*), and the first floorplan (run02) gives a die of 329.0 x 219.2
-um. Pins lie on M5 on the north and south edges and on M4 on the east and
-west edges, and their exact positions are given by the LEF abstract.
+The Liberty views are written with test_mode and scan_en held at 0, so these
+two pins have no arcs. The delay arcs carry no OCV derate, and your timer's
+derate on cell delays applies to them as it does to any cell, whereas the
+setup and hold values already hold the block's derates. Add your own clock
+uncertainty. Each delay arc has a second timing group, marked by an sdf_cond
+of 1'b1, that holds its early values. Each output pin carries the block's own
+wire as its pin capacitance, and no driving cell is counted into any arc. The
+clock tree path arcs of rclk_a and rclk_b span both the capture flops and the
+falling-edge FIFO flops, so they do not give the capture insertion alone.
 
-=====  ===========================================================================
-edge   ports
-=====  ===========================================================================
-north  clk_core and rst_n at the centre, core_req_* and core_wr_* on the west
-       half, core_rd_* and core_wack_* on the east half
-south  channel A on the west half and channel B on the east half. In each half
-       the read group (rclk_x, phy_x_r*) lies toward the middle and the write
-       group (wclk_x, phy_x_w*) toward the corner, each around its clock pin.
-east   seq_a_* and seq_b_*
-west   reg_*, cfg_clk and cfg_rst_n on the upper part, scan_in, scan_out,
-       scan_en and test_mode on the lower part
-=====  ===========================================================================
+Forwarded clocks in the timing views
+------------------------------------
 
-Place the block so that each PHY lane lies directly south of its pin group.
-The read and write windows and the margins in the port report apply at the
-block's pins, so the wires between a PHY and the pins come out of the PHY's
-side of the budget.
+A Liberty view cannot state that wclk_a and wclk_b are clocks generated from
+clk_core inside the block. The view shows each of them as a plain delay from
+clk_core, and it shows each write data pin as a separate delay from the same
+pin. The long clock path that a lane's data and its wclk share inside the
+block is lost, so your timer applies OCV to the whole of both paths. In run08
+at SS, phy_b_wdata[100] leaves 317.1 to 368.0 ps and wclk_b 329.9 to 376.3 ps
+after the clk_core edge at its pin. Timed from the views, the data edge then
+lies between 59.2 ps before and 38.1 ps after the wclk_b edge, and both edges
+of the window fail by 7 to 8 ps once the uncertainty is taken off. The block
+meets the window with 12.5 ps to spare on its worst lane, because the port
+report credits the shared path.
 
-Power and routing
------------------
+Do not judge the write window from the timing views. Define wclk_a and wclk_b
+as generated clocks (divide by 1) on the block's wclk pins, with clk_core at
+the block's clk_core pin as their source, and time your PHY against them.
+Take the window at the block's pins as given, and budget only the skew that
+your wires from the pins to the PHY add to each lane.
 
-The block has one supply, VDD and VSS. Its supply pins are the VDD and VSS
-stripes of a mesh on M8 (horizontal) and M9 (vertical) over the whole block,
-1.6 um wide at a pitch of 21.6 um, and you connect your grid to them. Inside,
-M7 straps join the mesh to M5 and M6 straps, which feed the M1 and M2 rails
-of the cells, and M5 straps run over the memories.
+The read lanes are ordinary setup and hold checks against rclk_a and rclk_b
+at the pins, and the views give them correctly. The views cannot state that
+these clocks come from the PHYs with the read data, nor that they are
+asynchronous to clk_core and to each other. Constrain the PHY so that each
+lane's data changes 100 to 450 ps after its rclk edge at the block's pins,
+counting the skew of your wires, and declare the clocks asynchronous.
 
-Signals inside the block route on M1 to M7. Your own signals can therefore
-cross the block only on M8 and M9, between the stripes of the mesh, where the
-LEF abstract leaves them free.
+Port report on your parasitics
+------------------------------
 
-IR drop
--------
+The port report times every lane at its pins, per corner, on the routed
+design. By default it takes the parasitics of the hand-off views, and you can
+run it with parasitics of your own, for example from your extraction of the
+block in its place:
 
-The specification limits the static IR drop to 3% per rail. The block is
-checked as one level against the whole limit, from its supply pins to its
-cells. In a hierarchy the limit is split between the levels, because the
-drop in your grid up to the block's pins adds to the drop inside the block.
-Agree the split before you size your grid. The block's own drop is to be
-measured, and your grid may use what it leaves.
+::
 
-The power analysis takes the memories' power from the specification's figures
-(section *Threshold voltage and IR drop*) and the cells' power from the
-activity of the sustained workload run. The block's total power is to be
-measured.
+   make port-report PORT_SPEF_SS=my_slow.spef PORT_SPEF_FF=my_fast.spef
 
-Test
-====
+PORT_DESIGN can name another copy of the routed database or its DEF, and the
+SPEF files must use the net names of the hand-off netlist. The report fails
+when a lane's path runs through a net that the SPEF leaves out. It writes the
+read setup and hold margins and the write data-to-clock spread of each lane
+at SS and FF, with the verdict, to build/port-report/ports.txt. Every margin
+must be at least 0.
 
-The block has 16 scan chains. Chains 0 to 12 are on clk_core, chain 13 on
-rclk_a, chain 14 on rclk_b and chain 15 on cfg_clk, and chain i runs from
-scan_in[i] to scan_out[i]. For shift, hold scan_en and test_mode at 1 and run
-every clock at 100 MHz. The PHYs or your test logic must therefore drive
-rclk_a and rclk_b during shift. test_mode must stay constant within a mode.
-
-Known limits
+Known misses
 ============
 
-The block is not signed off. The die size comes from the first floorplan and
-the instance count from synthesis, and the other figures below have not been
-measured yet.
+.. This list is to be completed with the misses of the final run.
 
-=================================================  ========================
-figure                                             value
-=================================================  ========================
-die size                                           329.0 x 219.2 um (run02)
-instances                                          122,802 synthesized cells
-                                                   (run03)
-clk_core insertion and skew inside the block       to be measured
-rclk insertion and spread to the capture flops     to be measured
-read setup and hold margins, per lane and corner   to be measured
-write data-to-clock spread, per lane and corner    to be measured
-power at the sustained workload                    to be measured
-static IR drop inside the block, per rail          to be measured
-SLVT share of the cells                            to be measured
-=================================================  ========================
-
-Every memory has only a typical view. It is timed with the derate given in
-the specification (section *Memories*), and its power is the specification's
-figure, so the figures that rest on these views are estimates even once
-measured. They include the timing through the memories (the tag read and
-compare among them), the hold repair at the memory inputs and the IR drop.
-
-The block has one correction unit, which takes a new codeword every 10
-cycles. It sets how many codewords with random errors the block can correct,
-whereas a single failed pin marked in PIN_FAIL_A or PIN_FAIL_B costs no
-throughput.
-
-When failed pins are marked, the status returned for a poisoned line is not
-specified.
+* The block is not signed off. In run08 the sign-off clocks check fails on the
+  rclk port registers, which lie 109.3 ps (rclk_a) and 85.1 ps (rclk_b) from
+  the clock's mean arrival at SS against a limit of 50 ps (signoff/pending).
+* The outline, the pin spans, the mesh and the IR drop above are run08's, and
+  the final outline is smaller.
+* The abstract obstructs M1 to M9 whole, so no SoC signal can cross the
+  block.
+* Every memory has only a typical timing view and an abstract layout, so the
+  timing through the memories, their hold repair and the IR drop are
+  estimates.
+* The block has one correction unit, which takes a new codeword every 10
+  cycles and bounds the rate of codewords with random errors. A single
+  failed pin marked in PIN_FAIL_A or PIN_FAIL_B costs no throughput.
+* When failed pins are marked, the status returned for a poisoned line is not
+  specified.
