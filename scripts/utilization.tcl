@@ -85,7 +85,18 @@ if {[llength [$block getRows]] == 0 || $core_area <= 0.0 || $count(cells) == 0} 
 puts [format "utilization: core %.2f x %.2f um, %.1f um^2" $core_width $core_height $core_area]
 set used [expr {($area(cells) + $area(taps) + $area(macros)) / $core_area}]
 set verdict [expr {$used <= $limit ? "pass" : "FAIL"}]
-puts [format "utilization: %.1f%% of core, limit %.0f%%, %s" [expr {100 * $used}] [expr {100 * $limit}] $verdict]
+puts [format "utilization: %.2f%% of core, limit %.0f%%, %s" [expr {100 * $used}] [expr {100 * $limit}] $verdict]
+
+# The routed design sizes the fixed outline, so it must also come within half a point of the limit
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+  set floor [expr {$limit - 0.005}]
+  if {$used < $floor} {
+    puts [format "utilization: routed design %.2f%% of core, floor %.1f%%, FAIL" [expr {100 * $used}] [expr {100 * $floor}]]
+    set verdict FAIL
+  } else {
+    puts [format "utilization: routed design %.2f%% of core, floor %.1f%%, pass" [expr {100 * $used}] [expr {100 * $floor}]]
+  }
+}
 if {$verdict ne "pass"} {
   exit 1
 }
