@@ -30,9 +30,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
 
-# Size the core for 56% at the end, allowing 20% for port buffers, repair, the tree and hold buffers
+# Size the core for 56% at the end. The growth covers port buffers, repair, the trees, hold buffers and taps:
+# from synthesis with scan to the routed design it was 11.2% in run08 (24,362 to 27,094 um2)
 set utilization 0.56
-set growth 1.20
+set growth 1.112
 set core_area [expr {(($cell_area + $scan_area) * $growth + $macro_area) / $utilization}]
 
 # Shape a 3:2 die, long edge south, around a core of whole rows and sites
@@ -45,6 +46,13 @@ set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {0.216 * round(1.5 * $die_height / 0.216)}]
 set core_width [expr {$die_width - 2 * $margin}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d rows" $die_width $die_height $core_width $core_height $rows]
+
+# Hold the die to the outline fixed at RTL freeze
+set die_limit 63700.0
+if {$die_width * $die_height > $die_limit} {
+  puts [format "floorplan: FAIL, die area %.0f um2 over the fixed outline's %.0f um2" [expr {$die_width * $die_height}] $die_limit]
+  exit 1
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

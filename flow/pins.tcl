@@ -44,8 +44,45 @@ foreach {lane clock from to} [list \
 set middle [expr {$die_w / 2}]
 place_pin -pin_name clk_core -layer M5 -location [list $middle $die_h] -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle + 1.0}] $die_h] -force_to_die_boundary
-set_io_pin_constraint -pin_names [ports core_req_* core_wr_*] -region top:$keep-[expr {$middle - 1.0}]
-set_io_pin_constraint -pin_names [ports core_rd_* core_wack_*] -region top:[expr {$middle + 2.0}]-[expr {$die_w - $keep}]
+
+# Spread each north group evenly over its half in bus order, control next to the clock pin. Left to the
+# pin placer, both groups ran at the least pin spacing next to the middle, and global routing overflowed
+# where their wires turned along the edge.
+proc spread_pins {names from to} {
+  global block die_h dbu
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  set tracks [$grid getGridX]
+  set first [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $first}]
+  set pitch [expr {($to - $from) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set x [expr {$from + ($index + 0.5) * $pitch}]
+    set x [expr {($first + round(($x * $dbu - $first) / double($step)) * $step) / double($dbu)}]
+    place_pin -pin_name $name -layer M5 -location [list $x $die_h] -force_to_die_boundary
+    incr index
+  }
+  puts [format "pins: %d pins spread on the north edge from %.1f to %.1f, %.3f um apart" [llength $names] $from $to $pitch]
+}
+set write_side {}
+for {set byte 0} {$byte < 32} {incr byte} {
+  lappend write_side "core_wr_strb\[$byte\]"
+  for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} {
+    lappend write_side "core_wr_data\[$bit\]"
+  }
+}
+lappend write_side core_wr_valid core_wr_ready {*}[ports core_req_addr*] {*}[ports core_req_id*] \
+  core_req_write core_req_valid core_req_ready
+set read_side [concat core_rd_valid core_rd_ready core_rd_last [ports core_rd_status*] [ports core_rd_id*] \
+  [ports core_wack_*] [ports core_rd_data*]]
+foreach {side pattern} [list $write_side {core_req_* core_wr_*} $read_side {core_rd_* core_wack_*}] {
+  if {[lsort $side] ne [lsort [ports {*}$pattern]]} {
+    puts "pins: FAIL, the north list does not hold exactly the ports $pattern"
+    exit 1
+  }
+}
+spread_pins $write_side $keep [expr {$middle - 1.0}]
+spread_pins $read_side [expr {$middle + 2.0}] [expr {$die_w - $keep}]
 
 # East: sequencer commands above the cache data, beside the tags
 set_io_pin_constraint -pin_names [ports seq_*] -region right:[expr {$data_top + $halo}]-[expr {$die_h - $keep}]
