@@ -100,11 +100,25 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 	$(LAYOUT) flow/detail_route.tcl > $(BUILD)/detail_route.log 2>&1 || { tail -20 $(BUILD)/detail_route.log; exit 1; }
 	@grep -E "^detail_route:|DRT-9910" $(BUILD)/detail_route.log
 
+# Repair timing on the extracted wires of the routed design, at both corners
+TIMING_ECO_TCL := flow/setup.tcl flow/timing_eco.tcl
+
+.PHONY: timing-eco
+
+timing-eco: $(BUILD)/timing_eco.odb
+
+$(BUILD)/timing_eco.stamp: $(BUILD)/detail_route.odb FORCE
+	$(call stamp,$(BUILD)/detail_route.odb $(SDC) $(TIMING_ECO_TCL))
+
+$(BUILD)/timing_eco.odb: $(BUILD)/timing_eco.stamp
+	CORNERS="slow fast" $(LAYOUT) flow/timing_eco.tcl > $(BUILD)/timing_eco.log 2>&1 || { tail -20 $(BUILD)/timing_eco.log; exit 1; }
+	@grep -E "^timing_eco:|^(worst slack|tns) " $(BUILD)/timing_eco.log
+
 # Reroute the nets with router violations, fill, and write the final design
 ROUTE_ECO_TCL := flow/setup.tcl flow/route_eco.tcl
 
-$(BUILD)/route_eco.stamp: $(BUILD)/detail_route.odb FORCE
-	$(call stamp,$(BUILD)/detail_route.odb $(ROUTE_ECO_TCL))
+$(BUILD)/route_eco.stamp: $(BUILD)/timing_eco.odb FORCE
+	$(call stamp,$(BUILD)/timing_eco.odb $(ROUTE_ECO_TCL))
 
 $(BUILD)/final.def: $(BUILD)/route_eco.stamp
 	$(LAYOUT) flow/route_eco.tcl > $(BUILD)/route_eco.log 2>&1 || { tail -20 $(BUILD)/route_eco.log; exit 1; }
@@ -145,53 +159,145 @@ $(BUILD)/views/ibecc_fast.lib: $(BUILD)/views/ibecc_slow.lib
 handoff: $(BUILD)/final.gds views
 	@ls -l $(BUILD)/final.gds $(BUILD)/views
 
-# Port report and clock report at SS and FF
+# Hand-off views as an integrator reads them: every file, the abstract, the timing views against the block's own
+# timing at SS and FF, and the constraints of both modes with the netlist in a timer of their own
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_DB ?= $(BUILD)/final.odb
+VIEWS_GDS ?= $(BUILD)/final.gds
+VIEWS_CHECK ?= build/views-check
+
+.PHONY: check-views check-views-fails
+
+check-views: $(VIEWS_DIR)/ibecc_fast.lib $(VIEWS_GDS)
+	@mkdir -p $(VIEWS_CHECK)
+	@status=0; for corner in SS FF; do \
+	  CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_GDS=$(VIEWS_GDS) \
+	    $(LAYOUT) scripts/check_views.tcl > $(VIEWS_CHECK)/views_$$corner.log 2>&1; \
+	  grep "^check_views:" $(VIEWS_CHECK)/views_$$corner.log; \
+	  grep -q "^check_views: PASS" $(VIEWS_CHECK)/views_$$corner.log || { tail -3 $(VIEWS_CHECK)/views_$$corner.log; status=1; }; \
+	done; \
+	for mode in func shift; do \
+	  MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) sta -no_init -no_splash -exit scripts/check_views_sdc.tcl > $(VIEWS_CHECK)/sdc_$$mode.log 2>&1; \
+	  grep "^check_views_sdc:" $(VIEWS_CHECK)/sdc_$$mode.log; \
+	  grep -q "^check_views_sdc: PASS" $(VIEWS_CHECK)/sdc_$$mode.log || { tail -3 $(VIEWS_CHECK)/sdc_$$mode.log; status=1; }; \
+	done; exit $$status
+
+# Show that the check fails on an abstract with core_req_valid moved to the south edge, and on a timing view
+# whose setup arcs of phy_a_rdata[5] are 50 ps too large
+check-views-fails: $(VIEWS_DIR)/ibecc_fast.lib $(VIEWS_GDS)
+	@rm -rf $(VIEWS_CHECK)/bad && mkdir -p $(VIEWS_CHECK)/bad
+	@for view in ibecc_fast.lib ibecc.v ibecc_slow.spef ibecc_fast.spef ibecc_func.sdc ibecc_shift.sdc; do \
+	  ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_CHECK)/bad/$$view; done
+	awk '/^  PIN core_req_valid$$/ { pin = 1 } pin && /^ *RECT / { $$3 = 0; $$5 = 0.084; pin = 0 } { print }' \
+	  $(VIEWS_DIR)/ibecc.lef > $(VIEWS_CHECK)/bad/ibecc.lef
+	awk '/pin\("phy_a_rdata\[5\]"\)/ { pin = 1 } pin && /^ *pin\(/ && !/phy_a_rdata\[5\]/ { pin = 0 } \
+	  pin && /timing_type/ { setup = /setup_rising/ } !pin { setup = 0 } \
+	  setup && /^ *(values\()?"/ { text = ""; rest = $$0; \
+	    while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) { text = text substr(rest, 1, RSTART - 1) (substr(rest, RSTART, RLENGTH) + 50); \
+	      rest = substr(rest, RSTART + RLENGTH) } \
+	    $$0 = text rest } { print }' $(VIEWS_DIR)/ibecc_slow.lib > $(VIEWS_CHECK)/bad/ibecc_slow.lib
+	@if cmp -s $(VIEWS_DIR)/ibecc.lef $(VIEWS_CHECK)/bad/ibecc.lef || cmp -s $(VIEWS_DIR)/ibecc_slow.lib $(VIEWS_CHECK)/bad/ibecc_slow.lib; then \
+	  echo "check-views-fails: an edit left its view unchanged"; exit 1; fi
+	@if CORNER=SS VIEWS_DIR=$(VIEWS_CHECK)/bad VIEWS_DB=$(VIEWS_DB) VIEWS_GDS=$(VIEWS_GDS) \
+	    $(LAYOUT) scripts/check_views.tcl > $(VIEWS_CHECK)/bad.log 2>&1; then \
+	  echo "check-views-fails: the check passed the bad views"; exit 1; fi
+	@grep -E "^check_views: FAIL (core_req_valid lies .* south edge|phy_a_rdata\[5\] +rclk_a +setup )" $(VIEWS_CHECK)/bad.log
+	@test $$(grep -cE "^check_views: FAIL (core_req_valid lies .* south edge|phy_a_rdata\[5\] +rclk_a +setup )" $(VIEWS_CHECK)/bad.log) -eq 2 || { \
+	  echo "check-views-fails: the check did not fail on both bad views"; tail -5 $(VIEWS_CHECK)/bad.log; exit 1; }
+	@echo "check-views-fails: the check failed as it must"
+
+# Port report and clock report at SS and FF, on the routed design with its extracted parasitics
 PORT_REPORT := build/port-report
-PORT_DESIGN ?= $(BUILD)/cts.odb
-PORT_SPEF_SS ?=
-PORT_SPEF_FF ?=
+PORT_DESIGN ?= $(BUILD)/final.odb
+PORT_SPEF_SS ?= $(BUILD)/views/ibecc_slow.spef
+PORT_SPEF_FF ?= $(BUILD)/views/ibecc_fast.spef
+CLOCK_DESIGN ?= $(BUILD)/final.odb
+CLOCK_SPEF_SS ?= $(BUILD)/views/ibecc_slow.spef
+CLOCK_SPEF_FF ?= $(BUILD)/views/ibecc_fast.spef
+REPORT_INPUTS := $(BUILD)/final.def $(BUILD)/views/ibecc_fast.lib
 
 .PHONY: clock-report-fails port-report port-report-fails
 
-# Clock insertion and skew against the specification's limits, one corner a session
-clock-report: $(BUILD)/cts.def
+# Clock insertion and skew, and the read lanes' rclk insertion and spread, one corner a session
+clock-report: $(REPORT_INPUTS)
 	@mkdir -p $(PORT_REPORT)
-	@status=0; for corner in SS FF; do \
-	  CORNER=$$corner $(LAYOUT) scripts/clock_report.tcl > $(PORT_REPORT)/clock_$$corner.log 2>&1 || status=1; \
-	  grep "^clock_report:" $(PORT_REPORT)/clock_$$corner.log; \
-	done; exit $$status
+	@status=0; for corner in SS:$(CLOCK_SPEF_SS) FF:$(CLOCK_SPEF_FF); do \
+	  CORNER=$${corner%%:*} CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_SPEF=$${corner#*:} $(LAYOUT) scripts/clock_report.tcl \
+	    > $(PORT_REPORT)/clock_$${corner%%:*}.log 2>&1 || status=1; \
+	  grep "^clock_report:" $(PORT_REPORT)/clock_$${corner%%:*}.log || tail -3 $(PORT_REPORT)/clock_$${corner%%:*}.log; \
+	done; \
+	if [ $$status = 0 ]; then echo "clock-report: PASS at SS and FF"; else echo "clock-report: FAIL"; fi; exit $$status
 
-# Show that the clock report fails on a capture flop taken off its leaf buffer
-clock-report-fails: $(BUILD)/cts.def
+# Show that the clock report fails on a capture flop taken off its leaf buffer. With the extraction it
+# must refuse the moved connection, which has no parasitics. With every net estimated from placement
+# instead, it must fail on the spread of lane a0 alone.
+clock-report-fails: $(REPORT_INPUTS)
 	@mkdir -p $(PORT_REPORT)
-	CLOCK_DB=$(BUILD)/cts.odb BAD_DB=$(PORT_REPORT)/moved_clock.odb $(LAYOUT) scripts/move_capture_clock.tcl > $(PORT_REPORT)/moved_clock.log 2>&1 || { tail -5 $(PORT_REPORT)/moved_clock.log; exit 1; }
+	CLOCK_DESIGN=$(CLOCK_DESIGN) BAD_DESIGN=$(PORT_REPORT)/moved_clock.odb $(LAYOUT) scripts/move_capture_clock.tcl \
+	  > $(PORT_REPORT)/moved_clock.log 2>&1 || { tail -5 $(PORT_REPORT)/moved_clock.log; exit 1; }
 	@grep "^move_capture_clock:" $(PORT_REPORT)/moved_clock.log
-	@if CORNER=SS CLOCK_DB=$(PORT_REPORT)/moved_clock.odb $(LAYOUT) scripts/clock_report.tcl > $(PORT_REPORT)/moved_clock_ss.log 2>&1; then \
+	@if CORNER=SS CLOCK_DESIGN=$(PORT_REPORT)/moved_clock.odb CLOCK_SPEF=$(CLOCK_SPEF_SS) $(LAYOUT) scripts/clock_report.tcl \
+	  > $(PORT_REPORT)/moved_clock_spef.log 2>&1; then \
+	  echo "clock-report-fails: the report passed a clock pin without parasitics"; exit 1; fi
+	@grep -E "^clock_report: FAIL the clock net driven by rclk_a has no parasitics" $(PORT_REPORT)/moved_clock_spef.log || { \
+	  echo "clock-report-fails: the report failed, but not on the moved connection"; tail -5 $(PORT_REPORT)/moved_clock_spef.log; exit 1; }
+	@if CORNER=SS CLOCK_DESIGN=$(PORT_REPORT)/moved_clock.odb CLOCK_SPEF=placement $(LAYOUT) scripts/clock_report.tcl \
+	  > $(PORT_REPORT)/moved_clock_placement.log 2>&1; then \
 	  echo "clock-report-fails: the report passed a capture flop off its leaf buffer"; exit 1; fi
-	@grep -E "^clock_report: rclk_a +capture .*FAIL$$" $(PORT_REPORT)/moved_clock_ss.log || { \
-	  echo "clock-report-fails: the report failed, but not on the rclk_a spread"; tail -5 $(PORT_REPORT)/moved_clock_ss.log; exit 1; }
+	@grep -E "^clock_report: rclk_a a0 .* FAIL$$" $(PORT_REPORT)/moved_clock_placement.log && \
+	  grep -E "^clock_report: rclk_a a1 .* PASS$$" $(PORT_REPORT)/moved_clock_placement.log || { \
+	  echo "clock-report-fails: the report failed, but not on lane a0 alone"; tail -5 $(PORT_REPORT)/moved_clock_placement.log; exit 1; }
 	@echo "clock-report-fails: the report failed as it must"
 
-# Read margins and write window per lane; give PORT_DESIGN the routed DEF, and PORT_SPEF_SS and
-# PORT_SPEF_FF its parasitics, once they exist
-port-report: $(BUILD)/cts.def
+# Read margins and write window per lane and corner, then the tables and verdict in ports.txt
+port-report: $(REPORT_INPUTS)
 	@mkdir -p $(PORT_REPORT)
-	CORNER=SS PORT_DESIGN=$(PORT_DESIGN) PORT_SPEF=$(PORT_SPEF_SS) PORT_OUT=$(PORT_REPORT) $(LAYOUT) scripts/port_report.tcl > $(PORT_REPORT)/ports_ss.log 2>&1 || { grep "^port_report:" $(PORT_REPORT)/ports_ss.log; tail -3 $(PORT_REPORT)/ports_ss.log; exit 1; }
-	CORNER=FF PORT_DESIGN=$(PORT_DESIGN) PORT_SPEF=$(PORT_SPEF_FF) PORT_OUT=$(PORT_REPORT) $(LAYOUT) scripts/port_report.tcl > $(PORT_REPORT)/ports_ff.log 2>&1 || { grep "^port_report:" $(PORT_REPORT)/ports_ff.log; tail -3 $(PORT_REPORT)/ports_ff.log; exit 1; }
-	@sed -n "/^port_report: corner/,/^$$/p" $(PORT_REPORT)/ports_ss.log $(PORT_REPORT)/ports_ff.log
-	@{ cat $(PORT_REPORT)/ports_ss.tsv; tail -n +2 $(PORT_REPORT)/ports_ff.tsv; } > $(PORT_REPORT)/ports.tsv
-	@echo "port-report: $(PORT_REPORT)/ports.tsv"
+	@rm -f $(PORT_REPORT)/ports_ss.tsv $(PORT_REPORT)/ports_ff.tsv
+	@for corner in ss:$(PORT_SPEF_SS) ff:$(PORT_SPEF_FF); do \
+	  echo "port-report: corner $${corner%%:*}"; \
+	  CORNER=$${corner%%:*} PORT_DESIGN=$(PORT_DESIGN) PORT_SPEF=$${corner#*:} PORT_OUT=$(PORT_REPORT) $(LAYOUT) scripts/port_report.tcl \
+	    > $(PORT_REPORT)/ports_$${corner%%:*}.log 2>&1 || { grep "^port_report: FAIL" $(PORT_REPORT)/ports_$${corner%%:*}.log || tail -3 $(PORT_REPORT)/ports_$${corner%%:*}.log; }; \
+	done
+	tclsh scripts/port_tables.tcl "make port-report" $(PORT_REPORT)/ports.txt $(PORT_REPORT)/ports_ss.tsv $(PORT_REPORT)/ports_ff.tsv
 
-# Show that the port report fails on write pins left without output delays
-port-report-fails: $(BUILD)/cts.def
-	@mkdir -p $(PORT_REPORT)/no_write_delay
-	grep -v "set_output_delay -clock wclk_b" constraints/ibecc_func.sdc > $(PORT_REPORT)/no_write_delay/ibecc_func.sdc
-	cp constraints/ibecc_ports.sdc $(PORT_REPORT)/no_write_delay/
-	@if CORNER=SS PORT_DESIGN=$(PORT_DESIGN) PORT_SDC=$(PORT_REPORT)/no_write_delay/ibecc_func.sdc PORT_OUT=$(PORT_REPORT)/no_write_delay \
-	  $(LAYOUT) scripts/port_report.tcl > $(PORT_REPORT)/no_write_delay.log 2>&1; then \
+# Show that the port report fails on write pins left without output delays, and on tables that lack a
+# lane, a corner or a readable line, or that hold a lane outside its window
+PORT_FAILS := $(PORT_REPORT)/fails
+
+port-report-fails: $(REPORT_INPUTS)
+	@mkdir -p $(PORT_FAILS)/no_write_delay $(PORT_FAILS)/tables
+	grep -v "set_output_delay -clock wclk_b" constraints/ibecc_func.sdc > $(PORT_FAILS)/no_write_delay/ibecc_func.sdc
+	cp constraints/ibecc_ports.sdc $(PORT_FAILS)/no_write_delay/
+	@if CORNER=SS PORT_DESIGN=$(PORT_DESIGN) PORT_SPEF=$(PORT_SPEF_SS) PORT_SDC=$(PORT_FAILS)/no_write_delay/ibecc_func.sdc \
+	  PORT_OUT=$(PORT_FAILS)/no_write_delay $(LAYOUT) scripts/port_report.tcl > $(PORT_FAILS)/no_write_delay.log 2>&1; then \
 	  echo "port-report-fails: the report ran with unconstrained write pins"; exit 1; fi
-	@grep -E "^port_report: FAIL phy_b_w.* has no constrained max path$$" $(PORT_REPORT)/no_write_delay.log || { \
-	  echo "port-report-fails: the report failed, but not on the unconstrained pins"; tail -5 $(PORT_REPORT)/no_write_delay.log; exit 1; }
+	@grep -E "^port_report: FAIL phy_b_w.* has no constrained max path$$" $(PORT_FAILS)/no_write_delay.log || { \
+	  echo "port-report-fails: the report failed, but not on the unconstrained pins"; tail -5 $(PORT_FAILS)/no_write_delay.log; exit 1; }
+	CORNER=SS PORT_DESIGN=$(PORT_DESIGN) PORT_SPEF=$(PORT_SPEF_SS) PORT_OUT=$(PORT_FAILS)/tables $(LAYOUT) scripts/port_report.tcl \
+	  > $(PORT_FAILS)/tables_ss.log 2>&1 || { tail -5 $(PORT_FAILS)/tables_ss.log; exit 1; }
+	CORNER=FF PORT_DESIGN=$(PORT_DESIGN) PORT_SPEF=$(PORT_SPEF_FF) PORT_OUT=$(PORT_FAILS)/tables $(LAYOUT) scripts/port_report.tcl \
+	  > $(PORT_FAILS)/tables_ff.log 2>&1 || { tail -5 $(PORT_FAILS)/tables_ff.log; exit 1; }
+	awk -F '\t' '!($$2 == "b1" && $$3 == "read")' $(PORT_FAILS)/tables/ports_ss.tsv > $(PORT_FAILS)/tables/no_b1_read.tsv
+	@if tclsh scripts/port_tables.tcl "make port-report-fails" $(PORT_FAILS)/tables/ports.txt $(PORT_FAILS)/tables/no_b1_read.tsv \
+	  $(PORT_FAILS)/tables/no_ff.tsv > $(PORT_FAILS)/missing.log; then \
+	  echo "port-report-fails: the tables passed without lane b1's read row and the FF corner"; exit 1; fi
+	@grep -E "^port_report: FAIL .* has no read row for lane b1 at SS$$" $(PORT_FAILS)/missing.log && \
+	  grep -E "^port_report: FAIL no table for corner FF " $(PORT_FAILS)/missing.log || { \
+	  echo "port-report-fails: the tables failed, but not on the missing lane and corner"; cat $(PORT_FAILS)/missing.log; exit 1; }
+	awk -F '\t' -v OFS='\t' '$$2 == "a0" && $$3 == "write" { $$8 = "n/a" } { print }' $(PORT_FAILS)/tables/ports_ss.tsv \
+	  > $(PORT_FAILS)/tables/unreadable.tsv
+	@if tclsh scripts/port_tables.tcl "make port-report-fails" $(PORT_FAILS)/tables/ports.txt $(PORT_FAILS)/tables/unreadable.tsv \
+	  $(PORT_FAILS)/tables/ports_ff.tsv > $(PORT_FAILS)/unreadable.log; then \
+	  echo "port-report-fails: the tables passed an unreadable margin"; exit 1; fi
+	@grep -E "^port_report: FAIL cannot parse line [0-9]+ of .*unreadable.tsv: SS.a0.write." $(PORT_FAILS)/unreadable.log || { \
+	  echo "port-report-fails: the tables failed, but not on the unreadable line"; cat $(PORT_FAILS)/unreadable.log; exit 1; }
+	awk -F '\t' -v OFS='\t' '$$2 == "b1" && $$3 == "write" { $$8 = "-1.0" } { print }' $(PORT_FAILS)/tables/ports_ss.tsv \
+	  > $(PORT_FAILS)/tables/outside.tsv
+	@if tclsh scripts/port_tables.tcl "make port-report-fails" $(PORT_FAILS)/tables/ports.txt $(PORT_FAILS)/tables/outside.tsv \
+	  $(PORT_FAILS)/tables/ports_ff.tsv > $(PORT_FAILS)/outside.log; then \
+	  echo "port-report-fails: the tables passed a write hold margin of -1 ps"; exit 1; fi
+	@grep -E "^port_report: FAIL, outside the window: b1 write at SS$$" $(PORT_FAILS)/outside.log || { \
+	  echo "port-report-fails: the tables failed, but not on lane b1"; tail -3 $(PORT_FAILS)/outside.log; exit 1; }
 	@echo "port-report-fails: the report failed as it must"
 
 # Layout picture
@@ -240,7 +346,7 @@ ci-flow: $(BUILD)/place.def
 CHECKS := build/checks
 LAYOUT_DEF ?= $(BUILD)/place.def
 
-.PHONY: reset-x reset-x-fails utilization utilization-fails slvt-share slvt-share-fails
+.PHONY: reset-x reset-x-fails utilization utilization-fails utilization-floor-fails slvt-share slvt-share-fails
 
 # Control outputs known after reset, in a four-state simulation from X
 reset-x:
@@ -260,10 +366,12 @@ reset-x-fails:
 	@grep -E "is unknown|after reset:" $(CHECKS)/reset_bad/check.log
 	@echo "reset-x-fails: the check failed as it must"
 
-# Standard cells, taps and macros over the core
+# Standard cells, taps and macros over the core; CHECK_ROUTED=1 adds the floor for the routed design
+CHECK_ROUTED ?= 0
+
 utilization: $(LAYOUT_DEF)
 	@mkdir -p $(CHECKS)
-	@CHECK_DEF=$(LAYOUT_DEF) openroad -no_init -exit scripts/utilization.tcl > $(CHECKS)/utilization.log 2>&1; \
+	@CHECK_ROUTED=$(CHECK_ROUTED) CHECK_DEF=$(LAYOUT_DEF) openroad -no_init -exit scripts/utilization.tcl > $(CHECKS)/utilization.log 2>&1; \
 	  status=$$?; grep -E "^utilization:|ERROR" $(CHECKS)/utilization.log; exit $$status
 
 # Show that the check fails on the same cells in a core cut to its lower four fifths
@@ -277,6 +385,16 @@ utilization-fails: $(LAYOUT_DEF)
 	  echo "utilization-fails: the check failed for another reason, see $(CHECKS)/short_core.log"; exit 1; }
 	@grep -E "^utilization: (core|[0-9])" $(CHECKS)/short_core.log
 	@echo "utilization-fails: the check failed as it must"
+
+# Show that the check fails on a design below the floor, the placed design taken as routed
+utilization-floor-fails: $(BUILD)/place.def
+	@mkdir -p $(CHECKS)
+	@if CHECK_ROUTED=1 CHECK_DEF=$(BUILD)/place.def openroad -no_init -exit scripts/utilization.tcl > $(CHECKS)/floor.log 2>&1; then \
+	  echo "utilization-floor-fails: the check passed the placed design as routed"; exit 1; fi
+	@grep -q "floor 55.5%, FAIL" $(CHECKS)/floor.log || { \
+	  echo "utilization-floor-fails: the check failed for another reason, see $(CHECKS)/floor.log"; exit 1; }
+	@grep -E "^utilization: (core|routed|[0-9])" $(CHECKS)/floor.log
+	@echo "utilization-floor-fails: the check failed as it must"
 
 # SLVT cells over all standard cells
 slvt-share: $(LAYOUT_DEF)
@@ -351,6 +469,7 @@ ci-layout:
 	scripts/ci_step.sh scan-flush-fails $(MAKE) scan-flush-fails
 	scripts/ci_step.sh utilization $(MAKE) utilization
 	scripts/ci_step.sh utilization-fails $(MAKE) utilization-fails
+	scripts/ci_step.sh utilization-floor-fails $(MAKE) utilization-floor-fails
 	scripts/ci_step.sh slvt-share $(MAKE) slvt-share
 	scripts/ci_step.sh slvt-share-fails $(MAKE) slvt-share-fails
 	scripts/ci_step.sh early $(MAKE) early
@@ -359,11 +478,11 @@ ci-layout:
 # the final design. Each step runs even when one before it fails.
 signoff: handoff
 	@status=0; \
-	signoff run signoff/ibecc.toml --out build/signoff -j 4 || status=1; \
+	signoff run signoff/ibecc.toml --out build/signoff -j 8 --record || status=1; \
+	$(MAKE) check-views check-views-fails || status=1; \
 	$(MAKE) scan-flush NETLIST=$(BUILD)/final.v || status=1; \
-	$(MAKE) utilization slvt-share LAYOUT_DEF=$(BUILD)/final.def || status=1; \
+	$(MAKE) utilization slvt-share LAYOUT_DEF=$(BUILD)/final.def CHECK_ROUTED=1 || status=1; \
 	$(MAKE) reset-x || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) port-report PORT_DESIGN=$(BUILD)/final.odb PORT_SPEF_SS=$(BUILD)/views/ibecc_slow.spef \
-	  PORT_SPEF_FF=$(BUILD)/views/ibecc_fast.spef || status=1; \
+	$(MAKE) clock-report clock-report-fails || status=1; \
+	$(MAKE) port-report port-report-fails || status=1; \
 	exit $$status

@@ -278,11 +278,10 @@ report_worst_slack -min -digits 1
 # Repair slews and loads on the nets that the trees changed
 repair_design
 
-# Repair setup, then hold, at the slow corner, which is the only one loaded
+# Repair setup. Hold waits for the routed wires: on the estimates after the tree it took 13,000 buffers,
+# most of them on shift paths between branches of different clock gates, and the outline has no room to spare.
 puts "cts: setup repair"
 repair_timing -setup -repair_tns 100
-puts "cts: hold repair"
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 

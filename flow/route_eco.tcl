@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 set out $::env(FLOW_OUT)
-read_db $out/detail_route.odb
+read_db $out/timing_eco.odb
 set block [ord::get_db_block]
 
 # Read the nets that the router left with violations
@@ -24,7 +24,7 @@ proc violating_nets {report} {
 }
 
 # Reroute those nets from their guides, a few rounds, while violations remain
-set report $out/detail_route_drc.rpt
+set report $out/timing_eco_drc.rpt
 for {set round 1} {$round <= 3} {incr round} {
   set nets [violating_nets $report]
   if {[llength $nets] == 0} {
