@@ -126,6 +126,7 @@ $(BUILD)/final.def: $(BUILD)/route_eco.stamp
 
 # Stream the final DEF with the cells' layouts; the memories have abstracts only, so their cells stay empty
 PLATFORM := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach memory,fakeram_256x128 fakeram7_64x28 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM)/lef/$(memory).lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
