@@ -931,3 +931,72 @@ The workload run also reports the data rate at the core port. It is lower
 than the PHY rate whenever check lines share the PHY, for example about 25.6
 bytes per cycle for a stream of reads through a cold cache, which needs one
 fill for every four data lines.
+
+Idle slots in the mixed phase
+=============================
+
+The mixed phase of the workload run sends 1,600 requests at random over 768
+warm lines, half of them reads, 30% full writes and 20% partial writes. Its
+measurement window starts after the first 100 slots and ends when 60 requests
+are left. The testbench's slot monitor marks each window cycle busy or idle. A
+cycle is busy when a slot is offered and taken in it, or was taken in the
+cycle before, so every slot fills two cycles and each idle cycle costs 32
+bytes. Fills and write-backs are busy slots like any other.
+
+The monitor sees only the ports, and it gives every idle cycle exactly one
+cause by these rules:
+
+* The port stalls when a request waits at it for two cycles or more after the
+  last acceptance. The request in the decision stage of the write-merge buffer
+  is then the one accepted before the newest, and its line names the cause. A
+  read is held by an earlier write of its line whose WRITE slot had not issued
+  when the read arrived. A write is held by such a write too, which in
+  practice is a partial write that waits for its old line, or else by an older
+  read of its line whose READ slot had not issued.
+* An idle cycle takes the cause of the stall that is under way, or that ended
+  at most 12 cycles before, which is the time the next lookup needs to reach
+  the sequencers.
+* A run of idle cycles that ends with a WRITE slot of a line whose READ slot
+  was offered at most 48 cycles earlier is given to that READ, because the
+  WRITE waited at the head of the queue until the READ had read its check
+  word.
+* A cycle in which an offered slot waits for a sequencer's ready counts
+  against the pairing rule, and a cycle with no request at the core port and
+  no stall counts as nothing offered.
+
+The run fails if the causes do not add up to the idle total, or if the busy
+cycles are not two for each slot taken. The workload run prints one line per
+cause, with the idle cycles and the bytes per cycle that they cost. The table
+gives these lines for four seeds of the workload run. The default seed is the
+one that ``make bench`` runs, and the sign-off bench check runs the same
+traffic as ``+seed=1``.
+
+====================================================  =======  ========  ========  ========
+idle cycles of the mixed window, by cause             default  +seed=1   +seed=2   +seed=3
+====================================================  =======  ========  ========  ========
+read waiting behind an open write-merge entry          128      106       242       71
+write waiting behind an open write-merge entry         108      17        167       96
+write waiting behind an older read at the port         0        0         8         0
+WRITE slot held behind an older READ of its line       88       0         15        53
+port stalled for another reason                        2        2         3         0
+slot waiting for a sequencer (pairing rule)            0        0         0         0
+nothing offered at the core port                       0        0         0         0
+none of these, with the port taking requests           2        7         11        6
+total idle cycles                                      328      132       446       226
+window cycles                                          4,103    3,906     4,167     4,003
+PHY bytes per cycle                                    29.43    30.92     28.57     30.19
+====================================================  =======  ========  ========  ========
+
+Two idle cycles make one idle slot, so the default seed loses 164 slots in
+the window. The write-merge buffer's port rules cost most. A partial write
+keeps its entry open from its acceptance until its WRITE slot issues, which
+includes the round trip of its old-line read, and a later read or write of
+that line stalls the port for the rest of that time. In the ``+seed=2`` run a
+read of line 0x814C waited about 70 cycles in this way. The queue of 16 slots
+covers short stalls, but not these. The WRITE that waits for an older READ of
+its line costs up to one read latency at the head of the queue, and it
+appears only in the runs where a read and a write of one line come close
+together. The sequencers take every command at once in this run, so the
+pairing rule costs nothing. Causes that the ports do not show, such as a
+write-back that waits for its dirty words, would fall in the last row, which
+stays at 11 cycles or fewer.
