@@ -498,30 +498,39 @@ Sizes and margins
 Area and outline
 ----------------
 
-The outline is 3:2 with the long edge south. The floorplan derives it from
-the synthesized area. It adds the growth of the scan swap to the cell area,
-allows 20% more for port buffers, repair, the clock trees and hold buffers,
-adds the macros and divides the sum by the 56% utilization. The core is then
-shaped in whole rows and sites inside a 3:2 die. The plan's first estimate,
-about 14,000 um^2 of cells and a core near 240 x 160 um, is superseded by
-these figures of the first floorplan (run02), which are the current outline.
+The outline is 3:2 with the long edge south, and it is fixed at RTL freeze:
+the die is 309.096 x 206.010 um (63,677 um^2, against the limit of 63,700
+um^2) and the core 304.776 x 201.690 um, inside a 2.16 um margin. The
+floorplan derives it from the synthesized area. It adds the growth of the
+scan swap to the cell area, then the growth measured from synthesis with scan
+to the routed design (11.2% in run08, for port buffers, repair, the clock
+trees, hold cells and taps), adds the macros and divides the sum by the 56%
+utilization. The core is then shaped in whole rows and sites inside a 3:2
+die, and the floorplan fails if the die is larger than the fixed outline.
+The routed design must then lie within half a point under 56% (the
+utilization check with ``CHECK_ROUTED=1``).
 
 =====================================  ===================
-quantity                               value (run02)
+quantity                               value
 =====================================  ===================
-standard cells after synthesis         23,174 um^2
-growth of the scan swap                3,242 um^2
-allowance for buffers and repair, 20%  5,283 um^2
+standard cells after synthesis         21,195 um^2
+growth of the scan swap                3,167 um^2
+growth to the routed design, 11.2%     2,729 um^2
 macros                                 7,327 um^2
-core area at 56%                       69,690 um^2
-core                                   324.6 x 214.9 um
-die                                    329.0 x 219.2 um
+core area at 56%                       61,460 um^2
+core area in whole rows and sites      61,470 um^2
+core                                   304.776 x 201.690 um
+die                                    309.096 x 206.010 um
 =====================================  ===================
 
 The pins fit the edges comfortably. The south edge carries 584 pins (145 read
 and 145 write signals, rclk and wclk for each channel) at an average spacing
-of 0.56 um, and the north edge 612 at 0.54 um, against a vertical pin layer
-pitch of 0.048 um. The east edge carries 66 sequencer pins and the west edge
+of 0.53 um. On the north edge the write and request group (329 pins) is spread
+evenly over the west half at 0.455 um and the read and acknowledge group (281
+pins) over the east half at 0.529 um, in bus order with each strobe beside its
+byte and the control pins next to clk_core. Left to the pin placer, both groups
+ran at the least spacing near the middle, and global routing overflowed where
+their wires turned along the edge. The east edge carries 66 sequencer pins and the west edge
 113 register, reset and scan pins.
 
 Read input window
