@@ -475,12 +475,13 @@ ci-layout:
 	scripts/ci_step.sh slvt-share-fails $(MAKE) slvt-share-fails
 	scripts/ci_step.sh early $(MAKE) early
 
-# Full sign-off: every stage to the GDS and the views, the sign-off command with the release bars (nothing may
-# stand open) and its record, then the project's own checks on the final design. Each step runs even when one
-# before it fails.
+# Full sign-off: every stage to the GDS and the views, the sign-off command with its record, then the project's
+# own checks on the final design. Each step runs even when one before it fails. The sign-off command refuses to
+# record in a release run, so a release runs `signoff run signoff/ibecc.toml --release` after this, on the same
+# build and commit.
 signoff: handoff
 	@status=0; \
-	signoff run signoff/ibecc.toml --out build/signoff -j 8 --record --release || status=1; \
+	signoff run signoff/ibecc.toml --out build/signoff -j 12 --record || status=1; \
 	$(MAKE) check-views check-views-fails || status=1; \
 	$(MAKE) scan-flush NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) utilization slvt-share LAYOUT_DEF=$(BUILD)/final.def CHECK_ROUTED=1 || status=1; \
