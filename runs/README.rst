@@ -93,3 +93,21 @@ otherwise. A dash means that the stage did not produce the figure.
      - 0 judged markers, 0 router violations
      - 141,069
      - FAIL: rclk port skew only; IR drop 2.27%
+   * - `run09 <run09_fixed_outline.rst>`_
+     - outline at 56%, trials to global route, then make signoff from a clean checkout
+     - +12.8 (extracted, SS)
+     - 0
+     - +3.6 ps at FF
+     - 0 gcell edges
+     - 0 judged markers, 0 router violations
+     - 142,579
+     - FAIL: only the stale pending row; utilization 55.82%
+   * - `run10 <run10_release.rst>`_
+     - release 1.0: make signoff from a clean checkout, release bars
+     - +12.8 (extracted, SS)
+     - 0
+     - +3.6 ps at FF
+     - 0 gcell edges
+     - 0 judged markers, 0 router violations
+     - 142,579
+     - SIGNOFF PASS (make signoff); utilization 55.82%
