@@ -140,7 +140,7 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        corners.
      - port report per lane and corner, and sign-off timing after the clock
        tree: every lane inside the window at SS and FF, least margin 12.5 ps
-       (run08), and the sign-off slack check passes in both modes (run07)
+       (run10), and the sign-off slack check passes in both modes (run10)
      - done
    * - R12
      - With one pin marked failed, nearly every codeword had non-zero
@@ -160,7 +160,7 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
      - The FIFO is written on the falling edge of rclk, which gives the path
        half a cycle of hold margin.
      - sign-off hold at SS and FF on the rclk domains after the clock tree:
-       passes in both modes at SS, TT and FF (run07)
+       passes in both modes at SS, TT and FF (run10)
      - done
    * - R14
      - The cell estimate left out hold repair at about 1,400 macro inputs
@@ -169,8 +169,8 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
      - Both are carried in the estimate, and the macro channels are sized for
        the hold buffers.
      - cell and buffer counts after the clock tree and repair, recorded in
-       runs/: 137,863 cells after the tree and repair, 141,069 routed
-       (run08), utilization 52.7% against 56%
+       runs/: 142,579 routed cells (run10), utilization 55.82% of the fixed
+       outline against 56%
      - done
    * - R15
      - Sizing for the nearest 50,000 instances picks one correction unit and
@@ -291,4 +291,4 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
 
 All ten runs of the testbench pass: workload, latency, errors, ordering,
 stalls, resets, regs, and random with seeds 1, 2 and 3. R11, R13 and R14 are
-covered by the routed design and its sign-off (run06 to run08).
+covered by the routed design and its sign-off (run06 to run10).

@@ -8,21 +8,17 @@ edge, the sequencers of channels A and B on its east edge and their PHY lanes
 on its south edge, and firmware reaches its registers on the west edge. Its
 ports, registers and the rules at them are specified in the interface
 document (*crowberry-ibecc interface*), and its design and budgets in the
-specification (*crowberry-ibecc specification*). The block is not signed off
-(see `Known misses`_).
+specification (*crowberry-ibecc specification*). The block was signed off in
+release 1.0 (run10), and its weak points are listed under `Known misses`_.
 
 Outline and pins
 ================
 
-.. The outline below is run08's. Replace |die| with the final outline once it
-   is fixed, and the pin figures with those of its abstract.
-
-.. |die| replace:: 318.384 x 212.220 um
-
-The outline is 3:2 with the long edge south. In run08 the die is |die|, and
-the final outline will be smaller. The figures in this section are those of
-run08. The LEF abstract gives the exact pin positions of each build, and
-``make check-views`` checks the rules below on it.
+The outline is fixed at 309.096 x 206.010 um (63,677 um2), 3:2 with the long
+edge south, and the core inside it is 304.776 x 201.690 um. The pin figures
+in this section are those of run10. The LEF abstract gives the exact pin
+positions of each build, and ``make check-views`` checks the rules below on
+it.
 
 =====  =====  ======  =========================================================
 edge   layer  pins    ports, from west to east or from south to north
@@ -37,21 +33,28 @@ west   M4     113     scan_*, test_mode on the lower part, cfg_clk, cfg_rst_n
                       and reg_* on the upper part
 =====  =====  ======  =========================================================
 
+Each north group is spread evenly over its half in bus order. The 329 write
+and request pins run from x = 4.2 to 153.3 um at a mean pitch of 0.455 um,
+with each write strobe beside its byte. The 281 read and acknowledge pins run
+from 156.8 to 304.8 um at 0.529 um. The request, read and acknowledge
+control pins lie next to clk_core (154.6 um) and rst_n (155.5 um) in the
+middle.
+
 Each PHY lane is one group of pins in bit order with its clock pin in the
 middle of the group. The two read groups lie toward the middle of the south
 edge, next to each other, and the two write groups toward the corners. Place
 the block so that each PHY lies directly south of its lanes.
 
 =============================  ======  ========  ===================
-group (south edge)             pins    clock     run08 span (um)
+group (south edge)             pins    clock     run10 span (um)
 =============================  ======  ========  ===================
-phy_a_wdata, phy_a_wdmi,       145     wclk_a    51.6 to 79.5
+phy_a_wdata, phy_a_wdmi,       145     wclk_a    49.3 to 77.1
 phy_a_wvalid
-phy_a_rdata, phy_a_rdmi,       145     rclk_a    131.3 to 159.1
+phy_a_rdata, phy_a_rdmi,       145     rclk_a    126.7 to 154.5
 phy_a_rvalid
-phy_b_rdata, phy_b_rdmi,       145     rclk_b    159.5 to 187.4
+phy_b_rdata, phy_b_rdmi,       145     rclk_b    157.2 to 185.1
 phy_b_rvalid
-phy_b_wdata, phy_b_wdmi,       145     wclk_b    238.8 to 266.7
+phy_b_wdata, phy_b_wdmi,       145     wclk_b    231.9 to 259.7
 phy_b_wvalid
 =============================  ======  ========  ===================
 
@@ -86,24 +89,27 @@ on wclk_a and wclk_b, not on its own copy of clk_core, because the output
 window is met only against the forwarded clock.
 
 The clock trees inside the block were measured on the routed design with its
-extracted parasitics (run08). The figures run from the earliest early to the
-latest late arrival, with OCV. Balance your clk_core tree against the
-block's insertion, which the timing views carry.
+extracted parasitics (run10). The figures run from the earliest early to the
+latest late arrival, with OCV, and count from the clock edge with the
+constraints' driving cell (BUFx2_ASAP7_75t_R) on the clock pin, as the clock
+report does. Balance your clk_core tree against the block's insertion, which
+the timing views carry.
 
 ====================================  ===============  ===============
 clock path                            SS (ps)          FF (ps)
 ====================================  ===============  ===============
-clk_core pin to registers and         223.1 to 305.2   140.2 to 196.2
+clk_core pin to registers and         249.6 to 329.9   161.8 to 216.1
 memories
-clk_core pin to wclk_b pin            329.9 to 376.3   208.2 to 236.1
-cfg_clk pin to registers              108.0 to 126.9   78.9 to 91.8
-rclk_a pin to the falling-edge FIFO   153.2 to 199.1   100.9 to 126.9
+clk_core pin to wclk_b pin            366.4 to 422.9   228.7 to 261.4
+cfg_clk pin to registers              100.9 to 118.2   68.7 to 79.9
+rclk_a pin to the falling-edge FIFO   166.7 to 211.6   102.0 to 129.3
 flops
 ====================================  ===============  ===============
 
-Each read clock reaches its capture flops on a short tree of its own, 71.6 ps
-(rclk_a) and 77.3 ps (rclk_b) after its pin at SS with at most 1.4 ps of
-spread (run08 clock report, estimated wires).
+Each read clock reaches its capture flops on a short tree of its own. The
+latest arrival at a lane's capture flops is 72.7 to 73.1 ps (rclk_a) and
+74.1 to 74.6 ps (rclk_b) at SS, and 41.6 to 43.4 ps at FF, with at most
+1.7 ps of spread within a lane (run10 clock report, extracted parasitics).
 
 Resets
 ======
@@ -175,13 +181,13 @@ PHY lanes and sequencers
 
 The block captures the read lanes and launches the write lanes at its pins,
 and it meets these windows there on every lane at SS and FF. The margins are
-those of the port report on the routed design (run08).
+those of the port report on the routed design (run10).
 
 =============  ===================================================  ==========================
-lane           window at the pins                                   least margin (run08)
+lane           window at the pins                                   least margin (run10)
 =============  ===================================================  ==========================
-read           data changes 100 to 450 ps after the rising rclk_x   setup 461.2 ps, hold
-               edge                                                 33.4 ps (b1, SS)
+read           data changes 100 to 450 ps after the rising rclk_x   setup 486.0 ps (a1), hold
+               edge                                                 38.5 ps (b0), both at SS
 write          data and mask switch within 60 ps of the rising      12.5 ps (b0, SS)
                wclk_x edge
 =============  ===================================================  ==========================
@@ -261,24 +267,21 @@ straps run over the memories.
 =====  ======  ==========  =========  =========  =========
 pin    layer   direction   stripes    width      pitch
 =====  ======  ==========  =========  =========  =========
-VDD    M8      horizontal  19         1.6 um     10.8 um
-VDD    M9      vertical    29         1.6 um     10.8 um
+VDD    M8      horizontal  18         1.6 um     10.8 um
+VDD    M9      vertical    28         1.6 um     10.8 um
 VSS    M8      horizontal  19         1.6 um     10.8 um
-VSS    M9      vertical    29         1.6 um     10.8 um
+VSS    M9      vertical    28         1.6 um     10.8 um
 =====  ======  ==========  =========  =========  =========
 
 Each VSS stripe lies 3.2 um from its VDD stripe. The stripe counts are those
-of run08 and change with the outline.
+of the run10 abstract.
 
 The specification limits the static IR drop to 3% per rail, and in a
 hierarchy the limit is shared between the levels because their drops add.
-The block takes 2.27% (VSS) and 2.24% (VDD) from its supply pins to its cells
-(run08, at TT with the power of the sustained workload, 111 mW), which leaves
-0.73% for your grid up to the block's pins. Agree the split before you size
-your grid.
-
-.. The IR drop figures are run08's. Update them from the run on the final
-   outline.
+The block takes 2.24% (VDD, worst at tag memory 2) and 1.97% (VSS) from its
+supply pins to its cells (run10, at TT with the power of the sustained
+workload, 110.6 mW), which leaves 0.76% for your grid up to the block's pins.
+Agree the split before you size your grid.
 
 Signals inside the block route on M1 to M7, and its mesh takes M8 and M9. The
 abstract obstructs M1 to M9 over the whole outline, so you can route no
@@ -291,9 +294,9 @@ Test
 The block has 16 scan chains. Chain i runs from scan_in[i] to scan_out[i].
 
 =========  =========  ==================  ===============================
-chains     clock      flops (run08)       first flops
+chains     clock      flops (run10)       first flops
 =========  =========  ==================  ===============================
-0 to 12    clk_core   3,156 to 3,167      rising edge
+0 to 12    clk_core   3,156 to 3,166      rising edge
 13         rclk_a     1,153               falling edge (FIFO storage)
 14         rclk_b     1,153               falling edge (FIFO storage)
 15         cfg_clk    77                  rising edge
@@ -340,7 +343,7 @@ the netlist in a timer session of their own. It then compares the timing
 views with the block's own timing at the same corner, with its parasitics and
 the functional constraints, for a read data pin, a core input, a core output,
 a write data pin and its wclk, and the register port, within 3 ps or 1%. On
-run08's routed database the views and the block agree within 0.8 ps.
+run10's routed database the views and the block agree within 0.7 ps.
 
 The netlist instantiates the kit's standard cells and four memory types
 (fakeram_256x128, fakeram7_64x28, fakeregfile_128x64 and fakeregfile_64x64).
@@ -383,13 +386,13 @@ A Liberty view cannot state that wclk_a and wclk_b are clocks generated from
 clk_core inside the block. The view shows each of them as a plain delay from
 clk_core, and it shows each write data pin as a separate delay from the same
 pin. The long clock path that a lane's data and its wclk share inside the
-block is lost, so your timer applies OCV to the whole of both paths. In run08
-at SS, phy_b_wdata[100] leaves 317.1 to 368.0 ps and wclk_b 329.9 to 376.3 ps
-after the clk_core edge at its pin. Timed from the views, the data edge then
-lies between 59.2 ps before and 38.1 ps after the wclk_b edge, and both edges
-of the window fail by 7 to 8 ps once the uncertainty is taken off. The block
-meets the window with 12.5 ps to spare on its worst lane, because the port
-report credits the shared path.
+block is lost, so your timer applies OCV to the whole of both paths. In run10
+at SS, the views put phy_b_wdata[100] 340.2 to 397.1 ps and wclk_b 354.2 to
+406.6 ps after the clk_core edge at its pin, with no driving cell. Timed from
+the views, the data edge then lies between 66.4 ps before and 42.9 ps after
+the wclk_b edge, and both edges of the window fail by 13 to 14 ps once the
+uncertainty is taken off. The block meets the window with 12.5 ps to spare
+on its worst lane, because the port report credits the shared path.
 
 Do not judge the write window from the timing views. Define wclk_a and wclk_b
 as generated clocks (divide by 1) on the block's wclk pins, with clk_core at
@@ -426,18 +429,30 @@ must be at least 0.
 Known misses
 ============
 
-.. This list is to be completed with the misses of the final run.
+The figures below are those of run10.
 
-* The block is not signed off. In run08 the sign-off clocks check fails on the
-  rclk port registers, which lie 109.3 ps (rclk_a) and 85.1 ps (rclk_b) from
-  the clock's mean arrival at SS against a limit of 50 ps (signoff/pending).
-* The outline, the pin spans, the mesh and the IR drop above are run08's, and
-  the final outline is smaller.
-* The abstract obstructs M1 to M9 whole, so no SoC signal can cross the
-  block.
+* Mixed read and write traffic reaches 28.6 to 30.9 PHY bytes per cycle,
+  depending on the seed, below the 31.9 of the read-only window. Reads and
+  writes wait at the core port behind an open write-merge entry of their
+  line, and WRITE slots wait behind an older READ of their line. The
+  specification counts the idle slots by cause (section *Idle slots in the
+  mixed phase*).
+* The slack is thin. Hold is +3.6 ps at FF, and setup is +12.8 ps at SS on
+  rclk_b's reset recovery into the falling-edge FIFO pointers, a half-cycle
+  path. The clk_core insertion at the flops is 329.3 ps at SS against 350 ps.
+* The sign-off configuration lists the read capture flops as registers
+  clocked apart for pin timing. The specification bounds rclk at the capture
+  flops, while the falling-edge FIFO flops set each rclk's mean arrival about
+  100 ps later. The clock report checks the capture flops against the
+  specification's bound.
 * Every memory has only a typical timing view and an abstract layout, so the
   timing through the memories, their hold repair and the IR drop are
   estimates.
+* The timing views cannot represent the forwarded write clocks, so the write
+  window must not be judged from them (see `Forwarded clocks in the timing
+  views`_).
+* The abstract obstructs M1 to M9 whole, so no SoC signal can cross the
+  block.
 * The block has one correction unit, which takes a new codeword every 10
   cycles and bounds the rate of codewords with random errors. A single
   failed pin marked in PIN_FAIL_A or PIN_FAIL_B costs no throughput.

@@ -908,30 +908,36 @@ Targets
 =======
 
 ========================================  =======================  ===================  ==========================
-target                                    limit                    measured by          result
+target                                    limit                    measured by          result (run10)
 ========================================  =======================  ===================  ==========================
 PHY throughput, steady state of at        at least 31.9 bytes      workload run         31.99 in the read-only
-least 4,000 cycles, check lines included  per cycle                                     window, 29.43 in the
-                                                                                        mixed phase
+least 4,000 cycles, check lines included  per cycle                                     window, 28.57 to 30.92 in
+                                                                                        the mixed phase by seed
 clean-read latency without contention     at most 10 cycles        latency run          10
-read setup and hold margin, per lane      at least 0 ps            port report          setup 461.2 ps, hold 33.4
-and corner                                                                              ps at least (SS, run08)
-write data-to-clock spread, per lane      within +/-60 ps          port report          inside, least margin 12.5
-and corner                                                                              ps (lane b0, SS, run08)
-clk_core insertion and skew               350 ps and 80 ps         clock report         289.4 and 26.2 ps (SS),
-                                                                                        187.4 and 23.6 ps (FF)
-utilization                               56%                      utilization check    52.7% routed (run08)
-SLVT share of cells                       at most 32%              SLVT check           4.4% routed (run08)
-static IR drop per rail                   at most 3%               sign-off power grid  3.81% (run07), see run08
+read setup and hold margin, per lane      at least 0 ps            port report          setup 486.0 ps, hold 38.5
+and corner                                                                              ps at least (SS)
+write data-to-clock spread, per lane      within +/-60 ps          port report          -39.4 to +17.5 ps (SS),
+and corner                                                                              least margin 12.5 ps
+clk_core insertion and skew               350 ps and 80 ps         clock report         329.3 and 34.4 ps (SS),
+                                                                                        216.1 and 26.9 ps (FF)
+rclk insertion and spread per lane        90 ps and 30 ps          clock report         at most 74.6 and 1.7 ps
+                                                                                        (SS)
+die area of the fixed outline             at most 63,700 um^2      sign-off goals       63,677 um^2
+utilization                               56%, routed within       utilization check    55.82% routed
+                                          half a point under
+SLVT share of cells                       at most 32%              SLVT check           4.5% routed
+static IR drop per rail                   at most 3%               sign-off power grid  2.24% (VDD), 1.97% (VSS)
 instances                                 about 50,000 estimated,  synthesis            118,658 synthesized,
-                                          100,000 planned ceiling                       141,069 routed (run08)
+                                          100,000 planned ceiling                       142,579 routed
 ========================================  =======================  ===================  ==========================
 
 The throughput and latency figures come from the testbench's workload and
 latency runs. The mixed phase of the workload stays below the limit because
-of the ordering rules: a read of a line with an open write-merge entry waits
-at the port, and a write waits behind an older read of its line, so the slot
-queue drains and the one-lookup-every-two-cycles pipeline cannot refill it.
+of the ordering rules: a read or a write of a line with an open write-merge
+entry waits at the port, and a WRITE slot waits behind an older READ of its
+line, so the slot queue drains and the one-lookup-every-two-cycles pipeline
+cannot refill it. The counts by cause are given under `Idle slots in the
+mixed phase`_.
 The instance count is above the planned ceiling for the reasons given under
 `Units and pipelines`_. The sign-off command's size check allows 1.5 times
 the planned 100,000 cells in the synthesized netlist.
