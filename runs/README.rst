@@ -110,4 +110,4 @@ otherwise. A dash means that the stage did not produce the figure.
      - 0 gcell edges
      - 0 judged markers, 0 router violations
      - 142,579
-     - SIGNOFF PASS (make signoff); utilization 55.82%
+     - SIGNOFF PASS (make signoff, then the release bars); utilization 55.82%

@@ -97,6 +97,49 @@ skew at SS (216.1 and 26.9 ps at FF), and each read lane 72.7 to 74.6 ps of
 rclk insertion with at most 1.7 ps of spread at SS (41.6 to 43.4 ps at FF).
 
 
+Release bars
+============
+
+``signoff run signoff/ibecc.toml --release`` then ran on the same build and
+commit, in 62 minutes on 12 cores. It compared the run's figures with the
+record written by the first step, and nothing stood open::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 77 s
+   PASS  placement    4 of 4 items passed, 123 s
+   PASS  structure    7 of 7 items passed, 124 s
+   PASS  bench        16 of 16 items passed, 128 s
+   PASS  design       14 of 14 items passed, 143 s
+   PASS  grid         7 of 7 items passed, 174 s
+   PASS  coverage     3 of 3 items passed, 218 s
+   PASS  crossings    11 of 11 items passed, 403 s
+   PASS  equiv        6 of 6 items passed, 420 s
+   PASS  lvs          7 of 7 items passed, 852 s
+   PASS  gatesim      20 of 20 items passed, 1050 s
+   PASS  macros       19 of 19 items passed, 1056 s
+   PASS  parasitics   3 of 3 items passed, 1229 s
+   PASS  electrical   13 of 13 items passed, 1230 s
+   PASS  slack        48 of 48 items passed, 1240 s
+   PASS  corners      11 of 11 items passed, 1240 s
+   PASS  rtl          7 of 7 items passed, 1290 s
+   PASS  power        6 of 6 items passed, 1369 s
+   PASS  mutants      2 of 2 items passed, 1547 s
+   PASS  ir           2 of 2 items passed, 1661 s
+   PASS  drc          3 of 3 items passed, 1681 s
+   PASS  routing      5 of 5 items passed, 2153 s
+   PASS  exceptions   3 of 3 items passed, 3690 s
+   PASS  constrained  19 of 19 items passed, 3692 s
+   PASS  clocks       28 of 28 items passed, 3692 s
+   PASS  sdc          23 of 23 items passed, 3694 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS ibecc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Clock report against the sign-off
 =================================
 

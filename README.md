@@ -19,7 +19,8 @@ command with `--record` (SIGNOFF PASS, 28 checks passed), and ran every
 project check on the same build, all passing (run10,
 [record](runs/run10_release.rst)). The release bars,
 `signoff run signoff/ibecc.toml --release`, then ran on the same build and
-commit; the record gives their verdict.
+commit and gave SIGNOFF PASS, with 29 checks passed, the record's figures
+among them. The design is signed off.
 
 ## Targets and results
 
