@@ -190,12 +190,16 @@ Write acknowledge
 -----------------
 
 Every write gets exactly one acknowledge on core_wack. Acknowledges may come
-in any order, so the SoC matches them to writes by id. A full write, or a write
-that merges into a ready write-merge entry, is acknowledged after its beats
-have been written into the buffer. A partial write that opens a new entry is
-acknowledged after its old line has been merged. An acknowledge says that the
-write's data has been taken, not that it has reached DRAM. Ordering against
-later requests holds from acceptance (see `Requests that meet`_).
+in any order, so the SoC matches them to writes by id. A full write that
+opens an entry, or a write that merges into an entry that does not wait for
+its old line, is
+acknowledged after its beats have been written into the buffer. A partial
+write that opens a new entry, and a write that merges into an entry that
+still waits for its old line, are acknowledged after that old line has been
+merged, with the entry's status. Besides its partial opener, an entry holds
+at most one merged write whose acknowledge waits. An acknowledge says that the write's data
+has been taken, not that it has reached DRAM. Ordering against later requests
+holds from acceptance (see `Requests that meet`_).
 
 Status codes
 ------------
@@ -228,14 +232,17 @@ core_req_ready is 0 while any of these holds:
 * rst_n is asserted, or CTRL.enable is 0,
 * the drain after rst_n is not finished (STATUS.drained is 0),
 * a flush is in progress (STATUS.flush_busy is 1),
-* the request is a read of a line that has an open write-merge entry, until
-  that entry's write has issued, or
-* the request is a write of a line whose entry is waiting for its old line,
-  until the old line has merged.
+* the request is a write of a line with an older read that has not yet been
+  looked up, until that read has been looked up, or
+* the request is a write of a line whose open entry has already taken a
+  read or a write whose acknowledge waits for the old line, until that entry
+  has been queued for issue or its old line has merged.
 
-It can also be 0 while the write-merge buffer (64 entries), the scheduler
-queue (16 slots) or the acknowledge queue is full, or while every
-return-buffer line (24) is reserved.
+It can also be 0 while the write-merge buffer (64 entries), the read queue
+(16 reads), the scheduler queue (16 slots) or the acknowledge queue (4) is
+full, or while 8 check-word writes wait.
+A read never stalls the port by itself: a read of a line with an open entry
+waits in the read queue (see `Requests that meet`_).
 
 Requests that meet
 ==================
@@ -251,26 +258,38 @@ order is free, the testbench accepts either order.
    * - case
      - outcome
    * - read of L accepted before a write of L
-     - The read returns the line as it was before that write. The write's slot
-       does not issue until the read has read its check word.
+     - The read returns the line as it was before that write. The write waits
+       at the port until the read has been looked up. The write's slot then
+       issues in queue order, behind the read's, and only its check-word
+       update in the cache waits until every older read of L has read its
+       check word. Later check-word updates wait behind it.
    * - write of L accepted before a read of L
      - The read returns the line with that write, and every earlier write,
-       applied. If the write's entry has not issued when the read arrives, the
-       read waits at the port until it has.
+       applied. If the write's entry has not been queued for issue when the
+       read arrives, the read is accepted and waits at the head of the read
+       queue until the entry's WRITE slot has entered the scheduler queue, so
+       its READ slot issues after that WRITE. Later reads wait behind it, and
+       requests that are not reads go on.
    * - two writes of L
-     - The later write merges into the earlier one's entry if that entry is
-       ready and has not issued, and its strobed bytes overwrite. If the entry
-       is waiting for its old line, the later write waits at the port until
-       the old line has merged. If the entry has issued, the later write opens
-       a new entry. The line always ends with the writes applied in request
+     - The later write merges into the earlier one's entry while that entry
+       is open and no read of L has been accepted since the entry opened:
+       while its beats arrive, while it waits for its old line, and while it
+       is ready or queued and has not issued. The later write's strobed bytes
+       overwrite, the masks combine, and the old-line merge fills only the
+       bytes that no write of the entry covered. An entry takes at most one
+       write whose acknowledge waits for the old line. If the entry has
+       issued, or has been queued after taking a read of L, the later write
+       opens a new entry. Otherwise it waits at the port as listed under
+       `Stalls`_. The line always ends with the writes applied in request
        order, and each write gets its own acknowledge.
    * - full write of L after a partial write of L
-     - Waits at the port while the partial write's entry waits for its old
-       line, then merges. The line holds the full write's data. If the entry
-       was poisoned, the full write is acknowledged with status 2 and the line
-       is written poisoned.
+     - Merges into the partial write's entry, also while that entry waits for
+       its old line, and is acknowledged after the old line has merged. The
+       line holds the full write's data. If the old line was uncorrectable or
+       the entry was poisoned, the full write is acknowledged with status 2 and
+       the line is written poisoned.
    * - partial write of L after a full write of L
-     - Merges into the ready entry without reading the old line.
+     - Merges into the full write's entry without reading the old line.
    * - writes of different lines that share a check line
      - Each write updates only its own word of the check line. The order
        between them is free, and the write-back of the check line carries

@@ -228,11 +228,49 @@ before beat 1.
 Write path
 ----------
 
+A write opens a write-merge entry for its line, or merges into the line's
+open entry. An entry is filling while its opener's beats arrive. An entry
+whose opener is partial then waits for its old line, and becomes ready only
+once that line has merged, even if merged writes have covered every byte.
+An entry is queued once the lookup has put its WRITE slot into the
+scheduler queue. The opener's beats write the whole mask row. A later write
+of the line merges into the entry until its WRITE issues, unless a read of
+the line was accepted after the entry opened. The merged write's strobed
+bytes overwrite the entry's, its strobes are ORed into the mask row, and the
+old-line merge writes only the bytes whose mask bit is still clear. The
+old-line merge reads the mask row one cycle before it writes the data, and
+owns the write port in that second cycle. A merged beat written in the cycle
+of the mask read is added to the merge's mask by a bypass register, so every
+merged byte survives the merge. No write merges into the entry at the head
+of the scheduler queue while its WRITE may issue, and a WRITE does not issue
+while a merged write of its entry still has beats to write.
+
+The acknowledge of a merged write is sent once its beats are written if the
+entry no longer waits for its old line, and otherwise with the entry's
+status once the old line has merged. Besides its partial opener, an entry
+holds at most one merged write whose acknowledge may wait. That write takes
+the place when it is accepted into a filling or waiting entry, and a further
+write that would need it waits at the port. The CAM can match several
+entries of one line, but at most one of them takes merges: the one that has
+not issued and is not marked by a read.
+
+A read of a line with an open entry that has not issued is accepted and
+marks that entry, queued or not, so no later write merges into it. If the
+entry is not yet queued, the read waits at the head of the read queue (16
+reads) until the entry's WRITE slot enters the scheduler queue, and its READ
+slot is then queued behind the WRITE. Old-line reads wait in a queue of
+their own, and the lookup meanwhile takes old-line reads and ready writes,
+so the entry can proceed. Reads are looked up in request order, so later
+reads wait behind the held read, and writes of other lines go on. A write of
+the line waits at the port while an older read of the line is in the read
+queue (the request in the decision stage is compared with the queue, which
+already holds the read before it). It then opens a new entry, because the
+read's entry is queued and marked by then.
+
 A slot is issued in the cycle in which the scheduler first offers it to both
-sequencers. When a WRITE slot issues, the valid and dirty bits of word L[1:0]
-are set and the write-merge entry closes, so a later read of the line no
-longer waits for it and a later write of the line opens a new entry. The
-entry's two rows are then read from the write-merge macros and encoded, the
+sequencers. When a WRITE slot issues, the dirty bit of word L[1:0] is set
+and the write-merge entry closes, so a later write of the line opens a new
+entry. The entry's two rows are then read from the write-merge macros and encoded, the
 check word is written into the cache macro of word L[1:0], and both
 half-lines are pushed into the two write-data queues. The rows are free for
 reuse once they have been read. The push happens at most 4 cycles after
@@ -318,8 +356,9 @@ slot     command             issued when
 =======  ==================  =============================================
 READ     read, L             a return-buffer line is free and both lanes
                              are ready
-WRITE    write, L            each write-data queue has a free entry and no
-                             older READ of L is still to read its check word
+WRITE    write, L            each write-data queue has a free entry, the
+                             check-word queue (8) has a free place and the
+                             entry has no merged write still in flight
 FILL     read, C             both lanes are ready
 WB       masked write, C     each write-data queue has a free entry and
                              the dirty words are in the write-back buffer
@@ -328,6 +367,21 @@ WB       masked write, C     each write-data queue has a free entry and
 "Both lanes are ready" means that the lane-ready flags of both channels have
 been set since the last reset, so that no read data can arrive while a
 channel's read side is still in reset.
+
+A WRITE slot issues in queue order even when an older READ of its line is
+still to read its check word. Its check-word write into the cache then waits
+in the check-word queue until each of those READs has left the read tracker,
+which is when the READ's check word has been read. The READs to wait for are
+recorded when the WRITE issues, so a later READ of the line, which waits for
+this check word at the tracker head, never holds it up. Check-word writes
+leave the queue in order, so later ones wait behind it. A hold lasts at most
+one read loop (48 cycles), in which about 12 WRITEs can issue, so the queue
+holds 8 check words. A word of a check line is marked valid once its check
+word is in the cache, not when its WRITE issues. A fill writes every word
+that is not valid, so a READ older than a held check-word write reads the
+old word from its fill, and the check-word write overwrites it later. A
+lookup in between can find the word not valid and issue one more FILL, which
+is harmless.
 
 Correction
 ----------
