@@ -24,6 +24,10 @@ module ibecc_cache_state
   input  logic issue_valid,
   input  logic [7:0] issue_line,
   input  logic [1:0] issue_word,
+  // check word written into the cache
+  input  logic op_valid,
+  input  logic [7:0] op_line,
+  input  logic [1:0] op_word,
   // fill return
   input  logic fill_valid,
   input  logic fill_half,
@@ -51,6 +55,12 @@ module ibecc_cache_state
   logic issue_valid_q;
   logic [7:0] issue_line_q;
   logic [1:0] issue_word_q;
+  logic [LINES-1:0] op_hit;
+  logic [3:0] op_bits;
+  logic op_valid_q;
+  logic [7:0] op_line_q;
+  logic [1:0] op_word_q;
+  logic [3:0] op_fill_words;
   logic [LINES-1:0] allocate_here;
   logic [LINES-1:0] clear_here;
   logic [LINES-1:0] allocated_next;
@@ -82,8 +92,8 @@ module ibecc_cache_state
     end
   end
 
-  // Mark the word of an issued WRITE valid and dirty one cycle late, off the issue path. Its check word is written
-  // later still, and reads of the line wait for it at the tracker head.
+  // Mark the word of an issued WRITE dirty one cycle late, off the issue path. Reads of the line issued after it
+  // wait for its check word at the tracker head.
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_valid_q <= 1'b0;
@@ -99,10 +109,28 @@ module ibecc_cache_state
     end
   end
 
-  // A fill writes only the words that are not valid, so a word whose WRITE issued before the fill returned keeps
-  // the encoder's check word.
+  // Mark a word valid once its check word is in the cache, one cycle after the write.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_valid_q <= 1'b0;
+    end else begin
+      op_valid_q <= op_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_valid) begin
+      op_line_q <= op_line;
+      op_word_q <= op_word;
+    end
+  end
+
+  // A fill writes only the words that are not valid, so a word whose check word was written before the fill
+  // returned keeps it. A word whose check-word write still waits gets the fill first and the write after it.
+  assign op_fill_words = (op_valid_q && op_line_q == fill_line) ? op_bits : 4'b0000;
+
   always_comb begin
-    fill_words = '0;
+    fill_words = op_fill_words;
     for (int i = 0; i < LINES; i++) begin
       fill_select[i] = fill_line == 8'(i);
       fill_words = fill_words | ({4{fill_select[i]}} & valid_q[i]);
@@ -116,6 +144,8 @@ module ibecc_cache_state
   assign issue_hit = {LINES{issue_valid_q}} & (LINES'(1) << issue_line_q);
   assign fill_hit = {LINES{fill_last}} & (LINES'(1) << fill_line);
   assign issue_bits = 4'b0001 << issue_word_q;
+  assign op_hit = {LINES{op_valid_q}} & (LINES'(1) << op_line_q);
+  assign op_bits = 4'b0001 << op_word_q;
 
   // The lookup only allocates unpinned lines, and a line with a pending fill or an unwritten WRITE is pinned, so no
   // other update meets an allocation on one line in the same cycle.
@@ -124,7 +154,7 @@ module ibecc_cache_state
       allocate_here[i] = update_hit[i] & update_allocate;
       clear_here[i] = update_hit[i] & update_clear_dirty;
       allocated_next[i] = allocated_q[i] | allocate_here[i];
-      valid_next[i] = ({4{~allocate_here[i]}} & valid_q[i]) | ({4{issue_hit[i]}} & issue_bits) | {4{fill_hit[i]}};
+      valid_next[i] = ({4{~allocate_here[i]}} & valid_q[i]) | ({4{op_hit[i]}} & op_bits) | {4{fill_hit[i]}};
       dirty_next[i] = ({4{~(allocate_here[i] | clear_here[i])}} & dirty_q[i]) | ({4{issue_hit[i]}} & issue_bits);
       fill_next[i] = ~fill_hit[i] & ((~allocate_here[i] & fill_q[i]) | (update_hit[i] & update_fill));
     end

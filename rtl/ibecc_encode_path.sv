@@ -3,7 +3,8 @@
 module ibecc_encode_path
   import ibecc_pkg::*;
 #(
-  parameter int OP_SLOTS = 4
+  parameter int OP_SLOTS = 4,
+  parameter int TRACKER_DEPTH = 32
 ) (
   input  logic clk,
   input  logic rst,
@@ -45,6 +46,8 @@ module ibecc_encode_path
   output logic [255:0] wq_b_push_data,
   output logic [1:0] wq_b_push_mask,
   // outstanding check-word writes
+  input  logic [TRACKER_DEPTH-1:0] issue_reads,
+  input  logic [TRACKER_DEPTH-1:0] records_valid,
   output logic [OP_SLOTS-1:0] op_valid,
   output logic [OP_SLOTS-1:0][9:0] op_line,
   output logic writes_idle,
@@ -54,6 +57,9 @@ module ibecc_encode_path
 );
 
   localparam int OP_W = $clog2(OP_SLOTS);
+
+  logic [OP_SLOTS-1:0][TRACKER_DEPTH-1:0] slot_reads_q;
+  logic head_reads;
 
   // write pipeline
   logic stage1_valid_q;
@@ -259,10 +265,27 @@ module ibecc_encode_path
     assign slot_data_q[i] = stored_q;
   end
 
+  // Record the older READs of each WRITE's line. Its check word enters the cache once they have left the tracker.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_reads_q <= '0;
+    end else begin
+      for (int i = 0; i < OP_SLOTS; i++) begin
+        if (issue_write && alloc_ptr_q == OP_W'(i)) begin
+          slot_reads_q[i] <= issue_reads & records_valid;
+        end else begin
+          slot_reads_q[i] <= slot_reads_q[i] & records_valid;
+        end
+      end
+    end
+  end
+
+  assign head_reads = |(slot_reads_q[head_ptr_q] & records_valid);
+
   assign op_room = slot_count_q != (OP_W + 1)'(OP_SLOTS);
   assign op_valid = slot_valid_q;
   assign op_line = slot_line_q;
-  assign op_write_valid = slot_valid_q[head_ptr_q] & slot_filled_q[head_ptr_q];
+  assign op_write_valid = slot_valid_q[head_ptr_q] & slot_filled_q[head_ptr_q] & ~head_reads;
   assign op_write_row = slot_line_q[head_ptr_q][9:2];
   assign op_write_word = slot_line_q[head_ptr_q][1:0];
   assign op_write_data = slot_data_q[head_ptr_q];

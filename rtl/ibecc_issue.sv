@@ -85,7 +85,7 @@ module ibecc_issue
 );
 
   localparam int TRACKER_DEPTH = 32;
-  localparam int OP_SLOTS = 4;
+  localparam int OP_SLOTS = 8;
 
   // start-up and port gating
   logic started_q;
@@ -164,7 +164,8 @@ module ibecc_issue
   logic [SCHED_DEPTH-1:0][7:0] queue_pin_line;
   logic tracker_room;
   logic [27:0] order_line;
-  logic r1_block;
+  logic [TRACKER_DEPTH-1:0] line_reads;
+  logic [TRACKER_DEPTH-1:0] records_valid;
   logic op_room;
   logic wb_fetch_request;
   logic [7:0] wb_fetch_line;
@@ -259,6 +260,8 @@ module ibecc_issue
     .head_entry(head_entry),
     .issue_write(issue_write),
     .issue_entry(issue_entry),
+    .queued_valid(ready_commit),
+    .queued_entry(push_entry),
     .row_read_enable(row_read_enable),
     .row_read_address(row_read_address),
     .row_read_data(row_read_data),
@@ -350,6 +353,9 @@ module ibecc_issue
     .issue_valid(issue_write),
     .issue_line({issue_set, issue_way}),
     .issue_word(issue_word),
+    .op_valid(op_write_grant),
+    .op_line(op_write_row),
+    .op_word(op_write_word),
     .fill_valid(fill_wr_valid),
     .fill_half(fill_wr_half),
     .fill_set(fill_wr_set),
@@ -393,7 +399,6 @@ module ibecc_issue
     .rb_credit_return(rb_credit_return),
     .tracker_room(tracker_room),
     .order_line(order_line),
-    .r1_block(r1_block),
     .wq_a_free(wq_a_free),
     .wq_b_free(wq_b_free),
     .wq_push(wq_push_valid),
@@ -457,14 +462,16 @@ module ibecc_issue
     .trk_pop(trk_pop),
     .op_valid(op_valid),
     .write_line(order_line),
-    .r1_block(r1_block),
+    .line_reads(line_reads),
+    .records_valid(records_valid),
     .pin_valid(tracker_pin_valid),
     .pin_line(tracker_pin_line),
     .test_en(test_mode)
   );
 
   ibecc_encode_path #(
-    .OP_SLOTS(OP_SLOTS)
+    .OP_SLOTS(OP_SLOTS),
+    .TRACKER_DEPTH(TRACKER_DEPTH)
   ) u_encode_path (
     .clk(clk),
     .rst(rst),
@@ -500,6 +507,8 @@ module ibecc_issue
     .wq_a_push_mask(wq_a_push_mask),
     .wq_b_push_data(wq_b_push_data),
     .wq_b_push_mask(wq_b_push_mask),
+    .issue_reads(line_reads),
+    .records_valid(records_valid),
     .op_valid(op_valid),
     .op_line(op_line),
     .writes_idle(writes_idle),

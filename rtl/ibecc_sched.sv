@@ -40,7 +40,6 @@ module ibecc_sched
   input  logic rb_credit_return,
   input  logic tracker_room,
   output logic [27:0] order_line,
-  input  logic r1_block,
   input  logic [3:0] wq_a_free,
   input  logic [3:0] wq_b_free,
   input  logic wq_push,
@@ -236,7 +235,7 @@ module ibecc_sched
     end else if (kind_read) begin
       kind_ok = tracker_room & (credit_q != '0);
     end else if (kind_write) begin
-      kind_ok = wq_room & ~r1_block & ~entry_busy[head_entry] & op_room;
+      kind_ok = wq_room & ~entry_busy[head_entry] & op_room;
     end else begin
       kind_ok = 1'b0;
     end

@@ -2,12 +2,17 @@
 
 module ibecc_source_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit HOLD = 1'b0
 ) (
   input  logic clk,
   input  logic rst,
   input  logic push_valid,
   input  logic [WIDTH-1:0] push_data,
+  input  logic push_hold,
+  input  logic [5:0] push_hold_tag,
+  input  logic release_valid,
+  input  logic [5:0] release_tag,
   output logic full,
   output logic empty,
   output logic lookup_valid,
@@ -27,6 +32,7 @@ module ibecc_source_fifo #(
   logic [INDEX_W:0] commit_ptr_q;
   logic [INDEX_W:0] count;
   logic [DEPTH-1:0][INDEX_W-1:0] offset;
+  logic head_held;
 
   // store entries
   always_ff @(posedge clk) begin
@@ -59,9 +65,45 @@ module ibecc_source_fifo #(
   assign count = write_ptr_q - commit_ptr_q;
   assign full = count == (INDEX_W + 1)'(DEPTH);
   assign empty = count == '0;
-  assign lookup_valid = lookup_ptr_q != write_ptr_q;
+  assign lookup_valid = (lookup_ptr_q != write_ptr_q) & ~head_held;
   assign lookup_data = data_q[lookup_ptr_q[INDEX_W-1:0]];
   assign slot_data = data_q;
+
+  // Hold a slot at the lookup head until its tag is released. A release never meets a push of its own tag.
+  if (HOLD) begin : g_hold
+    logic [DEPTH-1:0] held_q;
+    logic [DEPTH-1:0][5:0] tag_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        held_q <= '0;
+      end else begin
+        for (int i = 0; i < DEPTH; i++) begin
+          if (release_valid && tag_q[i] == release_tag) begin
+            held_q[i] <= 1'b0;
+          end
+        end
+        if (push_valid) begin
+          held_q[write_ptr_q[INDEX_W-1:0]] <= push_hold;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push_valid) begin
+        tag_q[write_ptr_q[INDEX_W-1:0]] <= push_hold_tag;
+      end
+    end
+
+    assign head_held = held_q[lookup_ptr_q[INDEX_W-1:0]];
+  end else begin : g_no_hold
+    // verilator lint_off UNUSEDSIGNAL
+    logic hold_unused;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign hold_unused = ^{push_hold, push_hold_tag, release_valid, release_tag};
+    assign head_held = 1'b0;
+  end
 
   // mark uncommitted slots
   always_comb begin

@@ -33,7 +33,8 @@ module ibecc_tracker #(
   input  logic [OP_SLOTS-1:0] op_valid,
   // write ordering and eviction pins
   input  logic [27:0] write_line,
-  output logic r1_block,
+  output logic [DEPTH-1:0] line_reads,
+  output logic [DEPTH-1:0] records_valid,
   output logic [DEPTH-1:0] pin_valid,
   output logic [DEPTH-1:0][7:0] pin_line,
   input  logic test_en
@@ -159,7 +160,7 @@ module ibecc_tracker #(
   assign trk_entry = head_entry;
   assign trk_id = head_id;
 
-  // A write waits while an older read of its line has not read its check word.
+  // Mark the reads of the head WRITE's line, whose check word that WRITE's cache update must wait for.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       same_line[i] = valid_q[i] & ~fill_q[i] & (line_q[i] == write_line);
@@ -170,10 +171,12 @@ module ibecc_tracker #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      r1_block <= 1'b0;
+      line_reads <= '0;
     end else begin
-      r1_block <= |same_line;
+      line_reads <= same_line;
     end
   end
+
+  assign records_valid = valid_q;
 
 endmodule

@@ -52,6 +52,8 @@ module ibecc_wmb
   input  logic [5:0] head_entry,
   input  logic issue_write,
   input  logic [5:0] issue_entry,
+  input  logic queued_valid,
+  input  logic [5:0] queued_entry,
   // entry rows for the encoder
   input  logic row_read_enable,
   input  logic [6:0] row_read_address,
@@ -61,14 +63,22 @@ module ibecc_wmb
 );
 
   localparam int ACK_DEPTH = 4;
-  localparam int READ_DEPTH = 4;
+  localparam int READ_DEPTH = 16;
 
   // entry state
   logic [WMB_ENTRIES-1:0] filling_q;
   logic [WMB_ENTRIES-1:0] waiting_q;
   logic [WMB_ENTRIES-1:0] ready_q;
   logic [WMB_ENTRIES-1:0] issued_q;
-  logic [WMB_ENTRIES-1:0] merging_q;
+  logic [WMB_ENTRIES-1:0][1:0] merging_q;
+  logic [WMB_ENTRIES-1:0] queued_q;
+  logic [WMB_ENTRIES-1:0] sealed_q;
+  logic [WMB_ENTRIES-1:0] defer_q;
+  logic [WMB_ENTRIES-1:0] armed_q;
+  logic [WMB_ENTRIES-1:0][7:0] defer_id_q;
+  logic [WMB_ENTRIES-1:0] defer_clk;
+  logic [WMB_ENTRIES-1:0] live;
+  logic [WMB_ENTRIES-1:0] busy;
   logic [WMB_ENTRIES-1:0] poison_q;
   logic [WMB_ENTRIES-1:0] half_merged_q;
   logic [WMB_ENTRIES-1:0][7:0] opener_id_q;
@@ -99,7 +109,10 @@ module ibecc_wmb
   logic [READ_DEPTH-1:0] decide_conflict_q;
   logic [WMB_ENTRIES-1:0] cam_match;
   logic [READ_DEPTH-1:0] read_conflict;
-  logic open_hit;
+  logic [WMB_ENTRIES-1:0] queued_now;
+  logic [WMB_ENTRIES-1:0] hold_vector;
+  logic hold_hit;
+  logic [5:0] hold_index;
   logic wait_hit;
   logic [WMB_ENTRIES-1:0] head_hazard;
   logic [WMB_ENTRIES-1:0] merge_vector;
@@ -168,6 +181,15 @@ module ibecc_wmb
   logic [31:0] merge_keep;
   logic merge_complete;
   logic merge_poisoned;
+  logic [63:0] bypass_q;
+  logic [63:0] merge_mask;
+  logic merge_late;
+
+  // late acknowledge of a write merged into an entry that waited for its old line
+  logic late_valid_q;
+  logic [7:0] late_id_q;
+  logic [1:0] late_status_q;
+  logic late_push;
 
   // acknowledge queue
   logic [ACK_DEPTH-1:0][7:0] ack_id_q;
@@ -263,13 +285,29 @@ module ibecc_wmb
 
   // The scheduler may issue its head WRITE in this cycle, so a write to that entry waits instead of merging.
   assign head_hazard = {WMB_ENTRIES{head_write}} & (WMB_ENTRIES'(1) << head_entry);
+  assign queued_now = {WMB_ENTRIES{queued_valid}} & (WMB_ENTRIES'(1) << queued_entry);
 
-  // classify the hit
-  assign open_hit = |(decide_match_q & (filling_q | waiting_q | ready_q));
-  assign wait_hit = |(decide_match_q & (filling_q | waiting_q | merging_q | (ready_q & head_hazard)));
-  assign merge_vector = decide_match_q & ready_q & ~merging_q & ~head_hazard;
+  // Classify the hit. At most one matching entry is live and not queued. A read holds on it unless its WRITE is
+  // being queued in this cycle, which would release the hold before it is stored.
+  assign live = filling_q | waiting_q | ready_q;
+  assign hold_vector = decide_match_q & live & ~queued_q & ~queued_now;
+  assign hold_hit = |hold_vector;
+
+  // A write merges into the live entry unless a read sealed it, the WRITE is at the head, or a second late
+  // acknowledge would be needed. A sealed entry that is queued lets the write open a new entry.
+  assign merge_vector = decide_match_q & live & ~sealed_q & ~head_hazard & ~((filling_q | waiting_q) & defer_q);
   assign merge_hit = |merge_vector;
+  assign wait_hit = |(decide_match_q & live & ~(queued_q & sealed_q)) & ~merge_hit;
   assign older_read = |(decide_conflict_q & read_pending);
+
+  always_comb begin
+    hold_index = '0;
+    for (int i = 0; i < WMB_ENTRIES; i++) begin
+      if (hold_vector[i]) begin
+        hold_index = hold_index | 6'(i);
+      end
+    end
+  end
 
   always_comb begin
     merge_index = '0;
@@ -280,9 +318,9 @@ module ibecc_wmb
     end
   end
 
-  // A read waits while its line is open. A write waits behind an older read of its line that has not been looked up,
-  // so that its check word and data cannot overtake that read.
-  assign decide_read_go = decide_valid_q & ~decide_write_q & ~open_hit & ~read_full;
+  // A read of an open line waits in the read queue instead of at the port. A write waits behind an older read of
+  // its line that has not been looked up, so that its data cannot reach that read.
+  assign decide_read_go = decide_valid_q & ~decide_write_q & ~read_full;
   assign decide_write_go = decide_valid_q & decide_write_q & ~wait_hit & ~older_read & (beat_count_q != 2'd2)
                          & (merge_hit | free_valid_q);
   assign decide_open = decide_write_go & ~merge_hit;
@@ -326,12 +364,17 @@ module ibecc_wmb
   // queue read requests for lookup
   ibecc_source_fifo #(
     .WIDTH(36),
-    .DEPTH(READ_DEPTH)
+    .DEPTH(READ_DEPTH),
+    .HOLD(1'b1)
   ) u_read_queue (
     .clk(clk),
     .rst(rst),
     .push_valid(decide_read_go),
     .push_data({decide_addr_q, decide_id_q}),
+    .push_hold(hold_hit),
+    .push_hold_tag(hold_index),
+    .release_valid(queued_valid),
+    .release_tag(queued_entry),
     .full(read_full),
     .empty(read_empty),
     .lookup_valid(read_valid),
@@ -431,15 +474,17 @@ module ibecc_wmb
   assign buffer_id = buffer_id_q[buffer_head_q];
   assign buffer_strb = buffer_strb_q[buffer_head_q];
 
-  // Old-line merges own the write port. A last beat that acknowledges needs a free acknowledge slot.
-  assign buffer_acks = buffer_beat & (~buffer_new | buffer_full);
-  assign buffer_write = (buffer_count_q != '0) & ~merge_stage_valid_q & (~buffer_acks | (ack_count_q != 3'(ACK_DEPTH)));
+  // Old-line merges and late acknowledges own the write port. A last beat that acknowledges needs a free
+  // acknowledge slot. A merged write into an entry that still waits for its old line acknowledges later.
+  assign buffer_acks = buffer_beat & (buffer_new ? buffer_full : ~waiting_q[buffer_entry]);
+  assign buffer_write = (buffer_count_q != '0) & ~merge_stage_valid_q & ~late_valid_q
+                      & (~buffer_acks | (ack_count_q != 3'(ACK_DEPTH)));
   assign complete_full = buffer_write & buffer_beat & buffer_new & buffer_full;
   assign complete_partial = buffer_write & buffer_beat & buffer_new & ~buffer_full;
   assign complete_merge = buffer_write & buffer_beat & ~buffer_new;
 
   // accept old-line beats
-  assign merge_ready = (ack_count_q <= 3'(ACK_DEPTH - 2)) & ~rst;
+  assign merge_ready = (ack_count_q <= 3'(ACK_DEPTH - 2)) & ~late_valid_q & ~rst;
   assign merge_accept = merge_valid & merge_ready;
 
   always_ff @(posedge clk) begin
@@ -464,8 +509,19 @@ module ibecc_wmb
     merge_stage_uncorr_q <= merge_uncorrectable;
   end
 
-  assign merge_keep = merge_stage_beat_q ? mask_read_data[63:32] : mask_read_data[31:0];
+  // Add the strobes that a merged beat wrote into the mask row while the merge read it.
+  always_ff @(posedge clk) begin
+    if (buffer_write && merge_accept && buffer_entry == merge_entry) begin
+      bypass_q <= mask_write_data & mask_write_mask;
+    end else begin
+      bypass_q <= '0;
+    end
+  end
+
+  assign merge_mask = mask_read_data | bypass_q;
+  assign merge_keep = merge_stage_beat_q ? merge_mask[63:32] : merge_mask[31:0];
   assign merge_complete = merge_stage_valid_q & half_merged_q[merge_stage_entry_q];
+  assign merge_late = merge_complete & armed_q[merge_stage_entry_q];
   assign merge_poisoned = poison_q[merge_stage_entry_q] | merge_stage_uncorr_q;
 
   // drive the data register file write port
@@ -530,6 +586,10 @@ module ibecc_wmb
       ready_q <= '0;
       issued_q <= '0;
       merging_q <= '0;
+      queued_q <= '0;
+      sealed_q <= '0;
+      defer_q <= '0;
+      armed_q <= '0;
       poison_q <= '0;
       half_merged_q <= '0;
     end else begin
@@ -538,6 +598,29 @@ module ibecc_wmb
           filling_q[i] <= 1'b1;
           poison_q[i] <= 1'b0;
           half_merged_q[i] <= 1'b0;
+          sealed_q[i] <= 1'b0;
+        end
+        if (decide_read_go && decide_match_q[i] && live[i]) begin
+          sealed_q[i] <= 1'b1;
+        end
+        if (queued_now[i]) begin
+          queued_q[i] <= 1'b1;
+        end
+        merging_q[i] <= merging_q[i] + 2'(decide_merge && merge_index == 6'(i))
+                      - 2'(complete_merge && buffer_entry == 6'(i));
+        if (decide_merge && merge_index == 6'(i) && (filling_q[i] || waiting_q[i])) begin
+          defer_q[i] <= 1'b1;
+        end
+        if (complete_merge && buffer_entry == 6'(i)) begin
+          if (waiting_q[i]) begin
+            armed_q[i] <= defer_q[i];
+          end else begin
+            defer_q[i] <= 1'b0;
+          end
+        end
+        if (merge_late && merge_stage_entry_q == 6'(i)) begin
+          defer_q[i] <= 1'b0;
+          armed_q[i] <= 1'b0;
         end
         if ((complete_full || complete_partial) && buffer_entry == 6'(i)) begin
           filling_q[i] <= 1'b0;
@@ -552,14 +635,9 @@ module ibecc_wmb
             ready_q[i] <= 1'b1;
           end
         end
-        if (decide_merge && merge_index == 6'(i)) begin
-          merging_q[i] <= 1'b1;
-        end
-        if (complete_merge && buffer_entry == 6'(i)) begin
-          merging_q[i] <= 1'b0;
-        end
         if (issue_write && issue_entry == 6'(i)) begin
           ready_q[i] <= 1'b0;
+          queued_q[i] <= 1'b0;
           issued_q[i] <= 1'b1;
         end
         if (row_read_enable && row_read_address == {6'(i), 1'b1}) begin
@@ -587,6 +665,24 @@ module ibecc_wmb
     assign opener_id_q[i] = stored_q;
   end
 
+  // keep the id of a merged write whose acknowledge may wait for the old line
+  for (genvar i = 0; i < WMB_ENTRIES; i++) begin : g_defer
+    ibecc_clock_gate u_clock_gate (
+      .clk(clk),
+      .en(decide_merge && merge_index == 6'(i) && (filling_q[i] || waiting_q[i])),
+      .test_en(test_en),
+      .gclk(defer_clk[i])
+    );
+
+    logic [7:0] stored_q;
+
+    always_ff @(posedge defer_clk[i]) begin
+      stored_q <= decide_id_q;
+    end
+
+    assign defer_id_q[i] = stored_q;
+  end
+
   // count open entries
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -610,6 +706,10 @@ module ibecc_wmb
     .rst(rst),
     .push_valid(ready_push),
     .push_data(ready_push_entry),
+    .push_hold(1'b0),
+    .push_hold_tag('0),
+    .release_valid(1'b0),
+    .release_tag('0),
     .full(),
     .empty(),
     .lookup_valid(ready_valid),
@@ -629,6 +729,10 @@ module ibecc_wmb
     .rst(rst),
     .push_valid(complete_partial),
     .push_data(buffer_entry),
+    .push_hold(1'b0),
+    .push_hold_tag('0),
+    .release_valid(1'b0),
+    .release_tag('0),
     .full(),
     .empty(),
     .lookup_valid(old_valid),
@@ -640,10 +744,33 @@ module ibecc_wmb
     .slot_data()
   );
 
+  // Hold the late acknowledge until the acknowledge queue has room and no other acknowledge is pushed.
+  assign late_push = late_valid_q & ~merge_stage_valid_q & (ack_count_q != 3'(ACK_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_valid_q <= 1'b0;
+    end else if (merge_late) begin
+      late_valid_q <= 1'b1;
+    end else if (late_push) begin
+      late_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_late) begin
+      late_id_q <= defer_id_q[merge_stage_entry_q];
+      late_status_q <= merge_poisoned ? WACK_ERROR : WACK_OK;
+    end
+  end
+
   // queue acknowledges
   always_comb begin
-    ack_push = complete_full | complete_merge | merge_complete;
-    if (merge_stage_valid_q) begin
+    ack_push = complete_full | (complete_merge & buffer_acks) | merge_complete | late_push;
+    if (late_push) begin
+      ack_push_id = late_id_q;
+      ack_push_status = late_status_q;
+    end else if (merge_stage_valid_q) begin
       ack_push_id = opener_id_q[merge_stage_entry_q];
       ack_push_status = merge_poisoned ? WACK_ERROR : WACK_OK;
     end else if (complete_merge) begin
@@ -685,9 +812,15 @@ module ibecc_wmb
   assign core_wack_status = ack_status_q[ack_head_q];
 
   // scheduler views
-  assign entry_busy = merging_q;
+  always_comb begin
+    for (int i = 0; i < WMB_ENTRIES; i++) begin
+      busy[i] = merging_q[i] != '0;
+    end
+  end
+
+  assign entry_busy = busy;
   assign entry_poison = poison_q;
   assign drain_idle = ~request_valid_q & ~decide_valid_q & (beat_count_q == '0) & (buffer_count_q == '0)
-                    & ~merge_stage_valid_q & read_empty & (used_count_q == '0);
+                    & ~merge_stage_valid_q & ~late_valid_q & read_empty & (used_count_q == '0);
 
 endmodule

@@ -131,3 +131,8 @@ from = ["rst_n"]
 to = ["u_rd_channel_a.lane_fifo[*]*", "u_rd_channel_b.lane_fifo[*]*", "u_rd_channel_a.lane_ready_q", "u_rd_channel_b.lane_ready_q"]
 modes = ["func"]
 reason = "the test-mode reset bypass is mapped with a redundant term in which rst_n meets the synchronized reset; with test_mode at 0 that term only repeats the synchronized reset, so rst_n asserts these flops asynchronously and their release follows the synchronizer"
+
+# mixed read and write phase of the same workload, beside the read-only window's locked goal
+[[goal]]
+figure = "bench_mixed_phy_bytes_per_cycle"
+min = 31.9

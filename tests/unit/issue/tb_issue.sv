@@ -687,6 +687,11 @@ module tb_issue;
   } merge_beat_t;
 
   slot_t outstanding [$];
+
+  typedef struct {
+    logic [27:0] addr;
+    longint newest_read;
+  } held_write_t;
   merge_beat_t merge_queue [$];
   int credit_debt = 0;
   int return_gap = 0;
@@ -851,7 +856,10 @@ module tb_issue;
   // slot rules: outstanding records, R1 and poison events
 
   int retries = 0;
-  int read_stalls = 0;
+  int read_holds = 0;
+  int mask_bypasses = 0;
+  int held_writes = 0;
+  held_write_t check_word_writes [$];
   int write_stalls = 0;
   int order_stalls = 0;
   int ready_merges = 0;
@@ -867,17 +875,39 @@ module tb_issue;
 
   always @(posedge clk) begin
     slot_t slot;
+    held_write_t held;
+    if (!rst && u_issue.op_write_grant) begin
+      if (check_word_writes.size() == 0) begin
+        $display("FAIL cycle %0d: check-word write without a WRITE slot", cycle);
+        errors++;
+      end else begin
+        held = check_word_writes.pop_front();
+        foreach (outstanding[i]) begin
+          if (outstanding[i].kind == KIND_READ && outstanding[i].addr == held.addr
+              && outstanding[i].offered <= held.newest_read) begin
+            $display("FAIL cycle %0d: check word of the WRITE of %h written before an older READ read it", cycle,
+                     held.addr);
+            errors++;
+          end
+        end
+      end
+    end
     if (!rst && seq_a_valid && !previous_a_seen) begin
       slot.kind = kind_of(seq_a_write, seq_a_mask, seq_a_addr);
       slot.addr = seq_a_addr;
       slot.offered = cycle;
       if (slot.kind == KIND_WRITE) begin
+        held.addr = slot.addr;
+        held.newest_read = -1;
         foreach (outstanding[i]) begin
           if (outstanding[i].kind == KIND_READ && outstanding[i].addr == slot.addr) begin
-            $display("FAIL cycle %0d: WRITE of %h offered before an older READ read its check word", cycle, slot.addr);
-            errors++;
+            held.newest_read = outstanding[i].offered;
           end
         end
+        if (held.newest_read >= 0) begin
+          held_writes++;
+        end
+        check_word_writes.push_back(held);
       end
       if (slot.kind == KIND_READ || slot.kind == KIND_FILL) begin
         outstanding.push_back(slot);
@@ -887,8 +917,8 @@ module tb_issue;
       retries++;
     end
     if (!rst && u_issue.u_wmb.decide_valid_q) begin
-      if (!u_issue.u_wmb.decide_write_q && u_issue.u_wmb.open_hit) begin
-        read_stalls++;
+      if (u_issue.u_wmb.decide_read_go && u_issue.u_wmb.hold_hit) begin
+        read_holds++;
       end
       if (u_issue.u_wmb.decide_write_q && u_issue.u_wmb.wait_hit) begin
         write_stalls++;
@@ -899,6 +929,10 @@ module tb_issue;
     end
     if (!rst && u_issue.u_wmb.decide_merge) begin
       ready_merges++;
+    end
+    if (!rst && u_issue.u_wmb.buffer_write && u_issue.u_wmb.merge_accept
+        && u_issue.u_wmb.buffer_entry == u_issue.u_wmb.merge_entry) begin
+      mask_bypasses++;
     end
     if (!rst && int'(u_issue.u_wmb.used_count_q) > most_entries) begin
       most_entries = int'(u_issue.u_wmb.used_count_q);
@@ -1162,7 +1196,7 @@ module tb_issue;
     wait_quiet("merge read back");
 
     // a read of an open entry waits at the port until the write has issued
-    $display("- read of an open entry stalls the port");
+    $display("- read of an open entry waits in the read queue");
     start = cycle;
     hold_sequencers = 1'b1;
     send_read(28'h580);
@@ -1172,14 +1206,33 @@ module tb_issue;
     send_read(28'h501);
     send_read(28'h502);
     wait_cycles(60);
-    expect_true(request_queue.size() == 1, "port kept accepting behind a read of an open entry");
+    expect_true(request_queue.size() == 0, "port stalled behind a read of an open entry");
     hold_sequencers = 1'b0;
     wait_quiet("open entry read");
-    read_accept = last_accept_cycle[28'h502];
-    expect_true(read_accept > first_slot(KIND_WRITE, 28'h500, start), "port reopened before the WRITE slot");
     expect_true(first_slot(KIND_READ, 28'h500, start) > first_slot(KIND_WRITE, 28'h500, start), "READ slot ahead of WRITE");
+    expect_true(first_slot(KIND_READ, 28'h501, start) > first_slot(KIND_READ, 28'h500, start),
+                "later read looked up ahead of the held read");
+    expect_true(first_slot(KIND_READ, 28'h502, start) > first_slot(KIND_READ, 28'h501, start), "reads out of order");
 
-    // R1: a write right behind a read of the same line
+    // a read marks a queued entry, so a later write of the line opens a new one
+    $display("- write after a read of a queued entry");
+    start = cycle;
+    hold_sequencers = 1'b1;
+    send_read(28'h680);
+    wait_cycles(30);
+    send_write(28'h700, random_line(), '1);
+    wait_cycles(20);
+    send_read(28'h700);
+    send_write(28'h700, random_line(), '1);
+    wait_cycles(40);
+    hold_sequencers = 1'b0;
+    wait_quiet("write after read of queued entry");
+    expect_true(count_slots(KIND_WRITE, 28'h700, start) == 2,
+                $sformatf("%0d WRITE slots for writes around a read", count_slots(KIND_WRITE, 28'h700, start)));
+    send_read(28'h700);
+    wait_quiet("queued entry read back");
+
+    // a write right behind a read of the same line issues behind it, and its check word waits
     $display("- write behind a read of the same line");
     start = cycle;
     send_read(28'h600);
@@ -1245,6 +1298,21 @@ module tb_issue;
     expect_true(slot_count[KIND_WB] - wb_before >= 192, "read stream evicted too few dirty lines");
     expect_true(stream_late == 0, $sformatf("%0d WB slots offered later than two cycles after the previous slot",
                 stream_late));
+
+    // later writes merge into entries that wait for their old line, at every distance from the old-line merge
+    $display("- merges around the old-line merge");
+    start = cycle;
+    for (int distance = 0; distance < 48; distance++) begin
+      send_write(28'h7100 + 28'(distance), random_line(), 64'h0000_0000_FFFF_0F0F);
+      wait_cycles(distance);
+      send_write(28'h7100 + 28'(distance), random_line(), 64'hF0F0_F0F0_F0F0_F0F0);
+      wait_quiet("merge around old line");
+    end
+    for (int distance = 0; distance < 48; distance++) begin
+      send_read(28'h7100 + 28'(distance));
+    end
+    wait_quiet("merges read back");
+    expect_true(count_slots(KIND_WRITE, 28'h7100, start) == 1, "merged writes of line 7100 gave more than one WRITE");
 
     // poisoned merge
     $display("- partial write onto an uncorrectable line");
@@ -1355,6 +1423,7 @@ module tb_issue;
     expect_ack.delete();
     merge_queue.delete();
     outstanding.delete();
+    check_word_writes.delete();
     credit_debt = 0;
     ref_line.delete();
     ref_uncorr.delete();
@@ -1385,8 +1454,11 @@ module tb_issue;
 
     $display("- %0d lookup retries, %0d writes merged into ready entries, at most %0d entries open", retries,
              ready_merges, most_entries);
-    $display("- port stall cycles: %0d read on open entry, %0d write on waiting entry, %0d write behind older read",
-             read_stalls, write_stalls, order_stalls);
+    $display("- %0d reads held on an open entry, %0d WRITEs behind an older READ of their line", read_holds,
+             held_writes);
+    $display("- %0d merged beats written in the cycle of an old-line mask read", mask_bypasses);
+    $display("- port stall cycles: %0d write on an open entry, %0d write behind older read", write_stalls,
+             order_stalls);
     $display("- %0d reads and %0d acks checked, slots: %0d READ, %0d WRITE, %0d FILL, %0d WB", reads_checked,
              acks_checked, slot_count[KIND_READ], slot_count[KIND_WRITE], slot_count[KIND_FILL], slot_count[KIND_WB]);
     if (errors == 0) begin
