@@ -219,7 +219,8 @@ REPORT_INPUTS := $(BUILD)/final.def $(BUILD)/views/ibecc_fast.lib
 
 .PHONY: clock-report-fails port-report port-report-fails
 
-# Clock insertion and skew, and the read lanes' rclk insertion and spread, one corner a session
+# Every clock's sinks by class, clk_core insertion and skew, and the read lanes' rclk insertion and spread,
+# one corner a session
 clock-report: $(REPORT_INPUTS)
 	@mkdir -p $(PORT_REPORT)
 	@status=0; for corner in SS:$(CLOCK_SPEF_SS) FF:$(CLOCK_SPEF_FF); do \
