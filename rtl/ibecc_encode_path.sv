@@ -46,8 +46,8 @@ module ibecc_encode_path
   output logic [255:0] wq_b_push_data,
   output logic [1:0] wq_b_push_mask,
   // outstanding check-word writes
-  input  logic [TRACKER_DEPTH-1:0] issue_reads,
-  input  logic [TRACKER_DEPTH-1:0] records_valid,
+  input  logic [$clog2(TRACKER_DEPTH):0] reads_ahead,
+  input  logic record_pop,
   output logic [OP_SLOTS-1:0] op_valid,
   output logic [OP_SLOTS-1:0][9:0] op_line,
   output logic writes_idle,
@@ -58,7 +58,7 @@ module ibecc_encode_path
 
   localparam int OP_W = $clog2(OP_SLOTS);
 
-  logic [OP_SLOTS-1:0][TRACKER_DEPTH-1:0] slot_reads_q;
+  logic [OP_SLOTS-1:0][$clog2(TRACKER_DEPTH):0] slot_pops_q;
   logic head_reads;
 
   // write pipeline
@@ -265,22 +265,23 @@ module ibecc_encode_path
     assign slot_data_q[i] = stored_q;
   end
 
-  // Record the older READs of each WRITE's line. Its check word enters the cache once they have left the tracker.
+  // Count the tracker records up to the youngest older READ of each WRITE's line. Its check word enters the cache
+  // once they have left.
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_reads_q <= '0;
+      slot_pops_q <= '0;
     end else begin
       for (int i = 0; i < OP_SLOTS; i++) begin
         if (issue_write && alloc_ptr_q == OP_W'(i)) begin
-          slot_reads_q[i] <= issue_reads & records_valid;
-        end else begin
-          slot_reads_q[i] <= slot_reads_q[i] & records_valid;
+          slot_pops_q[i] <= reads_ahead - ($clog2(TRACKER_DEPTH) + 1)'(reads_ahead != '0 && record_pop);
+        end else if (record_pop && slot_pops_q[i] != '0) begin
+          slot_pops_q[i] <= slot_pops_q[i] - 1'b1;
         end
       end
     end
   end
 
-  assign head_reads = |(slot_reads_q[head_ptr_q] & records_valid);
+  assign head_reads = slot_pops_q[head_ptr_q] != '0;
 
   assign op_room = slot_count_q != (OP_W + 1)'(OP_SLOTS);
   assign op_valid = slot_valid_q;

@@ -164,8 +164,7 @@ module ibecc_issue
   logic [SCHED_DEPTH-1:0][7:0] queue_pin_line;
   logic tracker_room;
   logic [27:0] order_line;
-  logic [TRACKER_DEPTH-1:0] line_reads;
-  logic [TRACKER_DEPTH-1:0] records_valid;
+  logic [$clog2(TRACKER_DEPTH):0] reads_ahead;
   logic op_room;
   logic wb_fetch_request;
   logic [7:0] wb_fetch_line;
@@ -462,8 +461,7 @@ module ibecc_issue
     .trk_pop(trk_pop),
     .op_valid(op_valid),
     .write_line(order_line),
-    .line_reads(line_reads),
-    .records_valid(records_valid),
+    .reads_ahead(reads_ahead),
     .pin_valid(tracker_pin_valid),
     .pin_line(tracker_pin_line),
     .test_en(test_mode)
@@ -507,8 +505,8 @@ module ibecc_issue
     .wq_a_push_mask(wq_a_push_mask),
     .wq_b_push_data(wq_b_push_data),
     .wq_b_push_mask(wq_b_push_mask),
-    .issue_reads(line_reads),
-    .records_valid(records_valid),
+    .reads_ahead(reads_ahead),
+    .record_pop(trk_pop),
     .op_valid(op_valid),
     .op_line(op_line),
     .writes_idle(writes_idle),

@@ -33,8 +33,7 @@ module ibecc_tracker #(
   input  logic [OP_SLOTS-1:0] op_valid,
   // write ordering and eviction pins
   input  logic [27:0] write_line,
-  output logic [DEPTH-1:0] line_reads,
-  output logic [DEPTH-1:0] records_valid,
+  output logic [$clog2(DEPTH):0] reads_ahead,
   output logic [DEPTH-1:0] pin_valid,
   output logic [DEPTH-1:0][7:0] pin_line,
   input  logic test_en
@@ -69,6 +68,7 @@ module ibecc_tracker #(
   logic [INDEX_W:0] count_q;
   logic head_hold;
   logic [DEPTH-1:0] same_line;
+  logic [DEPTH-1:0] line_reads_q;
 
   assign push_record = {push_fill, push_line, push_set, push_way, push_word, push_merge, push_entry, push_id};
 
@@ -171,12 +171,20 @@ module ibecc_tracker #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      line_reads <= '0;
+      line_reads_q <= '0;
     end else begin
-      line_reads <= same_line;
+      line_reads_q <= same_line;
     end
   end
 
-  assign records_valid = valid_q;
+  // Count the records up to the youngest read of the line, which all leave before that read's check word is read.
+  always_comb begin
+    reads_ahead = '0;
+    for (int j = 0; j < DEPTH; j++) begin
+      if (line_reads_q[head_q + INDEX_W'(j)] && valid_q[head_q + INDEX_W'(j)]) begin
+        reads_ahead = (INDEX_W + 1)'(j + 1);
+      end
+    end
+  end
 
 endmodule

@@ -64,6 +64,7 @@ module ibecc_wmb
 
   localparam int ACK_DEPTH = 4;
   localparam int READ_DEPTH = 16;
+  localparam int DEFER_SLOTS = 4;
 
   // entry state
   logic [WMB_ENTRIES-1:0] filling_q;
@@ -73,10 +74,17 @@ module ibecc_wmb
   logic [WMB_ENTRIES-1:0][1:0] merging_q;
   logic [WMB_ENTRIES-1:0] queued_q;
   logic [WMB_ENTRIES-1:0] sealed_q;
-  logic [WMB_ENTRIES-1:0] defer_q;
-  logic [WMB_ENTRIES-1:0] armed_q;
-  logic [WMB_ENTRIES-1:0][7:0] defer_id_q;
-  logic [WMB_ENTRIES-1:0] defer_clk;
+  logic [DEFER_SLOTS-1:0] defer_valid_q;
+  logic [DEFER_SLOTS-1:0] defer_armed_q;
+  logic [DEFER_SLOTS-1:0][5:0] defer_entry_q;
+  logic [DEFER_SLOTS-1:0][7:0] defer_id_q;
+  logic [DEFER_SLOTS-1:0] defer_at_buffer;
+  logic [DEFER_SLOTS-1:0] defer_at_merge;
+  logic [WMB_ENTRIES-1:0] deferred;
+  logic defer_room;
+  logic [1:0] defer_free;
+  logic defer_take;
+  logic [7:0] late_id;
   logic [WMB_ENTRIES-1:0] live;
   logic [WMB_ENTRIES-1:0] busy;
   logic [WMB_ENTRIES-1:0] poison_q;
@@ -295,7 +303,8 @@ module ibecc_wmb
 
   // A write merges into the live entry unless a read sealed it, the WRITE is at the head, or a second late
   // acknowledge would be needed. A sealed entry that is queued lets the write open a new entry.
-  assign merge_vector = decide_match_q & live & ~sealed_q & ~head_hazard & ~((filling_q | waiting_q) & defer_q);
+  assign merge_vector = decide_match_q & live & ~sealed_q & ~head_hazard
+                      & ~((filling_q | waiting_q) & (deferred | {WMB_ENTRIES{~defer_room}}));
   assign merge_hit = |merge_vector;
   assign wait_hit = |(decide_match_q & live & ~(queued_q & sealed_q)) & ~merge_hit;
   assign older_read = |(decide_conflict_q & read_pending);
@@ -521,7 +530,7 @@ module ibecc_wmb
   assign merge_mask = mask_read_data | bypass_q;
   assign merge_keep = merge_stage_beat_q ? merge_mask[63:32] : merge_mask[31:0];
   assign merge_complete = merge_stage_valid_q & half_merged_q[merge_stage_entry_q];
-  assign merge_late = merge_complete & armed_q[merge_stage_entry_q];
+  assign merge_late = merge_complete & (|(defer_at_merge & defer_armed_q));
   assign merge_poisoned = poison_q[merge_stage_entry_q] | merge_stage_uncorr_q;
 
   // drive the data register file write port
@@ -588,8 +597,6 @@ module ibecc_wmb
       merging_q <= '0;
       queued_q <= '0;
       sealed_q <= '0;
-      defer_q <= '0;
-      armed_q <= '0;
       poison_q <= '0;
       half_merged_q <= '0;
     end else begin
@@ -608,20 +615,6 @@ module ibecc_wmb
         end
         merging_q[i] <= merging_q[i] + 2'(decide_merge && merge_index == 6'(i))
                       - 2'(complete_merge && buffer_entry == 6'(i));
-        if (decide_merge && merge_index == 6'(i) && (filling_q[i] || waiting_q[i])) begin
-          defer_q[i] <= 1'b1;
-        end
-        if (complete_merge && buffer_entry == 6'(i)) begin
-          if (waiting_q[i]) begin
-            armed_q[i] <= defer_q[i];
-          end else begin
-            defer_q[i] <= 1'b0;
-          end
-        end
-        if (merge_late && merge_stage_entry_q == 6'(i)) begin
-          defer_q[i] <= 1'b0;
-          armed_q[i] <= 1'b0;
-        end
         if ((complete_full || complete_partial) && buffer_entry == 6'(i)) begin
           filling_q[i] <= 1'b0;
           ready_q[i] <= complete_full;
@@ -665,22 +658,56 @@ module ibecc_wmb
     assign opener_id_q[i] = stored_q;
   end
 
-  // keep the id of a merged write whose acknowledge may wait for the old line
-  for (genvar i = 0; i < WMB_ENTRIES; i++) begin : g_defer
-    ibecc_clock_gate u_clock_gate (
-      .clk(clk),
-      .en(decide_merge && merge_index == 6'(i) && (filling_q[i] || waiting_q[i])),
-      .test_en(test_en),
-      .gclk(defer_clk[i])
-    );
-
-    logic [7:0] stored_q;
-
-    always_ff @(posedge defer_clk[i]) begin
-      stored_q <= decide_id_q;
+  // Keep the id of a merged write whose acknowledge may wait for the old line. It takes a place when it merges
+  // into a filling or waiting entry, is armed once its beats are written into a still waiting entry, and leaves
+  // with its acknowledge.
+  always_comb begin
+    deferred = '0;
+    defer_free = '0;
+    late_id = '0;
+    for (int k = DEFER_SLOTS - 1; k >= 0; k--) begin
+      deferred = deferred | ({WMB_ENTRIES{defer_valid_q[k]}} & (WMB_ENTRIES'(1) << defer_entry_q[k]));
+      defer_at_buffer[k] = defer_valid_q[k] & (defer_entry_q[k] == buffer_entry);
+      defer_at_merge[k] = defer_valid_q[k] & (defer_entry_q[k] == merge_stage_entry_q);
+      if (!defer_valid_q[k]) begin
+        defer_free = 2'(k);
+      end
+      late_id = late_id | ({8{defer_at_merge[k]}} & defer_id_q[k]);
     end
+  end
 
-    assign defer_id_q[i] = stored_q;
+  assign defer_room = ~(&defer_valid_q);
+  assign defer_take = decide_merge & (filling_q[merge_index] | waiting_q[merge_index]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      defer_valid_q <= '0;
+      defer_armed_q <= '0;
+    end else begin
+      for (int k = 0; k < DEFER_SLOTS; k++) begin
+        if (complete_merge && defer_at_buffer[k]) begin
+          defer_valid_q[k] <= waiting_q[buffer_entry];
+          defer_armed_q[k] <= waiting_q[buffer_entry];
+        end
+        if (merge_late && defer_at_merge[k]) begin
+          defer_valid_q[k] <= 1'b0;
+          defer_armed_q[k] <= 1'b0;
+        end
+        if (defer_take && defer_free == 2'(k)) begin
+          defer_valid_q[k] <= 1'b1;
+          defer_armed_q[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < DEFER_SLOTS; k++) begin
+      if (defer_take && defer_free == 2'(k)) begin
+        defer_entry_q[k] <= merge_index;
+        defer_id_q[k] <= decide_id_q;
+      end
+    end
   end
 
   // count open entries
@@ -759,7 +786,7 @@ module ibecc_wmb
 
   always_ff @(posedge clk) begin
     if (merge_late) begin
-      late_id_q <= defer_id_q[merge_stage_entry_q];
+      late_id_q <= late_id;
       late_status_q <= merge_poisoned ? WACK_ERROR : WACK_OK;
     end
   end
