@@ -45,9 +45,7 @@ if {![info exists ::env(SKIP_ROUTE_REPAIR)]} {
   repair_design
   repair_timing -setup -repair_tns 100
 
-  # Repair hold with the library's hold cells, which give more delay for their area than buffers
-  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 0
+  # Hold is left to the timing ECO on the extracted wires, which pads the input paths less than these estimates
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/global_route_repaired.rpt
   estimate_parasitics -global_routing

@@ -5,25 +5,27 @@ set out $::env(FLOW_OUT)
 read_db $out/detail_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc constraints/ibecc_func.sdc
+
+# Extract the wires before the constraints are read, so that the port budgets take their reference register
+# from the extracted clock arrivals, as the sign-off does
 source $platform/setRC.tcl
+set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+extract_parasitics -for_timing {*}$extract_args
+read_sdc constraints/ibecc_func.sdc
 set_propagated_clock [all_clocks]
 
 # Leave the write windows out of repair, as in the earlier steps
 set_false_path -to [get_ports {phy_a_w* phy_b_w*}]
-
-# Time against the extracted wires
-set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-extract_parasitics -for_timing {*}$extract_args
 puts "timing_eco: timing before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair hold with 6 ps in hand and setup with 5 ps on the extracted wires, with the hold cells freed, and
-# give setup slack beyond that back for area. The outline leaves no room for a wider hold margin.
+# Repair hold with 7 ps in hand and setup with 5 ps on the extracted wires, with the hold cells freed, and
+# give setup slack beyond that back for area. The sign-off's extraction reads about 1 ps less hold on the same
+# paths, which the extra picosecond covers.
 puts "timing_eco: repair"
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-repair_routed_timing -recover -setup_margin 5 -hold_margin 6 -extract_args $extract_args \
+repair_routed_timing -recover -setup_margin 5 -hold_margin 7 -extract_args $extract_args \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 
 # Report timing after repair
