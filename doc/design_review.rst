@@ -10,6 +10,14 @@ that second review. Rows M1 and M2 are the counterexamples of the protocol
 models (specification, section *Protocol models*). Every fix is part of the
 specification or the interface document.
 
+Release 1.1 changed the ordering rules of the write-merge buffer and the
+scheduler (specification, sections *Write path* and *Scheduler and slots*).
+Before its RTL was written, the changed specification and the requirements,
+and nothing else, went to a reviewer who had no part in the change. Rows N1
+to N19 are that review's findings, and rows M3 and M4 are the counterexamples
+of the models brought up to the new rules. Rows S1 and S6 describe the rules
+of release 1.0, which the new rules replace.
+
 The column "covered by" names the testbench run (``+test=NAME``) and its
 checks, or the flow run, that covers each case. The status is "passes" when
 that testbench run passes, "done" when the flow run is recorded in runs/, and
@@ -191,9 +199,12 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        accepted before W1. If the write instead waits for the older read of
        its line, entry and read wait on each other and both hang.
      - serious
-     - A read that hits an open write-merge entry waits at the core port, with
-       core_req_ready at 0, until the entry's write has issued. W1 is then
-       not accepted before the entry has issued.
+     - Release 1.0: a read that hits an open write-merge entry waits at the
+       core port, with core_req_ready at 0, until the entry's write has
+       issued. Release 1.1: the read is accepted, marks the entry so that W1
+       cannot merge into it, and waits in the read queue until the entry's
+       WRITE is queued. W1 waits at the port behind the older read of its
+       line and then opens a new entry (N6).
      - ``+test=ordering``, partial write, read and write of one line with
        the old line held 45 cycles
      - passes
@@ -261,8 +272,10 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        and the entry's write then finds no free queue entry, so nothing
        issues again.
      - serious
-     - Reads that hit an open write-merge entry wait at the core port and
-       never inside the queue, as for S1.
+     - Reads that hit an open write-merge entry wait ahead of the lookup and
+       never inside the queue: at the core port in release 1.0, in the read
+       queue in release 1.1, where the lookup still takes the entry's
+       old-line read and its WRITE (N8).
      - ``+test=ordering``, 16 reads behind a partial write of one line, with
        the old line held 45 cycles
      - passes
@@ -287,6 +300,211 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        as it is queued, ahead of pending check-word writes, and its slot is
        offered only once the words are in the buffer.
      - ``+test=ordering``, "write-back read collision"
+     - passes
+
+   * - N1
+     - A read R0 of L whose check line is not cached queues FILL C and READ
+       L. A full write of L follows, and its WRITE issues behind them and
+       sets word L valid, while its check-word write waits for R0. The FILL
+       returns, skips the valid word, and R0 decodes against a word that
+       was never written.
+     - serious
+     - A word is marked valid when its check word is written into the cache,
+       not when its WRITE issues, and a fill writes every word that is not
+       valid. The held check-word write overwrites the filled word later.
+     - unit bench ``tests/unit/issue``, "write behind a read of the same
+       line" (read, full write, read of one line, cold check line). With the
+       valid bit set at issue, it and ``+test=workload`` and
+       ``+test=ordering`` fail.
+     - passes
+   * - N2
+     - A write merges into an entry in the cycle in which the entry's WRITE
+       is first offered, so its beats arrive after the rows were read.
+     - serious
+     - No write merges into the entry at the head of the scheduler queue
+       while its WRITE may issue, and a WRITE does not issue while a merged
+       write of its entry still has beats to write. Both rules were in
+       release 1.0 and are now stated in the specification.
+     - ``+test=ordering`` and ``+test=random``; unit bench, "writes merging
+       into a READY entry". No directed sweep of the merge cycle against
+       the offer was run.
+     - passes
+   * - N3
+     - The protocol models still described the rules of release 1.0.
+     - serious
+     - Both models were brought up to the new rules and run, with every
+       new rule broken once (specification, section *Protocol models*).
+       Their counterexamples are M3 and M4.
+     - ``make model``, ``make model-variants``
+     - passes
+   * - N4
+     - The text left open whether the partial opener's late acknowledge
+       counts as the entry's one late acknowledge, and whether a write
+       merging into a filling entry, whose opener may still prove partial,
+       takes that place.
+     - moderate
+     - Besides its partial opener, an entry holds at most one merged write
+       whose acknowledge may wait. The write takes the place when it merges
+       into a filling or waiting entry, and a further write that would need
+       it waits at the port. The places live in a table of four.
+     - unit bench (every acknowledge's id and status); ``+test=errors``,
+       "partial write onto an uncorrectable line (R9)", whose full write now
+       merges into the waiting entry and must be acknowledged with status 2
+     - passes
+   * - N5
+     - A full write that merges into an entry waiting for its old line
+       would make the entry ready before the old line returns.
+     - moderate
+     - An entry whose opener is partial becomes ready only once its old
+       line has merged, whatever merged writes cover.
+     - ``+test=errors`` (R9 case); unit bench, "merges around the old-line
+       merge"
+     - passes
+   * - N6
+     - A read of L finds the line's entry already queued and is not held. A
+       later write of L then merges into that entry, and the read returns
+       the later write's data.
+     - moderate
+     - A read marks the line's open entry whether it is queued or not. A
+       marked entry takes no merge, and a later write opens a new entry once
+       the marked entry is queued.
+     - unit bench, "write after a read of a queued entry". Without the
+       mark, the unit bench fails five checks.
+     - passes
+   * - N7
+     - The old-line merge reads the mask row one cycle before it writes the
+       data. A merged beat written in between, or in the cycle of the read,
+       would be overwritten with old bytes.
+     - moderate
+     - The merge owns the write port in its second cycle, so no beat is
+       written then. A beat written in the cycle of the mask read is added
+       to the merge's mask by a bypass register. The opener's beats write
+       the whole mask row.
+     - unit bench, "merges around the old-line merge": 192 pairs of
+       partial writes at every distance from the old-line merge, with
+       random beat gaps (7 beats land in the cycle of a mask read). Without
+       the bypass, the unit bench fails five checks.
+     - passes
+   * - N8
+     - If old-line reads waited in the read queue behind a held read, the
+       held read, its entry and the old-line read would wait on each other.
+     - moderate
+     - Old-line reads wait in a queue of their own, and the lookup takes
+       them and ready writes while a read is held.
+     - ``+test=ordering``, ``+test=random``; unit bench, "read of an open
+       entry waits in the read queue"
+     - passes
+   * - N9
+     - While the write-merge buffer stays more than half full, ready writes
+       go first in the lookup, so an endless stream of full writes could
+       starve reads and old-line reads.
+     - moderate
+     - None in this release. The rule is unchanged from release 1.0, and
+       the SoC would have to keep 32 entries ready for the whole time.
+     - not tested
+     - open
+   * - N10
+     - The depth of the check-word queue and the WRITE's condition on it
+       were not given.
+     - moderate
+     - The queue holds 8 check words, from the 48-cycle read loop in which
+       about 12 WRITEs can issue, and a WRITE issues only when it has a
+       free place. The area is in the synthesized netlist (run11).
+     - ``+test=workload`` (mixed phase figures); unit bench
+     - passes
+   * - N11
+     - After rst_n alone, the SoC keeps the second beat of a write whose
+       first beat was taken, and a later write takes it as its own beat.
+     - moderate
+     - None in this release. The interface already drops every request
+       that is not completed at rst_n, and the SoC's side of the write
+       beats is not stated.
+     - not tested
+     - open
+   * - N12
+     - rst_n released between the two channels' beats of one READ may leave
+       a half codeword in one channel's FIFOs, so the drain never finishes.
+     - moderate
+     - None in this release. The rule is unchanged from release 1.0.
+     - ``+test=resets`` asserts rst_n with commands in flight; a release
+       between the channels' beats was not swept
+     - open
+   * - N13
+     - A write-back accepted but not driven before rst_n can overwrite the
+       clean words of its check line as well.
+     - moderate
+     - The interface now says that every line whose check line had a
+       write-back accepted but not driven can read as uncorrectable.
+     - not tested
+     - open
+   * - N14
+     - The flush bound counts the walk, not the drain of the write-merge
+       buffer before it.
+     - minor
+     - The specification says that the drain comes first and is not in the
+       bound.
+     - ``+test=ordering``, check ``flush_walk_cost``
+     - passes
+   * - N15
+     - A full write merged into an entry whose old line is uncorrectable is
+       written poisoned, although every byte is its own.
+     - minor
+     - Kept as specified: the poison travels with the entry, as in release
+       1.0 for a full write that merged after the old line.
+     - ``+test=errors`` (R9 case)
+     - passes
+   * - N16
+     - A READ behind a held check-word write waits at the tracker head until
+       that word is written, which the text did not argue.
+     - minor
+     - The READ's data returns at least two slots after the older READ's,
+       and the check-word write follows the older READ's check-word read by
+       a cycle unless the return side or a write-back fetch holds its macro.
+       The wait is short, but no bound against the crossing FIFOs' depth is
+       proven.
+     - every testbench run; no FIFO overrun was seen
+     - open
+   * - N17
+     - The list of stalls did not give the queue depths.
+     - minor
+     - The interface gives the read queue (16), the scheduler queue (16),
+       the acknowledge queue (4) and the check-word queue (8).
+     - ``+test=stalls``
+     - passes
+   * - N18
+     - A read and a write of one line in back-to-back cycles: the text did
+       not say that the write is compared with the read that just left the
+       decision stage.
+     - minor
+     - A request enters the decision stage only when it is empty, so the
+       read is in the read queue when the write is compared with it.
+     - ``+test=ordering``, read then write of one line
+     - passes
+   * - N19
+     - A write of 1 to CTRL.flush while a flush is busy is not defined.
+     - minor
+     - None in this release. The flush state machine takes a start only
+       while idle.
+     - not tested
+     - open
+   * - M3
+     - The message model with valid bits set at WRITE issue: the FILL of a
+       read's check line skips the word of a later WRITE whose check-word
+       write is held, and the read decodes an undefined word (N1).
+     - serious
+     - Valid bits follow the check-word write.
+     - unit bench, "write behind a read of the same line"
+     - passes
+   * - M4
+     - The first fix for M3, a fill that also writes words with a queued
+       check-word write: W1, R and W2 of one line with the check line not
+       cached. The fill overwrites W1's check word, already in the cache,
+       with the DRAM word, and R reads it.
+     - serious
+     - A fill skips every valid word, including one written in the cycle
+       before, and valid follows the check-word write.
+     - unit bench, "write after a read of a queued entry"; without the
+       skip of the word written the cycle before, ``+test=ordering`` fails
      - passes
 
 All ten runs of the testbench pass: workload, latency, errors, ordering,

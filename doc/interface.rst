@@ -343,7 +343,9 @@ order is free, the testbench accepts either order.
    * - rst_n during core traffic
      - Every request not yet completed is dropped without a response. Writes
        not yet driven on the PHY lanes may or may not reach DRAM, and dirty
-       check words are lost.
+       check words are lost. A write-back accepted by a sequencer but not
+       driven can overwrite every word of its check line, so every line
+       whose check line had such a write-back can read as uncorrectable.
 
 PHY lanes
 =========

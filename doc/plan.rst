@@ -299,7 +299,9 @@ with dirty words and clears their dirty bits. The walk takes one clk_core
 cycle for each clean cache line and five for each line with dirty words.
 While both sequencers accept at once, flush_busy therefore falls at most
 256 + 4D + 24 cycles after the flush starts, where D is the number of cache
-lines with dirty words. flush_busy falls once both channels have accepted the
+lines with dirty words, when the write-merge buffer is already empty. Open
+entries and held check-word writes are drained first, and that time is not
+in the bound. flush_busy falls once both channels have accepted the
 last write-back. Its data can still wait in the
 write-data queues for up to WRITE_LAT cycles, and both sequencers report idle
 only once it has been sent.
@@ -822,32 +824,44 @@ Protocol models
 
 The ordering rules of the scheduler, the check-line cache and the write-merge
 buffer were checked with two Murphi models in model/ before their RTL was
-written. You run both with ``make model``, which needs the Debian package
-rumur and is not part of CI. In both models the data of a line is the number
-of writes to it, and every read must return the count at its acceptance and
-be decoded with the check word of that same count. Both run at the smallest
-size at which requests collide on one data line, one check line and one cache
-set. They check ownership (pins and write-merge entries), the data that each
-read returns, per-address order and the absence of deadlock.
+written, and again when the write-merge rules changed. You run both with
+``make model``, which needs the Debian package rumur and is not part of CI.
+In both models the data of a line is the number of writes to it, and every
+read must return the count at its acceptance and be decoded with the check
+word of that same count. Both run at the smallest size at which requests
+collide on one data line, one check line and one cache set. They check
+ownership (pins and write-merge entries), the data that each read returns,
+per-address order and the absence of deadlock.
 
 ibecc_messages describes the units as agents that exchange requests, lookups,
-slots, fills, write-backs and returned data, and a message that a state does
-not expect is an error. All rules except a new request and the start of a
-flush must lower a weighted count of outstanding work, which is asserted, so
-no run can cycle. Together with the verifier's stuck detection and a final
-rule that is enabled only when nothing is outstanding, this shows that every
-accepted request completes.
+slots, fills, write-backs, check-word writes and returned data, and a message
+that a state does not expect is an error. A line has two bytes, and each
+write-merge entry that waits for its old line keeps the number of the write
+that last wrote each byte, with its mask. The old-line merge must leave the
+entry equal to the line with every accepted write applied. An old line can
+come back uncorrectable once in a run, and every write of a poisoned entry
+must then have been acknowledged with status 2. Reads wait in an in-order
+read queue, a read seals the open entries of its line, and a WRITE's
+check-word write waits for the older READs of its line. All rules except a
+new request and the start of a flush must lower a weighted count of
+outstanding work, which is asserted, so no run can cycle. Together with the
+verifier's stuck detection and a final rule that is enabled only when
+nothing is outstanding, this shows that every accepted request completes and
+is acknowledged once.
 
 ibecc_lookup follows the lookup pipeline cycle by cycle, with only the stalls
 and bypasses that this specification states. A lookup reads the tags in one
 cycle and compares, allocates and updates in the next, without a bypass. The
 model holds per-word valid and dirty bits, per-line fill-pending bits and
-pins. Slots issue in order, one every two cycles, and each is offered only
-after both channels accepted the previous one. A WRITE writes its check word 3
-cycles after issue, waiting while the return side uses the macro, a READ reads
-its check word when it returns, and a fill writes only invalid words. After
-the search the verifier proves the liveness property that each accepted
-request completes.
+pins, a read queue of 2, and one write-merge entry that is not yet queued.
+A write merges into that entry, or into its line's queued WRITE, until a read
+of the line seals it. Slots issue in order, one every two cycles, and each is
+offered only after both channels accepted the previous one. A WRITE's check
+word is encoded 3 cycles after issue and written once the older READs of its
+line have read theirs, in order and while the return side leaves the macro
+free. A READ reads its check word when it returns, and a fill writes only
+invalid words. After the search the verifier proves the liveness property
+that each accepted request completes.
 
 .. list-table:: Sizes and results of the model runs
    :header-rows: 1
@@ -857,45 +871,88 @@ request completes.
      - ibecc_messages
      - ibecc_lookup
    * - data lines
-     - 3 (L0 and L1 are words 0 and 1 of check line C0, L2 is word 0 of C1)
+     - 3 (L0 and L1 are words 0 and 1 of check line C0, L2 is word 0 of C1),
+       two bytes each
      - 4 (C0 holds L0 and L1, C1 holds L2, C2 holds L3)
    * - check-line cache
      - one set with one way, which forces evictions
      - one set with two ways and least-recently-used replacement, which equals
        pseudo-LRU at two ways
    * - queues
-     - write-merge buffer of 2 entries, slot queue of 4, 2 commands per
-       sequencer, 2 return-buffer credits
-     - slot queue of 4, tracker of 2
+     - write-merge buffer of 2 entries, read queue of 2, slot queue of 4,
+       2 check-word writes, 2 commands per sequencer, 2 return-buffer credits
+     - read queue of 2, slot queue of 4, tracker of 2, 2 check-word writes
    * - traffic
-     - 4 core requests and one flush
-     - 4 core requests
+     - 4 core requests, one flush and one uncorrectable old line; partial
+       writes go to L0 and cover byte 0
+     - 4 core requests, reads and full writes
    * - states
-     - 5,199,158
-     - 725,317
+     - 14,927,294
+     - 1,158,103
    * - rules fired
-     - 18,692,257
-     - 3,270,387
+     - 57,352,190
+     - 5,786,616
    * - run time
-     - about 60 s on 4 threads
-     - about 110 s, of which about 85 s is the single-threaded liveness proof
+     - about 145 s on 4 threads
+     - about 126 s, including the single-threaded liveness proof
 
-Each model was also run with one rule broken at a time, and each such run
-failed, which shows that the properties detect the loss of each rule. The
-broken variants were:
+Each rule can be broken on its own, by setting its constant in the model to
+false, and ``make model-variants`` runs every such variant and requires each
+to fail. This shows that the properties detect the loss of each rule. The
+variants and the property that catches them are:
 
-* no wait of a WRITE slot behind an older READ of its line (R1 in *Design
-  review*),
-* no port stall for a read that hits an open write-merge entry,
-* no stall for a write behind an entry that waits for its old line,
-* fills that overwrite valid words,
-* no write-back of dirty words,
-* pins ignored,
-* lookup priority given to the core port,
-* a write-back mask that misses a word,
-* a second fill for a pending line,
-* a pinned line evicted,
-* one lookup per cycle without a bypass.
+.. list-table:: Broken variants
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - rule removed
+     - models
+     - first property to fail
+   * - the flush walk waits for an empty write-merge buffer
+     - messages
+     - flush ends with a write not issued
+   * - a read seals the open entry of its line
+     - both
+     - read data
+   * - a read waits until its line's WRITE is queued
+     - both
+     - read data
+   * - a write waits behind an older read of its line not yet looked up
+     - both
+     - read data
+   * - the old-line merge writes only bytes that no write covered
+     - messages
+     - entry bytes at the old-line merge
+   * - a merged write waits for the old line to be acknowledged
+     - messages
+     - acknowledge status of a poisoned entry
+   * - a check-word write waits for the older READs of its line
+     - both
+     - check word of a read
+   * - a later READ waits for the check-word write of its word
+     - both
+     - check word of a read
+   * - valid (with dirty, in the models) is set at the check-word write
+     - both
+     - check word read before it was written
+   * - a fill writes only invalid words
+     - messages
+     - cached check word is the latest issued
+   * - an evicted line's dirty words are written back
+     - messages
+     - no lost writes
+   * - a write-back carries every dirty word
+     - messages
+     - no lost writes
+   * - one fill per pending line
+     - messages
+     - unexpected fill
+   * - a pinned line is never the victim
+     - both
+     - pin count, check-word write to an evicted line
+   * - a write-back's words are read by the cycle after its offer
+     - lookup
+     - write-back read after the write-data push
 
 The models found faults in the rules as first written. The rules that settled
 them are stated in this specification and in the interface document.
@@ -933,30 +990,54 @@ them are stated in this specification and in the interface document.
        falls.
      - Before a planned reset, you wait for flush_busy = 0 and for both
        seq_idle flags (interface document, Planned reset).
+   * - A WRITE that issued ahead of an older READ of its line set the word's
+       valid bit at issue. The FILL that the READ waited for then skipped
+       the word, and the READ was decoded with a check word that was never
+       written.
+     - The valid bit of a written word is set when its check word is
+       written into the cache, not when the WRITE issues. A fill that
+       returns before that write fills the word for the older READ, and the
+       check-word write then replaces it. The models set the dirty bit at
+       the same time. The design sets it at issue, which no access can tell
+       apart, because a line with a pending check-word write is pinned and a
+       flush waits for every check-word write.
+   * - A fill that also wrote words with a queued check-word write, which
+       was tried first, overwrote a newer check word that an earlier WRITE
+       of the line had already written, and a later READ read the stale one.
+     - Rejected. Fills write only words whose valid bit is clear.
 
-The two counterexamples are the directed tests "flush with writes in flight"
+The counterexamples are the directed tests "flush with writes in flight"
 and "write-back read collision" of the ordering run (M1 and M2 in *Design
-review*), and both pass. Writing the models also fixed rules that the
-first text left open, and they are now stated where they belong. These are
-when a write is acknowledged (interface document, Write acknowledge), when a
-write-merge entry closes and when valid and dirty are set (`Write path`_), and
-the order of a write behind a read of the same line at the lookup (`Lookup
-pipeline`_).
+review*), and the cases "write behind a read of the same line" and "write
+after a read of a queued entry" of the issue side's unit bench (M3 and M4).
+Writing the models also fixed rules that
+the first text left open, and they are now stated where they belong. These
+are when a write is acknowledged (interface document, Write acknowledge),
+when a write-merge entry closes and when the valid bit is set (`Write
+path`_), and the order of a write behind a read of the same line at the
+lookup (`Lookup pipeline`_).
 
 ibecc_messages leaves out all timing, which the lookup model covers. It also
 leaves out pseudo-LRU beyond one way and more than one set, words 2 and 3 of
-a check line, the CHK_BASE arithmetic, the write-acknowledge port and a slow
-core, the write-data queues and WRITE_LAT, poison and uncorrectable lines,
-resets, and more than 4 requests.
+a check line, the CHK_BASE arithmetic, the filling state of an entry (a
+write's beats are taken in one step), the write-acknowledge port and a slow
+core, the write-data queues and WRITE_LAT, partial writes of L1 and L2 and of
+byte 1, reads of poisoned lines and uncorrectable core reads, resets, and
+more than 4 requests. It holds 2 commands per sequencer, because 3 or more
+take the run past five minutes.
 
-ibecc_lookup leaves out the write-merge buffer, so the old-line read of a
-partial write is a plain read, and the flush walker. It also leaves out
-return-buffer credits beyond 2, real DRAM and FIFO latencies, the write-data
-queues, resets, more than two ways or one set, and more than 4 requests. It
-reads a write-back's words at the offer, or in the cycle after it, and holds
-the return side for that cycle. That timing is stricter than the design's,
-and the model leaves out the design's early fetch into the four-word buffer
-and the priority of that fetch over pending check-word writes.
+ibecc_lookup leaves out the old-line reads of partial writes, the bytes of a
+line, poison and acknowledges, which the message model covers, and the flush
+walker. Its write-merge buffer has one entry that is not yet queued, so a
+write of another line waits for it. It also leaves out return-buffer credits
+beyond 2, real DRAM and FIFO latencies, the write-data queues, resets, more
+than two ways or one set, and more than 4 requests. It lets the return side
+wait any number of cycles for a check-word write, so it does not bound that
+wait against the crossing FIFOs. It reads a write-back's words at the offer,
+or in the cycle after it, and holds the return side for that cycle. That
+timing is stricter than the design's, and the model leaves out the design's
+early fetch into the four-word buffer and the priority of that fetch over
+pending check-word writes.
 
 Targets
 =======
@@ -1040,8 +1121,28 @@ gives these lines for four seeds of the workload run. The default seed is the
 one that ``make bench`` runs, and the sign-off bench check runs the same
 traffic as ``+seed=1``.
 
+The first table gives these lines for release 1.1 (the RTL of run11), and
+the second for release 1.0 (run10), both from the workload run of the
+testbench as committed.
+
 ====================================================  =======  ========  ========  ========
-idle cycles of the mixed window, by cause             default  +seed=1   +seed=2   +seed=3
+release 1.1: idle cycles of the mixed window          default  +seed=1   +seed=2   +seed=3
+====================================================  =======  ========  ========  ========
+read waiting behind an open write-merge entry          0        0         0         0
+write waiting behind an open write-merge entry         0        0         20        0
+write waiting behind an older read at the port         0        0         0         2
+WRITE slot held behind an older READ of its line       0        0         0         0
+port stalled for another reason                        0        0         0         2
+slot waiting for a sequencer (pairing rule)            0        0         0         0
+nothing offered at the core port                       0        0         0         0
+none of these, with the port taking requests           7        5         0         0
+total idle cycles                                      7        5         20        4
+window cycles                                          3,719    3,728     3,699     3,713
+PHY bytes per cycle                                    31.94    31.95     31.82     31.96
+====================================================  =======  ========  ========  ========
+
+====================================================  =======  ========  ========  ========
+release 1.0: idle cycles of the mixed window          default  +seed=1   +seed=2   +seed=3
 ====================================================  =======  ========  ========  ========
 read waiting behind an open write-merge entry          128      106       242       71
 write waiting behind an open write-merge entry         108      17        167       96
@@ -1056,16 +1157,22 @@ window cycles                                          4,103    3,906     4,167 
 PHY bytes per cycle                                    29.43    30.92     28.57     30.19
 ====================================================  =======  ========  ========  ========
 
-Two idle cycles make one idle slot, so the default seed loses 164 slots in
-the window. The write-merge buffer's port rules cost most. A partial write
-keeps its entry open from its acceptance until its WRITE slot issues, which
-includes the round trip of its old-line read, and a later read or write of
-that line stalls the port for the rest of that time. In the ``+seed=2`` run a
-read of line 0x814C waited about 70 cycles in this way. The queue of 16 slots
-covers short stalls, but not these. The WRITE that waits for an older READ of
-its line costs up to one read latency at the head of the queue, and it
-appears only in the runs where a read and a write of one line come close
-together. The sequencers take every command at once in this run, so the
-pairing rule costs nothing. Causes that the ports do not show, such as a
-write-back that waits for its dirty words, would fall in the last row, which
-stays at 11 cycles or fewer.
+In release 1.0 the write-merge buffer's port rules cost most. A partial
+write kept its entry open from its acceptance until its WRITE slot issued,
+which includes the round trip of its old-line read, and a later read or
+write of that line stalled the port for the rest of that time. The WRITE
+that waited for an older READ of its line cost up to one read latency at the
+head of the queue.
+
+Release 1.1 removes these causes. Reads of an open line wait in the read
+queue, writes merge into open entries, and only the check-word write waits
+for an older READ. The read queue (16) and the check-word queue (8) are sized
+from these runs: with a read queue of 8, held reads filled it and the
+``+seed=1`` run reached 31.72, and with a check-word queue of 4, held
+check-word writes stopped the WRITEs and every seed stayed between 31.29 and
+31.50. The ``+seed=2`` run stays below 31.9. Its 20 idle cycles come from
+writes that wait at the port for an entry of their line: in about 60 stall
+cycles the entry was marked by a read and not yet queued, and in about 40 it
+already held a late acknowledge. Both are stated rules of the interface, and
+relaxing either needs more state (a chain of entries per line, or several
+late acknowledges per entry). The last row stays at 7 cycles or fewer.

@@ -7,6 +7,7 @@ const
   WAY_COUNT: 2;
   QUEUE_DEPTH: 4;
   TRACKER_DEPTH: 2;
+  READ_QUEUE_DEPTH: 2;
   ENCODER_SLOTS: 2;
   REQUEST_LIMIT: 4;
   PIN_LIMIT: 6;
@@ -22,6 +23,15 @@ const
   -- Cycles a write-back's cache read may wait after its issue
   WRITE_BACK_READ_LIMIT: 1;
 
+  -- Rules of the design, each true. A broken variant sets one of them false.
+  SEAL_ON_READ: true;
+  HOLD_READ_UNTIL_QUEUED: true;
+  WRITE_WAITS_FOR_OLDER_READ: true;
+  HOLD_CHECK_WORD_WRITE: true;
+  READ_WAITS_FOR_CHECK_WORD: true;
+  VALID_AT_CHECK_WRITE: true;
+  VICTIM_NOT_PINNED: true;
+
 type
   line_t: 0..LINE_COUNT-1;
   check_line_t: 0..CHECK_LINE_COUNT-1;
@@ -34,6 +44,7 @@ type
   pin_count_t: 0..PIN_LIMIT;
   slots_needed_t: 0..3;
   delay_t: 0..ENCODE_DELAY;
+  pops_t: 0..TRACKER_DEPTH;
   wait_t: 0..WRITE_BACK_READ_LIMIT;
 
   slot_kind_t: enum { SLOT_READ, SLOT_WRITE, SLOT_FILL, SLOT_WRITE_BACK };
@@ -45,6 +56,7 @@ type
     present: boolean;
     line: line_t;
     version: version_t;
+    sealed: boolean;
   end;
 
   tag_t: record
@@ -73,6 +85,7 @@ type
     check_line: check_line_t;
     way: way_t;
     version: version_t;
+    sealed: boolean;
     mask: array [word_t] of boolean;
     data: array [word_t] of version_t;
   end;
@@ -95,6 +108,7 @@ type
     check_line: check_line_t;
     word: word_t;
     version: version_t;
+    pops: pops_t;
     behind_write_back: boolean;
   end;
 
@@ -111,8 +125,8 @@ var
   requests_made: 0..REQUEST_LIMIT;
   writes_made: array [line_t] of version_t;
   writes_issued: array [line_t] of version_t;
-  write_open: array [line_t] of boolean;
-  read_port: request_t;
+  read_queue: array [0..READ_QUEUE_DEPTH-1] of request_t;
+  read_count: 0..READ_QUEUE_DEPTH;
   write_port: request_t;
 
   lookup_busy: boolean;
@@ -213,11 +227,11 @@ begin
       return w;
     endif;
   endfor;
-  if ways[least_used].pins = 0 & !ways[least_used].fill_pending then
+  if (ways[least_used].pins = 0 | !VICTIM_NOT_PINNED) & !ways[least_used].fill_pending then
     return least_used;
   endif;
   for w: way_t do
-    if ways[w].pins = 0 & !ways[w].fill_pending then
+    if (ways[w].pins = 0 | !VICTIM_NOT_PINNED) & !ways[w].fill_pending then
       return w;
     endif;
   endfor;
@@ -236,16 +250,81 @@ end;
 
 -- Find outstanding work
 
-function read_unchecked(l: line_t): boolean;
+function pops_until_read(l: line_t): pops_t;
+var n: pops_t;
 begin
+  n := 0;
   for i: 0..TRACKER_DEPTH-1 do
     if i < tracker_count then
       if tracker[i].kind = SLOT_READ & tracker[i].line = l then
+        n := i + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function check_write_released(w: way_t; i: word_t): boolean;
+begin
+  for e: 0..ENCODER_SLOTS-1 do
+    if encoder[e].active & encoder[e].way = w & encoder[e].word = i & encoder[e].pops = 0 then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function check_write_pending(w: way_t; i: word_t): boolean;
+begin
+  for e: 0..ENCODER_SLOTS-1 do
+    if encoder[e].active & encoder[e].way = w & encoder[e].word = i then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- Find the port's view of a line
+
+function read_queued(l: line_t): boolean;
+begin
+  for i: 0..READ_QUEUE_DEPTH-1 do
+    if i < read_count then
+      if read_queue[i].line = l then
         return true;
       endif;
     endif;
   endfor;
   return false;
+end;
+
+function read_held(): boolean;
+begin
+  return HOLD_READ_UNTIL_QUEUED & write_port.present & write_port.line = read_queue[0].line;
+end;
+
+-- An open WRITE of the line in the queue takes merges until it issues, unless a read sealed it
+function queued_merge(l: line_t): 0..QUEUE_DEPTH;
+begin
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_count then
+      if queue[i].kind = SLOT_WRITE & queue[i].line = l & !queue[i].sealed then
+        return i;
+      endif;
+    endif;
+  endfor;
+  return QUEUE_DEPTH;
+end;
+
+function write_accepted(l: line_t): boolean;
+begin
+  if WRITE_WAITS_FOR_OLDER_READ & read_queued(l) then
+    return false;
+  endif;
+  if write_port.present then
+    return write_port.line = l & !write_port.sealed;
+  endif;
+  return true;
 end;
 
 function fills_in_flight(c: check_line_t): 0..QUEUE_DEPTH+TRACKER_DEPTH;
@@ -320,7 +399,7 @@ end;
 
 function quiescent(): boolean;
 begin
-  return requests_made = REQUEST_LIMIT & !read_port.present & !write_port.present & !lookup_busy
+  return requests_made = REQUEST_LIMIT & read_count = 0 & !write_port.present & !lookup_busy
     & queue_count = 0 & !offer_active & tracker_count = 0 & second_cycle = SECOND_NONE
     & !encoder[0].active & !encoder[1].active & !write_back_read.active;
 end;
@@ -350,6 +429,11 @@ begin
   endfor;
   undefine tracker[TRACKER_DEPTH - 1];
   tracker_count := tracker_count - 1;
+  for e: 0..ENCODER_SLOTS-1 do
+    if encoder[e].active & encoder[e].pops > 0 then
+      encoder[e].pops := encoder[e].pops - 1;
+    endif;
+  endfor;
 end;
 
 -- Count the slots a lookup adds, zero when all ways are pinned
@@ -388,7 +472,7 @@ var source: source_t; l: line_t; c: check_line_t; h: way_search_t; v: way_search
 begin
   source := lookup_source;
   if source = SOURCE_READ then
-    l := read_port.line;
+    l := read_queue[0].line;
   else
     l := write_port.line;
   endif;
@@ -428,7 +512,9 @@ begin
     endif;
 
     -- Allocate the way
-    assert ways[v].pins = 0 & !ways[v].fill_pending "evicted a pinned line";
+    if VICTIM_NOT_PINNED then
+      assert ways[v].pins = 0 & !ways[v].fill_pending "evicted a pinned line";
+    endif;
     ways[v].present := true;
     ways[v].tag := c;
     for i: word_t do
@@ -464,12 +550,16 @@ begin
   s.way := h;
   if source = SOURCE_READ then
     s.kind := SLOT_READ;
-    s.version := read_port.version;
-    undefine read_port;
-    read_port.present := false;
+    s.version := read_queue[0].version;
+    for i: 0..READ_QUEUE_DEPTH-2 do
+      read_queue[i] := read_queue[i + 1];
+    endfor;
+    undefine read_queue[READ_QUEUE_DEPTH - 1];
+    read_count := read_count - 1;
   else
     s.kind := SLOT_WRITE;
     s.version := write_port.version;
+    s.sealed := write_port.sealed;
     undefine write_port;
     write_port.present := false;
   endif;
@@ -541,7 +631,6 @@ begin
   for l: line_t do
     writes_made[l] := 0;
     writes_issued[l] := 0;
-    write_open[l] := false;
     for c: channel_t do
       dram_data[l][c] := 0;
     endfor;
@@ -551,8 +640,8 @@ begin
       dram_check[c][i] := 0;
     endfor;
   endfor;
-  undefine read_port;
-  read_port.present := false;
+  undefine read_queue;
+  read_count := 0;
   undefine write_port;
   write_port.present := false;
   lookup_busy := false;
@@ -591,18 +680,21 @@ end;
 
 -- Advance one clock cycle with the inputs of this cycle
 
--- A write waits behind a read not yet looked up because the core port is in order.
--- A read waits while a write of its line is open.
+-- A write waits behind a read of its line not yet looked up, and behind an
+-- unqueued entry of another line or one that a read sealed.
 ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; return_now: boolean do
   rule "clock"
     (kind = REQUEST_NONE -> l = 0)
-    & (kind != REQUEST_NONE -> requests_made < REQUEST_LIMIT & !read_port.present & !write_open[l])
-    & (kind = REQUEST_WRITE -> !write_port.present)
+    & (kind != REQUEST_NONE -> requests_made < REQUEST_LIMIT)
+    & (kind = REQUEST_READ -> read_count < READ_QUEUE_DEPTH)
+    & (kind = REQUEST_WRITE -> write_accepted(l))
     & (ready_a -> offer_active & offer_pending[0])
     & (ready_b -> offer_active & offer_pending[1])
     & (return_now -> second_cycle = SECOND_NONE & tracker_count > 0
                      & !(WRITE_BACK_READ_FIRST & write_back_read.active)
-                     & tracker[0].accepted[0] & tracker[0].accepted[1])
+                     & tracker[0].accepted[0] & tracker[0].accepted[1]
+                     & !(READ_WAITS_FOR_CHECK_WORD & tracker[0].kind = SLOT_READ
+                         & check_write_released(tracker[0].way, word_of(tracker[0].line))))
   ==>
   var busy: array [macro_t] of boolean; t: tracker_record_t; w: word_t; s: slot_t;
       idle: boolean; gap: 0..1; start: boolean; hold: boolean; queued: 0..QUEUE_DEPTH; e: 0..ENCODER_SLOTS-1;
@@ -618,8 +710,9 @@ ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; ret
     if lookup_busy then
       lookup_second_cycle();
       lookup_busy := false;
-    elsif read_port.present | write_port.present then
-      if read_port.present & (!write_port.present | last_source = SOURCE_WRITE) then
+    elsif (read_count > 0 & !read_held()) | write_port.present then
+      if read_count > 0 & !read_held()
+         & (!write_port.present | last_source = SOURCE_WRITE) then
         lookup_source := SOURCE_READ;
       else
         lookup_source := SOURCE_WRITE;
@@ -688,19 +781,27 @@ ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; ret
       endif;
     endif;
 
-    -- Write encoded check words where the return side leaves the macro free
+    -- Write the oldest encoded check word once its older reads are done,
+    -- where the return side leaves the macro free
+    if encoder[0].active & encoder[0].delay = 0 & encoder[0].pops = 0 then
+      if !busy[macro_of(encoder[0].word)] & !hold & !(encoder[0].behind_write_back & write_back_read.active) then
+        assert ways[encoder[0].way].present & ways[encoder[0].way].tag = encoder[0].check_line "check-word write to an evicted line";
+        rows[encoder[0].way][encoder[0].word].owner := encoder[0].check_line;
+        rows[encoder[0].way][encoder[0].word].value := encoder[0].version;
+        busy[macro_of(encoder[0].word)] := true;
+        ways[encoder[0].way].valid[encoder[0].word] := true;
+        ways[encoder[0].way].dirty[encoder[0].word] := true;
+        ways[encoder[0].way].pins := ways[encoder[0].way].pins - 1;
+        for i: 0..ENCODER_SLOTS-2 do
+          encoder[i] := encoder[i + 1];
+        endfor;
+        undefine encoder[ENCODER_SLOTS - 1];
+        encoder[ENCODER_SLOTS - 1].active := false;
+      endif;
+    endif;
     for i: 0..ENCODER_SLOTS-1 do
-      if encoder[i].active then
-        if encoder[i].delay > 0 then
-          encoder[i].delay := encoder[i].delay - 1;
-        elsif !busy[macro_of(encoder[i].word)] & !hold & !(encoder[i].behind_write_back & write_back_read.active) then
-          assert ways[encoder[i].way].present & ways[encoder[i].way].tag = encoder[i].check_line "check-word write to an evicted line";
-          rows[encoder[i].way][encoder[i].word].owner := encoder[i].check_line;
-          rows[encoder[i].way][encoder[i].word].value := encoder[i].version;
-          busy[macro_of(encoder[i].word)] := true;
-          ways[encoder[i].way].pins := ways[encoder[i].way].pins - 1;
-          encoder[i].active := false;
-        endif;
+      if encoder[i].active & encoder[i].delay > 0 then
+        encoder[i].delay := encoder[i].delay - 1;
       endif;
     endfor;
 
@@ -739,7 +840,7 @@ ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; ret
     if !offer_active & issue_gap = 0 & queued > 0 then
       s := queue[0];
       if (s.kind != SLOT_READ & s.kind != SLOT_FILL | tracker_count < TRACKER_DEPTH)
-         & (s.kind != SLOT_WRITE | !read_unchecked(s.line)) then
+         & (s.kind != SLOT_WRITE | !encoder[ENCODER_SLOTS - 1].active) then
         switch s.kind
         case SLOT_READ:
           undefine t;
@@ -764,15 +865,20 @@ ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; ret
         case SLOT_WRITE:
           w := word_of(s.line);
           assert ways[s.way].present & ways[s.way].tag = s.check_line "write issued to an evicted line";
-          ways[s.way].valid[w] := true;
-          ways[s.way].dirty[w] := true;
+          if !VALID_AT_CHECK_WRITE then
+            ways[s.way].valid[w] := true;
+            ways[s.way].dirty[w] := true;
+          endif;
           writes_issued[s.line] := s.version;
-          write_open[s.line] := false;
           e := 0;
           if encoder[0].active then
             e := 1;
           endif;
           assert !encoder[e].active "encoder overflow";
+          encoder[e].pops := 0;
+          if HOLD_CHECK_WORD_WRITE then
+            encoder[e].pops := pops_until_read(s.line);
+          endif;
           encoder[e].active := true;
           encoder[e].delay := ENCODE_DELAY - 1;
           encoder[e].way := s.way;
@@ -818,18 +924,38 @@ ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; ret
       endif;
     endif;
 
-    -- Take a new request for the next cycle
+    -- Take a new request for the next cycle: a write merges into the open
+    -- entry of its line, in the port or queued, and a read seals that entry
     if kind = REQUEST_WRITE then
       writes_made[l] := writes_made[l] + 1;
-      write_open[l] := true;
-      write_port.present := true;
-      write_port.line := l;
-      write_port.version := writes_made[l];
+      if write_port.present then
+        write_port.version := writes_made[l];
+      elsif queued_merge(l) != QUEUE_DEPTH then
+        queue[queued_merge(l)].version := writes_made[l];
+      else
+        write_port.present := true;
+        write_port.line := l;
+        write_port.version := writes_made[l];
+        write_port.sealed := false;
+      endif;
       requests_made := requests_made + 1;
     elsif kind = REQUEST_READ then
-      read_port.present := true;
-      read_port.line := l;
-      read_port.version := writes_made[l];
+      read_queue[read_count].present := true;
+      read_queue[read_count].line := l;
+      read_queue[read_count].version := writes_made[l];
+      read_count := read_count + 1;
+      if SEAL_ON_READ then
+        if write_port.present & write_port.line = l then
+          write_port.sealed := true;
+        endif;
+        for i: 0..QUEUE_DEPTH-1 do
+          if i < queue_count then
+            if queue[i].kind = SLOT_WRITE & queue[i].line = l then
+              queue[i].sealed := true;
+            endif;
+          endif;
+        endfor;
+      endif;
       requests_made := requests_made + 1;
     endif;
 
@@ -861,7 +987,7 @@ invariant "a word newer than memory is dirty or being written back"
   forall c: check_line_t do
     forall i: word_t do
       (word_in_use(c, i) & dram_check[c][i] != writes_issued[line_of(c, i)])
-        -> ((cache_hit(c) != WAY_COUNT & ways[cache_hit(c)].dirty[i])
+        -> ((cache_hit(c) != WAY_COUNT & (ways[cache_hit(c)].dirty[i] | check_write_pending(cache_hit(c), i)))
             | write_back_carries(c, i, writes_issued[line_of(c, i)]))
     endforall
   endforall;

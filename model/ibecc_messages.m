@@ -4,6 +4,12 @@ const
   LINE_COUNT: 3;
   CHECK_LINE_COUNT: 2;
   WORD_COUNT: 2;
+  BYTE_COUNT: 2;
+
+  -- Partial writes go to line 0 and cover byte 0 only, which is enough to
+  -- tell covered bytes from old ones and keeps the run within five minutes.
+  PARTIAL_LINE: 0;
+  PARTIAL_BYTES: 1;
   WAY_COUNT: 1;
   ENTRY_COUNT: 2;
   QUEUE_DEPTH: 4;
@@ -11,24 +17,50 @@ const
   RETURN_DEPTH: 4;
   TRACKER_DEPTH: 6;
   RETURN_LINES: 2;
+  READ_QUEUE_DEPTH: 2;
+  CHECK_WRITE_DEPTH: 2;
   REQUEST_LIMIT: 4;
   PIN_LIMIT: 8;
+
+  -- Rules of the design, each true. A broken variant sets one of them false.
 
   -- Hold the flush walker until the write-merge buffer is empty.
   -- Without it an accepted write can still sit in the buffer when the flush ends.
   DRAIN_BEFORE_FLUSH: true;
 
+  -- Write-merge rules
+  SEAL_ON_READ: true;
+  HOLD_READ_UNTIL_QUEUED: true;
+  WRITE_WAITS_FOR_OLDER_READ: true;
+  MERGE_UNCOVERED_ONLY: true;
+  DEFER_MERGED_ACK: true;
+
+  -- Check-word order
+  HOLD_CHECK_WORD_WRITE: true;
+  READ_WAITS_FOR_CHECK_WORD: true;
+  VALID_AT_CHECK_WRITE: true;
+
+  -- Cache rules
+  FILL_ONLY_INVALID: true;
+  WRITE_BACK_DIRTY: true;
+  FULL_WRITE_BACK_MASK: true;
+  ONE_FILL_PER_LINE: true;
+  VICTIM_NOT_PINNED: true;
+
 type
   line_t: 0..LINE_COUNT-1;
   check_line_t: 0..CHECK_LINE_COUNT-1;
   word_t: 0..WORD_COUNT-1;
+  byte_t: 0..BYTE_COUNT-1;
   way_t: 0..WAY_COUNT-1;
   way_search_t: 0..WAY_COUNT;
   entry_index_t: 0..ENTRY_COUNT-1;
+  entry_search_t: 0..ENTRY_COUNT;
   channel_t: 0..1;
   version_t: 0..REQUEST_LIMIT;
   pin_count_t: 0..PIN_LIMIT;
   slots_needed_t: 0..3;
+  pops_t: 0..TRACKER_DEPTH;
   work_t: 0..1000;
 
   request_kind_t: enum { REQUEST_READ, REQUEST_FULL_WRITE, REQUEST_PARTIAL_WRITE };
@@ -40,12 +72,33 @@ type
     present: boolean;
     kind: request_kind_t;
     line: line_t;
+    byte: byte_t;
   end;
 
+  -- Bytes hold the number of the write that wrote them. Only an entry that
+  -- waits for its old line keeps them, because a ready entry holds the whole line.
   entry_t: record
     state: entry_state_t;
     line: line_t;
     version: version_t;
+    mask: array [byte_t] of boolean;
+    data: array [byte_t] of version_t;
+    sealed: boolean;
+    poisoned: boolean;
+    late_ack: boolean;
+    acked_clean: boolean;
+  end;
+
+  read_t: record
+    line: line_t;
+    expected: version_t;
+  end;
+
+  check_write_t: record
+    way: way_t;
+    line: line_t;
+    value: version_t;
+    pops: pops_t;
   end;
 
   way_state_t: record
@@ -69,6 +122,7 @@ type
     version: version_t;
     mask: array [word_t] of boolean;
     data: array [word_t] of version_t;
+    old: array [byte_t] of version_t;
     from_flush: boolean;
   end;
 
@@ -92,7 +146,15 @@ var
   requests_made: 0..REQUEST_LIMIT;
   writes_accepted: array [line_t] of version_t;
   writes_issued: array [line_t] of version_t;
+  line_bytes: array [line_t] of array [byte_t] of version_t;
+  acks_sent: 0..REQUEST_LIMIT;
+  fault_used: boolean;
   credits_used: 0..RETURN_LINES;
+
+  read_queue: array [0..READ_QUEUE_DEPTH-1] of read_t;
+  read_count: 0..READ_QUEUE_DEPTH;
+  check_writes: array [0..CHECK_WRITE_DEPTH-1] of check_write_t;
+  check_write_count: 0..CHECK_WRITE_DEPTH;
 
   entries: array [entry_index_t] of entry_t;
   ways: array [way_t] of way_state_t;
@@ -160,7 +222,7 @@ begin
     endif;
   endfor;
   for w: way_t do
-    if ways[w].pins = 0 & !ways[w].fill_pending then
+    if (ways[w].pins = 0 | !VICTIM_NOT_PINNED) & !ways[w].fill_pending then
       return w;
     endif;
   endfor;
@@ -184,7 +246,7 @@ var h: way_search_t; v: way_search_t;
 begin
   h := hit_way(check_of(l));
   if h != WAY_COUNT then
-    if ways[h].valid[word_of(l)] | ways[h].fill_pending then
+    if ways[h].valid[word_of(l)] | (ways[h].fill_pending & ONE_FILL_PER_LINE) then
       return 1;
     endif;
     return 2;
@@ -231,34 +293,47 @@ end;
 
 -- Search the write-merge buffer
 
-function open_entry(l: line_t): boolean;
+-- At most one entry of a line is not yet queued, and only it holds reads
+function unqueued_entry(l: line_t): entry_search_t;
 begin
   for e: entry_index_t do
-    if entries[e].state != ENTRY_FREE & entries[e].line = l then
-      return true;
+    if (entries[e].state = ENTRY_WAIT_OLD | entries[e].state = ENTRY_READY) & entries[e].line = l then
+      return e;
+    endif;
+  endfor;
+  return ENTRY_COUNT;
+end;
+
+function merge_entry(l: line_t): entry_search_t;
+var e: entry_search_t;
+begin
+  e := unqueued_entry(l);
+  if e != ENTRY_COUNT then
+    return e;
+  endif;
+  for q: entry_index_t do
+    if entries[q].state = ENTRY_QUEUED & entries[q].line = l & !entries[q].sealed then
+      return q;
+    endif;
+  endfor;
+  return ENTRY_COUNT;
+end;
+
+function read_queued(l: line_t): boolean;
+begin
+  for i: 0..READ_QUEUE_DEPTH-1 do
+    if i < read_count then
+      if read_queue[i].line = l then
+        return true;
+      endif;
     endif;
   endfor;
   return false;
 end;
 
-function waiting_entry(l: line_t): boolean;
+function read_held(l: line_t): boolean;
 begin
-  for e: entry_index_t do
-    if entries[e].state = ENTRY_WAIT_OLD & entries[e].line = l then
-      return true;
-    endif;
-  endfor;
-  return false;
-end;
-
-function mergeable_entry(l: line_t): boolean;
-begin
-  for e: entry_index_t do
-    if (entries[e].state = ENTRY_READY | entries[e].state = ENTRY_QUEUED) & entries[e].line = l then
-      return true;
-    endif;
-  endfor;
-  return false;
+  return HOLD_READ_UNTIL_QUEUED & unqueued_entry(l) != ENTRY_COUNT;
 end;
 
 function free_entry(): boolean;
@@ -281,13 +356,41 @@ begin
   return true;
 end;
 
--- Find an issued read that has not read its check word
+-- Count the tracker pops until every issued read of l has read its check word
 
-function read_in_flight(l: line_t): boolean;
+function pops_until_read(l: line_t): pops_t;
+var n: pops_t;
 begin
+  n := 0;
   for i: 0..TRACKER_DEPTH-1 do
     if i < tracker_count then
       if tracker[i].kind = SLOT_READ & tracker[i].line = l then
+        n := i + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- Find a released check-word write, which a later read of its word must wait for
+
+function check_write_released(w: way_t; l: line_t): boolean;
+begin
+  for i: 0..CHECK_WRITE_DEPTH-1 do
+    if i < check_write_count then
+      if check_writes[i].way = w & check_writes[i].line = l & check_writes[i].pops = 0 then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function check_write_pending(w: way_t; i: word_t): boolean;
+begin
+  for q: 0..CHECK_WRITE_DEPTH-1 do
+    if q < check_write_count then
+      if check_writes[q].way = w & word_of(check_writes[q].line) = i then
         return true;
       endif;
     endif;
@@ -357,12 +460,30 @@ begin
       endif;
     endif;
   endfor;
+  for i: 0..CHECK_WRITE_DEPTH-1 do
+    if i < check_write_count then
+      if check_writes[i].way = w then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function writes_total(): 0..LINE_COUNT*REQUEST_LIMIT;
+var n: 0..LINE_COUNT*REQUEST_LIMIT;
+begin
+  n := 0;
+  for l: line_t do
+    n := n + writes_accepted[l];
+  endfor;
   return n;
 end;
 
 function quiescent(): boolean;
 begin
   return !core_head.present & buffer_empty() & queue_count = 0 & !offer_active
+    & read_count = 0 & check_write_count = 0
     & command_count[0] = 0 & command_count[1] = 0
     & return_count[0] = 0 & return_count[1] = 0
     & tracker_count = 0 & flush_state = FLUSH_IDLE;
@@ -390,7 +511,7 @@ begin
     else
     endswitch;
   endfor;
-  n := n + 8 * queue_count + tracker_count;
+  n := n + 30 * read_count + 8 * queue_count + tracker_count + check_write_count;
   for c: channel_t do
     if offer_active & offer_pending[c] then
       n := n + 3;
@@ -439,18 +560,20 @@ end;
 procedure allocate(v: way_t; c: check_line_t; fill: boolean);
 var s: slot_t;
 begin
-  if ways[v].present & any_dirty(v) then
+  if ways[v].present & any_dirty(v) & WRITE_BACK_DIRTY then
     undefine s;
     s.kind := SLOT_WRITE_BACK;
     s.check_line := ways[v].tag;
     s.way := v;
     s.from_flush := false;
     for i: word_t do
-      s.mask[i] := ways[v].dirty[i];
+      s.mask[i] := ways[v].dirty[i] & (FULL_WRITE_BACK_MASK | i = 0);
     endfor;
     enqueue(s);
   endif;
-  assert ways[v].pins = 0 & !ways[v].fill_pending "evicted a pinned line";
+  if VICTIM_NOT_PINNED then
+    assert ways[v].pins = 0 & !ways[v].fill_pending "evicted a pinned line";
+  endif;
   ways[v].present := true;
   ways[v].tag := c;
   for i: word_t do
@@ -479,7 +602,7 @@ begin
     s.from_flush := false;
     enqueue(s);
     h := v;
-  elsif !ways[h].valid[word_of(l)] & !ways[h].fill_pending then
+  elsif !ways[h].valid[word_of(l)] & (!ways[h].fill_pending | !ONE_FILL_PER_LINE) then
     ways[h].fill_pending := true;
     undefine s;
     s.kind := SLOT_FILL;
@@ -529,32 +652,103 @@ begin
   entries[e].state := ENTRY_QUEUED;
 end;
 
+-- Record an accepted write and return its number
+
+procedure record_write(l: line_t; full: boolean; b: byte_t; var k: version_t);
+begin
+  writes_accepted[l] := writes_accepted[l] + 1;
+  k := writes_accepted[l];
+  for i: byte_t do
+    if full | i = b then
+      line_bytes[l][i] := k;
+    endif;
+  endfor;
+end;
+
+procedure send_ack(e: entry_index_t);
+begin
+  acks_sent := acks_sent + 1;
+  if !entries[e].poisoned then
+    entries[e].acked_clean := true;
+  endif;
+end;
+
 -- Open a write-merge entry
 
-procedure open_entry_for(l: line_t; state: entry_state_t; version: version_t; var index: entry_index_t);
-var found: boolean;
+procedure open_entry_for(l: line_t; full: boolean; b: byte_t; var index: entry_index_t);
+var found: boolean; k: version_t;
 begin
   found := false;
   for e: entry_index_t do
     if !found & entries[e].state = ENTRY_FREE then
-      entries[e].state := state;
-      entries[e].line := l;
-      entries[e].version := version;
       index := e;
       found := true;
     endif;
   endfor;
   assert found "no free write-merge entry";
+  record_write(l, full, b, k);
+  undefine entries[index];
+  entries[index].line := l;
+  entries[index].version := k;
+  entries[index].sealed := false;
+  entries[index].poisoned := false;
+  entries[index].late_ack := false;
+  entries[index].acked_clean := false;
+  if full then
+    entries[index].state := ENTRY_READY;
+    send_ack(index);
+  else
+    entries[index].state := ENTRY_WAIT_OLD;
+    for i: byte_t do
+      entries[index].mask[i] := i = b;
+    endfor;
+    entries[index].data[b] := k;
+  endif;
 end;
 
-procedure merge_write(l: line_t);
+-- Merge a write: newer bytes win and the masks are ORed
+
+procedure merge_write(e: entry_index_t; full: boolean; b: byte_t);
+var k: version_t;
 begin
-  writes_accepted[l] := writes_accepted[l] + 1;
-  for e: entry_index_t do
-    if (entries[e].state = ENTRY_READY | entries[e].state = ENTRY_QUEUED) & entries[e].line = l then
-      entries[e].version := writes_accepted[l];
-    endif;
-  endfor;
+  record_write(entries[e].line, full, b, k);
+  entries[e].version := k;
+  if entries[e].state = ENTRY_WAIT_OLD then
+    for i: byte_t do
+      if full | i = b then
+        entries[e].data[i] := k;
+        entries[e].mask[i] := true;
+      endif;
+    endfor;
+  endif;
+  if entries[e].state = ENTRY_WAIT_OLD & DEFER_MERGED_ACK then
+    assert !entries[e].late_ack "second late acknowledge";
+    entries[e].late_ack := true;
+  else
+    send_ack(e);
+  endif;
+end;
+
+-- Decide where a write of l goes: merge, new entry or a port stall
+
+function write_may_merge(l: line_t): boolean;
+var e: entry_search_t;
+begin
+  e := merge_entry(l);
+  if e = ENTRY_COUNT then
+    return false;
+  endif;
+  return !entries[e].sealed & !(entries[e].state = ENTRY_WAIT_OLD & entries[e].late_ack);
+end;
+
+function write_may_open(l: line_t): boolean;
+begin
+  return merge_entry(l) = ENTRY_COUNT & free_entry();
+end;
+
+function write_blocked(l: line_t): boolean;
+begin
+  return flush_state != FLUSH_IDLE | (WRITE_WAITS_FOR_OLDER_READ & read_queued(l));
 end;
 
 startstate
@@ -562,6 +756,17 @@ begin
   undefine core_head;
   core_head.present := false;
   requests_made := 0;
+  acks_sent := 0;
+  fault_used := false;
+  for l: line_t do
+    for i: byte_t do
+      line_bytes[l][i] := 0;
+    endfor;
+  endfor;
+  undefine read_queue;
+  read_count := 0;
+  undefine check_writes;
+  check_write_count := 0;
   for l: line_t do
     writes_accepted[l] := 0;
     writes_issued[l] := 0;
@@ -610,74 +815,93 @@ end;
 
 -- Core presents a request
 
-ruleset kind: request_kind_t; l: line_t do
+ruleset kind: request_kind_t; l: line_t; b: 0..PARTIAL_BYTES-1 do
   rule "core presents a request"
     !core_head.present & requests_made < REQUEST_LIMIT
+    & (kind = REQUEST_PARTIAL_WRITE -> l = PARTIAL_LINE)
+    & (kind != REQUEST_PARTIAL_WRITE -> b = 0)
   ==>
   begin
     core_head.present := true;
     core_head.kind := kind;
     core_head.line := l;
+    if kind = REQUEST_PARTIAL_WRITE then
+      core_head.byte := b;
+    endif;
     requests_made := requests_made + 1;
   end;
 end;
 
--- Accept a read and look it up
+-- Accept a read into the read queue and seal the open entries of its line
 
 rule "accept read"
   core_head.present & core_head.kind = REQUEST_READ & flush_state = FLUSH_IDLE
-  & !open_entry(core_head.line) & read_lookup_possible(core_head.line)
+  & read_count < READ_QUEUE_DEPTH
 ==>
 var work_before: work_t; l: line_t;
 begin
   work_before := work();
   l := core_head.line;
-  read_lookup(l, true, 0, writes_accepted[l]);
-  undefine core_head;
-  core_head.present := false;
-  tidy();
-  assert work() < work_before "rule made no progress";
-end;
-
--- Accept a full write
-
-rule "accept full write"
-  core_head.present & core_head.kind = REQUEST_FULL_WRITE & flush_state = FLUSH_IDLE
-  & !waiting_entry(core_head.line)
-  & (mergeable_entry(core_head.line) | free_entry())
-==>
-var work_before: work_t; l: line_t; e: entry_index_t;
-begin
-  work_before := work();
-  l := core_head.line;
-  if mergeable_entry(l) then
-    merge_write(l);
-  else
-    writes_accepted[l] := writes_accepted[l] + 1;
-    open_entry_for(l, ENTRY_READY, writes_accepted[l], e);
+  read_queue[read_count].line := l;
+  read_queue[read_count].expected := writes_accepted[l];
+  read_count := read_count + 1;
+  if SEAL_ON_READ then
+    for e: entry_index_t do
+      if entries[e].state != ENTRY_FREE & entries[e].line = l then
+        entries[e].sealed := true;
+      endif;
+    endfor;
   endif;
   undefine core_head;
   core_head.present := false;
   assert work() < work_before "rule made no progress";
 end;
 
--- Accept a partial write, reading the old line when it opens an entry
+-- Look up the oldest read once its line's entry is queued
 
-rule "accept partial write"
-  core_head.present & core_head.kind = REQUEST_PARTIAL_WRITE & flush_state = FLUSH_IDLE
-  & !waiting_entry(core_head.line)
-  & (mergeable_entry(core_head.line) | (free_entry() & read_lookup_possible(core_head.line)))
+rule "look up read"
+  read_count > 0 & !read_held(read_queue[0].line) & read_lookup_possible(read_queue[0].line)
 ==>
-var work_before: work_t; l: line_t; e: entry_index_t;
+var work_before: work_t;
+begin
+  work_before := work();
+  read_lookup(read_queue[0].line, true, 0, read_queue[0].expected);
+  for i: 0..READ_QUEUE_DEPTH-2 do
+    read_queue[i] := read_queue[i + 1];
+  endfor;
+  undefine read_queue[READ_QUEUE_DEPTH - 1];
+  read_count := read_count - 1;
+  tidy();
+  assert work() < work_before "rule made no progress";
+end;
+
+-- Accept a write: merge it, or open an entry, reading the old line of a partial write
+
+rule "accept write"
+  core_head.present & core_head.kind != REQUEST_READ & !write_blocked(core_head.line)
+  & (write_may_merge(core_head.line)
+     | (write_may_open(core_head.line)
+        & (core_head.kind = REQUEST_FULL_WRITE | read_lookup_possible(core_head.line))))
+==>
+var work_before: work_t; l: line_t; e: entry_index_t; full: boolean; b: byte_t;
+    old: array [byte_t] of version_t;
 begin
   work_before := work();
   l := core_head.line;
-  if mergeable_entry(l) then
-    merge_write(l);
+  full := core_head.kind = REQUEST_FULL_WRITE;
+  b := 0;
+  if !full then
+    b := core_head.byte;
+  endif;
+  if write_may_merge(l) then
+    merge_write(merge_entry(l), full, b);
   else
-    open_entry_for(l, ENTRY_WAIT_OLD, writes_accepted[l] + 1, e);
-    read_lookup(l, false, e, writes_accepted[l]);
-    writes_accepted[l] := writes_accepted[l] + 1;
+    old := line_bytes[l];
+    open_entry_for(l, full, b, e);
+    if !full then
+      read_lookup(l, false, e, writes_accepted[l] - 1);
+      queue[queue_count - 1].old := old;
+    endif;
   endif;
   undefine core_head;
   core_head.present := false;
@@ -705,9 +929,9 @@ end;
 rule "issue slot"
   queue_count > 0 & !offer_active
   & (queue[0].kind != SLOT_READ | credits_used < RETURN_LINES)
-  & (queue[0].kind != SLOT_WRITE | !read_in_flight(queue[0].line))
+  & (queue[0].kind != SLOT_WRITE | check_write_count < CHECK_WRITE_DEPTH)
 ==>
-var work_before: work_t; s: slot_t; w: word_t;
+var work_before: work_t; s: slot_t; w: word_t; p: check_write_t;
 begin
   work_before := work();
   s := queue[0];
@@ -726,13 +950,25 @@ begin
     assert ways[s.way].present & ways[s.way].tag = s.check_line "check line of a queued write was evicted";
     w := word_of(s.line);
     s.version := entries[s.entry].version;
-    ways[s.way].value[w] := s.version;
-    ways[s.way].valid[w] := true;
-    ways[s.way].dirty[w] := true;
-    ways[s.way].pins := ways[s.way].pins - 1;
+    assert !(entries[s.entry].poisoned & entries[s.entry].acked_clean) "write acknowledged clean but written poisoned";
+    if !VALID_AT_CHECK_WRITE then
+      ways[s.way].valid[w] := true;
+      ways[s.way].dirty[w] := true;
+    endif;
     writes_issued[s.line] := s.version;
     undefine entries[s.entry];
     entries[s.entry].state := ENTRY_FREE;
+
+    -- Hold the check-word write until the older reads of the line have read their check word
+    p.way := s.way;
+    p.line := s.line;
+    p.value := s.version;
+    p.pops := 0;
+    if HOLD_CHECK_WORD_WRITE then
+      p.pops := pops_until_read(s.line);
+    endif;
+    check_writes[check_write_count] := p;
+    check_write_count := check_write_count + 1;
   case SLOT_WRITE_BACK:
     for i: word_t do
       if s.mask[i] then
@@ -827,8 +1063,10 @@ ruleset c: channel_t do
       returns[c][return_count[c]] := r;
       return_count[c] := return_count[c] + 1;
     endif;
-    for i: 0..SEQUENCER_DEPTH-2 do
-      commands[c][i] := commands[c][i + 1];
+    for i: 0..SEQUENCER_DEPTH-1 do
+      if i < SEQUENCER_DEPTH - 1 then
+        commands[c][i] := commands[c][i + 1];
+      endif;
     endfor;
     undefine commands[c][SEQUENCER_DEPTH - 1];
     command_count[c] := command_count[c] - 1;
@@ -837,14 +1075,18 @@ ruleset c: channel_t do
 end;
 
 -- Pair both channels' halves with the tracker head
+-- An old line may come back uncorrectable, once in a run.
 
+ruleset uncorrectable: boolean do
 rule "return slot"
-  return_count[0] > 0 & return_count[1] > 0
+  return_count[0] > 0 & return_count[1] > 0 & tracker_count > 0
+  & (uncorrectable -> !fault_used & tracker[0].kind = SLOT_READ & !tracker[0].to_core)
+  & !(READ_WAITS_FOR_CHECK_WORD & tracker[0].kind = SLOT_READ
+      & check_write_released(tracker[0].way, tracker[0].line))
 ==>
 var work_before: work_t; t: slot_t; a: return_t; b: return_t; w: word_t;
 begin
   work_before := work();
-  assert tracker_count > 0 "read data without a tracker record";
   t := tracker[0];
   a := returns[0][0];
   b := returns[1][0];
@@ -860,14 +1102,35 @@ begin
     ways[t.way].pins := ways[t.way].pins - 1;
     if !t.to_core then
       assert entries[t.entry].state = ENTRY_WAIT_OLD & entries[t.entry].line = t.line "old line for an entry that is not waiting";
+
+      -- Merge the old line into the bytes that no write covered
+      for i: byte_t do
+        if !entries[t.entry].mask[i] | !MERGE_UNCOVERED_ONLY then
+          entries[t.entry].data[i] := t.old[i];
+        endif;
+        assert entries[t.entry].data[i] = line_bytes[t.line][i] "entry lost a newer byte";
+      endfor;
+      if uncorrectable then
+        fault_used := true;
+        entries[t.entry].poisoned := true;
+      endif;
+
+      -- Acknowledge the opener and a merged write with the entry's status
+      send_ack(t.entry);
+      if entries[t.entry].late_ack then
+        send_ack(t.entry);
+        entries[t.entry].late_ack := false;
+      endif;
       entries[t.entry].state := ENTRY_READY;
+      undefine entries[t.entry].mask;
+      undefine entries[t.entry].data;
     endif;
     credits_used := credits_used - 1;
   else
     assert a.check_line = t.check_line & b.check_line = t.check_line "return of an unexpected check line";
     assert ways[t.way].present & ways[t.way].tag = t.check_line & ways[t.way].fill_pending "fill for a line that is not pending";
     for i: word_t do
-      if !ways[t.way].valid[i] then
+      if !ways[t.way].valid[i] | !FILL_ONLY_INVALID then
         if i = 0 then
           ways[t.way].value[i] := a.value;
         else
@@ -890,6 +1153,37 @@ begin
   endfor;
   undefine tracker[TRACKER_DEPTH - 1];
   tracker_count := tracker_count - 1;
+  for i: 0..CHECK_WRITE_DEPTH-1 do
+    if i < check_write_count then
+      if check_writes[i].pops > 0 then
+        check_writes[i].pops := check_writes[i].pops - 1;
+      endif;
+    endif;
+  endfor;
+  tidy();
+  assert work() < work_before "rule made no progress";
+end;
+end;
+
+-- Write the oldest check word once its older reads are done
+
+rule "write check word"
+  check_write_count > 0 & check_writes[0].pops = 0
+==>
+var work_before: work_t; p: check_write_t;
+begin
+  work_before := work();
+  p := check_writes[0];
+  assert ways[p.way].present & ways[p.way].tag = check_of(p.line) "check-word write to an evicted line";
+  ways[p.way].value[word_of(p.line)] := p.value;
+  ways[p.way].valid[word_of(p.line)] := true;
+  ways[p.way].dirty[word_of(p.line)] := true;
+  ways[p.way].pins := ways[p.way].pins - 1;
+  for i: 0..CHECK_WRITE_DEPTH-2 do
+    check_writes[i] := check_writes[i + 1];
+  endfor;
+  undefine check_writes[CHECK_WRITE_DEPTH - 1];
+  check_write_count := check_write_count - 1;
   tidy();
   assert work() < work_before "rule made no progress";
 end;
@@ -910,7 +1204,7 @@ begin
 end;
 
 rule "flush drains write-merge buffer"
-  flush_state = FLUSH_DRAIN & buffer_empty()
+  flush_state = FLUSH_DRAIN & buffer_empty() & check_write_count = 0
 ==>
 var work_before: work_t;
 begin
@@ -978,7 +1272,7 @@ end;
 invariant "cached check word is the latest issued"
   forall w: way_t do
     forall i: word_t do
-      (ways[w].present & ways[w].valid[i] & word_in_use(ways[w].tag, i))
+      (ways[w].present & ways[w].valid[i] & word_in_use(ways[w].tag, i) & !check_write_pending(w, i))
         -> ways[w].value[i] = writes_issued[line_of(ways[w].tag, i)]
     endforall
   endforall;
@@ -987,7 +1281,7 @@ invariant "a word newer than memory is dirty or being written back"
   forall c: check_line_t do
     forall i: word_t do
       (word_in_use(c, i) & dram_check[c][i] != writes_issued[line_of(c, i)])
-        -> ((hit_way(c) != WAY_COUNT & ways[hit_way(c)].dirty[i])
+        -> ((hit_way(c) != WAY_COUNT & (ways[hit_way(c)].dirty[i] | check_write_pending(hit_way(c), i)))
             | write_back_carries(c, i, writes_issued[line_of(c, i)]))
     endforall
   endforall;
@@ -999,7 +1293,9 @@ invariant "pin count matches outstanding reads and writes"
 
 invariant "quiescent cache and memory agree"
   quiescent() ->
-    (forall l: line_t do
+    (acks_sent = writes_total()
+     &
+     forall l: line_t do
        dram_data[l][0] = writes_accepted[l] & dram_data[l][1] = writes_accepted[l]
      endforall
      &
