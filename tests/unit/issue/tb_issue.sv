@@ -1302,14 +1302,19 @@ module tb_issue;
     // later writes merge into entries that wait for their old line, at every distance from the old-line merge
     $display("- merges around the old-line merge");
     start = cycle;
-    for (int distance = 0; distance < 48; distance++) begin
-      send_write(28'h7100 + 28'(distance), random_line(), 64'h0000_0000_FFFF_0F0F);
-      wait_cycles(distance);
-      send_write(28'h7100 + 28'(distance), random_line(), 64'hF0F0_F0F0_F0F0_F0F0);
-      wait_quiet("merge around old line");
+    beat_gap = 30;
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int distance = 0; distance < 48; distance++) begin
+        wait_cycles(offset);
+        send_write(28'h7100 + 28'(48 * offset + distance), random_line(), 64'h0000_0000_FFFF_0F0F);
+        wait_cycles(distance);
+        send_write(28'h7100 + 28'(48 * offset + distance), random_line(), 64'hF0F0_F0F0_F0F0_F0F0);
+        wait_quiet("merge around old line");
+      end
     end
-    for (int distance = 0; distance < 48; distance++) begin
-      send_read(28'h7100 + 28'(distance));
+    beat_gap = 0;
+    for (int index = 0; index < 192; index++) begin
+      send_read(28'h7100 + 28'(index));
     end
     wait_quiet("merges read back");
     expect_true(count_slots(KIND_WRITE, 28'h7100, start) == 1, "merged writes of line 7100 gave more than one WRITE");
