@@ -59,7 +59,13 @@ module ibecc_encode_path
   localparam int OP_W = $clog2(OP_SLOTS);
 
   logic [OP_SLOTS-1:0][$clog2(TRACKER_DEPTH):0] slot_pops_q;
-  logic head_reads;
+  logic [OP_SLOTS-1:0][OP_SLOTS-1:0] slot_older_q;
+  logic [OP_SLOTS-1:0][OP_W-1:0] fill_order_q;
+  logic [OP_SLOTS-1:0] slot_ready;
+  logic [OP_SLOTS-1:0] slot_grant;
+  logic [OP_W-1:0] alloc_slot;
+  logic [OP_W-1:0] fill_slot;
+  logic [OP_W-1:0] grant_slot;
 
   // write pipeline
   logic stage1_valid_q;
@@ -99,7 +105,6 @@ module ibecc_encode_path
   logic [OP_SLOTS-1:0] slot_clk;
   logic [OP_W-1:0] alloc_ptr_q;
   logic [OP_W-1:0] fill_ptr_q;
-  logic [OP_W-1:0] head_ptr_q;
   logic [OP_W:0] slot_count_q;
   logic [63:0] poison_mask;
 
@@ -213,7 +218,19 @@ module ibecc_encode_path
   end
 
   // hold check words until their macro is free
-  assign poison_mask = slot_poison_q[fill_ptr_q] ? POISON_PATTERN : 64'h0;
+  // Check words leave their places in any order, so a WRITE takes the lowest free place, and the places are
+  // filled in issue order, which a ring of place numbers keeps.
+  always_comb begin
+    alloc_slot = '0;
+    for (int i = OP_SLOTS - 1; i >= 0; i--) begin
+      if (!slot_valid_q[i]) begin
+        alloc_slot = OP_W'(i);
+      end
+    end
+  end
+
+  assign fill_slot = fill_order_q[fill_ptr_q];
+  assign poison_mask = slot_poison_q[fill_slot] ? POISON_PATTERN : 64'h0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -221,21 +238,19 @@ module ibecc_encode_path
       slot_filled_q <= '0;
       alloc_ptr_q <= '0;
       fill_ptr_q <= '0;
-      head_ptr_q <= '0;
       slot_count_q <= '0;
     end else begin
       if (issue_write) begin
-        slot_valid_q[alloc_ptr_q] <= 1'b1;
-        slot_filled_q[alloc_ptr_q] <= 1'b0;
+        slot_valid_q[alloc_slot] <= 1'b1;
+        slot_filled_q[alloc_slot] <= 1'b0;
         alloc_ptr_q <= alloc_ptr_q + 1'b1;
       end
       if (check_valid & check_half_q) begin
-        slot_filled_q[fill_ptr_q] <= 1'b1;
+        slot_filled_q[fill_slot] <= 1'b1;
         fill_ptr_q <= fill_ptr_q + 1'b1;
       end
       if (op_write_grant) begin
-        slot_valid_q[head_ptr_q] <= 1'b0;
-        head_ptr_q <= head_ptr_q + 1'b1;
+        slot_valid_q[grant_slot] <= 1'b0;
       end
       slot_count_q <= slot_count_q + (OP_W + 1)'(issue_write) - (OP_W + 1)'(op_write_grant);
     end
@@ -243,15 +258,28 @@ module ibecc_encode_path
 
   always_ff @(posedge clk) begin
     if (issue_write) begin
-      slot_line_q[alloc_ptr_q] <= {issue_set, issue_way, issue_word};
-      slot_poison_q[alloc_ptr_q] <= issue_poison;
+      slot_line_q[alloc_slot] <= {issue_set, issue_way, issue_word};
+      slot_poison_q[alloc_slot] <= issue_poison;
+      fill_order_q[alloc_ptr_q] <= alloc_slot;
+    end
+  end
+
+  // Record which places hold older check words. A new one is older than none, and younger than every other.
+  always_ff @(posedge clk) begin
+    if (issue_write) begin
+      for (int i = 0; i < OP_SLOTS; i++) begin
+        slot_older_q[alloc_slot][i] <= slot_valid_q[i] & ~(op_write_grant && grant_slot == OP_W'(i));
+        if (alloc_slot != OP_W'(i)) begin
+          slot_older_q[i][alloc_slot] <= 1'b0;
+        end
+      end
     end
   end
 
   for (genvar i = 0; i < OP_SLOTS; i++) begin : g_slot
     ibecc_clock_gate u_clock_gate (
       .clk(clk),
-      .en(check_valid && check_half_q && fill_ptr_q == OP_W'(i)),
+      .en(check_valid && check_half_q && fill_slot == OP_W'(i)),
       .test_en(test_en),
       .gclk(slot_clk[i])
     );
@@ -272,7 +300,7 @@ module ibecc_encode_path
       slot_pops_q <= '0;
     end else begin
       for (int i = 0; i < OP_SLOTS; i++) begin
-        if (issue_write && alloc_ptr_q == OP_W'(i)) begin
+        if (issue_write && alloc_slot == OP_W'(i)) begin
           slot_pops_q[i] <= reads_ahead - ($clog2(TRACKER_DEPTH) + 1)'(reads_ahead != '0 && record_pop);
         end else if (record_pop && slot_pops_q[i] != '0) begin
           slot_pops_q[i] <= slot_pops_q[i] - 1'b1;
@@ -281,15 +309,28 @@ module ibecc_encode_path
     end
   end
 
-  assign head_reads = slot_pops_q[head_ptr_q] != '0;
+  // Write the oldest check word that waits for no READ, so a held check word does not stop the others. A later
+  // check word of the same word waits for at least the same READs, so the two never pass each other.
+  always_comb begin
+    for (int i = 0; i < OP_SLOTS; i++) begin
+      slot_ready[i] = slot_valid_q[i] & slot_filled_q[i] & (slot_pops_q[i] == '0);
+    end
+    grant_slot = '0;
+    for (int i = 0; i < OP_SLOTS; i++) begin
+      slot_grant[i] = slot_ready[i] & ~(|(slot_ready & slot_older_q[i] & slot_valid_q));
+      if (slot_grant[i]) begin
+        grant_slot = OP_W'(i);
+      end
+    end
+  end
 
   assign op_room = slot_count_q != (OP_W + 1)'(OP_SLOTS);
   assign op_valid = slot_valid_q;
   assign op_line = slot_line_q;
-  assign op_write_valid = slot_valid_q[head_ptr_q] & slot_filled_q[head_ptr_q] & ~head_reads;
-  assign op_write_row = slot_line_q[head_ptr_q][9:2];
-  assign op_write_word = slot_line_q[head_ptr_q][1:0];
-  assign op_write_data = slot_data_q[head_ptr_q];
+  assign op_write_valid = |slot_grant;
+  assign op_write_row = slot_line_q[grant_slot][9:2];
+  assign op_write_word = slot_line_q[grant_slot][1:0];
+  assign op_write_data = slot_data_q[grant_slot];
 
   // report poisoned writes
   always_ff @(posedge clk) begin

@@ -85,7 +85,7 @@ module ibecc_issue
 );
 
   localparam int TRACKER_DEPTH = 32;
-  localparam int OP_SLOTS = 8;
+  localparam int OP_SLOTS = 4;
 
   // start-up and port gating
   logic started_q;
@@ -111,8 +111,6 @@ module ibecc_issue
   logic [27:0] cam_line;
   logic write_priority;
   logic [WMB_ENTRIES-1:0] entry_busy;
-  logic head_write;
-  logic [5:0] head_entry;
   logic [WMB_ENTRIES-1:0] entry_poison;
   logic row_read_enable;
   logic [6:0] row_read_address;
@@ -255,8 +253,6 @@ module ibecc_issue
     .write_priority(write_priority),
     .entry_busy(entry_busy),
     .entry_poison(entry_poison),
-    .head_write(head_write),
-    .head_entry(head_entry),
     .issue_write(issue_write),
     .issue_entry(issue_entry),
     .queued_valid(ready_commit),
@@ -403,8 +399,6 @@ module ibecc_issue
     .wq_push(wq_push_valid),
     .op_room(op_room),
     .entry_busy(entry_busy),
-    .head_write(head_write),
-    .head_entry(head_entry),
     .wb_fetch_request(wb_fetch_request),
     .wb_fetch_line(wb_fetch_line),
     .wb_fetch_dirty(wb_fetch_dirty),

@@ -45,8 +45,6 @@ module ibecc_sched
   input  logic wq_push,
   input  logic op_room,
   input  logic [WMB_ENTRIES-1:0] entry_busy,
-  output logic head_write,
-  output logic [5:0] head_entry,
   // write-back data
   output logic wb_fetch_request,
   output logic [7:0] wb_fetch_line,
@@ -102,6 +100,7 @@ module ibecc_sched
   logic head_wb;
   logic head_fill;
   logic head_main;
+  logic [5:0] head_entry;
   logic head_write_kind;
   logic [5:0] head_set;
   logic [27:0] head_line;
@@ -214,7 +213,6 @@ module ibecc_sched
   // pop the next slot waits for the sequencers at least one cycle, which covers the new head.
   assign order_line = (count_q == '0) ? push_line : head_line;
 
-  assign head_write = head_valid & head_main & head_write_kind;
   assign head_entry = entry_q[head_q];
 
   assign kind_wb = head_wb & ~wb_done_q;

@@ -48,8 +48,6 @@ module ibecc_wmb
   // scheduler
   output logic [WMB_ENTRIES-1:0] entry_busy,
   output logic [WMB_ENTRIES-1:0] entry_poison,
-  input  logic head_write,
-  input  logic [5:0] head_entry,
   input  logic issue_write,
   input  logic [5:0] issue_entry,
   input  logic queued_valid,
@@ -64,7 +62,7 @@ module ibecc_wmb
 
   localparam int ACK_DEPTH = 4;
   localparam int READ_DEPTH = 16;
-  localparam int DEFER_SLOTS = 4;
+  localparam int DEFER_SLOTS = 2;
 
   // entry state
   logic [WMB_ENTRIES-1:0] filling_q;
@@ -73,7 +71,6 @@ module ibecc_wmb
   logic [WMB_ENTRIES-1:0] issued_q;
   logic [WMB_ENTRIES-1:0][1:0] merging_q;
   logic [WMB_ENTRIES-1:0] queued_q;
-  logic [WMB_ENTRIES-1:0] sealed_q;
   logic [DEFER_SLOTS-1:0] defer_valid_q;
   logic [DEFER_SLOTS-1:0] defer_armed_q;
   logic [DEFER_SLOTS-1:0][5:0] defer_entry_q;
@@ -82,7 +79,7 @@ module ibecc_wmb
   logic [DEFER_SLOTS-1:0] defer_at_merge;
   logic [WMB_ENTRIES-1:0] deferred;
   logic defer_room;
-  logic [1:0] defer_free;
+  logic [$clog2(DEFER_SLOTS)-1:0] defer_free;
   logic defer_take;
   logic [7:0] late_id;
   logic [WMB_ENTRIES-1:0] live;
@@ -122,7 +119,6 @@ module ibecc_wmb
   logic hold_hit;
   logic [5:0] hold_index;
   logic wait_hit;
-  logic [WMB_ENTRIES-1:0] head_hazard;
   logic [WMB_ENTRIES-1:0] merge_vector;
   logic merge_hit;
   logic [5:0] merge_index;
@@ -189,8 +185,7 @@ module ibecc_wmb
   logic [31:0] merge_keep;
   logic merge_complete;
   logic merge_poisoned;
-  logic [63:0] bypass_q;
-  logic [63:0] merge_mask;
+  logic [31:0] bypass_q;
   logic merge_late;
 
   // late acknowledge of a write merged into an entry that waited for its old line
@@ -291,8 +286,6 @@ module ibecc_wmb
     end
   end
 
-  // The scheduler may issue its head WRITE in this cycle, so a write to that entry waits instead of merging.
-  assign head_hazard = {WMB_ENTRIES{head_write}} & (WMB_ENTRIES'(1) << head_entry);
   assign queued_now = {WMB_ENTRIES{queued_valid}} & (WMB_ENTRIES'(1) << queued_entry);
 
   // Classify the hit. At most one matching entry is live and not queued. A read holds on it unless its WRITE is
@@ -301,12 +294,13 @@ module ibecc_wmb
   assign hold_vector = decide_match_q & live & ~queued_q & ~queued_now;
   assign hold_hit = |hold_vector;
 
-  // A write merges into the live entry unless a read sealed it, the WRITE is at the head, or a second late
-  // acknowledge would be needed. A sealed entry that is queued lets the write open a new entry.
-  assign merge_vector = decide_match_q & live & ~sealed_q & ~head_hazard
+  // A write merges into the live entry until its WRITE is queued, unless a second late acknowledge would be
+  // needed. Once the entry is queued, the write opens a new one. A read of the line is held until the entry is
+  // queued, and a later write waits behind that read, so no write merges into what a read must not see.
+  assign merge_vector = decide_match_q & live & ~queued_q
                       & ~((filling_q | waiting_q) & (deferred | {WMB_ENTRIES{~defer_room}}));
   assign merge_hit = |merge_vector;
-  assign wait_hit = |(decide_match_q & live & ~(queued_q & sealed_q)) & ~merge_hit;
+  assign wait_hit = |(decide_match_q & live & ~queued_q) & ~merge_hit;
   assign older_read = |(decide_conflict_q & read_pending);
 
   always_comb begin
@@ -520,15 +514,14 @@ module ibecc_wmb
 
   // Add the strobes that a merged beat wrote into the mask row while the merge read it.
   always_ff @(posedge clk) begin
-    if (buffer_write && merge_accept && buffer_entry == merge_entry) begin
-      bypass_q <= mask_write_data & mask_write_mask;
+    if (buffer_write && merge_accept && buffer_entry == merge_entry && buffer_beat == merge_beat) begin
+      bypass_q <= buffer_strb;
     end else begin
       bypass_q <= '0;
     end
   end
 
-  assign merge_mask = mask_read_data | bypass_q;
-  assign merge_keep = merge_stage_beat_q ? merge_mask[63:32] : merge_mask[31:0];
+  assign merge_keep = (merge_stage_beat_q ? mask_read_data[63:32] : mask_read_data[31:0]) | bypass_q;
   assign merge_complete = merge_stage_valid_q & half_merged_q[merge_stage_entry_q];
   assign merge_late = merge_complete & (|(defer_at_merge & defer_armed_q));
   assign merge_poisoned = poison_q[merge_stage_entry_q] | merge_stage_uncorr_q;
@@ -596,7 +589,6 @@ module ibecc_wmb
       issued_q <= '0;
       merging_q <= '0;
       queued_q <= '0;
-      sealed_q <= '0;
       poison_q <= '0;
       half_merged_q <= '0;
     end else begin
@@ -605,10 +597,6 @@ module ibecc_wmb
           filling_q[i] <= 1'b1;
           poison_q[i] <= 1'b0;
           half_merged_q[i] <= 1'b0;
-          sealed_q[i] <= 1'b0;
-        end
-        if (decide_read_go && decide_match_q[i] && live[i]) begin
-          sealed_q[i] <= 1'b1;
         end
         if (queued_now[i]) begin
           queued_q[i] <= 1'b1;
@@ -670,7 +658,7 @@ module ibecc_wmb
       defer_at_buffer[k] = defer_valid_q[k] & (defer_entry_q[k] == buffer_entry);
       defer_at_merge[k] = defer_valid_q[k] & (defer_entry_q[k] == merge_stage_entry_q);
       if (!defer_valid_q[k]) begin
-        defer_free = 2'(k);
+        defer_free = $bits(defer_free)'(k);
       end
       late_id = late_id | ({8{defer_at_merge[k]}} & defer_id_q[k]);
     end
@@ -693,7 +681,7 @@ module ibecc_wmb
           defer_valid_q[k] <= 1'b0;
           defer_armed_q[k] <= 1'b0;
         end
-        if (defer_take && defer_free == 2'(k)) begin
+        if (defer_take && defer_free == $bits(defer_free)'(k)) begin
           defer_valid_q[k] <= 1'b1;
           defer_armed_q[k] <= 1'b0;
         end
@@ -703,7 +691,7 @@ module ibecc_wmb
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < DEFER_SLOTS; k++) begin
-      if (defer_take && defer_free == 2'(k)) begin
+      if (defer_take && defer_free == $bits(defer_free)'(k)) begin
         defer_entry_q[k] <= merge_index;
         defer_id_q[k] <= decide_id_q;
       end

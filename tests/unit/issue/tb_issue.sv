@@ -1241,6 +1241,22 @@ module tb_issue;
     wait_quiet("read then write");
     expect_true(first_slot(KIND_READ, 28'h600, start) < first_slot(KIND_WRITE, 28'h600, start), "WRITE ahead of READ");
 
+    // two WRITEs of one line whose check words both wait for an older READ, and leave together
+    $display("- two writes behind a read of the same line");
+    start = cycle;
+    send_read(28'h640);
+    send_write(28'h640, random_line(), '1);
+    while (count_slots(KIND_WRITE, 28'h640, start) == 0) begin
+      wait_cycles(1);
+    end
+    send_write(28'h640, random_line(), 64'hFFFF_FFFF_0000_FFFF);
+    send_read(28'h640);
+    wait_quiet("two writes behind a read");
+    expect_true(count_slots(KIND_WRITE, 28'h640, start) == 2,
+                $sformatf("%0d WRITE slots for two writes around an issue", count_slots(KIND_WRITE, 28'h640, start)));
+    send_read(28'h640);
+    wait_quiet("two writes read back");
+
     // eviction: five dirty check lines in one set
     $display("- eviction with dirty words");
     start = cycle;
