@@ -321,13 +321,13 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
      - A write merges into an entry in the cycle in which the entry's WRITE
        is first offered, so its beats arrive after the rows were read.
      - serious
-     - No write merges into the entry at the head of the scheduler queue
-       while its WRITE may issue, and a WRITE does not issue while a merged
-       write of its entry still has beats to write. Both rules were in
-       release 1.0 and are now stated in the specification.
+     - No write merges into an entry once its WRITE is queued, so none can
+       merge at the offer. A WRITE does not issue while a merged write of its
+       entry still has beats to write, which covers a merge decided in the
+       cycle in which the entry is queued.
      - ``+test=ordering`` and ``+test=random``; unit bench, "writes merging
        into a READY entry". No directed sweep of the merge cycle against
-       the offer was run.
+       the queueing was run.
      - passes
    * - N3
      - The protocol models still described the rules of release 1.0.
@@ -365,11 +365,13 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        later write of L then merges into that entry, and the read returns
        the later write's data.
      - moderate
-     - A read marks the line's open entry whether it is queued or not. A
-       marked entry takes no merge, and a later write opens a new entry once
-       the marked entry is queued.
-     - unit bench, "write after a read of a queued entry". Without the
-       mark, the unit bench fails five checks.
+     - No write merges into a queued entry. A write that follows the read
+       waits at the port until the read has been looked up, and then opens
+       a new entry. (A first version marked the entry on a read instead;
+       forbidding merges into queued entries cost no throughput, at most
+       0.01 bytes per cycle by seed, and less state.)
+     - unit bench, "write after a read of a queued entry"; the version
+       with the mark and without it failed five checks there
      - passes
    * - N7
      - The old-line merge reads the mask row one cycle before it writes the
@@ -407,9 +409,11 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
      - The depth of the check-word queue and the WRITE's condition on it
        were not given.
      - moderate
-     - The queue holds 8 check words, from the 48-cycle read loop in which
-       about 12 WRITEs can issue, and a WRITE issues only when it has a
-       free place. The area is in the synthesized netlist (run11).
+     - Four check-word places, of which the oldest check word that waits for
+       no READ is written first, so a held one does not stop the others. A
+       WRITE issues only when a place is free. Placed in issue order, four
+       places cost up to 0.4 bytes per cycle and eight cost 1% more cell
+       area (specification, section *Idle slots in the mixed phase*).
      - ``+test=workload`` (mixed phase figures); unit bench
      - passes
    * - N11
@@ -468,7 +472,7 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
      - The list of stalls did not give the queue depths.
      - minor
      - The interface gives the read queue (16), the scheduler queue (16),
-       the acknowledge queue (4) and the check-word queue (8).
+       the acknowledge queue (4) and the four check-word places.
      - ``+test=stalls``
      - passes
    * - N18

@@ -234,13 +234,13 @@ core_req_ready is 0 while any of these holds:
 * a flush is in progress (STATUS.flush_busy is 1),
 * the request is a write of a line with an older read that has not yet been
   looked up, until that read has been looked up, or
-* the request is a write of a line whose open entry has already taken a
-  read or a write whose acknowledge waits for the old line, until that entry
-  has been queued for issue or its old line has merged.
+* the request is a write of a line whose open entry already holds a write
+  whose acknowledge waits for the old line, or while both places for such
+  writes in the buffer are taken, until that entry's old line has merged.
 
 It can also be 0 while the write-merge buffer (64 entries), the read queue
 (16 reads), the scheduler queue (16 slots) or the acknowledge queue (4) is
-full, or while 8 check-word writes wait.
+full, or while all four check-word places are taken.
 A read never stalls the port by itself: a read of a line with an open entry
 waits in the read queue (see `Requests that meet`_).
 
@@ -271,17 +271,16 @@ order is free, the testbench accepts either order.
        its READ slot issues after that WRITE. Later reads wait behind it, and
        requests that are not reads go on.
    * - two writes of L
-     - The later write merges into the earlier one's entry while that entry
-       is open and no read of L has been accepted since the entry opened:
-       while its beats arrive, while it waits for its old line, and while it
-       is ready or queued and has not issued. The later write's strobed bytes
-       overwrite, the masks combine, and the old-line merge fills only the
-       bytes that no write of the entry covered. An entry takes at most one
-       write whose acknowledge waits for the old line. If the entry has
-       issued, or has been queued after taking a read of L, the later write
-       opens a new entry. Otherwise it waits at the port as listed under
-       `Stalls`_. The line always ends with the writes applied in request
-       order, and each write gets its own acknowledge.
+     - The later write merges into the earlier one's entry until the
+       entry's WRITE slot has been queued for issue: while its beats arrive,
+       while it waits for its old line, and while it is ready. The later
+       write's strobed bytes overwrite, the masks combine, and the old-line
+       merge fills only the bytes that no write of the entry covered. An
+       entry takes at most one write whose acknowledge waits for the old
+       line, and a further one waits at the port as listed under `Stalls`_.
+       Once the entry is queued, the later write opens a new entry. The line
+       always ends with the writes applied in request order, and each write
+       gets its own acknowledge.
    * - full write of L after a partial write of L
      - Merges into the partial write's entry, also while that entry waits for
        its old line, and is acknowledged after the old line has merged. The
@@ -289,7 +288,9 @@ order is free, the testbench accepts either order.
        the entry was poisoned, the full write is acknowledged with status 2 and
        the line is written poisoned.
    * - partial write of L after a full write of L
-     - Merges into the full write's entry without reading the old line.
+     - Merges into the full write's entry without reading the old line if
+       that entry is not yet queued, and otherwise opens an entry of its own,
+       which reads the old line.
    * - writes of different lines that share a check line
      - Each write updates only its own word of the check line. The order
        between them is free, and the write-back of the check line carries

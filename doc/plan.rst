@@ -234,38 +234,41 @@ whose opener is partial then waits for its old line, and becomes ready only
 once that line has merged, even if merged writes have covered every byte.
 An entry is queued once the lookup has put its WRITE slot into the
 scheduler queue. The opener's beats write the whole mask row. A later write
-of the line merges into the entry until its WRITE issues, unless a read of
-the line was accepted after the entry opened. The merged write's strobed
+of the line merges into the entry until the entry is queued, and opens a new
+entry after that. The merged write's strobed
 bytes overwrite the entry's, its strobes are ORed into the mask row, and the
 old-line merge writes only the bytes whose mask bit is still clear. The
 old-line merge reads the mask row one cycle before it writes the data, and
 owns the write port in that second cycle. A merged beat written in the cycle
 of the mask read is added to the merge's mask by a bypass register, so every
-merged byte survives the merge. No write merges into the entry at the head
-of the scheduler queue while its WRITE may issue, and a WRITE does not issue
-while a merged write of its entry still has beats to write.
+merged byte survives the merge. A write that merges in the cycle in which its
+entry is queued is still in flight when the WRITE reaches the head, and a
+WRITE does not issue while a merged write of its entry still has beats to
+write.
 
 The acknowledge of a merged write is sent once its beats are written if the
 entry no longer waits for its old line, and otherwise with the entry's
 status once the old line has merged. Besides its partial opener, an entry
 holds at most one merged write whose acknowledge may wait. That write takes
 the place when it is accepted into a filling or waiting entry, and a further
-write that would need it waits at the port. The CAM can match several
-entries of one line, but at most one of them takes merges: the one that has
-not issued and is not marked by a read.
+write that would need it waits at the port, as do two such writes beyond the
+two places of the whole buffer. The CAM can match several entries of one
+line, but at most one of them is not yet queued, and only that one takes
+merges.
 
-A read of a line with an open entry that has not issued is accepted and
-marks that entry, queued or not, so no later write merges into it. If the
-entry is not yet queued, the read waits at the head of the read queue (16
-reads) until the entry's WRITE slot enters the scheduler queue, and its READ
-slot is then queued behind the WRITE. Old-line reads wait in a queue of
+A read of a line whose entry is not yet queued is accepted and waits at the
+head of the read queue (16 reads) until the entry's WRITE slot enters the
+scheduler queue, and its READ slot is then queued behind the WRITE. A read
+of a line whose entry is queued goes on, and its READ slot follows the
+WRITE in the queue. Old-line reads wait in a queue of
 their own, and the lookup meanwhile takes old-line reads and ready writes,
 so the entry can proceed. Reads are looked up in request order, so later
 reads wait behind the held read, and writes of other lines go on. A write of
 the line waits at the port while an older read of the line is in the read
 queue (the request in the decision stage is compared with the queue, which
 already holds the read before it). It then opens a new entry, because the
-read's entry is queued and marked by then.
+read's entry is queued by then, so no write that follows a read merges into
+what the read must not see.
 
 A slot is issued in the cycle in which the scheduler first offers it to both
 sequencers. When a WRITE slot issues, the dirty bit of word L[1:0] is set
@@ -358,8 +361,8 @@ slot     command             issued when
 =======  ==================  =============================================
 READ     read, L             a return-buffer line is free and both lanes
                              are ready
-WRITE    write, L            each write-data queue has a free entry, the
-                             check-word queue (8) has a free place and the
+WRITE    write, L            each write-data queue has a free entry, one of
+                             the four check-word places is free and the
                              entry has no merged write still in flight
 FILL     read, C             both lanes are ready
 WB       masked write, C     each write-data queue has a free entry and
@@ -371,14 +374,15 @@ been set since the last reset, so that no read data can arrive while a
 channel's read side is still in reset.
 
 A WRITE slot issues in queue order even when an older READ of its line is
-still to read its check word. Its check-word write into the cache then waits
-in the check-word queue until each of those READs has left the read tracker,
-which is when the READ's check word has been read. The READs to wait for are
-recorded when the WRITE issues, so a later READ of the line, which waits for
-this check word at the tracker head, never holds it up. Check-word writes
-leave the queue in order, so later ones wait behind it. A hold lasts at most
-one read loop (48 cycles), in which about 12 WRITEs can issue, so the queue
-holds 8 check words. A word of a check line is marked valid once its check
+still to read its check word. Its check word then waits in one of four
+check-word places until the tracker records up to the youngest of those
+READs have left, which is when that READ's check word has been read. The
+count is taken when the WRITE issues, so a later READ of the line, which
+waits for this check word at the tracker head, never holds it up. Of the
+check words that wait for no READ, the oldest is written first, so a held
+one does not stop the others. A later check word of the same word waits for
+at least the same READs, so the two never pass each other. A hold lasts at
+most one read loop (48 cycles). A word of a check line is marked valid once its check
 word is in the cache, not when its WRITE issues. A fill writes every word
 that is not valid, so a READ older than a held check-word write reads the
 old word from its fill, and the check-word write overwrites it later. A
@@ -1166,11 +1170,12 @@ head of the queue.
 
 Release 1.1 removes these causes. Reads of an open line wait in the read
 queue, writes merge into open entries, and only the check-word write waits
-for an older READ. The read queue (16) and the check-word queue (8) are sized
+for an older READ. The read queue (16) and the check-word places are sized
 from these runs: with a read queue of 8, held reads filled it and the
-``+seed=1`` run reached 31.72, and with a check-word queue of 4, held
-check-word writes stopped the WRITEs and every seed stayed between 31.29 and
-31.50. The ``+seed=2`` run stays below 31.9. Its 20 idle cycles come from
+``+seed=1`` run reached 31.77. Four check-word places written in issue order
+held the WRITEs behind a held check word, and the seeds reached 31.49 to
+31.92; written oldest-ready first, four places serve as well as eight in
+order did. The ``+seed=2`` run stays below 31.9. Its 20 idle cycles come from
 writes that wait at the port for an entry of their line: in about 60 stall
 cycles the entry was marked by a read and not yet queued, and in about 40 it
 already held a late acknowledge. Both are stated rules of the interface, and
