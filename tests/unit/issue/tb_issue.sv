@@ -1249,7 +1249,7 @@ module tb_issue;
     while (count_slots(KIND_WRITE, 28'h640, start) == 0) begin
       wait_cycles(1);
     end
-    send_write(28'h640, random_line(), 64'hFFFF_FFFF_0000_FFFF);
+    send_write(28'h640, random_line(), '1);
     send_read(28'h640);
     wait_quiet("two writes behind a read");
     expect_true(count_slots(KIND_WRITE, 28'h640, start) == 2,
