@@ -13,6 +13,8 @@ module ibecc_source_fifo #(
   input  logic [5:0] push_hold_tag,
   input  logic release_valid,
   input  logic [5:0] release_tag,
+  output logic hold_busy,
+  output logic [5:0] hold_tag,
   output logic full,
   output logic empty,
   output logic lookup_valid,
@@ -69,19 +71,18 @@ module ibecc_source_fifo #(
   assign lookup_data = data_q[lookup_ptr_q[INDEX_W-1:0]];
   assign slot_data = data_q;
 
-  // Hold a slot at the lookup head until its tag is released. A release never meets a push of its own tag.
+  // Hold slots at the lookup head until their tag is released. All held slots share one tag, so a push with
+  // another tag must wait while any slot is held. A release never meets a push of its own tag.
   if (HOLD) begin : g_hold
     logic [DEPTH-1:0] held_q;
-    logic [DEPTH-1:0][5:0] tag_q;
+    logic [5:0] tag_q;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         held_q <= '0;
       end else begin
-        for (int i = 0; i < DEPTH; i++) begin
-          if (release_valid && tag_q[i] == release_tag) begin
-            held_q[i] <= 1'b0;
-          end
+        if (release_valid && tag_q == release_tag) begin
+          held_q <= '0;
         end
         if (push_valid) begin
           held_q[write_ptr_q[INDEX_W-1:0]] <= push_hold;
@@ -90,12 +91,14 @@ module ibecc_source_fifo #(
     end
 
     always_ff @(posedge clk) begin
-      if (push_valid) begin
-        tag_q[write_ptr_q[INDEX_W-1:0]] <= push_hold_tag;
+      if (push_valid && push_hold) begin
+        tag_q <= push_hold_tag;
       end
     end
 
     assign head_held = held_q[lookup_ptr_q[INDEX_W-1:0]];
+    assign hold_busy = |held_q;
+    assign hold_tag = tag_q;
   end else begin : g_no_hold
     // verilator lint_off UNUSEDSIGNAL
     logic hold_unused;
@@ -103,6 +106,8 @@ module ibecc_source_fifo #(
 
     assign hold_unused = ^{push_hold, push_hold_tag, release_valid, release_tag};
     assign head_held = 1'b0;
+    assign hold_busy = 1'b0;
+    assign hold_tag = '0;
   end
 
   // mark uncommitted slots

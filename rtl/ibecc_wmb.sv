@@ -117,6 +117,8 @@ module ibecc_wmb
   logic [WMB_ENTRIES-1:0] queued_now;
   logic [WMB_ENTRIES-1:0] hold_vector;
   logic hold_hit;
+  logic hold_busy;
+  logic [5:0] hold_tag;
   logic [5:0] hold_index;
   logic wait_hit;
   logic [WMB_ENTRIES-1:0] merge_vector;
@@ -323,7 +325,8 @@ module ibecc_wmb
 
   // A read of an open line waits in the read queue instead of at the port. A write waits behind an older read of
   // its line that has not been looked up, so that its data cannot reach that read.
-  assign decide_read_go = decide_valid_q & ~decide_write_q & ~read_full;
+  assign decide_read_go = decide_valid_q & ~decide_write_q & ~read_full
+                        & ~(hold_hit & hold_busy & (hold_index != hold_tag));
   assign decide_write_go = decide_valid_q & decide_write_q & ~wait_hit & ~older_read & (beat_count_q != 2'd2)
                          & (merge_hit | free_valid_q);
   assign decide_open = decide_write_go & ~merge_hit;
@@ -378,6 +381,8 @@ module ibecc_wmb
     .push_hold_tag(hold_index),
     .release_valid(queued_valid),
     .release_tag(queued_entry),
+    .hold_busy(hold_busy),
+    .hold_tag(hold_tag),
     .full(read_full),
     .empty(read_empty),
     .lookup_valid(read_valid),
@@ -725,6 +730,8 @@ module ibecc_wmb
     .push_hold_tag('0),
     .release_valid(1'b0),
     .release_tag('0),
+    .hold_busy(),
+    .hold_tag(),
     .full(),
     .empty(),
     .lookup_valid(ready_valid),
@@ -748,6 +755,8 @@ module ibecc_wmb
     .push_hold_tag('0),
     .release_valid(1'b0),
     .release_tag('0),
+    .hold_busy(),
+    .hold_tag(),
     .full(),
     .empty(),
     .lookup_valid(old_valid),
