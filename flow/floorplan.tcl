@@ -31,10 +31,10 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
 
 # Size the core for 56% at the end. The growth covers port buffers, repair, the trees, hold buffers and taps:
-# from synthesis with scan to the routed design it was 4.2% and 4.6% in the run11 trials (25,444 to 26,512 and
-# 26,602 um2), with hold cells only on the routed wires and scan chains ordered by clock branch
+# from synthesis with scan to the routed design it was 8.2% to 8.3% in the run11 trials with the release 1.1
+# RTL, hold cells only on the routed wires and scan chains ordered by clock branch (25,033 to 27,117 um2)
 set utilization 0.56
-set growth 1.048
+set growth 1.0855
 set core_area [expr {(($cell_area + $scan_area) * $growth + $macro_area) / $utilization}]
 
 # Shape a 3:2 die, long edge south, around a core of whole rows and sites
