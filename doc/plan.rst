@@ -455,6 +455,20 @@ from issue to acceptance, at most 36 from acceptance to the last capture, and
 at most 10 from the capture to the core port. At one read slot every two
 cycles the loop needs 24 lines.
 
+Read queue and check-word places
+--------------------------------
+
+A read of a line whose write-merge entry is not yet queued waits at the head
+of the read queue for the rest of the entry's life, which for a partial
+write includes its old-line round trip, and later reads queue behind it. The
+workload's mixed phase needs 16 places to keep the scheduler queue from
+running dry in that time (section `Idle slots in the mixed phase`_). A check
+word waits in one of four places from its WRITE's issue until it is written,
+for at most one read loop when an older READ of its line is still to read
+its check word. Because the oldest check word that waits for no READ is
+written first, the places held by waiting check words do not stop the others.
+Two places hold the late acknowledges of merged writes.
+
 Write-data queues
 -----------------
 
@@ -563,8 +577,9 @@ the die is 309.096 x 206.010 um (63,677 um^2, against the limit of 63,700
 um^2) and the core 304.776 x 201.690 um, inside a 2.16 um margin. The
 floorplan derives it from the synthesized area. It adds the growth of the
 scan swap to the cell area, then the growth measured from synthesis with scan
-to the routed design (11.2% in run08, for port buffers, repair, the clock
-trees, hold cells and taps), adds the macros and divides the sum by the 56%
+to the routed design (8.55%, from the run11 trials, for port buffers, repair,
+the clock trees, hold cells and taps; 11.2% in run08, before the scan chains
+were ordered by clock branch), adds the macros and divides the sum by the 56%
 utilization. The core is then shaped in whole rows and sites inside a 3:2
 die, and the floorplan fails if the die is larger than the fixed outline.
 The routed design must then lie within half a point under 56% (the
@@ -573,11 +588,11 @@ utilization check with ``CHECK_ROUTED=1``).
 =====================================  ===================
 quantity                               value
 =====================================  ===================
-standard cells after synthesis         21,195 um^2
-growth of the scan swap                3,167 um^2
-growth to the routed design, 11.2%     2,729 um^2
+standard cells after synthesis         21,738 um^2
+growth of the scan swap                3,223 um^2
+growth to the routed design, 8.55%     2,134 um^2
 macros                                 7,327 um^2
-core area at 56%                       61,460 um^2
+core area at 56%                       61,468 um^2
 core area in whole rows and sites      61,470 um^2
 core                                   304.776 x 201.690 um
 die                                    309.096 x 206.010 um
@@ -828,8 +843,9 @@ Protocol models
 
 The ordering rules of the scheduler, the check-line cache and the write-merge
 buffer were checked with two Murphi models in model/ before their RTL was
-written, and again when the write-merge rules changed. You run both with
-``make model``, which needs the Debian package rumur and is not part of CI.
+written, and again after each change of the write-merge and check-word
+rules. You run both with ``make model``, which needs the Debian package
+rumur and is not part of CI.
 In both models the data of a line is the number of writes to it, and every
 read must return the count at its acceptance and be decoded with the check
 word of that same count. Both run at the smallest size at which requests
@@ -845,10 +861,12 @@ that last wrote each byte, with its mask. The old-line merge must leave the
 entry equal to the line with every accepted write applied. An old line can
 come back uncorrectable once in a run, and every write of a poisoned entry
 must then have been acknowledged with status 2. Reads wait in an in-order
-read queue, a read seals the open entries of its line, and a WRITE's
-check-word write waits for the older READs of its line. All rules except a
-new request and the start of a flush must lower a weighted count of
-outstanding work, which is asserted, so no run can cycle. Together with the
+read queue, and a write merges only into the entry of its line that is not
+yet queued. A WRITE's check word waits in one of two places for the older
+READs of its line, and of the check words that wait for no READ the oldest
+is written first. All rules except a new request and the start of a flush
+must lower a weighted count of outstanding work, which is asserted, so no
+run can cycle. Together with the
 verifier's stuck detection and a final rule that is enabled only when
 nothing is outstanding, this shows that every accepted request completes and
 is acknowledged once.
@@ -858,14 +876,17 @@ and bypasses that this specification states. A lookup reads the tags in one
 cycle and compares, allocates and updates in the next, without a bypass. The
 model holds per-word valid and dirty bits, per-line fill-pending bits and
 pins, a read queue of 2, and one write-merge entry that is not yet queued.
-A write merges into that entry, or into its line's queued WRITE, until a read
-of the line seals it. Slots issue in order, one every two cycles, and each is
+A write of the line merges into that entry until the entry is queued, and a
+later write opens a new entry. The port compares a write with the queued
+flags as they stand at the start of the cycle, so a write in the cycle in
+which the lookup queues the entry still merges into it. Slots issue in order, one every two cycles, and each is
 offered only after both channels accepted the previous one. A WRITE's check
-word is encoded 3 cycles after issue and written once the older READs of its
-line have read theirs, in order and while the return side leaves the macro
-free. A READ reads its check word when it returns, and a fill writes only
-invalid words. After the search the verifier proves the liveness property
-that each accepted request completes.
+word is encoded 3 cycles after issue and waits in one of two places until
+the older READs of its line have read theirs. The oldest encoded check word
+that waits for no READ is written, in a cycle in which the return side
+leaves its macro free. A READ reads its check word when it returns, and a
+fill writes only invalid words. After the search the verifier proves the
+liveness property that each accepted request completes.
 
 .. list-table:: Sizes and results of the model runs
    :header-rows: 1
@@ -884,21 +905,22 @@ that each accepted request completes.
        pseudo-LRU at two ways
    * - queues
      - write-merge buffer of 2 entries, read queue of 2, slot queue of 4,
-       2 check-word writes, 2 commands per sequencer, 2 return-buffer credits
-     - read queue of 2, slot queue of 4, tracker of 2, 2 check-word writes
+       2 check-word places, 2 commands per sequencer, 2 return-buffer credits
+     - read queue of 2, slot queue of 4, tracker of 2, 2 check-word places
    * - traffic
      - 4 core requests, one flush and one uncorrectable old line; partial
        writes go to L0 and cover byte 0
      - 4 core requests, reads and full writes
    * - states
-     - 14,927,294
-     - 1,158,103
+     - 16,736,866
+     - 1,211,525
    * - rules fired
-     - 57,352,190
-     - 5,786,616
+     - 64,301,517
+     - 5,983,217
    * - run time
-     - about 145 s on 4 threads
-     - about 126 s, including the single-threaded liveness proof
+     - about 178 s on 4 threads
+     - about 196 s, of which the search on 4 threads takes 44 s and the
+       single-threaded liveness proof the rest
 
 Each rule can be broken on its own, by setting its constant in the model to
 false, and ``make model-variants`` runs every such variant and requires each
@@ -915,7 +937,7 @@ variants and the property that catches them are:
    * - the flush walk waits for an empty write-merge buffer
      - messages
      - flush ends with a write not issued
-   * - a read seals the open entry of its line
+   * - a write merges only into an entry that is not yet queued
      - both
      - read data
    * - a read waits until its line's WRITE is queued
@@ -933,6 +955,9 @@ variants and the property that catches them are:
    * - a check-word write waits for the older READs of its line
      - both
      - check word of a read
+   * - of the check words that wait for no READ, the oldest is written first
+     - both
+     - cached check word is the latest issued
    * - a later READ waits for the check-word write of its word
      - both
      - check word of a read
@@ -1009,13 +1034,33 @@ them are stated in this specification and in the interface document.
        was tried first, overwrote a newer check word that an earlier WRITE
        of the line had already written, and a later READ read the stale one.
      - Rejected. Fills write only words whose valid bit is clear.
+   * - Check words leave their places out of order, so that a held one
+       does not stop the others. If any place that waits for no READ could
+       be written, two check words of one word could be written youngest
+       first, which leaves the older word in the cache. In the message model these are two full
+       writes of L0, the second opening a new entry after the first was
+       queued. In the lookup model a read and two writes of L0 hold both
+       check words until the READ returns, and both are then ready together.
+     - Of the check words that wait for no READ, the oldest is written first.
+       A later check word of a word waits for at least the same READs, which
+       both models assert, so the two are never written out of order.
 
 The counterexamples are the directed tests "flush with writes in flight"
 and "write-back read collision" of the ordering run (M1 and M2 in *Design
 review*), and the cases "write behind a read of the same line" and "write
 after a read of a queued entry" of the issue side's unit bench (M3 and M4).
-Writing the models also fixed rules that
-the first text left open, and they are now stated where they belong. These
+The broken variants of the two newest rules fail on sequences that the unit
+bench also covers. If a write could merge into a queued entry, a full write,
+a read and a full write of L0 would end with the read returning the second
+write's data. The read waits until the entry is queued, the second write
+waits at the port until the read has been looked up, and it then merges into
+the queued WRITE. The case "write after a read of a queued entry" breaks the
+same rule with the read arriving after the entry is queued. If any ready
+check word could be written, a read and two writes of L0, the second write
+arriving in the cycle after the first one's entry is queued, would leave
+the first write's check word in the cache (case "two writes behind a read
+of the same line"). Writing the models also fixed rules that the first text
+left open, and they are now stated where they belong. These
 are when a write is acknowledged (interface document, Write acknowledge),
 when a write-merge entry closes and when the valid bit is set (`Write
 path`_), and the order of a write behind a read of the same line at the
@@ -1028,14 +1073,19 @@ write's beats are taken in one step), the write-acknowledge port and a slow
 core, the write-data queues and WRITE_LAT, partial writes of L1 and L2 and of
 byte 1, reads of poisoned lines and uncorrectable core reads, resets, and
 more than 4 requests. It holds 2 commands per sequencer, because 3 or more
-take the run past five minutes.
+take the run past five minutes, and 2 check-word places of the design's 4.
+An entry has one place for a merged write whose acknowledge waits. Only L0
+takes partial writes and a line has at most one entry that is not yet
+queued, so at most one such write waits at a time, and the limit of two such
+writes in the whole buffer is never reached.
 
 ibecc_lookup leaves out the old-line reads of partial writes, the bytes of a
 line, poison and acknowledges, which the message model covers, and the flush
 walker. Its write-merge buffer has one entry that is not yet queued, so a
-write of another line waits for it. It also leaves out return-buffer credits
-beyond 2, real DRAM and FIFO latencies, the write-data queues, resets, more
-than two ways or one set, and more than 4 requests. It lets the return side
+write of another line waits for it. It holds 2 check-word places of the
+design's 4. It also leaves out return-buffer credits beyond 2, real DRAM and
+FIFO latencies, the write-data queues, resets, more than two ways or one
+set, and more than 4 requests. It lets the return side
 wait any number of cycles for a check-word write, so it does not bound that
 wait against the crossing FIFOs. It reads a write-back's words at the offer,
 or in the cycle after it, and holds the return side for that cycle. That
@@ -1128,21 +1178,20 @@ traffic as ``+seed=1``.
 The first table gives these lines for release 1.1 (the RTL of run11), and
 the second for release 1.0 (run10), both from the workload run of the
 testbench as committed.
-
 ====================================================  =======  ========  ========  ========
 release 1.1: idle cycles of the mixed window          default  +seed=1   +seed=2   +seed=3
 ====================================================  =======  ========  ========  ========
-read waiting behind an open write-merge entry          0        0         0         0
-write waiting behind an open write-merge entry         0        0         20        0
+read waiting behind an open write-merge entry          0        1         36        0
+write waiting behind an open write-merge entry         0        0         0         0
 write waiting behind an older read at the port         0        0         0         2
 WRITE slot held behind an older READ of its line       0        0         0         0
-port stalled for another reason                        0        0         0         2
+port stalled for another reason                        3        4         2         3
 slot waiting for a sequencer (pairing rule)            0        0         0         0
 nothing offered at the core port                       0        0         0         0
-none of these, with the port taking requests           7        5         0         0
-total idle cycles                                      7        5         20        4
-window cycles                                          3,719    3,728     3,699     3,713
-PHY bytes per cycle                                    31.94    31.95     31.82     31.96
+none of these, with the port taking requests           3        3         0         0
+total idle cycles                                      6        8         38        5
+window cycles                                          3,730    3,739     3,723     3,717
+PHY bytes per cycle                                    31.95    31.92     31.66     31.96
 ====================================================  =======  ========  ========  ========
 
 ====================================================  =======  ========  ========  ========
@@ -1171,13 +1220,15 @@ head of the queue.
 Release 1.1 removes these causes. Reads of an open line wait in the read
 queue, writes merge into open entries, and only the check-word write waits
 for an older READ. The read queue (16) and the check-word places are sized
-from these runs: with a read queue of 8, held reads filled it and the
+from these runs. With a read queue of 8, held reads filled it and the
 ``+seed=1`` run reached 31.77. Four check-word places written in issue order
 held the WRITEs behind a held check word, and the seeds reached 31.49 to
 31.92; written oldest-ready first, four places serve as well as eight in
-order did. The ``+seed=2`` run stays below 31.9. Its 20 idle cycles come from
-writes that wait at the port for an entry of their line: in about 60 stall
-cycles the entry was marked by a read and not yet queued, and in about 40 it
-already held a late acknowledge. Both are stated rules of the interface, and
-relaxing either needs more state (a chain of entries per line, or several
-late acknowledges per entry). The last row stays at 7 cycles or fewer.
+order did. Held reads share one entry tag, which the fixed outline needed
+(section `Area and outline`_), and a read that would be held on a second
+entry waits at the port meanwhile. In the ``+seed=2`` run this happened
+twice, for 36 idle cycles in all, and the run stays at 31.66, below 31.9.
+With a tag for each read slot it reached 31.80, and its idle cycles then came
+from writes waiting at the port for an entry that already held a late
+acknowledge or a read. The first row's stalls are this wait, not the port
+rule of release 1.0. The last row stays at 3 cycles or fewer.

@@ -24,10 +24,11 @@ const
   WRITE_BACK_READ_LIMIT: 1;
 
   -- Rules of the design, each true. A broken variant sets one of them false.
-  SEAL_ON_READ: true;
+  NO_MERGE_INTO_QUEUED: true;
   HOLD_READ_UNTIL_QUEUED: true;
   WRITE_WAITS_FOR_OLDER_READ: true;
   HOLD_CHECK_WORD_WRITE: true;
+  OLDEST_READY_FIRST: true;
   READ_WAITS_FOR_CHECK_WORD: true;
   VALID_AT_CHECK_WRITE: true;
   VICTIM_NOT_PINNED: true;
@@ -56,7 +57,6 @@ type
     present: boolean;
     line: line_t;
     version: version_t;
-    sealed: boolean;
   end;
 
   tag_t: record
@@ -85,7 +85,6 @@ type
     check_line: check_line_t;
     way: way_t;
     version: version_t;
-    sealed: boolean;
     mask: array [word_t] of boolean;
     data: array [word_t] of version_t;
   end;
@@ -284,6 +283,39 @@ begin
   return false;
 end;
 
+-- Encoder places are kept in issue order, oldest first
+
+function encoder_ready(e: 0..ENCODER_SLOTS-1): boolean;
+begin
+  return encoder[e].active & encoder[e].delay = 0 & encoder[e].pops = 0;
+end;
+
+function oldest_ready_encoder(): 0..ENCODER_SLOTS;
+begin
+  for e: 0..ENCODER_SLOTS-1 do
+    if encoder_ready(e) then
+      return e;
+    endif;
+  endfor;
+  return ENCODER_SLOTS;
+end;
+
+-- A later check word of the same word must not be ready before an older one
+function encoder_waits_as_long(j: 0..ENCODER_SLOTS-1): boolean;
+begin
+  if encoder[j].active then
+    for i: 0..ENCODER_SLOTS-1 do
+      if i < j then
+        if encoder[i].way = encoder[j].way & encoder[i].word = encoder[j].word
+           & encoder[j].pops < encoder[i].pops then
+          return false;
+        endif;
+      endif;
+    endfor;
+  endif;
+  return true;
+end;
+
 -- Find the port's view of a line
 
 function read_queued(l: line_t): boolean;
@@ -303,16 +335,18 @@ begin
   return HOLD_READ_UNTIL_QUEUED & write_port.present & write_port.line = read_queue[0].line;
 end;
 
--- An open WRITE of the line in the queue takes merges until it issues, unless a read sealed it
+-- Only a broken variant merges a write into its line's queued WRITE
 function queued_merge(l: line_t): 0..QUEUE_DEPTH;
 begin
-  for i: 0..QUEUE_DEPTH-1 do
-    if i < queue_count then
-      if queue[i].kind = SLOT_WRITE & queue[i].line = l & !queue[i].sealed then
-        return i;
+  if !NO_MERGE_INTO_QUEUED then
+    for i: 0..QUEUE_DEPTH-1 do
+      if i < queue_count then
+        if queue[i].kind = SLOT_WRITE & queue[i].line = l then
+          return i;
+        endif;
       endif;
-    endif;
-  endfor;
+    endfor;
+  endif;
   return QUEUE_DEPTH;
 end;
 
@@ -322,7 +356,7 @@ begin
     return false;
   endif;
   if write_port.present then
-    return write_port.line = l & !write_port.sealed;
+    return write_port.line = l;
   endif;
   return true;
 end;
@@ -559,7 +593,6 @@ begin
   else
     s.kind := SLOT_WRITE;
     s.version := write_port.version;
-    s.sealed := write_port.sealed;
     undefine write_port;
     write_port.present := false;
   endif;
@@ -680,9 +713,11 @@ end;
 
 -- Advance one clock cycle with the inputs of this cycle
 
--- A write waits behind a read of its line not yet looked up, and behind an
--- unqueued entry of another line or one that a read sealed.
-ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; return_now: boolean do
+-- A write waits behind a read of its line not yet looked up, and behind the
+-- unqueued entry of another line. The place argument picks the check word
+-- to write and is fixed to the oldest ready one unless a variant frees it.
+ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; return_now: boolean;
+        place: 0..ENCODER_SLOTS-1 do
   rule "clock"
     (kind = REQUEST_NONE -> l = 0)
     & (kind != REQUEST_NONE -> requests_made < REQUEST_LIMIT)
@@ -695,12 +730,20 @@ ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; ret
                      & tracker[0].accepted[0] & tracker[0].accepted[1]
                      & !(READ_WAITS_FOR_CHECK_WORD & tracker[0].kind = SLOT_READ
                          & check_write_released(tracker[0].way, word_of(tracker[0].line))))
+    & (OLDEST_READY_FIRST | oldest_ready_encoder() = ENCODER_SLOTS
+       -> place = oldest_ready_encoder() % ENCODER_SLOTS)
+    & (!OLDEST_READY_FIRST & oldest_ready_encoder() != ENCODER_SLOTS -> encoder_ready(place))
   ==>
   var busy: array [macro_t] of boolean; t: tracker_record_t; w: word_t; s: slot_t;
       idle: boolean; gap: 0..1; start: boolean; hold: boolean; queued: 0..QUEUE_DEPTH; e: 0..ENCODER_SLOTS-1;
+      port_open: boolean; port_line: line_t;
   begin
     idle := quiescent();
     queued := queue_count;
+    port_open := write_port.present;
+    if port_open then
+      port_line := write_port.line;
+    endif;
     for m: macro_t do
       busy[m] := false;
     endfor;
@@ -781,19 +824,21 @@ ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; ret
       endif;
     endif;
 
-    -- Write the oldest encoded check word once its older reads are done,
+    -- Write the oldest encoded check word whose older reads are done,
     -- where the return side leaves the macro free
-    if encoder[0].active & encoder[0].delay = 0 & encoder[0].pops = 0 then
-      if !busy[macro_of(encoder[0].word)] & !hold & !(encoder[0].behind_write_back & write_back_read.active) then
-        assert ways[encoder[0].way].present & ways[encoder[0].way].tag = encoder[0].check_line "check-word write to an evicted line";
-        rows[encoder[0].way][encoder[0].word].owner := encoder[0].check_line;
-        rows[encoder[0].way][encoder[0].word].value := encoder[0].version;
-        busy[macro_of(encoder[0].word)] := true;
-        ways[encoder[0].way].valid[encoder[0].word] := true;
-        ways[encoder[0].way].dirty[encoder[0].word] := true;
-        ways[encoder[0].way].pins := ways[encoder[0].way].pins - 1;
+    if encoder_ready(place) then
+      if !busy[macro_of(encoder[place].word)] & !hold & !(encoder[place].behind_write_back & write_back_read.active) then
+        assert ways[encoder[place].way].present & ways[encoder[place].way].tag = encoder[place].check_line "check-word write to an evicted line";
+        rows[encoder[place].way][encoder[place].word].owner := encoder[place].check_line;
+        rows[encoder[place].way][encoder[place].word].value := encoder[place].version;
+        busy[macro_of(encoder[place].word)] := true;
+        ways[encoder[place].way].valid[encoder[place].word] := true;
+        ways[encoder[place].way].dirty[encoder[place].word] := true;
+        ways[encoder[place].way].pins := ways[encoder[place].way].pins - 1;
         for i: 0..ENCODER_SLOTS-2 do
-          encoder[i] := encoder[i + 1];
+          if i >= place then
+            encoder[i] := encoder[i + 1];
+          endif;
         endfor;
         undefine encoder[ENCODER_SLOTS - 1];
         encoder[ENCODER_SLOTS - 1].active := false;
@@ -924,19 +969,23 @@ ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; ret
       endif;
     endif;
 
-    -- Take a new request for the next cycle: a write merges into the open
-    -- entry of its line, in the port or queued, and a read seals that entry
+    -- Take a new request for the next cycle: a write merges into its line's
+    -- entry in the port, and opens a new one once that entry is queued.
+    -- The port compares with the queued flags of the cycle's start, so a write
+    -- still merges into an entry that the lookup queues in the same cycle.
     if kind = REQUEST_WRITE then
       writes_made[l] := writes_made[l] + 1;
       if write_port.present then
         write_port.version := writes_made[l];
+      elsif port_open & port_line = l then
+        assert queue[queue_count - 1].kind = SLOT_WRITE & queue[queue_count - 1].line = l "entry queued in this cycle is not last";
+        queue[queue_count - 1].version := writes_made[l];
       elsif queued_merge(l) != QUEUE_DEPTH then
         queue[queued_merge(l)].version := writes_made[l];
       else
         write_port.present := true;
         write_port.line := l;
         write_port.version := writes_made[l];
-        write_port.sealed := false;
       endif;
       requests_made := requests_made + 1;
     elsif kind = REQUEST_READ then
@@ -944,18 +993,6 @@ ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; ret
       read_queue[read_count].line := l;
       read_queue[read_count].version := writes_made[l];
       read_count := read_count + 1;
-      if SEAL_ON_READ then
-        if write_port.present & write_port.line = l then
-          write_port.sealed := true;
-        endif;
-        for i: 0..QUEUE_DEPTH-1 do
-          if i < queue_count then
-            if queue[i].kind = SLOT_WRITE & queue[i].line = l then
-              queue[i].sealed := true;
-            endif;
-          endif;
-        endfor;
-      endif;
       requests_made := requests_made + 1;
     endif;
 
@@ -972,6 +1009,11 @@ end;
 invariant "pin count matches outstanding reads and writes"
   forall w: way_t do
     ways[w].pins = expected_pins(w)
+  endforall;
+
+invariant "a later check word of a word waits for at least the same reads"
+  forall j: 0..ENCODER_SLOTS-1 do
+    encoder_waits_as_long(j)
   endforall;
 
 invariant "cached check word is the latest issued"

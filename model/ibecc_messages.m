@@ -29,7 +29,7 @@ const
   DRAIN_BEFORE_FLUSH: true;
 
   -- Write-merge rules
-  SEAL_ON_READ: true;
+  NO_MERGE_INTO_QUEUED: true;
   HOLD_READ_UNTIL_QUEUED: true;
   WRITE_WAITS_FOR_OLDER_READ: true;
   MERGE_UNCOVERED_ONLY: true;
@@ -37,6 +37,7 @@ const
 
   -- Check-word order
   HOLD_CHECK_WORD_WRITE: true;
+  OLDEST_READY_FIRST: true;
   READ_WAITS_FOR_CHECK_WORD: true;
   VALID_AT_CHECK_WRITE: true;
 
@@ -83,7 +84,6 @@ type
     version: version_t;
     mask: array [byte_t] of boolean;
     data: array [byte_t] of version_t;
-    sealed: boolean;
     poisoned: boolean;
     late_ack: boolean;
     acked_clean: boolean;
@@ -311,11 +311,13 @@ begin
   if e != ENTRY_COUNT then
     return e;
   endif;
-  for q: entry_index_t do
-    if entries[q].state = ENTRY_QUEUED & entries[q].line = l & !entries[q].sealed then
-      return q;
-    endif;
-  endfor;
+  if !NO_MERGE_INTO_QUEUED then
+    for q: entry_index_t do
+      if entries[q].state = ENTRY_QUEUED & entries[q].line = l then
+        return q;
+      endif;
+    endfor;
+  endif;
   return ENTRY_COUNT;
 end;
 
@@ -396,6 +398,43 @@ begin
     endif;
   endfor;
   return false;
+end;
+
+function check_write_ready(i: 0..CHECK_WRITE_DEPTH-1): boolean;
+begin
+  if i < check_write_count then
+    return check_writes[i].pops = 0;
+  endif;
+  return false;
+end;
+
+-- Places are kept in issue order, oldest first
+function oldest_ready_check_write(): 0..CHECK_WRITE_DEPTH;
+begin
+  for i: 0..CHECK_WRITE_DEPTH-1 do
+    if i < check_write_count then
+      if check_writes[i].pops = 0 then
+        return i;
+      endif;
+    endif;
+  endfor;
+  return CHECK_WRITE_DEPTH;
+end;
+
+-- A later check word of the same word must not be ready before an older one
+function check_write_waits_as_long(j: 0..CHECK_WRITE_DEPTH-1): boolean;
+begin
+  if j < check_write_count then
+    for i: 0..CHECK_WRITE_DEPTH-1 do
+      if i < j then
+        if check_writes[i].way = check_writes[j].way & check_writes[i].line = check_writes[j].line
+           & check_writes[j].pops < check_writes[i].pops then
+          return false;
+        endif;
+      endif;
+    endfor;
+  endif;
+  return true;
 end;
 
 function write_back_queued(w: way_t): boolean;
@@ -690,7 +729,6 @@ begin
   undefine entries[index];
   entries[index].line := l;
   entries[index].version := k;
-  entries[index].sealed := false;
   entries[index].poisoned := false;
   entries[index].late_ack := false;
   entries[index].acked_clean := false;
@@ -738,7 +776,7 @@ begin
   if e = ENTRY_COUNT then
     return false;
   endif;
-  return !entries[e].sealed & !(entries[e].state = ENTRY_WAIT_OLD & entries[e].late_ack);
+  return !(entries[e].state = ENTRY_WAIT_OLD & entries[e].late_ack);
 end;
 
 function write_may_open(l: line_t): boolean;
@@ -832,7 +870,7 @@ ruleset kind: request_kind_t; l: line_t; b: 0..PARTIAL_BYTES-1 do
   end;
 end;
 
--- Accept a read into the read queue and seal the open entries of its line
+-- Accept a read into the read queue
 
 rule "accept read"
   core_head.present & core_head.kind = REQUEST_READ & flush_state = FLUSH_IDLE
@@ -845,13 +883,6 @@ begin
   read_queue[read_count].line := l;
   read_queue[read_count].expected := writes_accepted[l];
   read_count := read_count + 1;
-  if SEAL_ON_READ then
-    for e: entry_index_t do
-      if entries[e].state != ENTRY_FREE & entries[e].line = l then
-        entries[e].sealed := true;
-      endif;
-    endfor;
-  endif;
   undefine core_head;
   core_head.present := false;
   assert work() < work_before "rule made no progress";
@@ -1165,27 +1196,31 @@ begin
 end;
 end;
 
--- Write the oldest check word once its older reads are done
+-- Write a check word whose older reads are done, the oldest such first
 
-rule "write check word"
-  check_write_count > 0 & check_writes[0].pops = 0
-==>
-var work_before: work_t; p: check_write_t;
-begin
-  work_before := work();
-  p := check_writes[0];
-  assert ways[p.way].present & ways[p.way].tag = check_of(p.line) "check-word write to an evicted line";
-  ways[p.way].value[word_of(p.line)] := p.value;
-  ways[p.way].valid[word_of(p.line)] := true;
-  ways[p.way].dirty[word_of(p.line)] := true;
-  ways[p.way].pins := ways[p.way].pins - 1;
-  for i: 0..CHECK_WRITE_DEPTH-2 do
-    check_writes[i] := check_writes[i + 1];
-  endfor;
-  undefine check_writes[CHECK_WRITE_DEPTH - 1];
-  check_write_count := check_write_count - 1;
-  tidy();
-  assert work() < work_before "rule made no progress";
+ruleset place: 0..CHECK_WRITE_DEPTH-1 do
+  rule "write check word"
+    check_write_ready(place) & (OLDEST_READY_FIRST -> place = oldest_ready_check_write())
+  ==>
+  var work_before: work_t; p: check_write_t;
+  begin
+    work_before := work();
+    p := check_writes[place];
+    assert ways[p.way].present & ways[p.way].tag = check_of(p.line) "check-word write to an evicted line";
+    ways[p.way].value[word_of(p.line)] := p.value;
+    ways[p.way].valid[word_of(p.line)] := true;
+    ways[p.way].dirty[word_of(p.line)] := true;
+    ways[p.way].pins := ways[p.way].pins - 1;
+    for i: 0..CHECK_WRITE_DEPTH-2 do
+      if i >= place then
+        check_writes[i] := check_writes[i + 1];
+      endif;
+    endfor;
+    undefine check_writes[CHECK_WRITE_DEPTH - 1];
+    check_write_count := check_write_count - 1;
+    tidy();
+    assert work() < work_before "rule made no progress";
+  end;
 end;
 
 -- Firmware starts a flush
@@ -1284,6 +1319,11 @@ invariant "a word newer than memory is dirty or being written back"
         -> ((hit_way(c) != WAY_COUNT & (ways[hit_way(c)].dirty[i] | check_write_pending(hit_way(c), i)))
             | write_back_carries(c, i, writes_issued[line_of(c, i)]))
     endforall
+  endforall;
+
+invariant "a later check word of a word waits for at least the same reads"
+  forall j: 0..CHECK_WRITE_DEPTH-1 do
+    check_write_waits_as_long(j)
   endforall;
 
 invariant "pin count matches outstanding reads and writes"

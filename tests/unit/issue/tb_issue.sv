@@ -1315,6 +1315,23 @@ module tb_issue;
     expect_true(stream_late == 0, $sformatf("%0d WB slots offered later than two cycles after the previous slot",
                 stream_late));
 
+    // write, read and write of one line back to back: the read waits for the entry, the second write for the read
+    $display("- write, read and write of one line back to back");
+    start = cycle;
+    hold_sequencers = 1'b1;
+    send_read(28'h6c0);
+    wait_cycles(30);
+    send_write(28'h740, random_line(), '1);
+    send_read(28'h740);
+    send_write(28'h740, random_line(), '1);
+    wait_cycles(40);
+    hold_sequencers = 1'b0;
+    wait_quiet("write, read and write back to back");
+    expect_true(count_slots(KIND_WRITE, 28'h740, start) == 2,
+                $sformatf("%0d WRITE slots for a read between two writes", count_slots(KIND_WRITE, 28'h740, start)));
+    send_read(28'h740);
+    wait_quiet("write, read and write read back");
+
     // later writes merge into entries that wait for their old line, at every distance from the old-line merge
     $display("- merges around the old-line merge");
     start = cycle;
