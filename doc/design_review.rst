@@ -14,7 +14,7 @@ Release 1.1 changed the ordering rules of the write-merge buffer and the
 scheduler (specification, sections *Write path* and *Scheduler and slots*).
 Before its RTL was written, the changed specification and the requirements,
 and nothing else, went to a reviewer who had no part in the change. Rows N1
-to N19 are that review's findings, and rows M3 and M4 are the counterexamples
+to N19 are that review's findings, and rows M3 to M6 are the counterexamples
 of the models brought up to the new rules. Rows S1 and S6 describe the rules
 of release 1.0, which the new rules replace.
 
@@ -370,8 +370,9 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        a new entry. (A first version marked the entry on a read instead;
        forbidding merges into queued entries cost no throughput, at most
        0.01 bytes per cycle by seed, and less state.)
-     - unit bench, "write after a read of a queued entry"; the version
-       with the mark and without it failed five checks there
+     - unit bench, "write after a read of a queued entry" and "write, read
+       and write of one line back to back"; with merges into queued entries
+       allowed, the unit bench fails 13 checks
      - passes
    * - N7
      - The old-line merge reads the mask row one cycle before it writes the
@@ -509,6 +510,27 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        before, and valid follows the check-word write.
      - unit bench, "write after a read of a queued entry"; without the
        skip of the word written the cycle before, ``+test=ordering`` fails
+     - passes
+
+   * - M5
+     - With merges into a queued entry allowed: full write W1 of L, a read R
+       of L held until W1's entry is queued, and a full write W2 of L that
+       then merges into the queued entry. R's READ follows the WRITE, which
+       now carries W2's data, so R returns a write accepted after it.
+     - serious
+     - No write merges into a queued entry; W2 opens a new one.
+     - unit bench, "write, read and write of one line back to back" and
+       "write after a read of a queued entry"
+     - passes
+   * - M6
+     - With any ready check word written first: two WRITEs of one line both
+       wait for the same older READ and become ready together, and the
+       younger check word is written first, leaving the older one in the
+       cache.
+     - serious
+     - The oldest ready check word is written first.
+     - unit bench, "two writes behind a read of the same line"; written in
+       any order, the unit bench fails two checks
      - passes
 
 All ten runs of the testbench pass: workload, latency, errors, ordering,
