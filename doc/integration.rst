@@ -9,16 +9,19 @@ on its south edge, and firmware reaches its registers on the west edge. Its
 ports, registers and the rules at them are specified in the interface
 document (*crowberry-ibecc interface*), and its design and budgets in the
 specification (*crowberry-ibecc specification*). The block was signed off in
-release 1.0 (run10), and its weak points are listed under `Known misses`_.
+release 1.1 (run11), and its weak points are listed under `Known misses`_.
+Release 1.1 keeps release 1.0's outline, pins and views, and changes the
+ordering of requests that meet on one line (interface document, *Requests
+that meet*).
 
 Outline and pins
 ================
 
 The outline is fixed at 309.096 x 206.010 um (63,677 um2), 3:2 with the long
 edge south, and the core inside it is 304.776 x 201.690 um. The pin figures
-in this section are those of run10. The LEF abstract gives the exact pin
-positions of each build, and ``make check-views`` checks the rules below on
-it.
+in this section are those of run10 and run11, which place the pins alike. The
+LEF abstract gives the exact pin positions of each build, and ``make
+check-views`` checks the rules below on it.
 
 =====  =====  ======  =========================================================
 edge   layer  pins    ports, from west to east or from south to north
@@ -46,7 +49,7 @@ edge, next to each other, and the two write groups toward the corners. Place
 the block so that each PHY lies directly south of its lanes.
 
 =============================  ======  ========  ===================
-group (south edge)             pins    clock     run10 span (um)
+group (south edge)             pins    clock     span (um)
 =============================  ======  ========  ===================
 phy_a_wdata, phy_a_wdmi,       145     wclk_a    49.3 to 77.1
 phy_a_wvalid
@@ -89,7 +92,7 @@ on wclk_a and wclk_b, not on its own copy of clk_core, because the output
 window is met only against the forwarded clock.
 
 The clock trees inside the block were measured on the routed design with its
-extracted parasitics (run10). The figures run from the earliest early to the
+extracted parasitics (run11). The figures run from the earliest early to the
 latest late arrival, with OCV, and count from the clock edge with the
 constraints' driving cell (BUFx2_ASAP7_75t_R) on the clock pin, as the clock
 report does. Balance your clk_core tree against the block's insertion, which
@@ -98,18 +101,19 @@ the timing views carry.
 ====================================  ===============  ===============
 clock path                            SS (ps)          FF (ps)
 ====================================  ===============  ===============
-clk_core pin to registers and         249.6 to 329.9   161.8 to 216.1
+clk_core pin to registers and         226.6 to 318.1   145.8 to 206.0
 memories
-clk_core pin to wclk_b pin            366.4 to 422.9   228.7 to 261.4
-cfg_clk pin to registers              100.9 to 118.2   68.7 to 79.9
-rclk_a pin to the falling-edge FIFO   166.7 to 211.6   102.0 to 129.3
+clk_core pin to the wclk_a and        345.3 to 416.4   213.8 to 255.6
+wclk_b pins
+cfg_clk pin to registers              97.2 to 114.8    68.7 to 80.4
+rclk_a pin to the falling-edge FIFO   170.8 to 214.5   105.8 to 132.7
 flops
 ====================================  ===============  ===============
 
 Each read clock reaches its capture flops on a short tree of its own. The
-latest arrival at a lane's capture flops is 72.7 to 73.1 ps (rclk_a) and
-74.1 to 74.6 ps (rclk_b) at SS, and 41.6 to 43.4 ps at FF, with at most
-1.7 ps of spread within a lane (run10 clock report, extracted parasitics).
+latest arrival at a lane's capture flops is 73.0 to 73.1 ps (rclk_a) and
+78.5 to 79.8 ps (rclk_b) at SS, and 42.3 to 46.4 ps at FF, with at most
+2.1 ps of spread within a lane (run11 clock report, extracted parasitics).
 
 Resets
 ======
@@ -181,14 +185,14 @@ PHY lanes and sequencers
 
 The block captures the read lanes and launches the write lanes at its pins,
 and it meets these windows there on every lane at SS and FF. The margins are
-those of the port report on the routed design (run10).
+those of the port report on the routed design (run11).
 
 =============  ===================================================  ==========================
-lane           window at the pins                                   least margin (run10)
+lane           window at the pins                                   least margin (run11)
 =============  ===================================================  ==========================
-read           data changes 100 to 450 ps after the rising rclk_x   setup 486.0 ps (a1), hold
-               edge                                                 38.5 ps (b0), both at SS
-write          data and mask switch within 60 ps of the rising      12.5 ps (b0, SS)
+read           data changes 100 to 450 ps after the rising rclk_x   setup 478.7 ps (a1), hold
+               edge                                                 40.1 ps (b1), both at SS
+write          data and mask switch within 60 ps of the rising      7.3 ps (a0, SS)
                wclk_x edge
 =============  ===================================================  ==========================
 
@@ -274,13 +278,13 @@ VSS    M9      vertical    28         1.6 um     10.8 um
 =====  ======  ==========  =========  =========  =========
 
 Each VSS stripe lies 3.2 um from its VDD stripe. The stripe counts are those
-of the run10 abstract.
+of the run10 and run11 abstracts, which are alike.
 
 The specification limits the static IR drop to 3% per rail, and in a
 hierarchy the limit is shared between the levels because their drops add.
-The block takes 2.24% (VDD, worst at tag memory 2) and 1.97% (VSS) from its
-supply pins to its cells (run10, at TT with the power of the sustained
-workload, 110.6 mW), which leaves 0.76% for your grid up to the block's pins.
+The block takes 2.24% (VDD) and 1.97% (VSS) from its
+supply pins to its cells (run11, at TT with the power of the sustained
+workload, 112.1 mW), which leaves 0.76% for your grid up to the block's pins.
 Agree the split before you size your grid.
 
 Signals inside the block route on M1 to M7, and its mesh takes M8 and M9. The
@@ -294,9 +298,9 @@ Test
 The block has 16 scan chains. Chain i runs from scan_in[i] to scan_out[i].
 
 =========  =========  ==================  ===============================
-chains     clock      flops (run10)       first flops
+chains     clock      flops (run11)       first flops
 =========  =========  ==================  ===============================
-0 to 12    clk_core   3,156 to 3,166      rising edge
+0 to 12    clk_core   3,215 to 3,225      rising edge
 13         rclk_a     1,153               falling edge (FIFO storage)
 14         rclk_b     1,153               falling edge (FIFO storage)
 15         cfg_clk    77                  rising edge
@@ -343,7 +347,7 @@ the netlist in a timer session of their own. It then compares the timing
 views with the block's own timing at the same corner, with its parasitics and
 the functional constraints, for a read data pin, a core input, a core output,
 a write data pin and its wclk, and the register port, within 3 ps or 1%. On
-run10's routed database the views and the block agree within 0.7 ps.
+run11's routed database the views and the block agree within 0.8 ps.
 
 The netlist instantiates the kit's standard cells and four memory types
 (fakeram_256x128, fakeram7_64x28, fakeregfile_128x64 and fakeregfile_64x64).
@@ -391,8 +395,8 @@ at SS, the views put phy_b_wdata[100] 340.2 to 397.1 ps and wclk_b 354.2 to
 406.6 ps after the clk_core edge at its pin, with no driving cell. Timed from
 the views, the data edge then lies between 66.4 ps before and 42.9 ps after
 the wclk_b edge, and both edges of the window fail by 13 to 14 ps once the
-uncertainty is taken off. The block meets the window with 12.5 ps to spare
-on its worst lane, because the port report credits the shared path.
+uncertainty is taken off. The block meets the window with 7.3 ps to spare
+on its worst lane in run11, because the port report credits the shared path.
 
 Do not judge the write window from the timing views. Define wclk_a and wclk_b
 as generated clocks (divide by 1) on the block's wclk pins, with clk_core at
@@ -429,17 +433,16 @@ must be at least 0.
 Known misses
 ============
 
-The figures below are those of run10.
+The figures below are those of run11.
 
-* Mixed read and write traffic reaches 28.6 to 30.9 PHY bytes per cycle,
-  depending on the seed, below the 31.9 of the read-only window. Reads and
-  writes wait at the core port behind an open write-merge entry of their
-  line, and WRITE slots wait behind an older READ of their line. The
-  specification counts the idle slots by cause (section *Idle slots in the
-  mixed phase*).
-* The slack is thin. Hold is +3.6 ps at FF, and setup is +12.8 ps at SS on
-  rclk_b's reset recovery into the falling-edge FIFO pointers, a half-cycle
-  path. The clk_core insertion at the flops is 329.3 ps at SS against 350 ps.
+* Mixed read and write traffic reaches 31.92 PHY bytes per cycle with the
+  sign-off's traffic and 31.66 to 31.96 by seed. The seed that stays below
+  31.9 loses its idle cycles to reads that wait at the core port while
+  another read is held on a different write-merge entry (specification,
+  section *Idle slots in the mixed phase*).
+* The slack is thin. Setup is +7.3 ps at SS and hold +10.2 ps, and the least
+  write-window margin is 7.3 ps (lane a0, SS). The latest clk_core sink is a
+  memory clock pin at 318.1 ps at SS against 350 ps.
 * The sign-off configuration lists the read capture flops as registers
   clocked apart for pin timing. The specification bounds rclk at the capture
   flops, while the falling-edge FIFO flops set each rclk's mean arrival about

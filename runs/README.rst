@@ -111,3 +111,14 @@ otherwise. A dash means that the stage did not produce the figure.
      - 0 judged markers, 0 router violations
      - 142,579
      - SIGNOFF PASS (make signoff, then the release bars); utilization 55.82%
+   * - `run11 <run11_release_1_1.rst>`_
+     - release 1.1: new write-merge ordering, scan chains by clock branch,
+       hold on the extracted wires only; trials r11 to r16b to the final
+       design, then make signoff from a clean checkout and the release bars
+     - +7.3 (extracted, SS)
+     - 0
+     - +10.2 ps
+     - 0 gcell edges
+     - 0 judged markers, 0 router violations
+     - 135,032
+     - SIGNOFF PASS (make signoff, then the release bars); utilization 55.87%

@@ -8,45 +8,56 @@ four symbol errors per codeword, or a failed DQ pin as erasures at full rate.
 The block is one flat level, `ibecc`, in ASAP7 at a 1.0 GHz core clock, with
 13 SRAM macros, on a fixed outline of 309.096 x 206.010 um.
 
-<img src="doc/figures/ibecc_routed.png" alt="Routed layout of release 1.0 (run10)" width="480">
+<img src="doc/figures/ibecc_routed.png" alt="Routed layout of release 1.1 (run11)" width="480">
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `0a16ea7`. One `make signoff` from a clean checkout,
-with an empty build folder and an empty HOME, rebuilt every stage from
-synthesis to the GDS and the hand-off views in 6 minutes, ran the sign-off
-command with `--record` (SIGNOFF PASS, 28 checks passed), and ran every
-project check on the same build, all passing (run10,
-[record](runs/run10_release.rst)). The release bars,
-`signoff run signoff/ibecc.toml --release`, then ran on the same build and
-commit and gave SIGNOFF PASS, with 29 checks passed, the record's figures
-among them. The design is signed off.
+Release 1.1 is commit `b5a4877`. It changes the ordering rules of the
+write-merge buffer and the scheduler, so that mixed read and write traffic
+runs at the full PHY rate, and it removes the cause of most hold cells, which
+gives the fixed outline the area that the change needs (run11,
+[record](runs/run11_release_1_1.rst)). One `make signoff` from a clean
+checkout of `750f92b`, with an empty build folder and an empty HOME, rebuilt
+every stage from synthesis to the GDS and the hand-off views, ran the
+sign-off command with `--record` (SIGNOFF PASS, 28 checks passed, the goals
+4 of 4), and ran every project check on the same build, all passing. The release bars,
+`signoff run signoff/ibecc.toml --release`, then ran on the same build at
+`b5a4877`, which adds to `750f92b` only the recorded figures, the models, one
+unit-bench case and documents, none of them an input of the design, and gave
+SIGNOFF PASS, with 29 checks passed, the record and the four goals among
+them. The design is signed off.
+
+Release 1.0 is commit `0a16ea7` (run10, [record](runs/run10_release.rst)).
+To rebuild it, check out that commit beside a fresh, empty build folder and
+run `make signoff`; the flow is deterministic at its pinned thread counts, and
+that commit's runs/signoff.csv holds its figures.
 
 ## Targets and results
 
-Figures are those of run10 unless a row says otherwise. The records are in
+Figures are those of run11 unless a row says otherwise. The records are in
 [runs/](runs/README.rst), the sign-off figures in
 [runs/signoff.csv](runs/signoff.csv), and the port report's tables in
-[runs/run10_ports.txt](runs/run10_ports.txt).
+[runs/run11_ports.txt](runs/run11_ports.txt).
 
 | target | specification | measured |
 |---|---|---|
-| PHY throughput, workload, check lines included | at least 31.9 bytes per cycle | 31.99 in the read-only window; 28.57 to 30.92 in the mixed read and write phase, by seed |
+| PHY throughput, workload, read-only window | at least 31.9 bytes per cycle | 31.99 |
+| PHY throughput, workload, mixed read and write phase | at least 31.9 bytes per cycle | 31.92 (sign-off traffic, `+seed=1`); 31.95, 31.66 and 31.96 for the default seed and seeds 2 and 3 (release 1.0: 28.57 to 30.92) |
 | clean-read latency | at most 10 cycles | 10 |
 | marked pin at full rate | no throughput loss | 31.95 bytes per cycle |
-| setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | setup +12.8 ps (func, SS), hold +3.6 ps (FF) |
+| setup and hold, func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | setup +7.3 ps, hold +10.2 ps |
 | die area, fixed outline | at most 63,700 um2 | 63,677 um2 (309.096 x 206.010 um) |
-| utilization (cells, taps, macros over the core) | 56%, routed within half a point under | 55.82% |
-| SLVT share | at most 32% of cells | 4.5% |
-| read margins per lane and corner, at the pins | not negative | setup at least 486.0 ps, hold at least 38.5 ps (SS) |
-| write data-to-wclk spread per lane and corner | within +/-60 ps | -39.4 to +17.5 ps at SS, -23.2 to +5.3 ps at FF; least margin 12.5 ps (lane b0, SS) |
-| clk_core insertion and skew, routed, SS and FF | 350 ps, 80 ps | 329.3 / 34.4 ps (SS), 216.1 / 26.9 ps (FF) |
-| rclk insertion and spread at each lane's capture flops, routed | 90 ps, 30 ps | 72.7 to 74.6 ps, at most 1.7 ps (SS); 41.6 to 43.4 ps, at most 1.7 ps (FF) |
+| utilization (cells, taps, macros over the core) | 56%, routed within half a point under | 55.87% |
+| SLVT share | at most 32% of cells | 4.1% |
+| read margins per lane and corner, at the pins | not negative | setup at least 478.7 ps, hold at least 40.1 ps (SS) |
+| write data-to-wclk spread per lane and corner | within +/-60 ps | -39.0 to +22.7 ps at SS, -23.5 to +8.0 ps at FF; least margin 7.3 ps (lane a0, SS) |
+| clk_core insertion and skew over every sink, routed, SS and FF | 350 ps, 80 ps | 318.1 / 50.5 ps (SS), 206.0 / 35.4 ps (FF); the latest sink at SS is a memory clock pin |
+| rclk insertion and spread at each lane's capture flops, routed | 90 ps, 30 ps | 73.0 to 79.8 ps, at most 2.0 ps (SS); 42.3 to 46.4 ps, at most 2.1 ps (FF) |
 | static IR drop | at most 3% per rail | 2.24% (VDD), 1.97% (VSS) |
 | DRC, LVS, router violations | none | 0 judged DRC markers, LVS pass, 0 |
-| line and branch coverage | 90% | 99.47% and 99.37% |
-| mutants caught, all and control | 85%, 70% | 30 of 30, 18 of 20 |
-| instances | about 50,000 estimated, 100,000 planned ceiling | 118,658 synthesized, 142,579 routed |
+| line and branch coverage | 90% | 99.39% and 99.12% |
+| mutants caught, all and control | 85%, 70% | 100% of the draw, 18 of 20 control |
+| instances | about 50,000 estimated, 100,000 planned ceiling | 121,683 synthesized, 135,032 routed |
 
 The instance count is well above the requirements' estimate because the
 specification keeps the 24-line return buffer, the write-merge CAM, the
@@ -59,49 +70,83 @@ timing: the specification bounds rclk at the capture flops, while the
 about 100 ps later. The clock report measures the specification's rclk
 window.
 
+Idle cycles of the workload's mixed window by cause, release 1.0 / release
+1.1, from the testbench's slot monitor (specification, section "Idle slots in
+the mixed phase"):
+
+| cause | default seed | `+seed=1` | `+seed=2` | `+seed=3` |
+|---|---|---|---|---|
+| read waiting behind an open write-merge entry | 128 / 0 | 106 / 1 | 242 / 36 | 71 / 0 |
+| write waiting behind an open write-merge entry | 108 / 0 | 17 / 0 | 167 / 0 | 96 / 0 |
+| write waiting behind an older read at the port | 0 / 0 | 0 / 0 | 8 / 0 | 0 / 2 |
+| WRITE slot held behind an older READ of its line | 88 / 0 | 0 / 0 | 15 / 0 | 53 / 0 |
+| port stalled for another reason | 2 / 3 | 2 / 4 | 3 / 2 | 0 / 3 |
+| none of these, with the port taking requests | 2 / 3 | 7 / 3 | 11 / 0 | 6 / 0 |
+| total | 328 / 6 | 132 / 8 | 446 / 38 | 226 / 5 |
+| PHY bytes per cycle | 29.43 / 31.95 | 30.92 / 31.92 | 28.57 / 31.66 | 30.19 / 31.96 |
+
+The pairing rule and an empty core port cost nothing in either release. In
+release 1.1 the first row's cycles are reads that wait at the port while
+another read is held on a different entry.
+
+Release 1.0 against 1.1 (run10 and run11, sign-off figures unless noted):
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| idle cycles of the mixed window, default seed and seeds 1, 2, 3 | 328, 132, 446, 226 | 6, 8, 38, 5 |
+| synthesized cells and area | 118,658, 28,330 um2 | 121,683, 28,873 um2 |
+| hold cells in the routed design | 12,680 (770 um2) | 2,847 (186 um2) |
+| routed standard cells and area | 142,579, 26,765 um2 | 135,032, 26,794 um2 |
+| routed utilization | 55.82% | 55.87% |
+| worst setup, worst hold | +12.8 ps, +3.6 ps | +7.3 ps, +10.2 ps |
+| power at TT with the workload's activity | 110.6 mW | 112.1 mW |
+| routed wire | 1.280 m | 1.324 m |
+
 ## Status
 
-Closed: the specification, interface and review table; the protocol models;
-the reference model; the full RTL at its planned sizes, frozen; the
-testbench (ten runs); constraints for both modes; synthesis, floorplan on
-the fixed outline, power grid, scan swap and stitching, placement, clock
-trees, global routing without overflow, detailed routing, the timing ECO on
-the extracted wires, routing repair, fill, the GDS and the hand-off views
-(`make handoff`) with their check; the full sign-off (`make signoff`) with
-the project's own checks: scan flush through all 16 chains of the routed
-netlist, four-state reset check, utilization, SLVT share, the views check,
-the clock report and the per-lane port report on the routed design at SS and
+Closed: the specification, interface and review table, including the review
+of the release 1.1 ordering rules; the protocol models, brought up to those
+rules; the reference model; the RTL at its planned sizes; the testbench
+(ten runs, locked) and the unit benches; constraints for both modes;
+synthesis, floorplan on the fixed outline, power grid, scan swap and
+stitching by clock branch, placement, clock trees, global routing without
+overflow, detailed routing, the timing ECO on the extracted wires, routing
+repair, fill, the GDS and the hand-off views (`make handoff`) with their
+check; the full sign-off (`make signoff`) with the project's own checks:
+scan flush through all 16 chains of the routed netlist, four-state reset
+check, utilization, SLVT share, the views check, the clock report with every
+sink by class and the per-lane port report on the routed design at SS and
 FF. Each of these own checks has a target that shows it failing on a bad
 input. The integration notes are in [doc/integration.rst](doc/integration.rst).
 
 Open:
 
-- Mixed read and write traffic reaches 28.6 to 30.9 bytes per cycle, by
-  seed, below the 31.9 that the read-only window meets. The testbench counts
-  the idle cycles of the mixed window by cause (specification, section "Idle
-  slots in the mixed phase"). Most are reads and writes that wait at the port
-  behind an open write-merge entry of their line (for example 236 of 328 idle
-  cycles at the default seed), then WRITE slots held behind an older READ of
-  their line (88). Raising the mixed rate needs a reviewed change of the
-  ordering rules.
-- Two control mutants of the sign-off draw survive (18 of 20, bar 14), and
-  both change no output. rd_align's take_read stuck at 1 only makes s0_late
-  load in cycles whose decode result is never used, since every valid
-  codeword's check word was loaded in the cycle before, when take_read was
-  1. The flush's lookup_idle term is redundant because the walk keeps at most
-  one lookup in flight, walk lookups never retry, and the port is stalled, so
-  the lookup pipeline is empty when the walk finishes. The reasoning is in
-  the run record; no proof was run.
+- The `+seed=2` run of the workload's mixed phase reaches 31.66 bytes per
+  cycle, below 31.9; the sign-off's traffic (`+seed=1`), the default seed
+  and seed 3 reach 31.92 to 31.96. Its 36 idle cycles are reads that wait at
+  the port while another read is held on a different write-merge entry:
+  held reads share one entry tag, which the fixed outline needed. With a tag
+  for each read slot the run reached 31.80 and the routed design came out
+  0.03 points over 56% (run11 record). The goal of the sign-off is met.
+- Two control mutants of the sign-off draw survive (bar met): rd_align's
+  take_read stuck at 1, and the lookup's `~tagread_valid_q` stuck at 1 in
+  the flush's lookup_idle term. Both change no output, by the reasoning in
+  the run10 record (take_read) and because the walk keeps at most one lookup
+  in flight with the port stalled, so the lookup pipeline is empty when the
+  walk finishes; no proof was run.
+- The write-merge buffer's mask bypass (a merged beat written in the cycle
+  of the old-line mask read) is reached by the unit bench's sweep, not by
+  the top-level testbench.
+- A READ behind a check word that waits for an older READ of its line waits
+  at the tracker head; the wait is short, but no bound against the crossing
+  FIFOs' depth is proven (review row N16). Review rows N9, N11, N12, N13 and
+  N19 are open, each with its reason in the review table.
 - Four places stay uncovered because no input reaches them: the flush
   walk's rewind, a late check word at beat 1 of rd_align, and the
   saturation of the two 32-bit error counters.
-- The slack is thin where the outline leaves little room: hold +3.6 ps at FF
-  (the timing ECO keeps 6 ps on its own extraction), setup +12.8 ps on
-  rclk_b's reset recovery into the falling-edge FIFO pointer flops, a
-  half-cycle path. clk_core insertion is 329.3 ps against 350 ps at SS.
-- Most hold cells sit on shift paths between flops on different clock-gate
-  branches; ordering the scan chains by clock branch would remove their cause,
-  but it lengthens the shift wires and was not tried.
+- The slack is thin: setup +7.3 ps at SS and the least write-window margin
+  7.3 ps (lane a0, SS). clk_core's latest sink is at 318.1 ps against
+  350 ps at SS.
 - The memories have typical-only timing views, so paths through them are
   estimates, and their layouts are abstracts.
 
@@ -121,9 +166,11 @@ unit benches), `make model` (the Murphi models; needs the Debian package
 `rumur`; not run in CI), `make route` (every stage to the final DEF),
 `make handoff` (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC of
 both modes), `make check-views`, `make signoff` (every stage from synthesis,
-about 6 minutes, then the sign-off command with the release bars and its
-record, about 90 minutes on 15 cores, then the project's checks on the final
-design), `make port-report`, `make clock-report`.
+about 10 minutes, then the sign-off command with `--record`, about 65
+minutes on 12 jobs, then the project's checks on the final design),
+`make port-report`, `make clock-report`. The sign-off command refuses
+`--record` together with `--release`, so the release bars run separately on
+the same build: `signoff run signoff/ibecc.toml --release`, about an hour.
 
 ## Tools
 
