@@ -17,8 +17,9 @@ In release 1.0 a read or a write of a line with an open write-merge entry
 stalled the core port until the entry's WRITE issued, and a WRITE slot waited
 at the head of the scheduler queue until every older READ of its line had
 read its check word. The new rules (specification, sections *Write path* and
-*Scheduler and slots*; interface, *Requests that meet*) were written and
-reviewed before the RTL, and both protocol models were brought up to them:
+*Scheduler and slots*; interface, *Requests that meet*) were written into
+the specification before the RTL, and the review and both protocol models
+then worked from them (see below). In their final form:
 
 * a read of a line whose entry is not yet queued waits at the head of the
   read queue (16 reads), not at the port, and its READ follows the WRITE;
@@ -45,10 +46,10 @@ run's flow.
 Sizing and area
 ===============
 
-The first version (run11 trial r11: read queue 16, eight check words in
-order, a mark per entry and an acknowledge id per entry) met the throughput
-goal but added 1,082 um2 to the synthesized cells and scan swap, and routed
-at 56.58% on the fixed outline. The state was then cut without losing the
+The version of trial r11 (read queue 16, eight check words written in
+order, a read mark per entry, four late-acknowledge places) met the
+throughput goal but added 1,082 um2 to the synthesized cells and scan swap,
+and routed at 56.58% on the fixed outline. The state was then cut without losing the
 mixed rate on the sign-off's seed:
 
 =====  ======================================================  ==========  ==========
@@ -58,9 +59,8 @@ trial  change                                                  synthesis   route
 r11    first version, growth 1.0645                            29,288      56.58%
 r12    growth 1.042 (smaller core)                             29,288      57.58%
 r13    growth 1.048                                            29,288      57.11%
-r14    four-place table of late acknowledges, check words      29,014      56.10%
-       counted to the youngest older READ, four places
-       written oldest-ready first
+r14    four check-word places written oldest-ready first,      29,014      56.10%
+       32-bit merge bypass
 r15    no merges into queued entries (no read mark, no head    28,939      56.03%
        hazard), two late-acknowledge places, 32-bit bypass
 r16a   r15 with a 6 ps hold margin in the timing ECO           28,939      56.02%
@@ -73,14 +73,15 @@ words in order cost 275 um2 of synthesized area against four places written
 oldest-ready first, for the same throughput. A hold tag for each read slot
 (r15) kept the ``+seed=2`` run at 31.80 instead of 31.66, but left the
 routed design 0.03 points over 56%. The ECO's area recovery was taken back
-by the router in r14, r15 and r16b (it left 3 endpoints a few tenths of a
-picosecond under the setup margin), so none of the trials counts on it.
+in r14, r15 and r16b (it left a few endpoints 0.3 to 4.8 ps of total slack
+under the setup margin), so none of the trials counts on it.
 
 Hold cells
 ==========
 
 On run10's layout 69% of the 43,442 shift hops joined flops under different
-clock gates, and 11,767 of its 12,779 hold cells sat on those hops. Such a
+clock gates, and 11,767 of the 12,779 cells that its hold repair inserted
+sat on those hops (12,680 of them are hold-cell masters in the final DEF). Such a
 hop's common clock path ends high in the tree, so the hold check loses about
 16 ps of the pessimism removal that a hop under one gate keeps, and the two
 branches differ by up to 17 ps more (median hold slack at FF after the tree:
@@ -146,6 +147,24 @@ project's checks. The sign-off command's summary::
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS ibecc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack by mode and corner, extracted, 5% OCV (ps):
+
+=====  ==============  ==============
+mode   setup SS/TT/FF  hold SS/TT/FF
+=====  ==============  ==============
+func   +7.3 / +17.3 /  +13.2 / +19.0 /
+       +22.3           +10.2
+shift  +208.4 /        +31.8 / +19.0 /
+       +472.1 /        +10.2
+       +614.0
+=====  ==============  ==============
+
+Line coverage is 99.39% and branch coverage 99.12%. The mutants check caught
+every mutant of its draw and 18 of 20 control mutants; the survivors are
+rd_align's take_read stuck at 1 and the lookup's ``~tagread_valid_q`` stuck
+at 1 in the flush's lookup_idle term, both argued equivalent in the README.
+Static IR drop is 2.24% on VDD and 1.97% on VSS.
 
 The project's checks on the same build:
 
