@@ -400,12 +400,19 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
    * - N9
      - While the write-merge buffer stays more than half full, ready writes
        go first in the lookup, so an endless stream of full writes could
-       starve reads and old-line reads.
+       starve reads and old-line reads. Shown on release 1.1 by the read
+       wait test: with streams of 200, 400 and 800 full writes, a read saw
+       168, 369 and 769 WRITEs pass it, and an old-line read 159, 360
+       and 759.
      - moderate
-     - None in this release. The rule is unchanged from release 1.0, and
-       the SoC would have to keep 32 entries ready for the whole time.
-     - not tested
-     - open
+     - ECO 1: after three write lookups in a row the writes sit out each
+       decision in which a read or an old-line read waits, and those two
+       take turns in such decisions, so either is looked up within seven
+       decisions (specification, *Lookup pipeline*). On the ECO the same
+       streams let 17 to 19 WRITEs pass a read and 19 pass the old-line
+       read, and writes per cycle fall by under 2%.
+     - tests/read_wait (fails on 1.1, passes on the ECO)
+     - passes
    * - N10
      - The depth of the check-word queue and the WRITE's condition on it
        were not given.
@@ -429,11 +436,18 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
    * - N12
      - rst_n released between the two channels' beats of one READ may leave
        a half codeword in one channel's FIFOs, so the drain never finishes.
-     - moderate
-     - None in this release. The rule is unchanged from release 1.0.
-     - ``+test=resets`` asserts rst_n with commands in flight; a release
-       between the channels' beats was not swept
-     - open
+     - none
+     - None needed. Before STATUS.drained the alignment stage pops each
+       lane on its own, so a split codeword is discarded like any other
+       data. The drain test releases rst_n in every cycle from 6 before
+       the first beat to 3 after the last, with the other channel's beats
+       5.7 cycles early to 5.4 late (122 cases, 30 of them with unequal
+       beats in the two channels' FIFOs). STATUS.drained was set within
+       the bound of 24 cycles in every case, and the first core access
+       after the drain returned the right data. The bound is now in the
+       specification (*Resets*) and the interface (*Registers*).
+     - tests/drain (passes on 1.1 and on the ECO)
+     - passes
    * - N13
      - A write-back accepted but not driven before rst_n can overwrite the
        clean words of its check line as well.
@@ -460,15 +474,25 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
      - passes
    * - N16
      - A READ behind a held check-word write waits at the tracker head until
-       that word is written, which the text did not argue.
-     - minor
-     - The READ's data returns at least two slots after the older READ's,
-       and the check-word write follows the older READ's check-word read by
-       a cycle unless the return side or a write-back fetch holds its macro.
-       The wait is short, but no bound against the crossing FIFOs' depth is
-       proven.
-     - every testbench run; no FIFO overrun was seen
-     - open
+       that word is written, which the text did not argue. Worse than an
+       overrun on release 1.1: while the head READ is held, the alignment
+       stage discards every lane's data as data without a record, so the
+       held READ loses its earlier channel's codeword and every later read
+       pairs codewords of different reads. The read FIFO test shows it
+       (rclk phases 0, read latencies 16 and 18: line 0x0004007 returned
+       status 2 with 16 bytes wrong in each beat).
+     - serious
+     - ECO 1: data is discarded only while the tracker holds no record, and
+       write-back reads wait while a check word is ready, so the held READ
+       waits only for older check words and is released at most four
+       cycles after the older READ's second take. Its first pop is delayed
+       by at most one cycle, and a lane holds at most 7 of 8 entries
+       (specification, *Crossing FIFOs*). The overrun checker saw at most 6
+       in the read FIFO test and 5 in the testbench's workload run. It
+       stays silent with the FIFOs taken as 7 or 6 entries deep and fires
+       once at 5, one below the most that any test reached.
+     - tests/read_fifo (fails on 1.1, passes on the ECO)
+     - passes
    * - N17
      - The list of stalls did not give the queue depths.
      - minor

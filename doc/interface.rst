@@ -244,6 +244,12 @@ full, or while all four check-word places are taken.
 A read never stalls the port by itself: a read of a line with an open entry
 waits in the read queue (see `Requests that meet`_).
 
+While the write-merge buffer is more than half full, buffered writes go
+first in the lookup, but never more than three in a row while a read waits.
+A read at the head of the read queue is therefore looked up within seven
+lookup decisions (14 clk_core cycles), and writes keep at least three of
+every four lookups while reads wait.
+
 Requests that meet
 ==================
 
@@ -475,7 +481,10 @@ Notes on the fields:
   ERR_INFO[31].
 * STATUS.drained is set after rst_n once both seq_x_idle inputs have been 1
   and all four read FIFOs empty for 16 consecutive clk_core cycles, and it
-  stays set until the next rst_n.
+  stays set until the next rst_n. Every read beat that arrives before it is
+  set is discarded, each lane on its own. It is set at most 24 clk_core
+  cycles after the later of the release of rst_n and the cycle from which
+  both seq_x_idle inputs stay 1.
 * IRQ_STATUS[0] is set for every uncorrectable codeword and IRQ_STATUS[1] when
   flush_busy falls. reg_irq is 1 while any bit of IRQ_STATUS AND IRQ_ENABLE
   is 1.

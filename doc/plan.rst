@@ -194,7 +194,11 @@ not yet valid.
 Each issued READ or FILL leaves a record in the tracker, in issue order. When
 both codewords of the head slot have crossed the FIFOs, the return side reads
 the check word from the cache way and word that the record names. Until then
-the check line is pinned against eviction. The two codewords then pass the
+the check line is pinned against eviction. A READ that follows a WRITE of its
+check word is held at the tracker head until that word is in the cache (see
+`Scheduler and slots`_), and its data waits in the FIFOs meanwhile. Read data
+is discarded only while the tracker holds no record at all, which is the case
+for the drain after rst_n and for data that no command asked for. The two codewords then pass the
 syndrome unit and the decision stage. A clean line goes straight to the output
 register when the return buffer is empty. Otherwise it waits in the return
 buffer, and lines leave the buffer in order.
@@ -288,9 +292,9 @@ A WB slot sends the dirty words of a check line as a masked write in which
 the cycles of clean words are masked. A write-back fetches its dirty words
 from the word macros as soon as it is queued, in queue order, into a
 four-word buffer, and its slot is offered only once they are there. These
-reads go after the return side's accesses and ahead of any pending
-check-word write. A victim is never pinned, so no pending check-word write
-targets its rows, and the fetched words are the newest. The half-lines of a
+reads go after the return side's accesses, and they wait while any check word
+is ready to be written. A victim is never pinned, so no pending check-word
+write targets its rows, and the fetched words are the newest. The half-lines of a
 WB slot are pushed three cycles after the offer and those of a WRITE four
 cycles after it, so the pushes keep slot order.
 
@@ -319,10 +323,33 @@ written. The next lookup starts after the second cycle, so it reads the
 updated tag without a bypass. Lookups come from the core port (reads and the
 old-line reads of partial writes), from the write-merge buffer's ready entries
 (writes) and from the flush walker. Ready writes go first while the
-write-merge buffer is more than half full, and otherwise the sources
-alternate. A write does not enter the lookup while an older read of the same
+write-merge buffer is more than half full, and otherwise the sources take
+turns. A write does not enter the lookup while an older read of the same
 line still waits for its own lookup, because its slot and its check word
 would otherwise pass that read.
+
+The write priority is bounded by a count of the lookups given to writes in a
+row. Once three in a row have gone to writes, the writes sit out every
+decision in which a read or an old-line read waits. Such a decision goes to
+the read or the old-line read, whichever did not take the last one, so the
+two take turns. The count is updated from the registered decision one cycle
+later, which is in time because decisions are at least two cycles apart.
+
+==========================================================  ==================
+figure                                                      value
+==========================================================  ==================
+write lookups in a row while a read or old-line read waits  at most 3
+decisions that a waiting read or old-line read waits        at most 7
+share of the decisions that writes keep while reads wait    at least 3 of 4
+share that writes keep while no read waits                  all
+==========================================================  ==================
+
+A read waits at most 7 decisions because an old-line read can take the
+decision after the first three writes. Without the bound, a stream of full
+writes that keeps the buffer more than half full would hold reads and
+old-line reads for as long as it lasts. The cost to writes falls only on the
+decisions that a waiting read takes, which it would have taken in turn
+without the priority.
 
 ==============================  ===============================================
 lookup                          outcome
@@ -440,8 +467,9 @@ macros. A read reads macro L[1:0], a write writes macro L[1:0], a fill writes
 macros 0 and 1 in its first cycle and 2 and 3 in its second, and a write-back
 reads all four. The return side's accesses (check-word reads and fill writes)
 have priority. A write-back reads each macro in a cycle that the return side
-leaves free, before its slot is offered (see `Write path`_). A check-word
-write waits while the return side or a write-back read uses its macro.
+leaves free and while no check word is ready to be written, before its slot
+is offered (see `Write path`_). A check-word write waits only while the
+return side uses its macro.
 
 Sizes of the queues
 ===================
@@ -489,9 +517,10 @@ Crossing FIFOs
 The PHY cannot be stalled, so each FIFO must hold everything that arrives
 before the core side pops it. The write side has no full flag, and the depth
 is sized instead. The core side pops a codeword as soon as all four lanes hold
-one, and nothing behind it stops the pop, because the return-buffer line was
+one and its READ is at the tracker head, because the return-buffer line was
 reserved at issue, the check-word read is always granted and the syndrome
-pipeline does not stall. Each lane receives one entry per rclk cycle.
+pipeline does not stall. The one wait is that of a READ held for its check
+word, bounded below. Each lane receives one entry per rclk cycle.
 
 An entry of the later channel is popped at most 4 clk_core cycles after it was
 written (see the latency table), so that channel's lanes hold at most 4
@@ -503,6 +532,35 @@ command in two cycles. Working through the arrival times, the lead is at most
 3 entries, so a lane holds at most 7 of its 8 entries. Without the
 both-accepted rule, one channel could run ahead by a slot for every cycle in
 which the other sequencer holds ready low, and its FIFOs would overflow.
+
+A finer count gives 6. An entry of the earlier channel is written more than
+RL - 2.5 cycles after the acceptance and popped at most RL + 3 cycles after
+it, where RL is the later channel's read latency, so it lives less than 5.5
+cycles and shares its lane with at most five later entries.
+
+A READ (R2) held behind a WRITE of its check word adds to this. The WRITE's
+check word waits for an older READ of the line (R1), which reads its check
+word in the cycle before its second take, T. From T the return side makes no
+access until R2 is fetched, and write-back reads wait while the check word is
+ready, so only older ready check words come first, one a cycle. There are at
+most three, since there are four places.
+
+=========================================================  ==================
+event, counted from R1's second take T                     cycle
+=========================================================  ==================
+R2 released, no older check word ready                     T+1
+R2 released, three older check words ready                 T+4
+first take of R2's data, later channel, at the earliest    T+3
+delay of R2's first pop, at most                           1 cycle
+entries held in a lane, with the hold                      7 of 8
+=========================================================  ==================
+
+Release 1.1 did not keep a held READ's data. It discarded every lane's data
+while the tracker held its head, so R2's codeword of the earlier channel was
+lost whenever R2 was released at T+2 or later, and the lanes stayed out of
+step from then on. The read FIFO test drives this case, and its overrun
+checker, bound into the four FIFOs, counts the entries held at each write
+(review row N16).
 
 Resets
 ======
@@ -528,7 +586,8 @@ rst_n                  Resets the clk_core logic and the register bank (every re
                        lost. After release the block issues nothing and discards all
                        read data from the PHYs until both sequencers report idle and
                        all FIFOs are empty, because commands accepted before the reset
-                       still return data. Reads and fills also wait for both lane-ready
+                       still return data. Each lane's data is discarded on its own,
+                       so a READ whose beats the reset split leaves nothing behind. Reads and fills also wait for both lane-ready
                        flags. The core port accepts nothing until you set
                        CTRL.enable.
 cfg_rst_n              Resets only the cfg_clk front end of the register port. Core
@@ -538,6 +597,14 @@ rclk_a, rclk_b         These domains have no reset input of their own and are re
                        through rst_n as above. Stopping and restarting rclk while no
                        read data can arrive changes nothing.
 =====================  ==================================================================
+
+The drain ends, and STATUS.drained is set, at most 24 clk_core cycles after
+T0, the later of the first clk_core edge after rst_n is released and the
+first edge at which both seq_x_idle inputs are 1 and stay 1. Of these, 6
+cover the last beat's crossing and the lane-ready flags' synchronizers, 16
+are the quiet cycles, one registers the idle inputs and one sets the flag.
+The drain test releases rst_n in every cycle of a READ's beats on both
+channels and checks this bound (review row N12).
 
 Dirty check words are lost on rst_n, so before a planned reset you stop core
 traffic and flush the cache (see the interface document for the procedure).
