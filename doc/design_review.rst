@@ -18,6 +18,12 @@ to N19 are that review's findings, and rows M3 to M6 are the counterexamples
 of the models brought up to the new rules. Rows S1 and S6 describe the rules
 of release 1.0, which the new rules replace.
 
+ECO 1 (release 1.2) bounds the write priority of the lookup, keeps a held
+READ's data in the FIFOs, makes write-back reads wait for ready check words
+and states the drain's bound (rows N9, N12 and N16). Its changed
+specification and the requirements, and nothing else, went to a reviewer who
+had no part in the change, and rows E1 to E10 are that review's findings.
+
 The column "covered by" names the testbench run (``+test=NAME``) and its
 checks, or the flow run, that covers each case. The status is "passes" when
 that testbench run passes, "done" when the flow run is recorded in runs/, and
@@ -557,6 +563,108 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        any order, the unit bench fails two checks
      - passes
 
-All ten runs of the testbench pass: workload, latency, errors, ordering,
+   * - E1
+     - If a read held for its line's unqueued entry counted as waiting, the
+       writes would sit out every decision after three, the held read could
+       not take it, its entry would never be looked up, and the lookup and
+       the port would deadlock.
+     - serious
+     - None needed in the design. A held read is not valid at the lookup
+       (the read queue's head is valid only while not held), so it never
+       makes the writes sit out. The specification now says that a read
+       counts as waiting only when it can be looked up.
+     - ``+test=ordering`` and ``+test=random`` (held reads under load), unit
+       bench "read of an open entry waits in the read queue"; no directed
+       case holds a read while the count is at three
+     - passes
+   * - E2
+     - The order of ready writes was not stated, so the entry that a held
+       read waits for could be passed over for as long as a stream of writes
+       lasts.
+     - moderate
+     - None needed in the design: ready writes wait in a queue and are looked
+       up in the order in which they became ready, so at most 63 go first.
+       The specification now states the order and the bound.
+     - ``+test=ordering``
+     - passes
+   * - E3
+     - The interface's read bound ("within seven decisions, 14 cycles") was
+       off by one, is not a bound in cycles, and does not hold for a held
+       read.
+     - moderate
+     - The interface now says that a read that is not held waits at most
+       seven decisions and is looked up at the eighth, and that decisions
+       are at least two cycles apart.
+     - tests/read_wait
+     - passes
+   * - E4
+     - The turn rule covered only the decisions that the writes sit out, so
+       a read could seemingly wait ten decisions if an old-line read took a
+       decision with no write ready.
+     - minor
+     - None needed in the design. Outside those decisions the rotation of
+       release 1.1 applies (read, old-line read, ready write, after the last
+       decision's source), so after a write the read comes first. The
+       specification now states the rotation.
+     - tests/read_wait (old-line read and reads in one stream)
+     - passes
+   * - E5
+     - The finer FIFO count of 6 entries is false: channels that accept a
+       slot a cycle apart give 7 without any hold, and with a release at
+       T+4 a lane holds 8 of 8 at the pop.
+     - moderate
+     - The specification drops the finer count and states 8 entries at the
+       pop in that case. The next entry is written after the pop, so no FIFO
+       overruns, but no entry is to spare. A rule that writes the tracker
+       head's check word first would give a margin and was not made.
+     - tests/read_fifo with the overrun checker (at most 6 reached)
+     - open
+   * - E6
+     - R2's data can be taken at T+2, not T+3, when the synchronizers see
+       R1's last entry late and R2's first entry early, so the hold can
+       delay R2's first pop by 2 cycles.
+     - minor
+     - The specification's table now gives T+2 and 2 cycles. The count of E5
+       already allows for it.
+     - tests/read_fifo
+     - passes
+   * - E7
+     - The drain's budget named the lane-ready synchronizers without saying
+       whether the drain waits for the flags. If it did, the drain would
+       never end with rclk stopped.
+     - minor
+     - None needed in the design: a lane whose flag is clear reads as empty,
+       so the drain ends. The specification now says so.
+     - tests/drain, ``+test=resets``
+     - passes
+   * - E8
+     - The specification's section on the protocol models still said that
+       write-back fetches go ahead of pending check-word writes.
+     - minor
+     - Reworded, and the section says what the lookup model covers of the
+       new rule.
+     - make model
+     - passes
+   * - E9
+     - A check-word write in the first cycle of a fill of its check line
+       could be overwritten by the fill's second cycle if the fill took its
+       valid mask early.
+     - minor
+     - None needed in the design: each fill cycle takes the valid bits as
+       they stand in that cycle, with a bypass for a check-word write granted
+       in the cycle before (rows M3 and M4).
+     - unit bench, check-word order check; ``+test=random``
+     - passes
+   * - E10
+     - A CTRL write of enable and flush that meets the start of rst_n can
+       take effect after the release, enabling the block with CHK_BASE at 0.
+       This predates ECO 1.
+     - minor
+     - None in this release. The interface's procedure programs CHK_BASE
+       after every reset before setting CTRL.enable.
+     - not tested
+     - open
+
+All ten runs of the testbench pass on release 1.1 and on ECO 1: workload, latency, errors, ordering,
 stalls, resets, regs, and random with seeds 1, 2 and 3. R11, R13 and R14 are
 covered by the routed design and its sign-off (run06 to run10).

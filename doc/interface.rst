@@ -245,10 +245,12 @@ A read never stalls the port by itself: a read of a line with an open entry
 waits in the read queue (see `Requests that meet`_).
 
 While the write-merge buffer is more than half full, buffered writes go
-first in the lookup, but never more than three in a row while a read waits.
-A read at the head of the read queue is therefore looked up within seven
-lookup decisions (14 clk_core cycles), and writes keep at least three of
-every four lookups while reads wait.
+first in the lookup, but never more than three in a row while a read or an
+old-line read waits. A read at the head of the read queue that is not held
+for its line's entry waits at most seven lookup decisions and is looked up at
+the eighth. Decisions are at least two clk_core cycles apart, and further
+apart while the scheduler queue is full. Writes keep at least three of every
+four lookups while reads wait.
 
 Requests that meet
 ==================

@@ -328,12 +328,20 @@ turns. A write does not enter the lookup while an older read of the same
 line still waits for its own lookup, because its slot and its check word
 would otherwise pass that read.
 
+Ready writes are looked up in the order in which they became ready. Without
+the priority, a decision goes to the source after the one that took the last
+decision, in the order read, old-line read, ready write. A read counts as
+waiting only when it can be looked up, so a read held for its line's entry
+is not waiting (see `Write path`_).
+
 The write priority is bounded by a count of the lookups given to writes in a
 row. Once three in a row have gone to writes, the writes sit out every
 decision in which a read or an old-line read waits. Such a decision goes to
-the read or the old-line read, whichever did not take the last one, so the
-two take turns. The count is updated from the registered decision one cycle
-later, which is in time because decisions are at least two cycles apart.
+the read or the old-line read, whichever did not take the last such
+decision, so the two take turns. The count is updated from the registered
+decision one cycle later, which is in time because decisions are at least
+two cycles apart. A lookup that is retried counts as a decision of its
+source, and its new decision is counted again.
 
 ==========================================================  ==================
 figure                                                      value
@@ -344,12 +352,16 @@ share of the decisions that writes keep while reads wait    at least 3 of 4
 share that writes keep while no read waits                  all
 ==========================================================  ==================
 
-A read waits at most 7 decisions because an old-line read can take the
-decision after the first three writes. Without the bound, a stream of full
-writes that keeps the buffer more than half full would hold reads and
-old-line reads for as long as it lasts. The cost to writes falls only on the
-decisions that a waiting read takes, which it would have taken in turn
-without the priority.
+A read waits at most 7 decisions, and is looked up at the 8th, because an
+old-line read can take the decision after the first three writes. Decisions
+are at least two cycles apart, and further apart while the scheduler queue
+is full or a lookup is retried. A read held for its line's entry waits until
+that entry is looked up, which the ready writes reach in their order, so at
+most 63 others go first. Without the bound, a stream of full writes that
+keeps the buffer more than half full would hold reads and old-line reads for
+as long as it lasts. The cost to writes falls only on the decisions that a
+waiting read takes, which it would have taken in turn without the
+priority.
 
 ==============================  ===============================================
 lookup                          outcome
@@ -533,11 +545,6 @@ command in two cycles. Working through the arrival times, the lead is at most
 both-accepted rule, one channel could run ahead by a slot for every cycle in
 which the other sequencer holds ready low, and its FIFOs would overflow.
 
-A finer count gives 6. An entry of the earlier channel is written more than
-RL - 2.5 cycles after the acceptance and popped at most RL + 3 cycles after
-it, where RL is the later channel's read latency, so it lives less than 5.5
-cycles and shares its lane with at most five later entries.
-
 A READ (R2) held behind a WRITE of its check word adds to this. The WRITE's
 check word waits for an older READ of the line (R1), which reads its check
 word in the cycle before its second take, T. From T the return side makes no
@@ -550,10 +557,20 @@ event, counted from R1's second take T                     cycle
 =========================================================  ==================
 R2 released, no older check word ready                     T+1
 R2 released, three older check words ready                 T+4
-first take of R2's data, later channel, at the earliest    T+3
-delay of R2's first pop, at most                           1 cycle
-entries held in a lane, with the hold                      7 of 8
+first take of R2's data, later channel, at the earliest    T+2
+delay of R2's first pop, at most                           2 cycles
 =========================================================  ==================
+
+The earliest take is T+2 because the pointer synchronizers can see R1's last
+entry late and R2's first entry early. The count of 7 above already includes
+channels that accept a slot a cycle apart, so the hold can add an entry. With
+channel A accepting slot k at cycle 2k and channel B at 2k+1, read latencies
+16 and 18, and R1, the WRITE and R2 in slots 0 to 2, T is cycle 23, and at a
+release at T+4 channel A's lanes hold the 8 entries written from cycle 19.5
+to 26.5 at the pop edge of cycle 27. The next entry is written half a cycle
+after that pop, so the FIFOs never overrun, but in this case no entry is to
+spare. Whether the three older ready check words and this pattern of
+acceptance can meet is not settled. The tests reach at most 6 entries.
 
 Release 1.1 did not keep a held READ's data. It discarded every lane's data
 while the tracker held its head, so R2's codeword of the earlier channel was
@@ -601,8 +618,10 @@ rclk_a, rclk_b         These domains have no reset input of their own and are re
 The drain ends, and STATUS.drained is set, at most 24 clk_core cycles after
 T0, the later of the first clk_core edge after rst_n is released and the
 first edge at which both seq_x_idle inputs are 1 and stay 1. Of these, 6
-cover the last beat's crossing and the lane-ready flags' synchronizers, 16
-are the quiet cycles, one registers the idle inputs and one sets the flag.
+cover the last beat's crossing and its discard, 16 are the quiet cycles, one
+registers the idle inputs and one sets the flag. The drain does not wait for
+the lane-ready flags, because a lane whose flag is clear reads as empty, so
+it ends with rclk stopped too.
 The drain test releases rst_n in every cycle of a READ's beats on both
 channels and checks this bound (review row N12).
 
@@ -1073,7 +1092,7 @@ them are stated in this specification and in the interface document.
        that accepts in the issue cycle.
      - The design fetches a write-back's dirty words earlier than the
        model's rule, into a four-word buffer as soon as the write-back is
-       queued and ahead of pending check-word writes, and offers the slot
+       queued, and offers the slot
        only once they are there (see `Write path`_). The lookup model still
        reads them from all four macros at the offer, or at the latest in the
        cycle after it, with the return side held for that cycle.
