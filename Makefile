@@ -598,8 +598,9 @@ ci-layout:
 	scripts/ci_step.sh slvt-share-fails $(MAKE) slvt-share-fails
 	scripts/ci_step.sh early $(MAKE) early
 
-# Full sign-off of release 1.1 and of ECO 1: every stage of both to the GDS and the views, the sign-off command
-# on each, the ECO's with its record, then the project's own checks on both final designs. Each step runs even
+# Full sign-off of ECO 1 and of release 1.1: every stage of both to the GDS and the views, the sign-off command
+# on each, one after the other since each needs most of the memory, the ECO's with its record, then the
+# project's own checks on both final designs. Each step runs even
 # when one before it fails. The sign-off command refuses to record in a release run, so a release runs
 # `signoff run signoff/ibecc_eco1.toml --release` after this, on the same build and commit.
 SIGNOFF_JOBS ?= 12
@@ -610,8 +611,8 @@ ECO_CHECKS := VIEWS_DIR=$(ECO)/views VIEWS_DB=$(ECO)/final.odb VIEWS_GDS=$(ECO)/
 
 signoff: handoff eco1-handoff eco1-synth
 	@status=0; \
-	signoff run signoff/ibecc.toml --out build/signoff -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/ibecc_eco1.toml --out build/signoff-eco1 -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/ibecc.toml --out build/signoff -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) check-views check-views-fails || status=1; \
 	$(MAKE) scan-flush NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) utilization slvt-share LAYOUT_DEF=$(BUILD)/final.def CHECK_ROUTED=1 || status=1; \
@@ -619,6 +620,20 @@ signoff: handoff eco1-handoff eco1-synth
 	$(MAKE) clock-report clock-report-fails || status=1; \
 	$(MAKE) port-report port-report-fails || status=1; \
 	$(MAKE) eco1-checks || status=1; \
+	exit $$status
+
+# The ECO's own tests on its routed netlist, each built around the gates
+TB_LIBRARY := model/ref/ibecc_ref_gf_pkg.sv model/ref/ibecc_ref_rs_pkg.sv model/ref/ibecc_ref_map_pkg.sv \
+  model/ref/ibecc_ref_memory_pkg.sv tb/ibecc_tb_pkg.sv tb/ibecc_tb_core.sv tb/ibecc_tb_sequencer.sv tb/ibecc_tb_regs.sv
+
+.PHONY: eco1-netlist-benches
+
+eco1-netlist-benches: $(ECO)/final.def
+	@status=0; \
+	scripts/netlist_bench.sh $(ECO)/final.v ibecc_drain_tb tests/drain/ibecc_drain_tb.sv || status=1; \
+	scripts/netlist_bench.sh $(ECO)/final.v ibecc_read_wait_tb $(TB_LIBRARY) tb/ibecc_tb_slot_monitor.sv \
+	  tests/read_wait/ibecc_read_wait_tb.sv || status=1; \
+	scripts/netlist_bench.sh $(ECO)/final.v ibecc_fifo_bound_tb $(TB_LIBRARY) tests/read_fifo/ibecc_fifo_bound_tb.sv || status=1; \
 	exit $$status
 
 # The project's own checks on ECO 1's final design and patched RTL
@@ -634,4 +649,5 @@ eco1-checks: eco1-handoff
 	$(MAKE) $(ECO_CHECKS) clock-report clock-report-fails || status=1; \
 	$(MAKE) $(ECO_CHECKS) port-report port-report-fails || status=1; \
 	$(MAKE) eco1-unit || status=1; \
+	$(MAKE) eco1-netlist-benches || status=1; \
 	exit $$status
