@@ -147,7 +147,6 @@ set source_0 [new_net eco1_source_0]
 set ready_source [new_net eco1_ready_source]
 set ready_source_n [new_net eco1_ready_source_n]
 set run_full [new_net eco1_run_full]
-set run_full_n [new_net eco1_run_full_n]
 set run_0 [new_net eco1_run_0]
 set run_1 [new_net eco1_run_1]
 set run_0_n [new_net eco1_run_0_n]
@@ -168,8 +167,11 @@ set turn_next_n [new_net eco1_turn_next_n]
 set turn_data [new_net eco1_turn_data]
 set writes_out_n [new_net eco1_writes_out_n]
 set ready_open [new_net eco1_ready_open]
-set rotation_0_n [new_net eco1_rotation_0_n]
-set rotation_1_n [new_net eco1_rotation_1_n]
+set rotate_n [new_net eco1_rotate_n]
+set rotate [new_net eco1_rotate]
+set hold_rotation [new_net eco1_hold_rotation]
+set last_data_0 [new_net eco1_last_data_0]
+set last_data_1 [new_net eco1_last_data_1]
 
 # Decision seen one cycle later: a lookup that was not the walker's, and whether it was a write
 add_cell eco1_walk_g NOR2x1_ASAP7_75t_R [list A $select_source_0_n B $select_source_1_n Y $walk]
@@ -181,7 +183,6 @@ add_cell eco1_ready_source_n_g OR2x2_ASAP7_75t_R [list A $select_source_1_n B $s
 
 # Count the write lookups in a row up to three, and clear the count on any other lookup
 add_cell eco1_run_full_g NOR2x1_ASAP7_75t_R [list A $run_0_n B $run_1_n Y $run_full]
-add_cell eco1_run_full_n_g OR2x2_ASAP7_75t_R [list A $run_0_n B $run_1_n Y $run_full_n]
 add_cell eco1_run_0_g INVx1_ASAP7_75t_R [list A $run_0_n Y $run_0]
 add_cell eco1_run_1_g INVx1_ASAP7_75t_R [list A $run_1_n Y $run_1]
 add_cell eco1_step_0_g OR2x2_ASAP7_75t_R [list A $run_0_n B $run_1 Y $step_0]
@@ -205,9 +206,21 @@ add_cell eco1_turn_data_g NOR2x1_ASAP7_75t_R [list A $reset B $turn_next_n Y $tu
 add_cell eco1_writes_out_n_g OAI21x1_ASAP7_75t_R [list A1 $read_valid A2 $old_valid B $run_full Y $writes_out_n]
 add_cell eco1_ready_open_g AND2x4_ASAP7_75t_R [list A $ready_valid B $writes_out_n Y $ready_open]
 
-# After three writes in a row the rotation starts after the one that took the last decision the writes sat out
-add_cell eco1_rotation_1_g OR2x2_ASAP7_75t_R [list A $run_full B $last_source_1_n Y $rotation_1_n]
-add_cell eco1_rotation_0_g AO22x1_ASAP7_75t_R [list A1 $run_full A2 $turn_n B1 $run_full_n B2 $last_source_0_n Y $rotation_0_n]
+# A write lookup that leaves the count full sets last_source_q to the turn, {0, read_turn_q}, in the cycle after
+# the decision, in which no decision can be made; the reset keeps its own value
+set last_data_old_0 [pin_net $last_source_0 D]
+set last_data_old_1 [pin_net $last_source_1 D]
+add_cell eco1_rotate_n_g NAND3x1_ASAP7_75t_R [list A $update B $ready_source C $run_1 Y $rotate_n]
+add_cell eco1_rotate_g NOR2x1_ASAP7_75t_R [list A $rotate_n B $reset Y $rotate]
+add_cell eco1_hold_rotation_g OR2x2_ASAP7_75t_R [list A $rotate_n B $reset Y $hold_rotation]
+add_cell eco1_last_data_1_g AND2x2_ASAP7_75t_R [list A $last_data_old_1 B $hold_rotation Y $last_data_1]
+add_cell eco1_last_data_0_g AO22x1_ASAP7_75t_R [list A1 $rotate A2 $turn B1 $hold_rotation B2 $last_data_old_0 Y $last_data_0]
+foreach {flop data} [list $last_source_0 $last_data_0 $last_source_1 $last_data_1] {
+  set iterm [$flop findITerm D]
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $data
+}
 
 # A load on the scan path: a scan input, or a buffer that leads only to scan inputs
 proc on_scan_path {iterm} {
@@ -249,8 +262,8 @@ proc scan_inputs {net} {
   return $found
 }
 
-# Hand the select logic the new flag and rotation. The three new gates that read the old nets keep them.
-set keep [list eco1_ready_open_g eco1_rotation_0_g eco1_rotation_1_g]
+# Hand the select logic the new flag. The new gate that reads the old net keeps it.
+set keep [list eco1_ready_open_g]
 proc move_select_loads {from to} {
   global keep
   set moved 0
@@ -270,9 +283,7 @@ proc move_select_loads {from to} {
   touch $from
   return $moved
 }
-puts "eco1_edit: [move_select_loads $ready_valid $ready_open] loads of ready_valid,\
-  [move_select_loads $last_source_0_n $rotation_0_n] of last_source_q\[0\],\
-  [move_select_loads $last_source_1_n $rotation_1_n] of last_source_q\[1\] moved"
+puts "eco1_edit: [move_select_loads $ready_valid $ready_open] loads of ready_valid moved"
 
 # Registers, sequential or macro instances reached from an instance's outputs through logic
 proc reached {inst} {
@@ -422,7 +433,49 @@ for {set macro 0} {$macro < 4} {incr macro} {
     }
   }
   touch $root
-  puts "eco1_edit: macro $macro, $moved loads of the write-back read ([$root getName], $polarity) gated"
+
+  # Gates that form the grant from the registers themselves, without the flag, read the gated done bit: those
+  # that read fetch_done_q of this macro and reach its pending bit, and nothing but the fetch registers and the
+  # cache data macros
+  set done [register "u_issue.u_encode_path.fetch_done_q\\\[$macro\\\]"]
+  set done_n [pin_net $done QN]
+  set done_open_n ""
+  set grants 0
+  set root_driver ""
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set root_driver [$iterm getInst]
+    }
+  }
+  foreach iterm [$done_n getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst eq $root_driver || [[$inst getMaster] isSequential] || $inst in $added} {
+      continue
+    }
+    set names [reached $inst]
+    set pending 0
+    set others 0
+    foreach name $names {
+      if {[string match "u_issue.u_encode_path.fetch_pending_q*" $name]} {
+        set pending 1
+      } elseif {![string match "u_issue.u_encode_path.fetch_done_q*" $name] &&
+                ![string match "u_issue.u_cache_data.g_word*" $name]} {
+        set others 1
+      }
+    }
+    if {$pending && !$others} {
+      if {$done_open_n eq ""} {
+        set done_open_n [new_net eco1_done_open_n_$macro]
+        add_cell eco1_done_open_n_${macro}_g AND2x2_ASAP7_75t_R [list A $done_n B $op_ready_n Y $done_open_n]
+      }
+      $iterm disconnect
+      $iterm connect $done_open_n
+      incr grants
+    }
+  }
+  touch $done_n
+  puts "eco1_edit: macro $macro, $moved loads of the write-back read ([$root getName], $polarity) gated,\
+    $grants grant gates read the gated done bit"
 }
 
 # New registers, scan flops on the lookup's clock branch and scan enable

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/ibecc.sv b/rtl/ibecc.sv
 --- a/rtl/ibecc.sv	2026-12-21 04:32:17.310682739 +0000
-+++ b/rtl/ibecc.sv	2026-12-21 04:49:43.522196157 +0000
++++ b/rtl/ibecc.sv	2026-12-21 06:01:56.957413574 +0000
 @@ -138,6 +138,7 @@
  
    // tracker head
@@ -27,7 +27,7 @@ diff -ruN a/rtl/ibecc.sv b/rtl/ibecc.sv
      .trk_set(trk_set),
 diff -ruN a/rtl/ibecc_cache_data.sv b/rtl/ibecc_cache_data.sv
 --- a/rtl/ibecc_cache_data.sv	2026-12-21 04:32:17.310827320 +0000
-+++ b/rtl/ibecc_cache_data.sv	2026-12-21 04:49:43.520132543 +0000
++++ b/rtl/ibecc_cache_data.sv	2026-12-21 06:01:56.955872819 +0000
 @@ -25,6 +25,7 @@
    // write-back reads
    input  logic [3:0] wb_read_valid,
@@ -78,7 +78,7 @@ diff -ruN a/rtl/ibecc_cache_data.sv b/rtl/ibecc_cache_data.sv
        end else begin
 diff -ruN a/rtl/ibecc_encode_path.sv b/rtl/ibecc_encode_path.sv
 --- a/rtl/ibecc_encode_path.sv	2026-12-21 04:32:17.311382970 +0000
-+++ b/rtl/ibecc_encode_path.sv	2026-12-21 04:49:43.520781578 +0000
++++ b/rtl/ibecc_encode_path.sv	2026-12-21 06:01:56.956376863 +0000
 @@ -37,6 +37,7 @@
    output logic wb_fetch_done,
    output logic [3:0] wb_read_valid,
@@ -98,7 +98,7 @@ diff -ruN a/rtl/ibecc_encode_path.sv b/rtl/ibecc_encode_path.sv
    assign op_write_data = slot_data_q[grant_slot];
 diff -ruN a/rtl/ibecc_issue.sv b/rtl/ibecc_issue.sv
 --- a/rtl/ibecc_issue.sv	2026-12-21 04:32:17.311686348 +0000
-+++ b/rtl/ibecc_issue.sv	2026-12-21 04:49:43.520239082 +0000
++++ b/rtl/ibecc_issue.sv	2026-12-21 06:01:56.956020956 +0000
 @@ -51,6 +51,7 @@
    input  logic [3:0] wq_b_free,
    // tracker head
@@ -141,7 +141,7 @@ diff -ruN a/rtl/ibecc_issue.sv b/rtl/ibecc_issue.sv
    );
 diff -ruN a/rtl/ibecc_lookup.sv b/rtl/ibecc_lookup.sv
 --- a/rtl/ibecc_lookup.sv	2026-12-21 04:32:17.311754857 +0000
-+++ b/rtl/ibecc_lookup.sv	2026-12-21 04:49:43.521095146 +0000
++++ b/rtl/ibecc_lookup.sv	2026-12-21 06:01:56.956631680 +0000
 @@ -76,6 +76,9 @@
    localparam logic [1:0] SOURCE_READY = 2'd2;
    localparam logic [1:0] SOURCE_WALK = 2'd3;
@@ -152,7 +152,7 @@ diff -ruN a/rtl/ibecc_lookup.sv b/rtl/ibecc_lookup.sv
    // arbitration
    logic [1:0] last_source_q;
    logic [3:0] inflight;
-@@ -83,6 +86,12 @@
+@@ -83,6 +86,11 @@
    logic select_fire;
    logic [1:0] select_source;
    logic select_any;
@@ -161,20 +161,17 @@ diff -ruN a/rtl/ibecc_lookup.sv b/rtl/ibecc_lookup.sv
 +  logic run_full;
 +  logic writes_out;
 +  logic ready_open;
-+  logic [1:0] rotation;
  
    // select stage: request chosen, check-line address not yet formed
    logic select_valid_q;
-@@ -168,20 +177,27 @@
+@@ -168,20 +176,25 @@
    assign inflight = 4'(select_valid_q) + 4'(tagread_valid_q) + 4'(compare_valid_q) + 4'(decide_valid_q);
    assign room = 5'(queue_count) + 5'(inflight) < 5'(SCHED_DEPTH);
  
 +  // After three write lookups in a row the writes sit out a decision in which a read or an old-line read waits.
-+  // The rotation then starts after whichever of the two took the last such decision, so they take turns.
 +  assign run_full = write_run_q == WRITE_RUN_LIMIT;
 +  assign writes_out = run_full & (read_valid | old_valid);
 +  assign ready_open = ready_valid & ~writes_out;
-+  assign rotation = run_full ? {1'b0, read_turn_q} : last_source_q;
 +
    // Walker first, then writes when the buffer is more than half full, otherwise round robin.
    always_comb begin
@@ -186,8 +183,7 @@ diff -ruN a/rtl/ibecc_lookup.sv b/rtl/ibecc_lookup.sv
 +    end else if (write_priority & ready_open) begin
        select_source = SOURCE_READY;
      end else begin
--      case (last_source_q)
-+      case (rotation)
+       case (last_source_q)
          SOURCE_READ: begin
            if (old_valid) begin
              select_source = SOURCE_OLD;
@@ -196,7 +192,7 @@ diff -ruN a/rtl/ibecc_lookup.sv b/rtl/ibecc_lookup.sv
              select_source = SOURCE_READY;
            end else if (read_valid) begin
              select_source = SOURCE_READ;
-@@ -190,7 +206,7 @@
+@@ -190,7 +203,7 @@
            end
          end
          SOURCE_OLD: begin
@@ -205,7 +201,7 @@ diff -ruN a/rtl/ibecc_lookup.sv b/rtl/ibecc_lookup.sv
              select_source = SOURCE_READY;
            end else if (read_valid) begin
              select_source = SOURCE_READ;
-@@ -205,7 +221,7 @@
+@@ -205,7 +218,7 @@
              select_source = SOURCE_READ;
            end else if (old_valid) begin
              select_source = SOURCE_OLD;
@@ -214,10 +210,17 @@ diff -ruN a/rtl/ibecc_lookup.sv b/rtl/ibecc_lookup.sv
              select_source = SOURCE_READY;
            end else begin
              select_any = 1'b0;
-@@ -236,6 +252,24 @@
-       end
-     end
-   end
+@@ -233,6 +246,28 @@
+       select_valid_q <= select_fire;
+       if (select_fire & (select_source != SOURCE_WALK)) begin
+         last_source_q <= select_source;
++      end else if (select_valid_q & (select_source_q == SOURCE_READY) & write_run_q[1]) begin
++        // A write lookup that leaves the count full restarts the rotation after the turn, so the decisions that
++        // the writes sit out alternate between the read and the old-line read.
++        last_source_q <= {1'b0, read_turn_q};
++      end
++    end
++  end
 +
 +  // Count the write lookups in a row, one cycle after each decision, and note who took the last decision that the
 +  // writes sat out. The next decision comes two cycles after the last at the earliest, so it sees the new count.
@@ -233,15 +236,12 @@ diff -ruN a/rtl/ibecc_lookup.sv b/rtl/ibecc_lookup.sv
 +      end
 +      if (run_full & (select_source_q != SOURCE_READY)) begin
 +        read_turn_q <= select_source_q[0];
-+      end
-+    end
-+  end
- 
-   // Keep only the entry of a write-merge source here. Its CAM line is read in the next cycle, off the head
-   // select of the source queue, and it cannot change meanwhile because the entry stays open until it issues.
+       end
+     end
+   end
 diff -ruN a/rtl/ibecc_rd_align.sv b/rtl/ibecc_rd_align.sv
 --- a/rtl/ibecc_rd_align.sv	2026-12-21 04:32:17.312016316 +0000
-+++ b/rtl/ibecc_rd_align.sv	2026-12-21 04:49:43.521040183 +0000
++++ b/rtl/ibecc_rd_align.sv	2026-12-21 06:01:56.956592316 +0000
 @@ -21,6 +21,7 @@
  
    // tracker head
@@ -264,7 +264,7 @@ diff -ruN a/rtl/ibecc_rd_align.sv b/rtl/ibecc_rd_align.sv
      if (take) begin
 diff -ruN a/rtl/ibecc_return.sv b/rtl/ibecc_return.sv
 --- a/rtl/ibecc_return.sv	2026-12-21 04:32:17.312258029 +0000
-+++ b/rtl/ibecc_return.sv	2026-12-21 04:49:43.521287967 +0000
++++ b/rtl/ibecc_return.sv	2026-12-21 06:01:56.956771742 +0000
 @@ -19,6 +19,7 @@
  
    // tracker head
@@ -283,7 +283,7 @@ diff -ruN a/rtl/ibecc_return.sv b/rtl/ibecc_return.sv
      .trk_set(trk_set),
 diff -ruN a/rtl/ibecc_tracker.sv b/rtl/ibecc_tracker.sv
 --- a/rtl/ibecc_tracker.sv	2026-12-21 04:32:17.312810273 +0000
-+++ b/rtl/ibecc_tracker.sv	2026-12-21 04:49:43.521531192 +0000
++++ b/rtl/ibecc_tracker.sv	2026-12-21 06:01:56.956926091 +0000
 @@ -20,6 +20,7 @@
    output logic room,
    // head to the return side
@@ -302,7 +302,7 @@ diff -ruN a/rtl/ibecc_tracker.sv b/rtl/ibecc_tracker.sv
    assign trk_set = head_set;
 diff -ruN a/tests/unit/issue/tb_issue.sv b/tests/unit/issue/tb_issue.sv
 --- a/tests/unit/issue/tb_issue.sv	2026-12-21 04:32:17.315454475 +0000
-+++ b/tests/unit/issue/tb_issue.sv	2026-12-21 04:49:43.525258913 +0000
++++ b/tests/unit/issue/tb_issue.sv	2026-12-21 06:01:56.959831422 +0000
 @@ -146,6 +146,7 @@
      .wq_a_free(wq_a_free),
      .wq_b_free(wq_b_free),
@@ -313,7 +313,7 @@ diff -ruN a/tests/unit/issue/tb_issue.sv b/tests/unit/issue/tb_issue.sv
      .trk_set(trk_set),
 diff -ruN a/tests/unit/return/tb_return.sv b/tests/unit/return/tb_return.sv
 --- a/tests/unit/return/tb_return.sv	2026-12-21 04:32:17.315639311 +0000
-+++ b/tests/unit/return/tb_return.sv	2026-12-21 04:49:43.525787613 +0000
++++ b/tests/unit/return/tb_return.sv	2026-12-21 06:01:56.960720487 +0000
 @@ -157,6 +157,7 @@
      .seq_b_idle(seq_b_idle),
      .drained(drained),
