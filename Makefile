@@ -1,6 +1,7 @@
 # ibecc build
 
 include tools/tools.mk
+include tools/eco1.mk
 include model/model.mk
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -466,16 +467,23 @@ $(ECO_SRC)/rtl/ibecc.sv: $(ECO)/source.stamp
 	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
 	@touch $@
 
-# The patched RTL resynthesized with the release's settings: the ECO's reference for equivalence
+# The patched RTL resynthesized with the release's settings and built like release 1.1's synthesis: the ECO's
+# reference for equivalence. Release 1.1's synthesis runs again to write its build choices, and its netlist must
+# equal the one that the flow placed.
 eco1-synth: $(ECO)/synth/ibecc.v
 
-$(ECO)/synth.stamp: $(ECO_SRC)/rtl/ibecc.sv FORCE
-	$(call stamp,$(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk)
+$(ECO)/synth.stamp: $(ECO_SRC)/rtl/ibecc.sv $(BUILD)/synth/ibecc.v FORCE
+	$(call stamp,$(ECO_RTL) $(RTL) $(SDC) $(BUILD)/synth/ibecc.v tools/eco1_synth.tcl tools/eco1.mk)
 
 $(ECO)/synth/ibecc.v: $(ECO)/synth.stamp
 	@rm -rf $(ECO)/synth.new && mkdir -p $(ECO)/synth.new
-	$(SYNTHESIS) $(ECO)/synth.new/ibecc.v $(ECO)/synth.new/stages $(ECO_RTL) > $(ECO)/synth.new/synth.log 2>&1 || { tail -20 $(ECO)/synth.new/synth.log; exit 1; }
-	@grep -E "^(cells|registers|area) " $(ECO)/synth.new/synth.log | tee $(ECO)/synth.new/summary.txt
+	$(ECO_SYNTHESIS) $(ECO)/synth.new/release.v $(ECO)/synth.new/release_stages report $(ECO)/synth.new/choices.txt $(RTL) \
+	  > $(ECO)/synth.new/release.log 2>&1 || { tail -20 $(ECO)/synth.new/release.log; exit 1; }
+	@cmp -s $(ECO)/synth.new/release.v $(BUILD)/synth/ibecc.v || { echo "eco1-synth: release 1.1's synthesis did not repeat"; exit 1; }
+	@rm -rf $(ECO)/synth.new/release.v $(ECO)/synth.new/release_stages
+	$(ECO_SYNTHESIS) $(ECO)/synth.new/ibecc.v $(ECO)/synth.new/stages like $(ECO)/synth.new/choices.txt $(ECO_RTL) \
+	  > $(ECO)/synth.new/synth.log 2>&1 || { tail -20 $(ECO)/synth.new/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area) |FLOW-063" $(ECO)/synth.new/synth.log | tee $(ECO)/synth.new/summary.txt
 	@rm -rf $(ECO)/synth && mv $(ECO)/synth.new $(ECO)/synth
 
 # Nets of the start netlist that the edit joins, found by their function
@@ -555,6 +563,16 @@ $(ECO)/views/ibecc_fast.lib: $(ECO)/views/ibecc_slow.lib
 
 eco1-handoff: $(ECO)/final.gds eco1-views
 	@ls -l $(ECO)/final.gds $(ECO)/views
+
+.PHONY: eco1-picture
+
+eco1-picture: doc/figures/ibecc_eco1_routed.png
+
+doc/figures/ibecc_eco1_routed.png: $(ECO)/final.def flow/picture.tcl
+	@mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO)/final.def PICTURE=$(ECO)/routed.png PICTURE_HIDE="M1 V1 M8 M9 V7 V8" \
+	  openroad -no_init -exit flow/picture.tcl
+	convert $(ECO)/routed.png -resize 800x $@
 
 
 FORCE:
