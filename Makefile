@@ -654,6 +654,26 @@ eco1-netlist-benches: $(ECO)/final.def
 	scripts/netlist_bench.sh $(ECO)/final.v ibecc_fifo_bound_tb $(TB_LIBRARY) tests/read_fifo/ibecc_fifo_bound_tb.sv || status=1; \
 	exit $$status
 
+# Points that the sign-off's equivalence check of the ECO leaves undecided, proved with a higher conflict limit,
+# and a miter with one point tied to a free input, which must fail
+ECO_EQUIV ?= build/signoff-eco1/equiv
+
+.PHONY: equiv-rest equiv-rest-fails
+
+equiv-rest:
+	scripts/equiv_rest.sh $(ECO_EQUIV)
+
+equiv-rest-fails:
+	@mkdir -p build/equiv-rest-bad
+	python3 -c 'import sys; data = open(sys.argv[1], "rb").read().split(b"\n"); latches = int(data[0].split()[3]); \
+	  data[1 + latches] = b"2"; open(sys.argv[2], "wb").write(b"\n".join(data))' \
+	  $(ECO_EQUIV)/abc.rest.aig build/equiv-rest-bad/abc.rest.aig
+	@if EQUIV_REST_BUILD=build/equiv-rest-bad/run scripts/equiv_rest.sh build/equiv-rest-bad > build/equiv-rest-bad.log 2>&1; then \
+	  echo "equiv-rest-fails: the check passed a point tied to a free input"; exit 1; fi
+	@grep -E "^equiv_rest: FAIL, 1 of [0-9]+ points not proved equal" build/equiv-rest-bad.log || { \
+	  echo "equiv-rest-fails: the check failed for another reason"; cat build/equiv-rest-bad.log; exit 1; }
+	@echo "equiv-rest-fails: the check failed as it must"
+
 # The project's own checks on ECO 1's final design and patched RTL
 .PHONY: eco1-checks
 
@@ -668,4 +688,5 @@ eco1-checks: eco1-handoff
 	$(MAKE) $(ECO_CHECKS) port-report port-report-fails || status=1; \
 	$(MAKE) eco1-unit || status=1; \
 	$(MAKE) eco1-netlist-benches || status=1; \
+	$(MAKE) equiv-rest equiv-rest-fails || status=1; \
 	exit $$status
