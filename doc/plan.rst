@@ -996,16 +996,17 @@ liveness property that each accepted request completes.
    * - traffic
      - 4 core requests, one flush and one uncorrectable old line; partial
        writes go to L0 and cover byte 0
-     - 4 core requests, reads and full writes
+     - 4 core requests, reads, full writes and partial writes of L0, each
+       partial write counting as two (its old-line read and its write)
    * - states
      - 16,736,866
-     - 1,211,525
+     - 1,285,910
    * - rules fired
      - 64,301,517
-     - 5,983,217
+     - 6,346,249
    * - run time
-     - about 178 s on 4 threads
-     - about 196 s, of which the search on 4 threads takes 44 s and the
+     - about 159 to 178 s on 4 threads
+     - about 215 s, of which the search on 4 threads takes 41 s and the
        single-threaded liveness proof the rest
 
 Each rule can be broken on its own, by setting its constant in the model to
@@ -1165,9 +1166,31 @@ takes partial writes and a line has at most one entry that is not yet
 queued, so at most one such write waits at a time, and the limit of two such
 writes in the whole buffer is never reached.
 
-ibecc_lookup leaves out the old-line reads of partial writes, the bytes of a
-line, poison and acknowledges, which the message model covers, and the flush
-walker. Its write-merge buffer has one entry that is not yet queued, so a
+ibecc_lookup also follows the limit on write lookups in a row. A partial
+write of L0 opens its entry waiting for the old line, and the old-line read
+is a third lookup source. It is looked up like a read, must return the line
+as it stood before the entry's first write, and makes the entry ready when
+it returns. Write priority is a free input in every decision that it can
+change. The model keeps the run counter and the turn register as the design
+does and updates them in the cycle after each decision, a retried lookup
+included. At a full run a ready write sits out while a read or an old-line
+read waits, and the rotation starts from the turn register. The limit is 1
+instead of the design's 3, so that a single write lookup fills a run. A
+partial write counts as two of the 4 requests (its old-line read and its
+write), which keeps the number of lookup requests in a run at 4. With these
+sizes a run can fill ahead of an old-line read and fill again ahead of a
+later read. Three cover properties must be hit, or the run fails. They show
+a ready write sitting out a decision that a read takes, an old-line read
+taking a decision at a full run, and a read taking the decision of the
+following full run. Because the model has one open entry, a ready write
+never waits beside an old-line read, so you do not see a write sit out for
+an old-line read. The model does not check the bound of 7 decisions, and it
+takes write priority as a free input, not from the fill of the write-merge
+buffer.
+
+ibecc_lookup leaves out the merge of the old line into its entry, the bytes
+of a line, poison and acknowledges, which the message model covers, and the
+flush walker. Its write-merge buffer has one entry that is not yet queued, so a
 write of another line waits for it. It holds 2 check-word places of the
 design's 4. It also leaves out return-buffer credits beyond 2, real DRAM and
 FIFO latencies, the write-data queues, resets, more than two ways or one

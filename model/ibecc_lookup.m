@@ -23,6 +23,20 @@ const
   -- Cycles a write-back's cache read may wait after its issue
   WRITE_BACK_READ_LIMIT: 1;
 
+  -- Write decisions in a row after which a waiting read or old-line read takes
+  -- the next decision. The design's limit is 3. At 1 a single write lookup
+  -- fills a run, so the 4 requests can fill one ahead of an old-line read and
+  -- another ahead of a later read.
+  WRITE_RUN_LIMIT: 1;
+
+  -- The only line that takes partial writes
+  PARTIAL_LINE: 0;
+
+  -- Requests of one cycle: none, a read or a write of each line, or a
+  -- partial write. One rule argument numbers them, so that no rule is tried
+  -- for a kind and a line that cannot go together.
+  REQUEST_CHOICES: 2 * LINE_COUNT + 2;
+
   -- Rules of the design, each true. A broken variant sets one of them false.
   NO_MERGE_INTO_QUEUED: true;
   HOLD_READ_UNTIL_QUEUED: true;
@@ -47,16 +61,28 @@ type
   delay_t: 0..ENCODE_DELAY;
   pops_t: 0..TRACKER_DEPTH;
   wait_t: 0..WRITE_BACK_READ_LIMIT;
+  run_t: 0..WRITE_RUN_LIMIT;
 
   slot_kind_t: enum { SLOT_READ, SLOT_WRITE, SLOT_FILL, SLOT_WRITE_BACK };
-  source_t: enum { SOURCE_READ, SOURCE_WRITE };
-  request_kind_t: enum { REQUEST_NONE, REQUEST_READ, REQUEST_WRITE };
+  source_t: enum { SOURCE_READ, SOURCE_OLD, SOURCE_WRITE };
+  request_kind_t: enum { REQUEST_NONE, REQUEST_READ, REQUEST_WRITE, REQUEST_PARTIAL };
   second_cycle_t: enum { SECOND_NONE, SECOND_READ, SECOND_FILL };
 
   request_t: record
     present: boolean;
     line: line_t;
     version: version_t;
+  end;
+
+  -- The open write-merge entry. A partial opener waits until its old-line
+  -- read has returned the line as it was before the opener.
+  entry_t: record
+    present: boolean;
+    line: line_t;
+    version: version_t;
+    old_wait: boolean;
+    old_lookup: boolean;
+    old_version: version_t;
   end;
 
   tag_t: record
@@ -85,6 +111,7 @@ type
     check_line: check_line_t;
     way: way_t;
     version: version_t;
+    old: boolean;
     mask: array [word_t] of boolean;
     data: array [word_t] of version_t;
   end;
@@ -95,6 +122,7 @@ type
     check_line: check_line_t;
     way: way_t;
     expected: version_t;
+    old: boolean;
     accepted: array [channel_t] of boolean;
     data: array [channel_t] of version_t;
     check_data: array [word_t] of version_t;
@@ -126,11 +154,13 @@ var
   writes_issued: array [line_t] of version_t;
   read_queue: array [0..READ_QUEUE_DEPTH-1] of request_t;
   read_count: 0..READ_QUEUE_DEPTH;
-  write_port: request_t;
+  write_port: entry_t;
 
   lookup_busy: boolean;
   lookup_source: source_t;
   last_source: source_t;
+  write_run: run_t;
+  read_turn: source_t;
   least_used: way_t;
   tag_seen: array [way_t] of tag_t;
 
@@ -335,6 +365,58 @@ begin
   return HOLD_READ_UNTIL_QUEUED & write_port.present & write_port.line = read_queue[0].line;
 end;
 
+-- Decode the request of a cycle
+
+function request_kind(r: 0..REQUEST_CHOICES-1): request_kind_t;
+begin
+  if r = 0 then
+    return REQUEST_NONE;
+  elsif r <= LINE_COUNT then
+    return REQUEST_READ;
+  elsif r <= 2 * LINE_COUNT then
+    return REQUEST_WRITE;
+  endif;
+  return REQUEST_PARTIAL;
+end;
+
+function request_line(r: 0..REQUEST_CHOICES-1): line_t;
+begin
+  if r = 0 then
+    return 0;
+  elsif r = REQUEST_CHOICES - 1 then
+    return PARTIAL_LINE;
+  endif;
+  return (r - 1) % LINE_COUNT;
+end;
+
+-- Find the lookup's sources
+
+function read_waiting(): boolean;
+begin
+  return read_count > 0 & !read_held();
+end;
+
+function old_waiting(): boolean;
+begin
+  return write_port.present & write_port.old_lookup;
+end;
+
+function write_ready(): boolean;
+begin
+  return write_port.present & !write_port.old_wait;
+end;
+
+function run_full(): boolean;
+begin
+  return write_run = WRITE_RUN_LIMIT;
+end;
+
+-- Writes at the end of a full run sit out while a read or old-line read waits
+function write_open(): boolean;
+begin
+  return write_ready() & !(run_full() & (read_waiting() | old_waiting()));
+end;
+
 -- Only a broken variant merges a write into its line's queued WRITE
 function queued_merge(l: line_t): 0..QUEUE_DEPTH;
 begin
@@ -512,6 +594,19 @@ begin
   endif;
   c := check_of(l);
 
+  -- Count the write decisions in a row, a cycle after the decision and
+  -- whether or not the lookup retries
+  if source = SOURCE_WRITE then
+    if write_run < WRITE_RUN_LIMIT then
+      write_run := write_run + 1;
+    endif;
+  else
+    if run_full() then
+      read_turn := source;
+    endif;
+    write_run := 0;
+  endif;
+
   -- Check the latched tags against the macro
   for w: way_t do
     assert tag_seen[w].present = ways[w].present "lookup compared a stale tag";
@@ -555,10 +650,10 @@ begin
       ways[v].valid[i] := false;
       ways[v].dirty[i] := false;
     endfor;
-    ways[v].fill_pending := source = SOURCE_READ;
+    ways[v].fill_pending := source != SOURCE_WRITE;
     ways[v].pins := 0;
     h := v;
-    if source = SOURCE_READ then
+    if source != SOURCE_WRITE then
       assert fills_in_flight(c) = 0 "second fill for a pending line";
       undefine s;
       s.kind := SLOT_FILL;
@@ -566,7 +661,7 @@ begin
       s.way := h;
       enqueue(s);
     endif;
-  elsif source = SOURCE_READ & !ways[h].valid[word_of(l)] & !ways[h].fill_pending then
+  elsif source != SOURCE_WRITE & !ways[h].valid[word_of(l)] & !ways[h].fill_pending then
     assert fills_in_flight(c) = 0 "second fill for a pending line";
     ways[h].fill_pending := true;
     undefine s;
@@ -582,22 +677,28 @@ begin
   s.line := l;
   s.check_line := c;
   s.way := h;
-  if source = SOURCE_READ then
+  switch source
+  case SOURCE_READ:
     s.kind := SLOT_READ;
     s.version := read_queue[0].version;
+    s.old := false;
     for i: 0..READ_QUEUE_DEPTH-2 do
       read_queue[i] := read_queue[i + 1];
     endfor;
     undefine read_queue[READ_QUEUE_DEPTH - 1];
     read_count := read_count - 1;
-  else
+  case SOURCE_OLD:
+    s.kind := SLOT_READ;
+    s.version := write_port.old_version;
+    s.old := true;
+    write_port.old_lookup := false;
+  case SOURCE_WRITE:
     s.kind := SLOT_WRITE;
     s.version := write_port.version;
     undefine write_port;
     write_port.present := false;
-  endif;
+  endswitch;
   enqueue(s);
-  last_source := source;
   for w: way_t do
     if w != h then
       least_used := w;
@@ -639,6 +740,18 @@ begin
     undefine tag_seen;
     undefine lookup_source;
   endif;
+  if write_port.present then
+    if !write_port.old_lookup then
+      undefine write_port.old_version;
+    endif;
+  endif;
+
+  -- Reset the arbitration once only writes can be left to choose from
+  if requests_made = REQUEST_LIMIT & read_count = 0 & !old_waiting() then
+    last_source := SOURCE_WRITE;
+    write_run := 0;
+    read_turn := SOURCE_READ;
+  endif;
   if second_cycle = SECOND_NONE then
     undefine second_cycle_way;
     undefine second_cycle_data;
@@ -679,6 +792,8 @@ begin
   write_port.present := false;
   lookup_busy := false;
   last_source := SOURCE_WRITE;
+  write_run := 0;
+  read_turn := SOURCE_READ;
   least_used := 0;
   for w: way_t do
     undefine ways[w];
@@ -714,32 +829,45 @@ end;
 -- Advance one clock cycle with the inputs of this cycle
 
 -- A write waits behind a read of its line not yet looked up, and behind the
--- unqueued entry of another line. The place argument picks the check word
--- to write and is fixed to the oldest ready one unless a variant frees it.
-ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; return_now: boolean;
-        place: 0..ENCODER_SLOTS-1 do
+-- unqueued entry of another line. The oldest ready check word is written,
+-- and only a variant lets the free_place argument pick another one.
+-- A partial write is taken only where it opens an entry, because a merged
+-- partial write is a merged write here. It counts as two requests, for its
+-- old-line read and its write, so a run still brings at most 4 requests to
+-- the lookup.
+-- The write-merge buffer's fill is not modelled, so write priority (more
+-- than half full) is an input, taken only in a decision that it can change.
+ruleset request: 0..REQUEST_CHOICES-1; ready_a: boolean; ready_b: boolean; return_now: boolean;
+        free_place: 0..(OLDEST_READY_FIRST ? 0 : ENCODER_SLOTS-1); priority: boolean do
   rule "clock"
-    (kind = REQUEST_NONE -> l = 0)
-    & (kind != REQUEST_NONE -> requests_made < REQUEST_LIMIT)
-    & (kind = REQUEST_READ -> read_count < READ_QUEUE_DEPTH)
-    & (kind = REQUEST_WRITE -> write_accepted(l))
-    & (ready_a -> offer_active & offer_pending[0])
+    (ready_a -> offer_active & offer_pending[0])
     & (ready_b -> offer_active & offer_pending[1])
+    & (priority -> !lookup_busy & write_open() & (read_waiting() | old_waiting()))
+    & (request != 0 -> requests_made < REQUEST_LIMIT)
+    & (request_kind(request) = REQUEST_READ -> read_count < READ_QUEUE_DEPTH)
+    & (request_kind(request) = REQUEST_WRITE -> write_accepted(request_line(request)))
+    & (request_kind(request) = REQUEST_PARTIAL -> requests_made + 1 < REQUEST_LIMIT & !write_port.present
+                                                  & write_accepted(PARTIAL_LINE) & queued_merge(PARTIAL_LINE) = QUEUE_DEPTH)
     & (return_now -> second_cycle = SECOND_NONE & tracker_count > 0
                      & !(WRITE_BACK_READ_FIRST & write_back_read.active)
                      & tracker[0].accepted[0] & tracker[0].accepted[1]
                      & !(READ_WAITS_FOR_CHECK_WORD & tracker[0].kind = SLOT_READ
                          & check_write_released(tracker[0].way, word_of(tracker[0].line))))
-    & (OLDEST_READY_FIRST | oldest_ready_encoder() = ENCODER_SLOTS
-       -> place = oldest_ready_encoder() % ENCODER_SLOTS)
-    & (!OLDEST_READY_FIRST & oldest_ready_encoder() != ENCODER_SLOTS -> encoder_ready(place))
+    & (!OLDEST_READY_FIRST & oldest_ready_encoder() = ENCODER_SLOTS -> free_place = 0)
+    & (!OLDEST_READY_FIRST & oldest_ready_encoder() != ENCODER_SLOTS -> encoder_ready(free_place))
   ==>
-  var busy: array [macro_t] of boolean; t: tracker_record_t; w: word_t; s: slot_t;
+  var busy: array [macro_t] of boolean; t: tracker_record_t; w: word_t; s: slot_t; place: 0..ENCODER_SLOTS-1;
       idle: boolean; gap: 0..1; start: boolean; hold: boolean; queued: 0..QUEUE_DEPTH; e: 0..ENCODER_SLOTS-1;
-      port_open: boolean; port_line: line_t;
+      port_open: boolean; port_line: line_t; open: boolean; rotation: source_t; kind: request_kind_t; l: line_t;
   begin
+    kind := request_kind(request);
+    l := request_line(request);
     idle := quiescent();
     queued := queue_count;
+    place := free_place;
+    if OLDEST_READY_FIRST then
+      place := oldest_ready_encoder() % ENCODER_SLOTS;
+    endif;
     port_open := write_port.present;
     if port_open then
       port_line := write_port.line;
@@ -753,13 +881,58 @@ ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; ret
     if lookup_busy then
       lookup_second_cycle();
       lookup_busy := false;
-    elsif (read_count > 0 & !read_held()) | write_port.present then
-      if read_count > 0 & !read_held()
-         & (!write_port.present | last_source = SOURCE_WRITE) then
-        lookup_source := SOURCE_READ;
-      else
-        lookup_source := SOURCE_WRITE;
+    elsif read_waiting() | old_waiting() | write_ready() then
+
+      -- Pick the source: priority writes, else a rotation of read, old-line
+      -- read and write, which starts from the turn register at a full run
+      open := write_open();
+      rotation := last_source;
+      if run_full() then
+        rotation := read_turn;
       endif;
+      if priority & open then
+        lookup_source := SOURCE_WRITE;
+      else
+        switch rotation
+        case SOURCE_READ:
+          if old_waiting() then
+            lookup_source := SOURCE_OLD;
+          elsif open then
+            lookup_source := SOURCE_WRITE;
+          else
+            lookup_source := SOURCE_READ;
+          endif;
+        case SOURCE_OLD:
+          if open then
+            lookup_source := SOURCE_WRITE;
+          elsif read_waiting() then
+            lookup_source := SOURCE_READ;
+          else
+            lookup_source := SOURCE_OLD;
+          endif;
+        case SOURCE_WRITE:
+          if read_waiting() then
+            lookup_source := SOURCE_READ;
+          elsif old_waiting() then
+            lookup_source := SOURCE_OLD;
+          else
+            lookup_source := SOURCE_WRITE;
+          endif;
+        endswitch;
+      endif;
+      assert (lookup_source = SOURCE_READ & read_waiting()) | (lookup_source = SOURCE_OLD & old_waiting())
+             | (lookup_source = SOURCE_WRITE & open) "lookup took a source that does not wait";
+
+      -- Show that the writes sit out and that the turn alternates
+      cover "a write sits out a decision that a read takes"
+        write_ready() & !open & lookup_source = SOURCE_READ;
+      cover "an old-line read takes a decision at a full run"
+        run_full() & lookup_source = SOURCE_OLD;
+      cover "a read takes a decision at a full run after an old-line read"
+        run_full() & read_turn = SOURCE_OLD & lookup_source = SOURCE_READ;
+
+      -- Keep the decision even if the lookup retries, as the design does
+      last_source := lookup_source;
       for v: way_t do
         tag_seen[v].present := ways[v].present;
         if ways[v].present then
@@ -803,6 +976,10 @@ ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; ret
         assert t.data[0] = t.data[1] "halves of one line from different writes";
         assert rows[t.way][w].value = t.data[0] "check word does not match the data";
         assert t.data[0] = t.expected "read returned the wrong data";
+        if t.old then
+          assert write_port.present & write_port.old_wait & write_port.line = t.line "old line for no waiting entry";
+          write_port.old_wait := false;
+        endif;
         ways[t.way].pins := ways[t.way].pins - 1;
         pop_tracker();
         second_cycle := SECOND_READ;
@@ -894,6 +1071,7 @@ ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; ret
           t.check_line := s.check_line;
           t.way := s.way;
           t.expected := s.version;
+          t.old := s.old;
           t.accepted[0] := false;
           t.accepted[1] := false;
           tracker[tracker_count] := t;
@@ -973,7 +1151,7 @@ ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; ret
     -- entry in the port, and opens a new one once that entry is queued.
     -- The port compares with the queued flags of the cycle's start, so a write
     -- still merges into an entry that the lookup queues in the same cycle.
-    if kind = REQUEST_WRITE then
+    if kind = REQUEST_WRITE | kind = REQUEST_PARTIAL then
       writes_made[l] := writes_made[l] + 1;
       if write_port.present then
         write_port.version := writes_made[l];
@@ -986,6 +1164,12 @@ ruleset kind: request_kind_t; l: line_t; ready_a: boolean; ready_b: boolean; ret
         write_port.present := true;
         write_port.line := l;
         write_port.version := writes_made[l];
+        write_port.old_wait := kind = REQUEST_PARTIAL;
+        write_port.old_lookup := kind = REQUEST_PARTIAL;
+        if kind = REQUEST_PARTIAL then
+          write_port.old_version := writes_made[l] - 1;
+          requests_made := requests_made + 1;
+        endif;
       endif;
       requests_made := requests_made + 1;
     elsif kind = REQUEST_READ then
