@@ -8,11 +8,17 @@ edge, the sequencers of channels A and B on its east edge and their PHY lanes
 on its south edge, and firmware reaches its registers on the west edge. Its
 ports, registers and the rules at them are specified in the interface
 document (*crowberry-ibecc interface*), and its design and budgets in the
-specification (*crowberry-ibecc specification*). The block was signed off in
-release 1.1 (run11), and its weak points are listed under `Known misses`_.
-Release 1.1 keeps release 1.0's outline, pins and views, and changes the
+specification (*crowberry-ibecc specification*). The block is delivered as
+release 1.2, which is release 1.1's routed database with a functional ECO
+(ECO 1, run12), and its weak points are listed under `Known misses`_.
+Release 1.1 kept release 1.0's outline, pins and views, and changed the
 ordering of requests that meet on one line (interface document, *Requests
-that meet*).
+that meet*). ECO 1 keeps release 1.1's ports, pins, outline, clock tree and
+the place of every cell. It bounds how long a read waits behind buffered
+writes while the write-merge buffer is more than half full (interface
+document, *Stalls*), and it keeps the data of a READ that waits for its
+check word, which release 1.1 could lose, so take release 1.2 in place of
+release 1.1.
 
 Outline and pins
 ================
@@ -314,9 +320,12 @@ within a mode, and both scan_en and test_mode are 0 in the functional mode.
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed database into build/flow/
-and build/flow/views/. The timing views and parasitics are written one corner
-a session. ``make check-views`` then reads each view as you will use it and
+``make eco1-handoff`` builds release 1.2's views from the ECO's routed
+database into build/eco1/ and build/eco1/views/, and ``make handoff`` builds
+release 1.1's into build/flow/ and build/flow/views/, with the same names.
+The table gives release 1.1's paths, and release 1.2's replace build/flow
+by build/eco1 and build/port-report by build/port-report-eco1. The timing
+views and parasitics are written one corner a session. ``make check-views`` then reads each view as you will use it and
 fails on a bad one, and ``make check-views-fails`` shows it failing on an
 abstract with one pin on the wrong edge and on a timing view with one arc
 changed.
@@ -433,7 +442,17 @@ must be at least 0.
 Known misses
 ============
 
-The figures below are those of run11.
+The figures below are those of run12 (release 1.2) unless an item says
+otherwise.
+
+* Release 1.2 is not signed off: one point of the sign-off's equivalence
+  check, a register of the correction unit that the ECO does not touch,
+  stays undecided at the check's conflict limit, and a proof with more
+  effort stands in for it (README, Status). Every other check passed.
+* A READ held for its check word can leave a read FIFO with all 8 entries
+  held at the pop, in the worst acceptance pattern of the two channels, so
+  the FIFOs have no entry to spare there (specification, *Crossing FIFOs*).
+  The tests reached at most 6.
 
 * Mixed read and write traffic reaches 31.92 PHY bytes per cycle with the
   sign-off's traffic and 31.66 to 31.96 by seed. The seed that stays below

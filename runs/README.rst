@@ -122,3 +122,14 @@ otherwise. A dash means that the stage did not produce the figure.
      - 0 judged markers, 0 router violations
      - 135,032
      - SIGNOFF PASS (make signoff, then the release bars); utilization 55.87%
+   * - `run12 <run12_eco1.rst>`_
+     - release 1.2: ECO 1 on release 1.1's routed database (44 cells added,
+       none moved, removed or resized, 82 nets rerouted); the first edit
+       failed equivalence, the second left one untouched point undecided
+     - +7.3 (extracted, SS)
+     - 0
+     - +10.2 ps
+     - 0 gcell edges (incremental)
+     - 0 judged markers, 0 router violations
+     - 135,076
+     - SIGNOFF OPEN (equivalence point undecided, a tool row); release 1.1 SIGNOFF PASS again; utilization 55.88%

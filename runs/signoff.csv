@@ -20,3 +20,24 @@ ibecc,setup_slack_ns,0.007286
 ibecc,synth_cells,121683
 ibecc,timed_endpoints,181625
 ibecc,wire_length_um,1.32405e+06
+ibecc_eco1,bench_clean_read_latency_cycles,10
+ibecc_eco1,bench_core_bytes_per_cycle,26.96
+ibecc_eco1,bench_marked_pin_bytes_per_cycle,31.95
+ibecc_eco1,bench_marked_pin_errors_bytes_per_cycle,19.56
+ibecc_eco1,bench_mixed_core_bytes_per_cycle,22.25
+ibecc_eco1,bench_mixed_phy_bytes_per_cycle,31.97
+ibecc_eco1,bench_phy_bytes_per_cycle,31.99
+ibecc_eco1,cell_area_um2,26799.2
+ibecc_eco1,core_area_um2,61470.3
+ibecc_eco1,die_area_um2,63676.9
+ibecc_eco1,excepted_endpoints,4272
+ibecc_eco1,exceptions,20
+ibecc_eco1,hold_slack_ns,0.010166
+ibecc_eco1,max_delays_ns,1
+ibecc_eco1,multicycles,-1
+ibecc_eco1,period_ns,1
+ibecc_eco1,power_mw,112.106
+ibecc_eco1,setup_slack_ns,0.007286
+ibecc_eco1,synth_cells,121751
+ibecc_eco1,timed_endpoints,181637
+ibecc_eco1,wire_length_um,1.32465e+06
