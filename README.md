@@ -13,7 +13,7 @@ release 1.1's routed database with one functional ECO.
 
 ## Release 1.2
 
-Release 1.2 is commit `XXXCOMMIT`. It is release 1.1 with ECO 1, a functional
+Release 1.2 is commit `2cb7b94`. It is release 1.1 with ECO 1, a functional
 change made on release 1.1's routed database (run12,
 [record](runs/run12_eco1.rst)):
 
