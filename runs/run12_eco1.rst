@@ -254,9 +254,9 @@ What went unchecked
 * The release bars were not run on the ECO's configuration, since one item
   stands open (the undecided equivalence point, a ``tool:`` row), and the
   bars allow nothing open. Release 1.2 is therefore not signed off.
-* eqcheck's own proof of the ECO's first routed netlist against the patched
-  RTL (``tools/eqcheck.sh``) ran out of its 1,800 s budget with no answer; it
-  was not run again. The sign-off's equivalence and RTL checks stand for it.
+* The project's own equivalence proof (``make equivalence``'s script, see
+  tools/) of the ECO's first routed netlist against the patched RTL ran out
+  of its 1,800 s budget with no answer; it was not run again. The sign-off's equivalence and RTL checks stand for it.
 * The bound of 8 FIFO entries at the pop rests on the derivation in the
   specification; whether three older ready check words can meet the worst
   acceptance pattern is not settled, and no test reaches it (at most 6).
