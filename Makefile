@@ -1,7 +1,6 @@
 # ibecc build
 
 include tools/tools.mk
-include tools/eco1.mk
 include model/model.mk
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -439,142 +438,6 @@ scan-flush-fails: $(NETLIST)
 	@grep -qE "^scan_flush: chain 5 on .*FAIL" build/scan-flush/broken.log || { echo "scan-flush-fails: the simulation did not fail on chain 5"; exit 1; }
 	@echo "scan-flush-fails: the flush failed on the broken chain as it must"
 
-# ECO 1 on release 1.1's routed database. The RTL change is a patch that is applied to a copy of rtl/ and
-# tests/; release 1.1's sources and scripts stay as they are, so the stages above still rebuild its database.
-ECO := build/eco1
-ECO_SRC := $(ECO)/src
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_PATCH := eco/ibecc_eco1.patch
-ECO_ANCHORS := eco/eco1_anchors.sh eco/eco1_anchors.tsv eco/find_nets.py
-
-.PHONY: eco1-source eco1-synth eco1 eco1-views eco1-handoff eco1-unit eco1-function
-
-# Unit benches of the patched copy, and the sign-off command's function checks on the ECO's configuration
-eco1-unit: eco1-source
-	for bench in ecc phy issue return; do BUILD_DIR=$(abspath $(ECO))/unit/$$bench $(ECO_SRC)/tests/unit/$$bench/run.sh || exit 1; done
-
-eco1-function: eco1-source
-	signoff run signoff/ibecc_eco1.toml --only lock,design,bench --out build/signoff-eco1-function
-
-eco1-source: $(ECO_SRC)/rtl/ibecc.sv
-
-$(ECO)/source.stamp: FORCE
-	$(call stamp,$(ECO_PATCH) $(RTL) $(wildcard tests/unit/*/*.sv))
-
-$(ECO_SRC)/rtl/ibecc.sv: $(ECO)/source.stamp
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tests model $(ECO_SRC)/
-	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	@touch $@
-
-# The patched RTL resynthesized with the release's settings and built like release 1.1's synthesis: the ECO's
-# reference for equivalence. Release 1.1's synthesis runs again to write its build choices, and its netlist must
-# equal the one that the flow placed.
-eco1-synth: $(ECO)/synth/ibecc.v
-
-$(ECO)/synth.stamp: $(ECO_SRC)/rtl/ibecc.sv $(BUILD)/synth/ibecc.v FORCE
-	$(call stamp,$(ECO_RTL) $(RTL) $(SDC) $(BUILD)/synth/ibecc.v tools/eco1_synth.tcl tools/eco1.mk)
-
-$(ECO)/synth/ibecc.v: $(ECO)/synth.stamp
-	@rm -rf $(ECO)/synth.new && mkdir -p $(ECO)/synth.new
-	$(ECO_SYNTHESIS) $(ECO)/synth.new/release.v $(ECO)/synth.new/release_stages report $(ECO)/synth.new/choices.txt $(RTL) \
-	  > $(ECO)/synth.new/release.log 2>&1 || { tail -20 $(ECO)/synth.new/release.log; exit 1; }
-	@cmp -s $(ECO)/synth.new/release.v $(BUILD)/synth/ibecc.v || { echo "eco1-synth: release 1.1's synthesis did not repeat"; exit 1; }
-	@rm -rf $(ECO)/synth.new/release.v $(ECO)/synth.new/release_stages
-	$(ECO_SYNTHESIS) $(ECO)/synth.new/ibecc.v $(ECO)/synth.new/stages like $(ECO)/synth.new/choices.txt $(ECO_RTL) \
-	  > $(ECO)/synth.new/synth.log 2>&1 || { tail -20 $(ECO)/synth.new/synth.log; exit 1; }
-	@grep -E "^(cells|registers|area) |FLOW-063" $(ECO)/synth.new/synth.log | tee $(ECO)/synth.new/summary.txt
-	@rm -rf $(ECO)/synth && mv $(ECO)/synth.new $(ECO)/synth
-
-# Nets of the start netlist that the edit joins, found by their function
-$(ECO)/anchors.stamp: $(BUILD)/final.def FORCE
-	$(call stamp,$(BUILD)/final.v $(ECO_ANCHORS))
-
-$(ECO)/anchors/done: $(ECO)/anchors.stamp
-	@rm -rf $(ECO)/anchors
-	eco/eco1_anchors.sh $(BUILD)/final.v $(ECO)/anchors > $(ECO)/anchors.log 2>&1 || { cat $(ECO)/anchors.log; exit 1; }
-	@grep "^eco1_anchors: .*nets" $(ECO)/anchors.log
-	@touch $@
-
-# Stage 1: the start database with its parasitics, without fill
-$(ECO)/read.stamp: $(BUILD)/final.def $(BUILD)/views/ibecc_fast.lib FORCE
-	$(call stamp,$(BUILD)/final.def $(BUILD)/views/ibecc_slow.spef eco/eco1_read.tcl flow/setup.tcl)
-
-$(ECO)/read.odb: $(ECO)/read.stamp
-	ECO_START=$(BUILD) ECO_OUT=$(ECO) $(LAYOUT) eco/eco1_read.tcl > $(ECO)/read.log 2>&1 || { tail -20 $(ECO)/read.log; exit 1; }
-	@grep -E "^eco1_read:|^(worst slack|tns) " $(ECO)/read.log
-
-# Stage 2: the gate-level edit, placed beside the cells it joins with every other cell locked, and the scan chain
-$(ECO)/edit.stamp: $(ECO)/read.odb $(ECO)/anchors/done FORCE
-	$(call stamp,$(ECO)/read.odb $(wildcard $(ECO)/anchors/*.txt) $(BUILD)/scan_chains.tsv eco/eco1_edit.tcl)
-
-$(ECO)/edit.odb: $(ECO)/edit.stamp
-	ECO_OUT=$(ECO) ECO_CHAINS_IN=$(BUILD)/scan_chains.tsv $(LAYOUT) eco/eco1_edit.tcl > $(ECO)/edit.log 2>&1 || { tail -20 $(ECO)/edit.log; exit 1; }
-	@grep -E "^eco1_edit:" $(ECO)/edit.log
-
-# Stage 3: incremental routing of the nets whose pins changed
-$(ECO)/route.stamp: $(ECO)/edit.odb FORCE
-	$(call stamp,$(ECO)/edit.odb $(ECO)/touched_nets.txt eco/eco1_route.tcl)
-
-$(ECO)/route.odb: $(ECO)/route.stamp
-	ECO_OUT=$(ECO) $(LAYOUT) eco/eco1_route.tcl > $(ECO)/route.log 2>&1 || { tail -20 $(ECO)/route.log; exit 1; }
-	@grep -E "^eco1_route:" $(ECO)/route.log
-
-# Stage 4: timing on the extracted wires at SS and FF, repaired only where a margin is missed
-$(ECO)/timing.stamp: $(ECO)/route.odb FORCE
-	$(call stamp,$(ECO)/route.odb $(SDC) eco/eco1_timing.tcl)
-
-$(ECO)/timing.odb: $(ECO)/timing.stamp
-	ECO_OUT=$(ECO) CORNERS="slow fast" $(LAYOUT) eco/eco1_timing.tcl > $(ECO)/timing.log 2>&1 || { tail -20 $(ECO)/timing.log; exit 1; }
-	@grep -E "^eco1_timing:|^worst slack " $(ECO)/timing.log
-
-# Stage 5: fill and the final design, then its GDS and hand-off views
-$(ECO)/finish.stamp: $(ECO)/timing.odb FORCE
-	$(call stamp,$(ECO)/timing.odb eco/eco1_finish.tcl)
-
-$(ECO)/final.def: $(ECO)/finish.stamp
-	ECO_OUT=$(ECO) $(LAYOUT) eco/eco1_finish.tcl > $(ECO)/finish.log 2>&1 || { tail -20 $(ECO)/finish.log; exit 1; }
-	@grep -E "^eco1_finish:" $(ECO)/finish.log
-
-$(ECO)/final.v: $(ECO)/final.def ;
-
-eco1: $(ECO)/final.def $(ECO)/synth/ibecc.v
-
-$(ECO)/klayout.lyt:
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
-	  --output $@ --lef-files $(CELL_LEFS) --reference-dir $(ECO)
-
-$(ECO)/final.gds: $(ECO)/final.def $(ECO)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ibecc -rd in_def=$(ECO)/final.def -rd in_files="$(CELL_GDS)" \
-	  -rd seal_file="" -rd out_file=$(ECO)/final.new.gds -rd tech_file=$(ECO)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; exit 1; }
-	@mv $(ECO)/final.new.gds $@
-	@grep -E "ERROR|WARNING" $(ECO)/gds.log | head -20; ls -l $@
-
-eco1-views: $(ECO)/views/ibecc_fast.lib
-
-$(ECO)/views/ibecc_slow.lib: $(ECO)/final.def flow/views.tcl
-	FLOW_OUT=$(ECO) CORNERS=slow $(LAYOUT) flow/views.tcl > $(ECO)/views_slow.log 2>&1 || { tail -20 $(ECO)/views_slow.log; exit 1; }
-	@grep "^views:" $(ECO)/views_slow.log
-
-$(ECO)/views/ibecc_fast.lib: $(ECO)/views/ibecc_slow.lib
-	FLOW_OUT=$(ECO) CORNERS=fast $(LAYOUT) flow/views.tcl > $(ECO)/views_fast.log 2>&1 || { tail -20 $(ECO)/views_fast.log; exit 1; }
-	@grep "^views:" $(ECO)/views_fast.log
-
-eco1-handoff: $(ECO)/final.gds eco1-views
-	@ls -l $(ECO)/final.gds $(ECO)/views
-
-.PHONY: eco1-picture
-
-eco1-picture: doc/figures/ibecc_eco1_routed.png
-
-doc/figures/ibecc_eco1_routed.png: $(ECO)/final.def flow/picture.tcl
-	@mkdir -p doc/figures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO)/final.def PICTURE=$(ECO)/routed.png PICTURE_HIDE="M1 V1 M8 M9 V7 V8" \
-	  openroad -no_init -exit flow/picture.tcl
-	convert $(ECO)/routed.png -resize 800x $@
-
-
 FORCE:
 
 # Testbench, unit benches and the sign-off groups that need only the sources
@@ -600,7 +463,6 @@ ci-function:
 	scripts/ci_step.sh reset-x $(MAKE) reset-x
 	scripts/ci_step.sh reset-x-fails $(MAKE) reset-x-fails
 	scripts/ci_step.sh function $(MAKE) function
-	scripts/ci_step.sh eco1-function $(MAKE) eco1-function
 
 ci-layout:
 	scripts/ci_step.sh ci-flow $(MAKE) ci-flow
@@ -616,77 +478,34 @@ ci-layout:
 	scripts/ci_step.sh slvt-share-fails $(MAKE) slvt-share-fails
 	scripts/ci_step.sh early $(MAKE) early
 
-# Full sign-off of ECO 1 and of release 1.1: every stage of both to the GDS and the views, the sign-off command
-# on each, one after the other since each needs most of the memory, the ECO's with its record, then the
-# project's own checks on both final designs. Each step runs even
-# when one before it fails. The sign-off command refuses to record in a release run, so a release runs
-# `signoff run signoff/ibecc_eco1.toml --release` after this, on the same build and commit.
+# Full sign-off: every stage to the GDS and the views, the sign-off command with its record, then the
+# project's own checks on the final design. Each step runs even when one before it fails. The sign-off command
+# refuses to record in a release run, so a release runs `signoff run signoff/ibecc.toml --release` after this,
+# on the same build and commit.
 SIGNOFF_JOBS ?= 12
-ECO_CHECKS := VIEWS_DIR=$(ECO)/views VIEWS_DB=$(ECO)/final.odb VIEWS_GDS=$(ECO)/final.gds VIEWS_CHECK=build/views-check-eco1 \
-  PORT_REPORT=build/port-report-eco1 PORT_DESIGN=$(ECO)/final.odb PORT_SPEF_SS=$(ECO)/views/ibecc_slow.spef \
-  PORT_SPEF_FF=$(ECO)/views/ibecc_fast.spef CLOCK_DESIGN=$(ECO)/final.odb CLOCK_SPEF_SS=$(ECO)/views/ibecc_slow.spef \
-  CLOCK_SPEF_FF=$(ECO)/views/ibecc_fast.spef REPORT_INPUTS="$(ECO)/final.def $(ECO)/views/ibecc_fast.lib"
 
-signoff: handoff eco1-handoff eco1-synth
+signoff: handoff
 	@status=0; \
-	signoff run signoff/ibecc_eco1.toml --out build/signoff-eco1 -j $(SIGNOFF_JOBS) --record || status=1; \
-	signoff run signoff/ibecc.toml --out build/signoff -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/ibecc.toml --out build/signoff -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) check-views check-views-fails || status=1; \
 	$(MAKE) scan-flush NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) utilization slvt-share LAYOUT_DEF=$(BUILD)/final.def CHECK_ROUTED=1 || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) clock-report clock-report-fails || status=1; \
 	$(MAKE) port-report port-report-fails || status=1; \
-	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) netlist-benches || status=1; \
 	exit $$status
 
-# The ECO's own tests on its routed netlist, each built around the gates
+# The top-level tests of release 1.2 on the routed netlist, each built around the gates
 TB_LIBRARY := model/ref/ibecc_ref_gf_pkg.sv model/ref/ibecc_ref_rs_pkg.sv model/ref/ibecc_ref_map_pkg.sv \
   model/ref/ibecc_ref_memory_pkg.sv tb/ibecc_tb_pkg.sv tb/ibecc_tb_core.sv tb/ibecc_tb_sequencer.sv tb/ibecc_tb_regs.sv
 
-.PHONY: eco1-netlist-benches
+.PHONY: netlist-benches
 
-eco1-netlist-benches: $(ECO)/final.def
+netlist-benches: $(BUILD)/final.def
 	@status=0; \
-	scripts/netlist_bench.sh $(ECO)/final.v ibecc_drain_tb tests/drain/ibecc_drain_tb.sv || status=1; \
-	scripts/netlist_bench.sh $(ECO)/final.v ibecc_read_wait_tb $(TB_LIBRARY) tb/ibecc_tb_slot_monitor.sv \
+	scripts/netlist_bench.sh $(BUILD)/final.v ibecc_drain_tb tests/drain/ibecc_drain_tb.sv || status=1; \
+	scripts/netlist_bench.sh $(BUILD)/final.v ibecc_read_wait_tb $(TB_LIBRARY) tb/ibecc_tb_slot_monitor.sv \
 	  tests/read_wait/ibecc_read_wait_tb.sv || status=1; \
-	scripts/netlist_bench.sh $(ECO)/final.v ibecc_fifo_bound_tb $(TB_LIBRARY) tests/read_fifo/ibecc_fifo_bound_tb.sv || status=1; \
-	exit $$status
-
-# Points that the sign-off's equivalence check of the ECO leaves undecided, proved with a higher conflict limit,
-# and a miter with one point tied to a free input, which must fail
-ECO_EQUIV ?= build/signoff-eco1/equiv
-
-.PHONY: equiv-rest equiv-rest-fails
-
-equiv-rest:
-	scripts/equiv_rest.sh $(ECO_EQUIV)
-
-equiv-rest-fails:
-	@mkdir -p build/equiv-rest-bad
-	python3 -c 'import sys; data = open(sys.argv[1], "rb").read().split(b"\n"); latches = int(data[0].split()[3]); \
-	  data[1 + latches] = b"2"; open(sys.argv[2], "wb").write(b"\n".join(data))' \
-	  $(ECO_EQUIV)/abc.rest.aig build/equiv-rest-bad/abc.rest.aig
-	@if EQUIV_REST_BUILD=build/equiv-rest-bad/run scripts/equiv_rest.sh build/equiv-rest-bad > build/equiv-rest-bad.log 2>&1; then \
-	  echo "equiv-rest-fails: the check passed a point tied to a free input"; exit 1; fi
-	@grep -E "^equiv_rest: FAIL, 1 of [0-9]+ points not proved equal" build/equiv-rest-bad.log || { \
-	  echo "equiv-rest-fails: the check failed for another reason"; cat build/equiv-rest-bad.log; exit 1; }
-	@echo "equiv-rest-fails: the check failed as it must"
-
-# The project's own checks on ECO 1's final design and patched RTL
-.PHONY: eco1-checks
-
-eco1-checks: eco1-handoff
-	@status=0; \
-	$(MAKE) $(ECO_CHECKS) check-views check-views-fails || status=1; \
-	$(MAKE) scan-flush NETLIST=$(ECO)/final.v SCAN_CHAINS=$(ECO)/scan_chains.tsv || status=1; \
-	$(MAKE) utilization slvt-share LAYOUT_DEF=$(ECO)/final.def CHECK_ROUTED=1 CHECKS=build/checks-eco1 || status=1; \
-	SIMULATION="$(SIMULATION)" RESET_X_BUILD=build/checks-eco1/reset scripts/reset_x.sh \
-	  $(foreach file,$(RTL),$(file)=$(ECO_SRC)/$(file)) || status=1; \
-	$(MAKE) $(ECO_CHECKS) clock-report clock-report-fails || status=1; \
-	$(MAKE) $(ECO_CHECKS) port-report port-report-fails || status=1; \
-	$(MAKE) eco1-unit || status=1; \
-	$(MAKE) eco1-netlist-benches || status=1; \
-	$(MAKE) equiv-rest equiv-rest-fails || status=1; \
+	scripts/netlist_bench.sh $(BUILD)/final.v ibecc_fifo_bound_tb $(TB_LIBRARY) tests/read_fifo/ibecc_fifo_bound_tb.sv || status=1; \
 	exit $$status

@@ -138,6 +138,7 @@ module ibecc (
 
   // tracker head
   logic trk_valid;
+  logic trk_held;
   logic trk_fill;
   logic [27:0] trk_line_addr;
   logic [5:0] trk_set;
@@ -355,6 +356,7 @@ module ibecc (
     .wq_a_free(wq_a_free),
     .wq_b_free(wq_b_free),
     .trk_valid(trk_valid),
+    .trk_held(trk_held),
     .trk_fill(trk_fill),
     .trk_line_addr(trk_line_addr),
     .trk_set(trk_set),
@@ -400,6 +402,7 @@ module ibecc (
     .seq_b_idle(seq_b_idle),
     .drained(drained),
     .trk_valid(trk_valid),
+    .trk_held(trk_held),
     .trk_fill(trk_fill),
     .trk_line_addr(trk_line_addr),
     .trk_set(trk_set),

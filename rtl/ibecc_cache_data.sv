@@ -25,6 +25,7 @@ module ibecc_cache_data (
   // write-back reads
   input  logic [3:0] wb_read_valid,
   input  logic [7:0] wb_read_row,
+  input  logic op_ready,
   output logic [3:0] wb_read_grant,
   output logic [3:0][127:0] word_read_data
 );
@@ -34,22 +35,26 @@ module ibecc_cache_data (
   logic [3:0] return_busy;
   logic [3:0] op_here;
   logic [3:0] op_grant;
+  logic [3:0] wb_read_open;
   logic [3:0] macro_enable;
   logic [3:0] macro_write;
   logic [3:0][7:0] macro_address;
   logic [3:0][127:0] macro_write_data;
   logic [1:0] cw_word_q;
 
-  // Macro w holds word w of every line at row {set, way}. The return side always wins. A write-back read goes
-  // ahead of a check-word write, which never targets the rows of a victim, so the write-back's slot is not held.
+  // Macro w holds word w of every line at row {set, way}. The return side always wins. Write-back reads wait
+  // while any check word is ready to be written, so a READ held for its check word waits only for older check
+  // words and the return side. No check-word write targets a victim's rows, so the words fetched later are the
+  // same.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       return_read[w] = cw_rd_req & (cw_rd_word == 2'(w));
       return_write[w] = fill_wr_valid & (fill_wr_half == w[1]);
       return_busy[w] = return_read[w] | return_write[w];
       op_here[w] = op_write_valid & (op_write_word == 2'(w));
-      wb_read_grant[w] = wb_read_valid[w] & ~return_busy[w];
-      op_grant[w] = op_here[w] & ~return_busy[w] & ~wb_read_valid[w];
+      wb_read_open[w] = wb_read_valid[w] & ~op_ready;
+      wb_read_grant[w] = wb_read_open[w] & ~return_busy[w];
+      op_grant[w] = op_here[w] & ~return_busy[w] & ~wb_read_open[w];
       macro_enable[w] = return_read[w] | (return_write[w] & ~fill_skip[w % 2]) | op_grant[w] | wb_read_grant[w];
       macro_write[w] = return_write[w] | op_grant[w];
       if (return_write[w]) begin
@@ -58,7 +63,7 @@ module ibecc_cache_data (
       end else if (return_read[w]) begin
         macro_address[w] = {cw_rd_set, cw_rd_way};
         macro_write_data[w] = op_write_data;
-      end else if (wb_read_valid[w]) begin
+      end else if (wb_read_open[w]) begin
         macro_address[w] = wb_read_row;
         macro_write_data[w] = op_write_data;
       end else begin

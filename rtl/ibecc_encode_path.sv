@@ -37,6 +37,7 @@ module ibecc_encode_path
   output logic wb_fetch_done,
   output logic [3:0] wb_read_valid,
   output logic [7:0] wb_read_row,
+  output logic op_ready,
   input  logic [3:0] wb_read_grant,
   input  logic [3:0][127:0] word_read_data,
   // write-data queues
@@ -328,6 +329,8 @@ module ibecc_encode_path
   assign op_valid = slot_valid_q;
   assign op_line = slot_line_q;
   assign op_write_valid = |slot_grant;
+
+  assign op_ready = |slot_ready;
   assign op_write_row = slot_line_q[grant_slot][9:2];
   assign op_write_word = slot_line_q[grant_slot][1:0];
   assign op_write_data = slot_data_q[grant_slot];

@@ -51,6 +51,7 @@ module ibecc_issue
   input  logic [3:0] wq_b_free,
   // tracker head
   output logic trk_valid,
+  output logic trk_held,
   output logic trk_fill,
   output logic [27:0] trk_line_addr,
   output logic [5:0] trk_set,
@@ -195,6 +196,7 @@ module ibecc_issue
   logic op_write_grant;
   logic [3:0] wb_read_valid;
   logic [7:0] wb_read_row;
+  logic op_ready;
   logic [3:0] wb_read_grant;
   logic [3:0][127:0] word_read_data;
   logic writes_idle;
@@ -444,6 +446,7 @@ module ibecc_issue
     .push_wait(read_wait),
     .room(tracker_room),
     .trk_valid(trk_valid),
+    .trk_held(trk_held),
     .trk_fill(trk_fill),
     .trk_line_addr(trk_line_addr),
     .trk_set(trk_set),
@@ -492,6 +495,7 @@ module ibecc_issue
     .wb_fetch_done(wb_fetch_done),
     .wb_read_valid(wb_read_valid),
     .wb_read_row(wb_read_row),
+    .op_ready(op_ready),
     .wb_read_grant(wb_read_grant),
     .word_read_data(word_read_data),
     .wq_push_valid(wq_push_valid),
@@ -530,6 +534,7 @@ module ibecc_issue
     .op_write_grant(op_write_grant),
     .wb_read_valid(wb_read_valid),
     .wb_read_row(wb_read_row),
+    .op_ready(op_ready),
     .wb_read_grant(wb_read_grant),
     .word_read_data(word_read_data)
   );

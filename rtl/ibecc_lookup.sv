@@ -76,6 +76,9 @@ module ibecc_lookup
   localparam logic [1:0] SOURCE_READY = 2'd2;
   localparam logic [1:0] SOURCE_WALK = 2'd3;
 
+  // write lookups in a row after which a waiting read or old-line read gets the next decision
+  localparam logic [1:0] WRITE_RUN_LIMIT = 2'd3;
+
   // arbitration
   logic [1:0] last_source_q;
   logic [3:0] inflight;
@@ -83,6 +86,11 @@ module ibecc_lookup
   logic select_fire;
   logic [1:0] select_source;
   logic select_any;
+  logic [1:0] write_run_q;
+  logic read_turn_q;
+  logic run_full;
+  logic writes_out;
+  logic ready_open;
 
   // select stage: request chosen, check-line address not yet formed
   logic select_valid_q;
@@ -168,20 +176,25 @@ module ibecc_lookup
   assign inflight = 4'(select_valid_q) + 4'(tagread_valid_q) + 4'(compare_valid_q) + 4'(decide_valid_q);
   assign room = 5'(queue_count) + 5'(inflight) < 5'(SCHED_DEPTH);
 
+  // After three write lookups in a row the writes sit out a decision in which a read or an old-line read waits.
+  assign run_full = write_run_q == WRITE_RUN_LIMIT;
+  assign writes_out = run_full & (read_valid | old_valid);
+  assign ready_open = ready_valid & ~writes_out;
+
   // Walker first, then writes when the buffer is more than half full, otherwise round robin.
   always_comb begin
     select_any = 1'b1;
     select_source = SOURCE_READ;
     if (walk_valid) begin
       select_source = SOURCE_WALK;
-    end else if (write_priority & ready_valid) begin
+    end else if (write_priority & ready_open) begin
       select_source = SOURCE_READY;
     end else begin
       case (last_source_q)
         SOURCE_READ: begin
           if (old_valid) begin
             select_source = SOURCE_OLD;
-          end else if (ready_valid) begin
+          end else if (ready_open) begin
             select_source = SOURCE_READY;
           end else if (read_valid) begin
             select_source = SOURCE_READ;
@@ -190,7 +203,7 @@ module ibecc_lookup
           end
         end
         SOURCE_OLD: begin
-          if (ready_valid) begin
+          if (ready_open) begin
             select_source = SOURCE_READY;
           end else if (read_valid) begin
             select_source = SOURCE_READ;
@@ -205,7 +218,7 @@ module ibecc_lookup
             select_source = SOURCE_READ;
           end else if (old_valid) begin
             select_source = SOURCE_OLD;
-          end else if (ready_valid) begin
+          end else if (ready_open) begin
             select_source = SOURCE_READY;
           end else begin
             select_any = 1'b0;
@@ -233,6 +246,28 @@ module ibecc_lookup
       select_valid_q <= select_fire;
       if (select_fire & (select_source != SOURCE_WALK)) begin
         last_source_q <= select_source;
+      end else if (select_valid_q & (select_source_q == SOURCE_READY) & write_run_q[1]) begin
+        // A write lookup that leaves the count full restarts the rotation after the turn, so the decisions that
+        // the writes sit out alternate between the read and the old-line read.
+        last_source_q <= {1'b0, read_turn_q};
+      end
+    end
+  end
+
+  // Count the write lookups in a row, one cycle after each decision, and note who took the last decision that the
+  // writes sat out. The next decision comes two cycles after the last at the earliest, so it sees the new count.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_run_q <= '0;
+      read_turn_q <= 1'b0;
+    end else if (select_valid_q & (select_source_q != SOURCE_WALK)) begin
+      if (select_source_q != SOURCE_READY) begin
+        write_run_q <= '0;
+      end else if (write_run_q != WRITE_RUN_LIMIT) begin
+        write_run_q <= write_run_q + 2'd1;
+      end
+      if (run_full & (select_source_q != SOURCE_READY)) begin
+        read_turn_q <= select_source_q[0];
       end
     end
   end

@@ -21,6 +21,7 @@ module ibecc_rd_align
 
   // tracker head
   input  logic trk_valid,
+  input  logic trk_held,
   input  logic trk_fill,
   input  logic [27:0] trk_line_addr,
   input  logic [5:0] trk_set,
@@ -188,8 +189,9 @@ module ibecc_rd_align
   // Use the captured check word, or the one arriving from the cache this cycle.
   assign head_check = queue_have[queue_head] ? queue_check[queue_head] : cw_rd_data;
 
-  // Discard data that has no record: everything before drained, and stray beats after it.
-  assign discard = ~drained | (queue_empty & ~trk_valid);
+  // Discard data that has no record: everything before drained, and stray beats after it. A READ held for a
+  // check-word write keeps its data in the FIFOs until it is fetched.
+  assign discard = ~drained | (queue_empty & ~trk_valid & ~trk_held);
 
   always_comb begin
     if (take) begin

@@ -19,6 +19,7 @@ module ibecc_return (
 
   // tracker head
   input  logic trk_valid,
+  input  logic trk_held,
   input  logic trk_fill,
   input  logic [27:0] trk_line_addr,
   input  logic [5:0] trk_set,
@@ -120,6 +121,7 @@ module ibecc_return (
     .seq_b_idle(seq_b_idle),
     .drained(drained),
     .trk_valid(trk_valid),
+    .trk_held(trk_held),
     .trk_fill(trk_fill),
     .trk_line_addr(trk_line_addr),
     .trk_set(trk_set),

@@ -20,6 +20,7 @@ module ibecc_tracker #(
   output logic room,
   // head to the return side
   output logic trk_valid,
+  output logic trk_held,
   output logic trk_fill,
   output logic [27:0] trk_line_addr,
   output logic [5:0] trk_set,
@@ -151,6 +152,7 @@ module ibecc_tracker #(
   assign head_hold = ~head_fill & (|(wait_q[head_q] & op_valid));
 
   assign trk_valid = valid_q[head_q] & ~head_hold;
+  assign trk_held = valid_q[head_q] & head_hold;
   assign trk_fill = head_fill;
   assign trk_line_addr = head_line;
   assign trk_set = head_set;

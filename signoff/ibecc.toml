@@ -136,3 +136,20 @@ reason = "the test-mode reset bypass is mapped with a redundant term in which rs
 [[goal]]
 figure = "bench_mixed_phy_bytes_per_cycle"
 min = 31.9
+
+# Top-level tests of release 1.2: the drain after a reset, the read wait under write priority and the held READ's data
+[[extra_bench]]
+top = "ibecc_drain_tb"
+files = ["tests/drain/ibecc_drain_tb.sv"]
+
+[[extra_bench]]
+top = "ibecc_read_wait_tb"
+files = ["model/ref/ibecc_ref_gf_pkg.sv", "model/ref/ibecc_ref_rs_pkg.sv", "model/ref/ibecc_ref_map_pkg.sv",
+         "model/ref/ibecc_ref_memory_pkg.sv", "tb/ibecc_tb_pkg.sv", "tb/ibecc_tb_core.sv", "tb/ibecc_tb_sequencer.sv",
+         "tb/ibecc_tb_regs.sv", "tb/ibecc_tb_slot_monitor.sv", "tests/read_wait/ibecc_read_wait_tb.sv"]
+
+[[extra_bench]]
+top = "ibecc_fifo_bound_tb"
+files = ["model/ref/ibecc_ref_gf_pkg.sv", "model/ref/ibecc_ref_rs_pkg.sv", "model/ref/ibecc_ref_map_pkg.sv",
+         "model/ref/ibecc_ref_memory_pkg.sv", "tb/ibecc_tb_pkg.sv", "tb/ibecc_tb_core.sv", "tb/ibecc_tb_sequencer.sv",
+         "tb/ibecc_tb_regs.sv", "tests/read_fifo/ibecc_fifo_bound_tb.sv"]

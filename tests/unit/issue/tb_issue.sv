@@ -146,6 +146,7 @@ module tb_issue;
     .wq_a_free(wq_a_free),
     .wq_b_free(wq_b_free),
     .trk_valid(trk_valid),
+    .trk_held(),
     .trk_fill(trk_fill),
     .trk_line_addr(trk_line_addr),
     .trk_set(trk_set),

@@ -157,6 +157,7 @@ module tb_return;
     .seq_b_idle(seq_b_idle),
     .drained(drained),
     .trk_valid(trk_valid),
+    .trk_held(1'b0),
     .trk_fill(head.fill),
     .trk_line_addr(head.addr),
     .trk_set(head.set),
