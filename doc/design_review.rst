@@ -618,7 +618,24 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        overruns, but no entry is to spare. A rule that writes the tracker
        head's check word first would give a margin and was not made.
      - tests/read_fifo with the overrun checker (at most 6 reached)
-     - open
+     - closed by the update below
+   * - E5 (update)
+     - Row E5's count of 8 entries at the pop needed the channels to accept
+       every slot a cycle apart and a held READ released at T+4 behind three
+       older check words. Neither occurs.
+     - moderate
+     - None needed in the design. A channel accepts the next slot two cycles
+       after the later acceptance, not one, so a late acceptance adds no
+       entry. Each older check word's WRITE slot leaves a gap in the read
+       data in which the word is written, or delays the held READ's data by
+       two cycles, so the READ is released at T+1 behind a single WRITE and
+       never after its data can be taken. The specification now derives 6
+       entries at the pop, 2 to spare.
+     - tests/fifo_worst (held READs at the worst phases, latencies and
+       acceptance, and behind three older check words), which reaches 6
+       entries, sees the overrun check fire at 5 and fails on a copy of the
+       RTL that releases held READs three cycles late (7 entries)
+     - passes
    * - E6
      - R2's data can be taken at T+2, not T+3, when the synchronizers see
        R1's last entry late and R2's first entry early, so the hold can

@@ -531,46 +531,88 @@ before the core side pops it. The write side has no full flag, and the depth
 is sized instead. The core side pops a codeword as soon as all four lanes hold
 one and its READ is at the tracker head, because the return-buffer line was
 reserved at issue, the check-word read is always granted and the syndrome
-pipeline does not stall. The one wait is that of a READ held for its check
-word, bounded below. Each lane receives one entry per rclk cycle.
+pipeline does not stall. Each lane receives one entry per rclk cycle.
 
-An entry of the later channel is popped at most 4 clk_core cycles after it was
-written (see the latency table), so that channel's lanes hold at most 4
-entries. The earlier channel's lanes also hold its lead over the later one.
-The two read latencies differ by at most 2 cycles. A channel can accept slot
-n+1 no sooner than one cycle after the other channel accepted slot n, because
-of the both-accepted rule, and the scheduler offers each channel at most one
-command in two cycles. Working through the arrival times, the lead is at most
-3 entries, so a lane holds at most 7 of its 8 entries. Without the
+An entry is written on the falling rclk edge after its capture. The later
+channel's entry is popped at the second clk_core edge after the first
+synchronizer stage has taken its write pointer, and until then the earlier
+channel's lanes keep every entry that they have received since their half of
+the same codeword. The table works through the worst case, in which channel
+B's read latency is 2 cycles longer than channel A's, A's rclk edge lies 1/8
+of a period after a clk_core edge and B's writes fall in the first half of a
+clk_core cycle. Both channels accept slot k at edge 0 and a slot every two
+cycles after it.
+
+==============================================================  ==============
+event                                                           clk_core edge
+==============================================================  ==============
+both channels accept slot k                                     0
+A captures the last beat of slot k                              16.125
+A writes slot k's two entries                                   15.625, 16.625
+B captures the last beat of slot k                              18.75
+B writes its first entry of slot k                              18.25
+first and second synchronizer stage take B's write pointer      19, 20
+pop of slot k's first codeword from all four lanes              21
+A's entries written before the pop (slots k to k+2)             6
+==============================================================  ==============
+
+A lane therefore holds at most 6 of its 8 entries, and 2 are to spare. The
+count is 6 only when the earlier channel's rclk edge lies less than half a
+period after a clk_core edge, and 5 or less otherwise. A metastable first
+stage delays a pop by one edge only for a write that falls just before a
+clk_core edge, and such a write is then popped at the same edge as one just
+after that edge, so it does not raise the count. A channel accepts the next
+slot two cycles after the later of the two acceptances at the earliest,
+because a slot is offered only once both channels have accepted the one
+before. If the later channel accepts a slot a cycle after the earlier one,
+its lag grows by a cycle, but the earlier channel receives nothing in the
+cycle that the next slot loses, so the count does not rise. Without the
 both-accepted rule, one channel could run ahead by a slot for every cycle in
 which the other sequencer holds ready low, and its FIFOs would overflow.
 
-A READ (R2) held behind a WRITE of its check word adds to this. The WRITE's
-check word waits for an older READ of the line (R1), which reads its check
-word in the cycle before its second take, T. From T the return side makes no
-access until R2 is fetched, and write-back reads wait while the check word is
-ready, so only older ready check words come first, one a cycle. There are at
-most three, since there are four places.
+A READ (R2) held behind a WRITE (W) of its check word does not add to this.
+W's check word waits for an older READ of the line (R1) and is ready in the
+cycle after R1's record leaves the tracker, which happens when R1 is fetched,
+at its first take at the latest. When R2 is the next record, it stands at the
+tracker head from then on, and the return side makes no cache access until R2
+is released. Write-back reads wait while a check word is ready, so the ready
+check words are written one a cycle, and R2 is released in the cycle after
+the last one that it waits for. The table gives the latest case, in which a
+FILL stands just ahead of R1 in the tracker, so that R1 cannot be fetched
+before its data arrives.
 
-=========================================================  ==================
-event, counted from R1's second take T                     cycle
-=========================================================  ==================
-R2 released, no older check word ready                     T+1
-R2 released, three older check words ready                 T+4
-first take of R2's data, later channel, at the earliest    T+2
-delay of R2's first pop, at most                           2 cycles
-=========================================================  ==================
+===========================================================  ===========
+event, counted from R1's second take T                       cycle
+===========================================================  ===========
+fill written, macros 0 and 1, then 2 and 3                   T-3, T-2
+R1 fetched with its first take, R1's check word read         T-1
+W's check word ready and written, R2 held at the head        T
+R2 released and fetched                                      T+1
+first take of R2's data, at the earliest                     T+2
+===========================================================  ===========
 
-The earliest take is T+2 because the pointer synchronizers can see R1's last
-entry late and R2's first entry early. The count of 7 above already includes
-channels that accept a slot a cycle apart, so the hold can add an entry. With
-channel A accepting slot k at cycle 2k and channel B at 2k+1, read latencies
-16 and 18, and R1, the WRITE and R2 in slots 0 to 2, T is cycle 23, and at a
-release at T+4 channel A's lanes hold the 8 entries written from cycle 19.5
-to 26.5 at the pop edge of cycle 27. The next entry is written half a cycle
-after that pop, so the FIFOs never overrun, but in this case no entry is to
-spare. Whether the three older ready check words and this pattern of
-acceptance can meet is not settled. The tests reach at most 6 entries.
+The W slot keeps R2's data 4 cycles behind R1's, so R2's data is taken at T+3,
+or at T+2 when the synchronizers see R1's last entry late and R2's first entry
+early. Older check words cannot push R2's release past its data. Each waits
+for a READ of its own line, and its WRITE slot lies between that READ and W
+and leaves a two-cycle gap in the read data. A slot between R1 and R2 delays
+R2's data by two cycles and its release by one. A check word whose slot lies
+ahead of R1 is written in the gap, because the return side blocks its macro
+for at most one of the two cycles (a fetch uses one macro, a fill macros 0 and
+1 and then 2 and 3). A second WRITE of R2's line between R1 and R2 also costs
+one cycle and two cycles of data. Behind a single WRITE, R2 is therefore
+released at T+1 at the latest, and in every case no later than its data can
+first be taken, so a held READ never delays a pop.
+
+The FIFO worst-case test drives the case of the first table under held READs,
+with both channels accepting together and a cycle apart and either channel
+the later one. Some cases put three older check words ahead of the held
+READ's own, each waiting for a READ of a cold check line. The test checks
+that the lanes reach 6 entries and no more, that the overrun checker fires
+when the FIFOs are taken as 5 entries deep, and that no held READ stands at
+the head while its data waits in all four lanes. On a copy of the RTL that
+releases held READs three cycles late the test fails, and the lanes reach 7
+entries.
 
 Release 1.1 did not keep a held READ's data. It discarded every lane's data
 while the tracker held its head, so R2's codeword of the earlier channel was
@@ -645,7 +687,7 @@ acceptance order                            write data in push order
 read data follows a fixed latency, with     return-buffer size (24 lines)
 the last beat at most 36 cycles after
 acceptance
-the two channels' read latencies differ     FIFO occupancy (7 of 8)
+the two channels' read latencies differ     FIFO occupancy (6 of 8)
 by at most 2 cycles
 write data is expected exactly WRITE_LAT    write-data queue depth (8) and the encoder
 (6 to 12) cycles after acceptance           latency
