@@ -518,10 +518,15 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
    * - N19
      - A write of 1 to CTRL.flush while a flush is busy is not defined.
      - minor
-     - None in this release. The flush state machine takes a start only
-       while idle.
-     - not tested
-     - open
+     - None needed in the design: the walker takes a start only while idle.
+       The interface (Registers) and the specification now state that the
+       write is ignored and the running flush goes on, which loses nothing
+       because the core port stalls throughout the flush.
+     - tests/ctrl, a second write of CTRL.flush at every third cycle of a
+       flush, at every cycle near its end and while held writes drain, with
+       one flush-done event, the flush time and the DRAM contents checked. A
+       walker that restarts on such a write fails it.
+     - passes
    * - M3
      - The message model with valid bits set at WRITE issue: the FILL of a
        read's check line skips the word of a later WRITE whose check-word
@@ -574,8 +579,10 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        makes the writes sit out. The specification now says that a read
        counts as waiting only when it can be looked up.
      - ``+test=ordering`` and ``+test=random`` (held reads under load), unit
-       bench "read of an open entry waits in the read queue"; no directed
-       case holds a read while the count is at three
+       bench "read of an open entry waits in the read queue" and "read held
+       while the write count is full", which fails unless a write is looked
+       up while the read is held and the count is at three. With a held read
+       counted as waiting, the unit bench deadlocks in that case.
      - passes
    * - E2
      - The order of ready writes was not stated, so the entry that a held
@@ -677,10 +684,15 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        take effect after the release, enabling the block with CHK_BASE at 0.
        This predates ECO 1.
      - minor
-     - None in this release. The interface's procedure programs CHK_BASE
-       after every reset before setting CTRL.enable.
-     - not tested
-     - open
+     - The register port marks a request that its clk_core side sees in
+       reset as stale, and the bank refuses a stale write with reg_err = 1.
+       Such a write is either done before the reset, which clears it, or
+       refused after the release (interface document, Requests that meet).
+     - tests/ctrl, writes of CTRL and CHK_BASE with rst_n asserted at every
+       quarter cycle from 4 cycles before to 60 cycles after the request,
+       also in traffic, and accesses at every quarter cycle around the
+       release. The RTL of release 1.2 fails it. Unit bench tb_regs.
+     - passes
 
 All ten runs of the testbench pass on release 1.1 and on ECO 1: workload, latency, errors, ordering,
 stalls, resets, regs, and random with seeds 1, 2 and 3. R11, R13 and R14 are

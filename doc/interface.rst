@@ -339,13 +339,24 @@ order is free, the testbench accepts either order.
        check word. flush_busy falls once both sequencers have accepted the
        last write-back, but its data can still wait in the write-data queues
        until WRITE_LAT cycles after that acceptance (see `Planned reset`_).
+   * - CTRL.flush set while a flush is busy
+     - The write does not start or queue another flush, and the running
+       flush goes on unchanged (see `Registers`_).
    * - counter or IRQ_STATUS cleared in the cycle of a new event
      - Whether the event is counted or its bit stays set is free.
    * - rst_n during a register access
-     - The access is served once the register bank leaves reset, with exactly
-       one acknowledge. A write that meets the start of rst_n takes effect
-       either before the reset, and is then lost, or after it. The order is
-       free.
+     - The access gets exactly one acknowledge. A read is served once the
+       register bank leaves reset and returns the values after the reset. A
+       write that is waiting for reg_ack when rst_n is asserted, or that you
+       request while rst_n is asserted, never takes effect after the release.
+       If the bank performed it before the reset, it is acknowledged as usual,
+       possibly while rst_n is still asserted, and the reset then returns the
+       register to its reset value. Otherwise it waits, and after the release
+       it is ignored and answered with reg_err = 1. Which of the two applies
+       to a write that meets the start of rst_n is free. A write that you
+       request in the last two cfg_clk cycles before the release is either
+       refused in this way or served as usual after the release, and a write
+       that you request after the release is served as usual.
    * - cfg_rst_n during a register access
      - The access is abandoned without an acknowledge. A write may or may not
        have taken effect.
@@ -490,6 +501,15 @@ Notes on the fields:
 * IRQ_STATUS[0] is set for every uncorrectable codeword and IRQ_STATUS[1] when
   flush_busy falls. reg_irq is 1 while any bit of IRQ_STATUS AND IRQ_ENABLE
   is 1.
+* A write of 1 to CTRL.flush while STATUS.flush_busy is 1 is ignored. It
+  neither restarts the running flush nor queues another one, so flush_busy
+  falls and IRQ_STATUS[1] is set once, when the running flush ends. The write
+  is answered with reg_err = 0, and its bit 0 sets CTRL.enable as in every
+  CTRL write. Nothing is lost, because the core port stalls from the start of
+  a flush until flush_busy falls, so every core write that was accepted
+  before your write is covered by the running flush. A write that meets the
+  end of a flush either is ignored or starts a new flush, which then runs
+  as usual.
 * Writes of CHK_BASE and WRITE_LAT while CTRL.enable is 1 are ignored and
   answered with reg_err = 1.
 * A write of a WRITE_LAT value outside 6 to 12 is ignored and answered with
@@ -532,7 +552,8 @@ asserted, so clk_core and cfg_clk must run while their resets are asserted.
      - run once you set CTRL.enable
    * - reg_ack
      - a request waits without an acknowledge
-     - the waiting request is served
+     - a waiting read is served, and a waiting write is refused with
+       reg_err = 1 (see `Requests that meet`_)
    * - reg_irq
      - falls to 0 (IRQ_STATUS is 0)
      - normal operation

@@ -313,6 +313,12 @@ last write-back. Its data can still wait in the
 write-data queues for up to WRITE_LAT cycles, and both sequencers report idle
 only once it has been sent.
 
+The walker takes a start only while it is idle. A write of 1 to CTRL.flush
+while a flush is busy is therefore ignored, and the running flush ends as it
+would have, with one fall of flush_busy and one IRQ_STATUS[1] event. No write
+escapes it, because the core port has stalled since the running flush
+started.
+
 Lookup pipeline
 ---------------
 
@@ -640,12 +646,15 @@ rst_n                  Resets the clk_core logic and the register bank (every re
                        pointers and lane-ready flags of both channels at once, so every
                        FIFO is empty even while rclk is stopped. The
                        cfg_clk front end keeps running, and a register request waits
-                       unacknowledged until the bank leaves reset. The cache comes out
-                       empty because its state is in flops, so dirty check words are
-                       lost. After release the block issues nothing and discards all
-                       read data from the PHYs until both sequencers report idle and
-                       all FIFOs are empty, because commands accepted before the reset
-                       still return data. Each lane's data is discarded on its own,
+                       unacknowledged until the bank leaves reset. A request that the
+                       clk_core side of the port sees while in reset is marked stale,
+                       and the bank refuses a stale write with reg_err = 1, so a write
+                       that met the reset never takes effect after the release. The
+                       cache comes out empty because its state is in flops, so dirty
+                       check words are lost. After release the block issues nothing
+                       and discards all read data from the PHYs until both sequencers
+                       report idle and all FIFOs are empty, because commands accepted
+                       before the reset still return data. Each lane's data is discarded on its own,
                        so a READ whose beats the reset split leaves nothing behind. Reads and fills also wait for both lane-ready
                        flags. The core port accepts nothing until you set
                        CTRL.enable.
