@@ -122,6 +122,7 @@ module ibecc (
   logic bank_write;
   logic [7:0] bank_addr;
   logic [31:0] bank_wdata;
+  logic bank_stale;
   logic bank_done;
   logic [31:0] bank_rdata;
   logic bank_err;
@@ -272,6 +273,7 @@ module ibecc (
     .bank_write(bank_write),
     .bank_addr(bank_addr),
     .bank_wdata(bank_wdata),
+    .bank_stale(bank_stale),
     .bank_done(bank_done),
     .bank_rdata(bank_rdata),
     .bank_err(bank_err),
@@ -286,6 +288,7 @@ module ibecc (
     .bank_write(bank_write),
     .bank_addr(bank_addr),
     .bank_wdata(bank_wdata),
+    .bank_stale(bank_stale),
     .bank_done(bank_done),
     .bank_rdata(bank_rdata),
     .bank_err(bank_err),

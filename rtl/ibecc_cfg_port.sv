@@ -17,6 +17,7 @@ module ibecc_cfg_port (
   output logic bank_write,
   output logic [7:0] bank_addr,
   output logic [31:0] bank_wdata,
+  output logic bank_stale,
   input  logic bank_done,
   input  logic [31:0] bank_rdata,
   input  logic bank_err,
@@ -103,11 +104,14 @@ module ibecc_cfg_port (
   assign request_start = cross_req_sync && !cross_ack_q && !core_busy_q;
 
   // Serve one access per request. In reset no access starts, and one in flight is dropped and served again later.
+  // A request seen in reset is marked stale until it ends, and the bank then refuses it if it is a write, so a
+  // write from before the reset never takes effect after it.
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       bank_req <= 1'b0;
       core_busy_q <= 1'b0;
       cross_ack_q <= cross_ack_q && cross_req_sync;
+      bank_stale <= cross_req_sync;
     end else begin
       bank_req <= request_start;
       if (request_start) begin
@@ -119,6 +123,9 @@ module ibecc_cfg_port (
         cross_ack_q <= 1'b1;
       end else if (!cross_req_sync) begin
         cross_ack_q <= 1'b0;
+      end
+      if (!cross_req_sync) begin
+        bank_stale <= 1'b0;
       end
     end
   end

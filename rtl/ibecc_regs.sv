@@ -9,6 +9,7 @@ module ibecc_regs
   input  logic bank_write,
   input  logic [7:0] bank_addr,
   input  logic [31:0] bank_wdata,
+  input  logic bank_stale,
   output logic bank_done,
   output logic [31:0] bank_rdata,
   output logic bank_err,
@@ -95,7 +96,7 @@ module ibecc_regs
   assign write_lat_legal = bank_wdata[3:0] >= 4'(WRITE_LAT_MIN) && bank_wdata[3:0] <= 4'(WRITE_LAT_MAX);
   assign write_refused = (cfg_enable && (hit_chk_base || hit_write_lat))
                       || (hit_write_lat && !write_lat_legal)
-                      || hit_status || hit_err_addr || hit_id;
+                      || hit_status || hit_err_addr || hit_id || bank_stale;
   assign access_error = !mapped || (bank_write && write_refused);
   assign write_access = bank_req && bank_write && mapped && !write_refused;
 

@@ -4,11 +4,12 @@
 set -u
 
 root="$(cd "$(dirname "$0")/../../.." && pwd)"
-build="$root/build/issue/tb_issue"
+build="${BUILD_DIR:-$root/build/issue}/tb_issue"
 seed="${SEED:-1}"
 mkdir -p "$build"
 
-rtl="$root/rtl"
+# RTL_DIR runs the bench on another copy of the RTL
+rtl="${RTL_DIR:-$root/rtl}"
 macros="$root/model/macros"
 ref="$root/model/ref"
 

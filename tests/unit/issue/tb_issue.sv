@@ -949,6 +949,28 @@ module tb_issue;
     end
   end
 
+  // Watch a read held at the head of the read queue while the lookup's count of write lookups in a row is full.
+  // The writes must not sit out then, because the held read cannot be looked up until its entry has been.
+  int held_full_cycles = 0;
+  int held_full_takes = 0;
+  int held_full_sitouts = 0;
+  logic held_full;
+
+  assign held_full = !rst && u_issue.u_lookup.run_full && u_issue.u_wmb.u_read_queue.head_held
+                     && u_issue.u_wmb.u_read_queue.lookup_ptr_q != u_issue.u_wmb.u_read_queue.write_ptr_q;
+
+  always @(posedge clk) begin
+    if (held_full) begin
+      held_full_cycles++;
+      if (u_issue.u_lookup.ready_take) begin
+        held_full_takes++;
+      end
+      if (u_issue.u_lookup.writes_out && !u_issue.u_lookup.old_valid) begin
+        held_full_sitouts++;
+      end
+    end
+  end
+
   // Once a flush is reported done, no slot may still wait for a channel and none may follow.
   logic flush_quiet = 1'b0;
 
@@ -1108,6 +1130,8 @@ module tb_issue;
   int fills_before;
   int wb_before;
   longint read_accept;
+  int held_takes_before;
+  int held_cycles_before;
   logic ready_low_seen;
   int random_requests;
   int stream_slots;
@@ -1332,6 +1356,43 @@ module tb_issue;
                 $sformatf("%0d WRITE slots for a read between two writes", count_slots(KIND_WRITE, 28'h740, start)));
     send_read(28'h740);
     wait_quiet("write, read and write read back");
+
+    // a read held for its line's entry while the count of write lookups in a row is full, with the sequencers
+    // ready and then with the scheduler queue full, so that the read stays held across many decisions
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0) begin
+        $display("- read held while the write count is full, sequencers ready");
+      end else begin
+        $display("- read held while the write count is full, scheduler queue full");
+      end
+      start = cycle;
+      held_takes_before = held_full_takes;
+      held_cycles_before = held_full_cycles;
+      hold_sequencers = pass == 1;
+      for (int k = 0; k < 24; k++) begin
+        send_write(28'h9000 + 28'(256 * pass + 4 * k), random_line(), '1);
+        if (k == (pass == 0 ? 7 : 19)) begin
+          line = 28'h9000 + 28'(256 * pass + 4 * k);
+          send_read(line);
+        end
+      end
+      if (pass == 1) begin
+        wait_cycles(80);
+        expect_true(held_full_cycles - held_cycles_before >= 20,
+                    $sformatf("read held with the write count full for %0d cycles", held_full_cycles - held_cycles_before));
+        hold_sequencers = 1'b0;
+      end
+      wait_quiet("read held with the write count full");
+      $display("- held %0d cycles with the write count full, %0d write lookups meanwhile",
+               held_full_cycles - held_cycles_before, held_full_takes - held_takes_before);
+      expect_true(held_full_takes - held_takes_before >= 1,
+                  "no write looked up while a read was held with the write count full");
+      expect_true(first_slot(KIND_READ, line, start) > first_slot(KIND_WRITE, line, start),
+                  "held read looked up ahead of its entry's WRITE");
+      expect_true(count_slots(KIND_WRITE, line, start) == 1 && count_slots(KIND_READ, line, start) == 1,
+                  "held read or its WRITE missing");
+    end
+    expect_true(held_full_sitouts == 0, $sformatf("writes sat out %0d decisions for a held read", held_full_sitouts));
 
     // later writes merge into entries that wait for their old line, at every distance from the old-line merge
     $display("- merges around the old-line merge");

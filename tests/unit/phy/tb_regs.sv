@@ -28,6 +28,7 @@ module tb_regs;
   logic bank_write;
   logic [7:0] bank_addr;
   logic [31:0] bank_wdata;
+  logic bank_stale;
   logic bank_done;
   logic [31:0] bank_rdata;
   logic bank_err;
@@ -59,6 +60,8 @@ module tb_regs;
   int flush_pulses = 0;
   logic [31:0] read_data;
   logic read_err;
+  longint request_time;
+  longint release_time;
   bit access_done;
 
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
@@ -100,6 +103,7 @@ module tb_regs;
     .bank_write(bank_write),
     .bank_addr(bank_addr),
     .bank_wdata(bank_wdata),
+    .bank_stale(bank_stale),
     .bank_done(bank_done),
     .bank_rdata(bank_rdata),
     .bank_err(bank_err),
@@ -114,6 +118,7 @@ module tb_regs;
     .bank_write(bank_write),
     .bank_addr(bank_addr),
     .bank_wdata(bank_wdata),
+    .bank_stale(bank_stale),
     .bank_done(bank_done),
     .bank_rdata(bank_rdata),
     .bank_err(bank_err),
@@ -170,6 +175,7 @@ module tb_regs;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
+    request_time = $time;
     waited = 0;
     do begin
       @(posedge cfg_clk);
@@ -493,13 +499,16 @@ module tb_regs;
 
   task automatic test_core_reset();
     int waited;
+    int refused_writes;
+    longint write_time;
+    logic write_err;
     $display("rst_n alone");
     program_configuration(28'h0AB_CDEF, 4'd10, 16'h00F0, 16'h0F00);
     expect_write(REG_CTRL, 32'h1, 1'b0);
     expect_write(REG_IRQ_ENABLE, 32'h3, 1'b0);
     pulse_event(0, 28'h0000777);
 
-    // request waits through the reset and is then served
+    // A write requested in reset waits through it and is then refused.
     @(posedge clk_core);
     #300;
     rst_n = 1'b0;
@@ -519,16 +528,15 @@ module tb_regs;
         rst_n = 1'b1;
       end
     join
-    if (read_err !== 1'b0) begin
-      fail("write during rst_n answered with an error");
+    if (read_err !== 1'b1) begin
+      fail("write during rst_n answered without an error");
     end
-    expect_read(REG_PIN_FAIL_A, 32'h0000_1111, 1'b0);
+    expect_read(REG_PIN_FAIL_A, 32'h0, 1'b0);
     if (reg_irq !== 1'b0) begin
       fail("reg_irq kept through rst_n");
     end
-    expect_write(REG_PIN_FAIL_A, 32'h0, 1'b0);
     check_reset_values("after rst_n");
-    $display("  request during rst_n waited 150 cycles, then served");
+    $display("  write during rst_n waited 150 cycles, then refused with reg_err");
 
     // access in the first cycle after the reset ends
     @(posedge clk_core);
@@ -552,6 +560,7 @@ module tb_regs;
     $display("  access in the first cycle after rst_n");
 
     // reset at any point of a handshake
+    refused_writes = 0;
     for (int trial = 0; trial < 24; trial++) begin
       logic [31:0] value;
       logic [31:0] read_value;
@@ -564,10 +573,14 @@ module tb_regs;
           rst_n = 1'b0;
           #(1000 * (1 + trial % 5));
           rst_n = 1'b1;
+          release_time = $time;
         end
       join
-      if (read_err !== (trial % 4 == 2)) begin
+      if (trial % 4 != 0 && read_err !== (trial % 4 == 2)) begin
         fail($sformatf("access across rst_n answered with err %b", read_err));
+      end
+      if (trial % 4 == 0) begin
+        refused_writes += int'(read_err === 1'b1);
       end
       read_value = read_data;
       if (trial % 4 == 1 && read_value !== value && read_value !== 32'h0) begin
@@ -576,12 +589,25 @@ module tb_regs;
       if (trial % 4 >= 2 && trial % 2 == 1 && read_value !== ID_VALUE) begin
         fail($sformatf("ID read across rst_n: %h", read_value));
       end
+      // A write requested after the release is served. One that met the reset never takes effect after it, unless
+      // it was requested within two cfg_clk cycles of the release.
+      write_time = request_time;
+      write_err = read_err;
       access(1'b0, REG_PIN_FAIL_B, '0);
-      if (trial % 4 == 0 && read_data !== (value ^ 32'h0000_FFFF) && read_data !== 32'h0) begin
-        fail($sformatf("write across rst_n left %h", read_data));
+      if (trial % 4 == 0) begin
+        if (read_data !== 32'h0 && read_data !== (value ^ 32'h0000_FFFF)) begin
+          fail($sformatf("write across rst_n left %h", read_data));
+        end else if (read_data !== 32'h0 && write_err !== 1'b0) begin
+          fail("write across rst_n took effect but was answered with reg_err");
+        end else if (write_time >= release_time && read_data === 32'h0) begin
+          fail("write requested after the release of rst_n not served");
+        end else if (write_time < release_time - 4 * CFG_HALF && read_data !== 32'h0) begin
+          fail($sformatf("write requested %0d ps before the release of rst_n took effect after it",
+                         release_time - write_time));
+        end
       end
     end
-    $display("  24 handshakes with rst_n at different points completed");
+    $display("  24 handshakes with rst_n at different points completed, %0d of 6 writes refused", refused_writes);
   endtask
 
   task automatic test_cfg_reset();
