@@ -446,6 +446,18 @@ FORCE:
 bench:
 	tests/run_bench.sh
 
+# Top-level tests at the ports beside the testbench, each with its own failure demonstration
+TESTS := drain read_wait read_fifo fifo_worst ctrl
+
+.PHONY: tests
+
+tests:
+	@status=0; for test in $(TESTS); do \
+	  echo "tests: $$test"; tests/$$test/run.sh || status=1; \
+	done; \
+	tests/ctrl/run.sh fails || status=1; \
+	if [ $$status = 0 ]; then echo "tests: PASS"; else echo "tests: FAIL"; fi; exit $$status
+
 unit:
 	tests/unit/ecc/run.sh
 	tests/unit/phy/run.sh
@@ -494,6 +506,7 @@ signoff: handoff
 	$(MAKE) clock-report clock-report-fails || status=1; \
 	$(MAKE) port-report port-report-fails || status=1; \
 	$(MAKE) netlist-benches || status=1; \
+	$(MAKE) unit tests || status=1; \
 	exit $$status
 
 # The top-level tests of release 1.2 on the routed netlist, each built around the gates
