@@ -50,7 +50,7 @@ $(BUILD)/floorplan.def: $(BUILD)/floorplan.stamp
 	@grep -E "^(floorplan|macros|pins|scan_swap):" $(BUILD)/floorplan.log
 
 # Placement, scan stitching and the placed timing
-PLACE_TCL := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_TCL := flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
 
 place: $(BUILD)/place.def
 
@@ -59,7 +59,7 @@ $(BUILD)/place.stamp: $(BUILD)/floorplan.def FORCE
 
 $(BUILD)/place.def: $(BUILD)/place.stamp
 	$(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
-	@grep -E "^(place|scan_stitch):|^(worst slack|tns) " $(BUILD)/place.log
+	@grep -E "^(place|spares|scan_stitch):|^(worst slack|tns) " $(BUILD)/place.log
 	@sed -n "/^Group   /,/^$$/p" $(BUILD)/place.log
 
 # Clock trees, repair after the trees and the timing at SS

@@ -317,6 +317,23 @@ the shift constraints (ibecc_shift.sdc) set. The PHYs or your test logic must
 therefore drive rclk_a and rclk_b during shift. test_mode must stay constant
 within a mode, and both scan_en and test_mode are 0 in the functional mode.
 
+Metal-only fixes
+================
+
+The block holds 120 spare gates and 10 spare scan flops in clusters beside
+the lookup, the tracker, the alignment stage and the cache data's port
+arbitration, and thinly over the rest of the core (specification, *Spare
+cells*). You find them by name (spare_*, which takes in the tie cells), and
+their cell is the last part of the name. Each gate's inputs are on its
+cluster's tie-low cell and its output is open. Each spare flop is clocked by clk_core from a leaf of the tree, has
+its D tied low and sits in a scan chain. A fix on the routed database moves
+the needed inputs from the tie net to the fix's nets, connects the outputs,
+and reroutes only the changed nets (incremental global routing, the wires of
+each changed net removed, then detailed routing). A spare flop keeps its
+clock, scan enable and chain when you take its D and QN into the fix, so
+the chains and their flush are unchanged. No cell is added or moved, so the
+base layers stay as they are and only the metal and via masks change.
+
 Hand-off views
 ==============
 

@@ -897,6 +897,70 @@ that its pin edge faces the logic that uses it. Signals route on M1 to M7.
 The power grid uses M1 and M2 followpins, M5 and M6 straps and an M8 and M9
 mesh that carries the block's supply pins.
 
+Spare cells
+-----------
+
+The block carries spare gates and scan flops, so that a small fix can be
+made in the metal layers alone. Their mix follows ECO 1, the one fix made so
+far, whose gate-level edit added 41 gates and 3 scan flops (SDFHx1) to the
+lookup, the tracker, the alignment stage and the cache data's port
+arbitration.
+
+==========================================  ===========
+kind of cell in ECO 1's edit                cells
+==========================================  ===========
+two-input AND, OR, NAND and NOR             26
+inverters                                   5
+AOI22, AO22 and OAI21                       5
+three- and four-input gates                 5
+SDFHx1 scan flops                           3
+==========================================  ===========
+
+Two-input gates and inverters therefore make up most of each cluster, with
+one AOI22, AO22 and OAI21 for selects. An XOR2 is added for a count or a
+compare, which ECO 1 had to build from other gates. Three- and four-input
+gates are left out, because two-input gates and the AOI and OAI cells make
+them. Every spare is an RVT cell of drive x1 or x2, because the flow bars
+the smallest cells, which crowd the pins.
+
+========  ========  ===========================================  =========
+cluster   clusters  gates                                        SDFHx1
+========  ========  ===========================================  =========
+unit      8         2 INVx1, 2 NAND2x1, 2 NOR2x1, AND2x2,        1 each, 2
+                    OR2x2, AOI22x1, OAI21x1, AO22x1, XOR2x1      at the
+                                                                 lookup
+core      6         INVx1, NAND2x1, NOR2x1, AOI22x1              none
+========  ========  ===========================================  =========
+
+This gives 120 gates, 10 scan flops and 14 tie cells, 15.9 um^2 or 0.03% of
+the core. That is less than the spread between runs of the same flow: the
+routed design measured 55.87% of the core with the spares and 55.97% without
+them, the difference lying mostly in the buffers of repair and the timing
+ECO. A fix of the size of ECO 1's lookup part (29 gates and 3 flops) takes
+the two lookup clusters and the nearest tracker cluster.
+
+The unit clusters lie beside the four units that ECO 1 changed
+(u_issue.u_lookup, u_issue.u_tracker, u_return.u_rd_align and
+u_issue.u_cache_data). Synthesis keeps only the registers' names, so a unit
+is found by its registers and by the cells that drive the address and enable
+pins of its memories. After the first global placement these points are
+split into two groups per unit by k-means, and each cluster is placed on the
+free sites of the rows nearest its group's centre, clear of taps, memories
+and the placement strips, in at most 48 sites per row. The core clusters sit
+at the centres of a 3 x 2 grid over the core. The placement log lists each
+cluster's centre.
+
+The spares are created before the scan chains are stitched and are fixed
+where they are placed. Every gate input and each flop's D is tied to the
+cluster's TIELOx1, and the gate outputs are left open. Gates and tie cells
+are dont_touch, so that repair, area recovery and the timing ECO keep them.
+The flops stay free, because the clock tree builder stops on a dont_touch
+sink. They are clocked by clk_core with their scan enable on scan_en, and
+the stitcher links each into the chain of its stripe, so the scan flush
+covers them. Each spare is named spare_<unit>_<n>_<cell> (for example
+spare_lookup_3_NAND2x1), where unit is lookup, tracker, rd_align, cache_data
+or core.
+
 Clocking
 ========
 

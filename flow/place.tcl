@@ -76,6 +76,9 @@ foreach channel {a b} {
 puts "place: first global placement"
 global_placement -density 0.65 -skip_io
 
+# Add the spare cells beside the units, before the stitcher takes their flops into the chains
+source flow/spares.tcl
+
 # Stitch the chains by place
 source flow/scan_stitch.tcl
 
