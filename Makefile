@@ -37,8 +37,9 @@ $(BUILD)/synth/ibecc.v: $(BUILD)/synth.stamp
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(BUILD)/synth.new/synth.log | tee $(BUILD)/synth.new/summary.txt
 	@rm -rf $(BUILD)/synth && mv $(BUILD)/synth.new $(BUILD)/synth
 
-# Floorplan, grid, pins and scan swap
-FLOORPLAN_TCL := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+# Floorplan, grid, pins and scan swap; every layout stage reads the setup and the router hooks
+SETUP_TCL := flow/setup.tcl tools/layout_hooks.tcl
+FLOORPLAN_TCL := $(SETUP_TCL) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 
 floorplan: $(BUILD)/floorplan.def
 
@@ -50,7 +51,7 @@ $(BUILD)/floorplan.def: $(BUILD)/floorplan.stamp
 	@grep -E "^(floorplan|macros|pins|scan_swap):" $(BUILD)/floorplan.log
 
 # Placement, scan stitching and the placed timing
-PLACE_TCL := flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
+PLACE_TCL := $(SETUP_TCL) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
 
 place: $(BUILD)/place.def
 
@@ -63,7 +64,7 @@ $(BUILD)/place.def: $(BUILD)/place.stamp
 	@sed -n "/^Group   /,/^$$/p" $(BUILD)/place.log
 
 # Clock trees, repair after the trees and the timing at SS
-CTS_TCL := flow/setup.tcl flow/cts.tcl
+CTS_TCL := $(SETUP_TCL) flow/cts.tcl
 
 .PHONY: cts clock-report
 
@@ -77,8 +78,8 @@ $(BUILD)/cts.def: $(BUILD)/cts.stamp
 	@grep -E "^cts:|^(worst slack|tns) " $(BUILD)/cts.log
 
 # Global routing with repair, then detailed routing, fill and the final views
-GLOBAL_ROUTE_TCL := flow/setup.tcl flow/global_route.tcl
-DETAIL_ROUTE_TCL := flow/setup.tcl flow/detail_route.tcl
+GLOBAL_ROUTE_TCL := $(SETUP_TCL) flow/global_route.tcl
+DETAIL_ROUTE_TCL := $(SETUP_TCL) flow/detail_route.tcl
 
 .PHONY: global-route route gds
 
@@ -101,7 +102,7 @@ $(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
 	@grep -E "^detail_route:|DRT-9910" $(BUILD)/detail_route.log
 
 # Repair timing on the extracted wires of the routed design, at both corners
-TIMING_ECO_TCL := flow/setup.tcl flow/timing_eco.tcl
+TIMING_ECO_TCL := $(SETUP_TCL) flow/timing_eco.tcl
 
 .PHONY: timing-eco
 
@@ -115,7 +116,7 @@ $(BUILD)/timing_eco.odb: $(BUILD)/timing_eco.stamp
 	@grep -E "^timing_eco:|^(worst slack|tns) " $(BUILD)/timing_eco.log
 
 # Reroute the nets with router violations, fill, and write the final design
-ROUTE_ECO_TCL := flow/setup.tcl flow/route_eco.tcl
+ROUTE_ECO_TCL := $(SETUP_TCL) flow/route_eco.tcl
 
 $(BUILD)/route_eco.stamp: $(BUILD)/timing_eco.odb FORCE
 	$(call stamp,$(BUILD)/timing_eco.odb $(ROUTE_ECO_TCL))

@@ -144,8 +144,7 @@ puts "cts: building the trees"
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx12_ASAP7_75t_SL} \
-  -max_skew 50 \
-  -no_gate_clones \
+  {*}[clock_tree_bounds 50] \
   -apply_ndr none
 
 # Check that each write lane kept its branch
@@ -251,7 +250,7 @@ foreach iterm $macro_pins {
     }
   }
   $iterm connect $parent
-  set pin [sta::db_to_sta_pin $iterm]
+  set pin [timing_pin $iterm]
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_core_macro -net_name clk_core_macro
 }

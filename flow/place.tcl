@@ -96,7 +96,7 @@ repair_design
 # Repair setup against the placed wires, then legalize. At normal effort the repair gave up on the write
 # queues' select fanout, left on a chain of buffers 166 ps short; high effort runs the further rounds.
 puts "place: setup repair"
-set_effort high
+raise_repair_effort
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement

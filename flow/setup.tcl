@@ -3,6 +3,9 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set memory_masters {fakeram_256x128 fakeram7_64x28 fakeregfile_128x64 fakeregfile_64x64}
 
+# Router hooks
+source tools/layout_hooks.tcl
+
 # Pin the thread count so runs repeat
 set_thread_count 8
 

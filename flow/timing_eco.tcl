@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 # from the extracted clock arrivals, as the sign-off does
 source $platform/setRC.tcl
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-extract_parasitics -for_timing {*}$extract_args
+extract_for_timing {*}$extract_args
 read_sdc constraints/ibecc_func.sdc
 set_propagated_clock [all_clocks]
 
@@ -25,11 +25,11 @@ report_worst_slack -min -digits 1
 # paths, which the extra picosecond covers.
 puts "timing_eco: repair"
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-repair_routed_timing -recover -setup_margin 5 -hold_margin 7 -extract_args $extract_args \
-  -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+repair_routed_design [dict create setup_margin 5 hold_margin 7 recover_area 1 extract_args $extract_args \
+  route_args [list -bottom_routing_layer M2 -top_routing_layer M7]]
 
 # Report timing after repair
-extract_parasitics -for_timing {*}$extract_args
+extract_for_timing {*}$extract_args
 puts "timing_eco: timing after repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

@@ -23,7 +23,7 @@ if {$corner eq "slow"} {
     set_mode $mode
     read_sdc constraints/ibecc_$mode.sdc
     set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp -mode $mode $out/views/ibecc_$mode.sdc
+    write_mode_constraints $mode $out/views/ibecc_$mode.sdc
     puts "views: $mode constraints"
   }
 }
