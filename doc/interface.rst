@@ -233,7 +233,10 @@ core_req_ready is 0 while any of these holds:
 * the drain after rst_n is not finished (STATUS.drained is 0),
 * a flush is in progress (STATUS.flush_busy is 1),
 * the request is a write of a line with an older read that has not yet been
-  looked up, until that read has been looked up, or
+  looked up, while the line has an entry that is not yet queued or another
+  write's entry is held back for older reads (see `Requests that meet`_),
+  until that read has been looked up or the other entry is no longer held
+  back, or
 * the request is a write of a line whose open entry already holds a write
   whose acknowledge waits for the old line, or while both places for such
   writes in the buffer are taken, until that entry's old line has merged.
@@ -266,11 +269,16 @@ order is free, the testbench accepts either order.
    * - case
      - outcome
    * - read of L accepted before a write of L
-     - The read returns the line as it was before that write. The write waits
-       at the port until the read has been looked up. The write's slot then
-       issues in queue order, behind the read's, and only its check-word
-       update in the cache waits until every older read of L has read its
-       check word. Later check-word updates wait behind it.
+     - The read returns the line as it was before that write. If L has no
+       entry that is not yet queued and no other entry is held back, the
+       write is accepted and opens an entry, which is held back from the
+       lookup until every read accepted before the write has been looked up.
+       Otherwise the write waits at the port until the read has been looked
+       up. Either way the write's slots issue in queue order, behind the
+       read's, and only its check-word update in the cache waits until every
+       older read of L has read its check word. Later check-word updates wait
+       behind it. A held-back entry takes later writes and holds later reads
+       of L like any entry that is not yet queued.
    * - write of L accepted before a read of L
      - The read returns the line with that write, and every earlier write,
        applied. If the write's entry has not been queued for issue when the

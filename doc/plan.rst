@@ -267,12 +267,25 @@ of a line whose entry is queued goes on, and its READ slot follows the
 WRITE in the queue. Old-line reads wait in a queue of
 their own, and the lookup meanwhile takes old-line reads and ready writes,
 so the entry can proceed. Reads are looked up in request order, so later
-reads wait behind the held read, and writes of other lines go on. A write of
-the line waits at the port while an older read of the line is in the read
-queue (the request in the decision stage is compared with the queue, which
-already holds the read before it). It then opens a new entry, because the
-read's entry is queued by then, so no write that follows a read merges into
-what the read must not see.
+reads wait behind the held read, and writes of other lines go on.
+
+A write of a line with an older read of the line in the read queue must not
+reach that read (the request in the decision stage is compared with the
+queue, which already holds the read before it). If the line has no entry
+that is not yet queued, the write opens a new entry at once, and the entry
+is held back from the lookup until every read accepted before the write has
+been looked up. The count of reads in the queue is taken when the write is
+decided and falls by one as each of their lookups commits. While it is not
+zero, the entry's completion does not push the entry into the old-line or
+ready-write queue. The push is made once the count is zero, in a cycle in
+which that queue takes no other push. The entry's old-line READ and its
+WRITE are therefore queued behind the read's READ. Only one entry is held
+back at a time. A write of such a line waits at the port if the line has an
+entry that is not yet queued, until the read has been looked up, and then
+opens a new entry, because the read's entry is queued by then. It also
+waits while another entry is held back. Either way no write that follows a
+read merges into what the read must not see. Later writes and reads of the
+line meet the held-back entry as any open entry.
 
 A slot is issued in the cycle in which the scheduler first offers it to both
 sequencers. When a WRITE slot issues, the dirty bit of word L[1:0] is set
