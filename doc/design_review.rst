@@ -693,6 +693,62 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        also in traffic, and accesses at every quarter cycle around the
        release. The RTL of release 1.2 fails it. Unit bench tb_regs.
      - passes
+   * - F5
+     - The turn of the write priority moved only at a full run, and the
+       rotation started at the read after every write. When the priority
+       began during the rotation, an old-line read could take two sit-out
+       decisions in a row, and a read waited 8 decisions (O W W W O W W W,
+       then R). Under the priority, reads that alternate with single ready
+       writes (W R W R ...) never fill a run and held an old-line read for as
+       long as they lasted. The RTL of release 1.2 does both.
+     - moderate
+     - The turn now records which of the read and the old-line read took the
+       latest decision given to either, in both regimes, and after a write
+       the rotation starts with the other one. The worst case is W W W O W W
+       W R, 7 decisions for either source. The RTL keeps the turn in the
+       spare code of its 2-bit rotation register, so the selection has the
+       same inputs as before and the reload in the cycle after a write is
+       gone. The interface now gives the bound for old-line reads too, with
+       walker lookups not counted (specification, Lookup pipeline).
+     - unit bench ``tests/unit/issue``, which checks every lookup decision
+       against the bound and drives both cases on a second lookup. Release
+       1.2's RTL fails it (waits of 8 in case A and in random traffic, 24
+       and no end in case B). make model (the lookup model's new invariant,
+       which its sizes never bring above 1); tests/read_wait
+     - passes
+   * - F9
+     - The interface gave the read latency in cycles without saying how they
+       are counted. In the FIFOs' worst case the two channels capture 2.625
+       cycles apart, which a difference of 2 cycles in time excludes.
+     - minor
+     - The latency is now a whole number n of cycles: the last beat is
+       captured after the edge n - 1 cycles after the acceptance and no
+       later than the edge n cycles after it, n is 16 to 36 and differs by
+       at most 2 between the channels, and each rclk's phase is free. This is
+       what the testbench's sequencer model does. The worst case has n = 17
+       and 19, and the return loop stays within 48 cycles.
+     - tests/fifo_worst (latencies 16 and 18, 34 and 36, both ways round, at
+       every phase step)
+     - passes
+   * - F10
+     - The read path had the check word read once both codewords had
+       crossed, the clean-read table had it read at the pop, and the pop
+       rule asked for the READ at the tracker head. The held-READ table had
+       R1's record leave at its first take and its second codeword taken
+       after that.
+     - minor
+     - None needed in the design. The RTL fetches a READ record once it is
+       at the tracker head and the queue of two fetched records has room.
+       The record leaves the tracker and its check word is read in that
+       cycle, at the first pop at the latest, and a codeword is popped for
+       the oldest fetched READ or a FILL at the head. The three places now
+       say so. The held-READ table stands: R2 is released and fetched at
+       T+1. A release at T+2 needs another slot between R1 and R2, which
+       delays R2's data by 2 cycles.
+     - tests/fifo_worst, whose hold check finds no held READ at the head
+       while its data waits in all four lanes (least margin 2 cycles from
+       release to first take)
+     - passes
 
 All ten runs of the testbench pass on release 1.1 and on ECO 1: workload, latency, errors, ordering,
 stalls, resets, regs, and random with seeds 1, 2 and 3. R11, R13 and R14 are

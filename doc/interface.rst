@@ -251,9 +251,10 @@ While the write-merge buffer is more than half full, buffered writes go
 first in the lookup, but never more than three in a row while a read or an
 old-line read waits. A read at the head of the read queue that is not held
 for its line's entry waits at most seven lookup decisions and is looked up at
-the eighth. Decisions are at least two clk_core cycles apart, and further
-apart while the scheduler queue is full. Writes keep at least three of every
-four lookups while reads wait.
+the eighth, and so does the old-line read of a partial write. Lookups of the
+flush walker are not counted. Decisions are at least two clk_core cycles
+apart, and further apart while the scheduler queue is full. Writes keep at
+least three of every four lookups while reads wait.
 
 Requests that meet
 ==================
@@ -429,10 +430,13 @@ them:
 
 * Each sequencer executes its commands in acceptance order.
 * Read data for an accepted command appears a fixed latency after acceptance.
-  The last beat is captured at least 16 and at most 36 clk_core cycles after
-  acceptance, and the latencies of the two channels differ by at most 2
-  cycles. The lower bound covers the few cycles for which a read's tracker
-  record can wait behind an older write's check word.
+  The latency is a whole number n of clk_core cycles: the last beat is
+  captured after the clk_core edge n - 1 cycles after the acceptance edge and
+  no later than the edge n cycles after it. n is 16 to 36, and the n of the
+  two channels differ by at most 2. Each rclk_x has a free phase against
+  clk_core, so the two channels' captures of one slot can lie almost 3
+  cycles apart in time. The lower bound covers the few cycles for which a read's
+  tracker record can wait behind an older write's check word.
 * Write data is taken from the PHY lane exactly WRITE_LAT cycles after
   acceptance, as above.
 * seq_x_idle is 1 only when no accepted command of that channel still has

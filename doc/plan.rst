@@ -191,12 +191,21 @@ READ and the line is marked fill-pending, so that later reads of the same
 check line issue no fill of their own. A fill writes only the words that are
 not yet valid.
 
-Each issued READ or FILL leaves a record in the tracker, in issue order. When
-both codewords of the head slot have crossed the FIFOs, the return side reads
-the check word from the cache way and word that the record names. Until then
-the check line is pinned against eviction. A READ that follows a WRITE of its
-check word is held at the tracker head until that word is in the cache (see
-`Scheduler and slots`_), and its data waits in the FIFOs meanwhile. Read data
+Each issued READ or FILL leaves a record in the tracker, in issue order. A
+READ record at the tracker head is fetched as soon as the return side's queue
+of two fetched records has room. In that cycle the record leaves the tracker
+and the check word is read from the cache way and word that the record names.
+Until then the check line is pinned against eviction. A FILL record is not
+fetched. It leaves the tracker when its second codeword is written into the
+cache, so no READ behind it reads its check word early. A codeword is popped
+from the FIFOs as soon as all four lanes hold one and its record is the
+oldest fetched READ or the FILL at the tracker head. A READ is therefore
+fetched at its first pop at the latest. The syndrome unit takes the check
+word a cycle after the data, so a fetch in the cycle of the first pop is
+still in time. A READ that follows a WRITE of its check word is held at the
+tracker head until that word is in the cache (see `Scheduler and slots`_),
+and its data waits in the FIFOs meanwhile. It is released in the cycle after
+the write and then fetched like any other READ. Read data
 is discarded only while the tracker holds no record at all, which is the case
 for the drain after rst_n and for data that no command asked for. The two codewords then pass the
 syndrome unit and the decision stage. A clean line goes straight to the output
@@ -217,8 +226,9 @@ clk_core edge       step
 1 or 2              first synchronizer stage takes the write pointer (the
                     rclk phase is unknown)
 2 or 3              second synchronizer stage, the lanes read as non-empty
-3 or 4              pop of all four lanes into the alignment register, check
-                    word read from the cache data macro
+3 or 4              pop of all four lanes into the alignment register, with
+                    the check word read at the fetch, in this cycle at the
+                    latest
 4 or 5              syndrome stage 1
 5 or 6              syndrome stage 2
 6 or 7              clean decision and erasure path
@@ -348,19 +358,24 @@ line still waits for its own lookup, because its slot and its check word
 would otherwise pass that read.
 
 Ready writes are looked up in the order in which they became ready. Without
-the priority, a decision goes to the source after the one that took the last
-decision, in the order read, old-line read, ready write. A read counts as
-waiting only when it can be looked up, so a read held for its line's entry
-is not waiting (see `Write path`_).
+the priority, a decision goes to the first waiting source after the one that
+took the last decision, in the rotation read, old-line read, ready write. A
+turn register records which of the read and the old-line read took the latest
+decision given to either of them. After a write, the rotation starts with
+the one that does not hold the turn, so the read and the old-line read take
+turns whether the priority is on or off. A read counts as waiting only when
+it can be looked up, so a read held for its line's entry is not waiting (see
+`Write path`_). Lookups of the flush walker are not decisions in this sense,
+and they change neither the rotation nor the count below.
 
 The write priority is bounded by a count of the lookups given to writes in a
 row. Once three in a row have gone to writes, the writes sit out every
-decision in which a read or an old-line read waits. Such a decision goes to
-the read or the old-line read, whichever did not take the last such
-decision, so the two take turns. The count is updated from the registered
+decision in which a read or an old-line read waits, and that decision
+follows the rotation after a write. The count is updated from the registered
 decision one cycle later, which is in time because decisions are at least
-two cycles apart. A lookup that is retried counts as a decision of its
-source, and its new decision is counted again.
+two cycles apart. The rotation and the turn are updated with the decision.
+A lookup that is retried counts as a decision of its source, and its new
+decision is counted again.
 
 ==========================================================  ==================
 figure                                                      value
@@ -371,8 +386,9 @@ share of the decisions that writes keep while reads wait    at least 3 of 4
 share that writes keep while no read waits                  all
 ==========================================================  ==================
 
-A read waits at most 7 decisions, and is looked up at the 8th, because an
-old-line read can take the decision after the first three writes. Decisions
+A read or an old-line read waits at most 7 decisions and is looked up at the
+8th. The worst case for a read is three writes, the old-line read and three
+more writes, and the same holds with the two exchanged. Decisions
 are at least two cycles apart, and further apart while the scheduler queue
 is full or a lookup is retried. A read held for its line's entry waits until
 that entry is looked up, which the ready writes reach in their order, so at
@@ -548,19 +564,22 @@ Crossing FIFOs
 The PHY cannot be stalled, so each FIFO must hold everything that arrives
 before the core side pops it. The write side has no full flag, and the depth
 is sized instead. The core side pops a codeword as soon as all four lanes hold
-one and its READ is at the tracker head, because the return-buffer line was
-reserved at issue, the check-word read is always granted and the syndrome
-pipeline does not stall. Each lane receives one entry per rclk cycle.
+one and its READ has been fetched or its FILL is at the tracker head (see
+`Read path`_), because the return-buffer line was reserved at issue, the
+check-word read is always granted and the syndrome pipeline does not stall.
+Each lane receives one entry per rclk cycle.
 
 An entry is written on the falling rclk edge after its capture. The later
 channel's entry is popped at the second clk_core edge after the first
 synchronizer stage has taken its write pointer, and until then the earlier
 channel's lanes keep every entry that they have received since their half of
 the same codeword. The table works through the worst case, in which channel
-B's read latency is 2 cycles longer than channel A's, A's rclk edge lies 1/8
-of a period after a clk_core edge and B's writes fall in the first half of a
-clk_core cycle. Both channels accept slot k at edge 0 and a slot every two
-cycles after it.
+B's read latency is 2 cycles longer than channel A's (19 and 17 whole
+cycles, counted as in the interface document, Sequencer commands), A's rclk
+edge lies 1/8 of a period after a clk_core edge and B's writes fall in the
+first half of a clk_core cycle. Both channels accept slot k at edge 0 and a
+slot every two cycles after it. The captures then lie 2.625 cycles apart,
+which the latency rule allows because each rclk's phase is free.
 
 ==============================================================  ==============
 event                                                           clk_core edge
@@ -592,7 +611,8 @@ which the other sequencer holds ready low, and its FIFOs would overflow.
 A READ (R2) held behind a WRITE (W) of its check word does not add to this.
 W's check word waits for an older READ of the line (R1) and is ready in the
 cycle after R1's record leaves the tracker, which happens when R1 is fetched,
-at its first take at the latest. When R2 is the next record, it stands at the
+at its first take at the latest. R1's second codeword is then taken from the
+queue of fetched records. When R2 is the next record, it stands at the
 tracker head from then on, and the return side makes no cache access until R2
 is released. Write-back reads wait while a check word is ready, so the ready
 check words are written one a cycle, and R2 is released in the cycle after
@@ -1128,13 +1148,13 @@ liveness property that each accepted request completes.
        partial write counting as two (its old-line read and its write)
    * - states
      - 16,736,866
-     - 1,285,910
+     - 1,303,831
    * - rules fired
      - 64,301,517
-     - 6,346,249
+     - 6,411,413
    * - run time
-     - about 159 to 178 s on 4 threads
-     - about 215 s, of which the search on 4 threads takes 41 s and the
+     - about 159 to 189 s on 4 threads
+     - about 220 s, of which the search on 4 threads takes 42 to 48 s and the
        single-threaded liveness proof the rest
 
 Each rule can be broken on its own, by setting its constant in the model to
@@ -1299,10 +1319,12 @@ write of L0 opens its entry waiting for the old line, and the old-line read
 is a third lookup source. It is looked up like a read, must return the line
 as it stood before the entry's first write, and makes the entry ready when
 it returns. Write priority is a free input in every decision that it can
-change. The model keeps the run counter and the turn register as the design
-does and updates them in the cycle after each decision, a retried lookup
-included. At a full run a ready write sits out while a read or an old-line
-read waits, and the rotation starts from the turn register. The limit is 1
+change. The model keeps the run counter, the rotation and the turn register
+as the design does. It updates the counter in the cycle after each decision,
+a retried lookup included, and the rotation and the turn with the decision.
+At a full run a ready write sits out while a read or an old-line read waits,
+and after a write the rotation starts with the one of the read and the
+old-line read that does not hold the turn. The limit is 1
 instead of the design's 3, so that a single write lookup fills a run. A
 partial write counts as two of the 4 requests (its old-line read and its
 write), which keeps the number of lookup requests in a run at 4. With these
@@ -1312,9 +1334,14 @@ a ready write sitting out a decision that a read takes, an old-line read
 taking a decision at a full run, and a read taking the decision of the
 following full run. Because the model has one open entry, a ready write
 never waits beside an old-line read, so you do not see a write sit out for
-an old-line read. The model does not check the bound of 7 decisions, and it
-takes write priority as a free input, not from the fill of the write-merge
-buffer.
+an old-line read. An invariant holds every waiting read and old-line read to
+2L + 1 decisions at the limit L, which is 3 here. The model never comes near
+it, because without a ready write beside an old-line read no source waits
+more than one decision (a copy with the bound set to 1 passes, and one with
+the bound at 0 fails). The bound of 7 at the design's limit, and the mix of
+rotation and priority that decides it, are checked by the issue side's unit
+bench. The model takes write priority as a free input, not from the fill
+of the write-merge buffer.
 
 ibecc_lookup leaves out the merge of the old line into its entry, the bytes
 of a line, poison and acknowledges, which the message model covers, and the
