@@ -29,6 +29,9 @@ const
   -- another ahead of a later read.
   WRITE_RUN_LIMIT: 1;
 
+  -- Decisions that a waiting read or old-line read may wait
+  DECISION_WAIT_LIMIT: 2 * WRITE_RUN_LIMIT + 1;
+
   -- The only line that takes partial writes
   PARTIAL_LINE: 0;
 
@@ -62,6 +65,7 @@ type
   pops_t: 0..TRACKER_DEPTH;
   wait_t: 0..WRITE_BACK_READ_LIMIT;
   run_t: 0..WRITE_RUN_LIMIT;
+  decision_wait_t: 0..DECISION_WAIT_LIMIT + 1;
 
   slot_kind_t: enum { SLOT_READ, SLOT_WRITE, SLOT_FILL, SLOT_WRITE_BACK };
   source_t: enum { SOURCE_READ, SOURCE_OLD, SOURCE_WRITE };
@@ -161,6 +165,8 @@ var
   last_source: source_t;
   write_run: run_t;
   read_turn: source_t;
+  read_decisions_waited: decision_wait_t;
+  old_decisions_waited: decision_wait_t;
   least_used: way_t;
   tag_seen: array [way_t] of tag_t;
 
@@ -601,9 +607,6 @@ begin
       write_run := write_run + 1;
     endif;
   else
-    if run_full() then
-      read_turn := source;
-    endif;
     write_run := 0;
   endif;
 
@@ -750,7 +753,13 @@ begin
   if requests_made = REQUEST_LIMIT & read_count = 0 & !old_waiting() then
     last_source := SOURCE_WRITE;
     write_run := 0;
-    read_turn := SOURCE_READ;
+    read_turn := SOURCE_OLD;
+  endif;
+  if !read_waiting() then
+    read_decisions_waited := 0;
+  endif;
+  if !old_waiting() then
+    old_decisions_waited := 0;
   endif;
   if second_cycle = SECOND_NONE then
     undefine second_cycle_way;
@@ -793,7 +802,9 @@ begin
   lookup_busy := false;
   last_source := SOURCE_WRITE;
   write_run := 0;
-  read_turn := SOURCE_READ;
+  read_turn := SOURCE_OLD;
+  read_decisions_waited := 0;
+  old_decisions_waited := 0;
   least_used := 0;
   for w: way_t do
     undefine ways[w];
@@ -884,12 +895,10 @@ ruleset request: 0..REQUEST_CHOICES-1; ready_a: boolean; ready_b: boolean; retur
     elsif read_waiting() | old_waiting() | write_ready() then
 
       -- Pick the source: priority writes, else a rotation of read, old-line
-      -- read and write, which starts from the turn register at a full run
+      -- read and write. After a write it starts from the one of read and
+      -- old-line read that did not take the latest decision given to either.
       open := write_open();
       rotation := last_source;
-      if run_full() then
-        rotation := read_turn;
-      endif;
       if priority & open then
         lookup_source := SOURCE_WRITE;
       else
@@ -911,7 +920,9 @@ ruleset request: 0..REQUEST_CHOICES-1; ready_a: boolean; ready_b: boolean; retur
             lookup_source := SOURCE_OLD;
           endif;
         case SOURCE_WRITE:
-          if read_waiting() then
+          if read_turn = SOURCE_READ & old_waiting() then
+            lookup_source := SOURCE_OLD;
+          elsif read_waiting() then
             lookup_source := SOURCE_READ;
           elsif old_waiting() then
             lookup_source := SOURCE_OLD;
@@ -931,8 +942,24 @@ ruleset request: 0..REQUEST_CHOICES-1; ready_a: boolean; ready_b: boolean; retur
       cover "a read takes a decision at a full run after an old-line read"
         run_full() & read_turn = SOURCE_OLD & lookup_source = SOURCE_READ;
 
+      -- Count the decisions that each waiting read source sits out
+      if read_waiting() & lookup_source != SOURCE_READ & read_decisions_waited <= DECISION_WAIT_LIMIT then
+        read_decisions_waited := read_decisions_waited + 1;
+      endif;
+      if old_waiting() & lookup_source != SOURCE_OLD & old_decisions_waited <= DECISION_WAIT_LIMIT then
+        old_decisions_waited := old_decisions_waited + 1;
+      endif;
+      if lookup_source = SOURCE_READ then
+        read_decisions_waited := 0;
+      elsif lookup_source = SOURCE_OLD then
+        old_decisions_waited := 0;
+      endif;
+
       -- Keep the decision even if the lookup retries, as the design does
       last_source := lookup_source;
+      if lookup_source != SOURCE_WRITE then
+        read_turn := lookup_source;
+      endif;
       for v: way_t do
         tag_seen[v].present := ways[v].present;
         if ways[v].present then
@@ -1239,6 +1266,9 @@ invariant "quiescent cache and memory agree"
               -> dram_check[c][i] = writes_made[line_of(c, i)])
        endforall
      endforall);
+
+invariant "a waiting read or old-line read is looked up within its limit of decisions"
+  read_decisions_waited <= DECISION_WAIT_LIMIT & old_decisions_waited <= DECISION_WAIT_LIMIT;
 
 -- Check that every accepted request can complete
 
