@@ -76,6 +76,13 @@ module ibecc_lookup
   localparam logic [1:0] SOURCE_READY = 2'd2;
   localparam logic [1:0] SOURCE_WALK = 2'd3;
 
+  // The rotation register holds the last source, and after a write also which of the read and the old-line read
+  // goes first: bit 0 is set when the old-line read took the latest decision given to either of them.
+  localparam logic [1:0] AFTER_READ = 2'd0;
+  localparam logic [1:0] AFTER_OLD = 2'd1;
+  localparam logic [1:0] AFTER_WRITE_READ_NEXT = 2'd3;
+  localparam logic [1:0] AFTER_WRITE_OLD_NEXT = 2'd2;
+
   // write lookups in a row after which a waiting read or old-line read gets the next decision
   localparam logic [1:0] WRITE_RUN_LIMIT = 2'd3;
 
@@ -87,7 +94,6 @@ module ibecc_lookup
   logic [1:0] select_source;
   logic select_any;
   logic [1:0] write_run_q;
-  logic read_turn_q;
   logic run_full;
   logic writes_out;
   logic ready_open;
@@ -191,7 +197,7 @@ module ibecc_lookup
       select_source = SOURCE_READY;
     end else begin
       case (last_source_q)
-        SOURCE_READ: begin
+        AFTER_READ: begin
           if (old_valid) begin
             select_source = SOURCE_OLD;
           end else if (ready_open) begin
@@ -202,13 +208,24 @@ module ibecc_lookup
             select_any = 1'b0;
           end
         end
-        SOURCE_OLD: begin
+        AFTER_OLD: begin
           if (ready_open) begin
             select_source = SOURCE_READY;
           end else if (read_valid) begin
             select_source = SOURCE_READ;
           end else if (old_valid) begin
             select_source = SOURCE_OLD;
+          end else begin
+            select_any = 1'b0;
+          end
+        end
+        AFTER_WRITE_OLD_NEXT: begin
+          if (old_valid) begin
+            select_source = SOURCE_OLD;
+          end else if (read_valid) begin
+            select_source = SOURCE_READ;
+          end else if (ready_open) begin
+            select_source = SOURCE_READY;
           end else begin
             select_any = 1'b0;
           end
@@ -238,36 +255,31 @@ module ibecc_lookup
   assign walk_take = select_fire & (select_source == SOURCE_WALK);
   assign cam_entry = select_entry_q;
 
+  // A write keeps the turn of the read and the old-line read, so the two take turns in every regime.
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_source_q <= SOURCE_READY;
+      last_source_q <= AFTER_WRITE_READ_NEXT;
       select_valid_q <= 1'b0;
     end else begin
       select_valid_q <= select_fire;
-      if (select_fire & (select_source != SOURCE_WALK)) begin
+      if (select_fire & (select_source == SOURCE_READY)) begin
+        last_source_q <= {1'b1, last_source_q[0]};
+      end else if (select_fire & (select_source != SOURCE_WALK)) begin
         last_source_q <= select_source;
-      end else if (select_valid_q & (select_source_q == SOURCE_READY) & write_run_q[1]) begin
-        // A write lookup that leaves the count full restarts the rotation after the turn, so the decisions that
-        // the writes sit out alternate between the read and the old-line read.
-        last_source_q <= {1'b0, read_turn_q};
       end
     end
   end
 
-  // Count the write lookups in a row, one cycle after each decision, and note who took the last decision that the
-  // writes sat out. The next decision comes two cycles after the last at the earliest, so it sees the new count.
+  // Count the write lookups in a row, one cycle after each decision. The next decision comes two cycles after the
+  // last at the earliest, so it sees the new count.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_run_q <= '0;
-      read_turn_q <= 1'b0;
     end else if (select_valid_q & (select_source_q != SOURCE_WALK)) begin
       if (select_source_q != SOURCE_READY) begin
         write_run_q <= '0;
       end else if (write_run_q != WRITE_RUN_LIMIT) begin
         write_run_q <= write_run_q + 2'd1;
-      end
-      if (run_full & (select_source_q != SOURCE_READY)) begin
-        read_turn_q <= select_source_q[0];
       end
     end
   end

@@ -208,6 +208,187 @@ module tb_issue;
   );
 
   // ------------------------------------------------------------------
+  // lookup decisions that a read or old-line read waits
+
+  // The bound is 7 decisions, so a waiting read or old-line read is looked up by its 8th. Decisions of the flush
+  // walker are not counted.
+  localparam int DECISION_WAIT_LIMIT = 7;
+
+  // Count the decisions that a waiting source sits out.
+  function automatic int next_wait(input logic waiting, input logic taken, input int waited);
+    if (!waiting || taken) begin
+      return 0;
+    end
+    return waited + 1;
+  endfunction
+
+  // Fail once a wait passes the bound.
+  task automatic check_wait(input string name, input int waited);
+    if (waited == DECISION_WAIT_LIMIT + 1) begin
+      $display("FAIL cycle %0d: %s waited %0d lookup decisions", cycle, name, waited);
+      errors++;
+    end
+  endtask
+
+  int read_waited = 0;
+  int old_waited = 0;
+  int read_most = 0;
+  int old_most = 0;
+  logic lookup_decision;
+
+  assign lookup_decision = !rst && u_issue.u_lookup.select_fire && !u_issue.u_lookup.walk_take;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      read_waited = 0;
+      old_waited = 0;
+    end else if (lookup_decision) begin
+      read_waited = next_wait(u_issue.u_lookup.read_valid, u_issue.u_lookup.read_take, read_waited);
+      old_waited = next_wait(u_issue.u_lookup.old_valid, u_issue.u_lookup.old_take, old_waited);
+      read_most = read_waited > read_most ? read_waited : read_most;
+      old_most = old_waited > old_most ? old_waited : old_most;
+      check_wait("read", read_waited);
+      check_wait("old-line read", old_waited);
+    end
+  end
+
+  // A second lookup, driven here decision by decision, runs the turn sequences. Its cache is empty, so every
+  // lookup allocates and none retries. A turn that moves only at a full run, with the rotation restarting at the
+  // read after a write, fails both: the read of sequence A waits 8 decisions, and the old-line read of sequence B
+  // is never looked up.
+  logic turn_rst = 1'b1;
+  int turn_reads = 0;
+  int turn_olds = 0;
+  int turn_readies = 0;
+  logic turn_priority = 1'b0;
+  logic turn_read_take;
+  logic turn_old_take;
+  logic turn_ready_take;
+  logic turn_walk_take;
+  logic turn_decision;
+  int turn_read_waited = 0;
+  int turn_old_waited = 0;
+  int turn_read_most = 0;
+  int turn_old_most = 0;
+  string turn_order = "";
+
+  ibecc_lookup u_turn_lookup (
+    .clk(clk),
+    .rst(turn_rst),
+    .cfg_chk_base(CHECK_BASE),
+    .read_valid(turn_reads > 0),
+    .read_line(28'h40),
+    .read_id(8'd0),
+    .read_take(turn_read_take),
+    .read_commit(),
+    .old_valid(turn_olds > 0),
+    .old_entry(6'd1),
+    .old_take(turn_old_take),
+    .old_commit(),
+    .ready_valid(turn_readies > 0),
+    .ready_entry(6'd2),
+    .ready_take(turn_ready_take),
+    .ready_commit(),
+    .source_rewind(),
+    .cam_entry(),
+    .cam_line(28'h80),
+    .write_priority(turn_priority),
+    .walk_valid(1'b0),
+    .walk_line(8'd0),
+    .walk_take(turn_walk_take),
+    .walk_commit(),
+    .queue_count(5'd0),
+    .queue_pin_valid('0),
+    .queue_pin_line('0),
+    .tracker_pin_valid('0),
+    .tracker_pin_line('0),
+    .op_pin_valid('0),
+    .op_pin_line('0),
+    .lookup_idle(),
+    .state_select(),
+    .state_allocated('0),
+    .state_valid('0),
+    .state_dirty('0),
+    .state_fill('0),
+    .state_plru(3'd0),
+    .update_valid(),
+    .update_set(),
+    .update_way(),
+    .update_allocate(),
+    .update_fill(),
+    .update_clear_dirty(),
+    .update_touch(),
+    .push_valid(),
+    .push_wb(),
+    .push_wb_tag(),
+    .push_wb_dirty(),
+    .push_fill(),
+    .push_main(),
+    .push_write(),
+    .push_tag(),
+    .push_set(),
+    .push_way(),
+    .push_line(),
+    .push_merge(),
+    .push_entry(),
+    .push_id()
+  );
+
+  assign turn_decision = !turn_rst && (turn_read_take || turn_old_take || turn_ready_take);
+
+  // Take the looked-up request off its source after the edge, and note the decision.
+  always @(posedge clk) begin
+    if (turn_rst) begin
+      turn_read_waited = 0;
+      turn_old_waited = 0;
+    end else if (turn_decision) begin
+      turn_read_waited = next_wait(turn_reads > 0, turn_read_take, turn_read_waited);
+      turn_old_waited = next_wait(turn_olds > 0, turn_old_take, turn_old_waited);
+      turn_read_most = turn_read_waited > turn_read_most ? turn_read_waited : turn_read_most;
+      turn_old_most = turn_old_waited > turn_old_most ? turn_old_waited : turn_old_most;
+      check_wait("read (turn sequence)", turn_read_waited);
+      check_wait("old-line read (turn sequence)", turn_old_waited);
+      if (turn_read_take) begin
+        turn_reads <= turn_reads - 1;
+        turn_order = {turn_order, "R"};
+      end
+      if (turn_old_take) begin
+        turn_olds <= turn_olds - 1;
+        turn_order = {turn_order, "O"};
+      end
+      if (turn_ready_take) begin
+        turn_readies <= turn_readies - 1;
+        turn_order = {turn_order, "W"};
+      end
+    end
+  end
+
+  // Reset the driven lookup with the given sources waiting.
+  task automatic turn_start(input int reads, input int olds, input int readies);
+    @(negedge clk);
+    turn_rst = 1'b1;
+    turn_priority = 1'b0;
+    turn_order = "";
+    turn_read_most = 0;
+    turn_old_most = 0;
+    @(negedge clk);
+    turn_reads = reads;
+    turn_olds = olds;
+    turn_readies = readies;
+    @(negedge clk);
+    turn_rst = 1'b0;
+  endtask
+
+  // Wait for the next decision of the driven lookup.
+  task automatic turn_next();
+    @(posedge clk);
+    while (!turn_decision) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+  endtask
+
+  // ------------------------------------------------------------------
   // line data helpers
 
   function automatic logic [31:0] mix(input logic [31:0] value);
@@ -861,6 +1042,7 @@ module tb_issue;
   int mask_bypasses = 0;
   int held_writes = 0;
   held_write_t check_word_writes [$];
+  int check_word_slots [$];
   int write_stalls = 0;
   int order_stalls = 0;
   int ready_merges = 0;
@@ -877,12 +1059,26 @@ module tb_issue;
   always @(posedge clk) begin
     slot_t slot;
     held_write_t held;
+    int place;
+    // Pair each check-word write with its WRITE through the encoder place, because a check word that waits for no
+    // READ may be written ahead of an older one that does.
+    if (!rst && u_issue.issue_write) begin
+      check_word_slots.push_back(int'(u_issue.u_encode_path.alloc_slot));
+    end
     if (!rst && u_issue.op_write_grant) begin
-      if (check_word_writes.size() == 0) begin
+      place = -1;
+      foreach (check_word_slots[i]) begin
+        if (place < 0 && check_word_slots[i] == int'(u_issue.u_encode_path.grant_slot)) begin
+          place = i;
+        end
+      end
+      if (place < 0 || place >= check_word_writes.size()) begin
         $display("FAIL cycle %0d: check-word write without a WRITE slot", cycle);
         errors++;
       end else begin
-        held = check_word_writes.pop_front();
+        held = check_word_writes[place];
+        check_word_writes.delete(place);
+        check_word_slots.delete(place);
         foreach (outstanding[i]) begin
           if (outstanding[i].kind == KIND_READ && outstanding[i].addr == held.addr
               && outstanding[i].offered <= held.newest_read) begin
@@ -1524,6 +1720,7 @@ module tb_issue;
     merge_queue.delete();
     outstanding.delete();
     check_word_writes.delete();
+    check_word_slots.delete();
     credit_debt = 0;
     ref_line.delete();
     ref_uncorr.delete();
@@ -1551,6 +1748,36 @@ module tb_issue;
     drained = 1'b1;
     wait_quiet("after reset");
     expect_true(last_accept_cycle[28'h6000] > start, "first request after the reset not served");
+
+    // Sequence A: the buffer crosses half full while a read waits behind old-line reads. A read then an old-line
+    // read take the rotation, a write follows, and the priority starts with the write count at 1.
+    $display("- turn sequence A: priority starts during the rotation");
+    turn_start(2, 2, 12);
+    turn_next();
+    turn_next();
+    turn_next();
+    turn_priority = 1'b1;
+    while (turn_reads > 0 && turn_order.len() < 16) begin
+      turn_next();
+    end
+    $display("- decisions %s, the read waited at most %0d", turn_order, turn_read_most);
+    expect_true(turn_order.substr(0, 2) == "ROW", $sformatf("sequence A began %s, not ROW", turn_order));
+    expect_true(turn_reads == 0, "sequence A: the second read was never looked up");
+
+    // Sequence B: the priority holds, a read stream waits and a write becomes ready after every decision that is
+    // not a write, so no run of writes ever fills. The old-line read must still get its turn.
+    $display("- turn sequence B: reads and ready writes alternate under the priority");
+    turn_start(24, 1, 1);
+    turn_priority = 1'b1;
+    while (turn_olds > 0 && turn_order.len() < 24) begin
+      turn_next();
+      if (turn_order[turn_order.len() - 1] != "W") begin
+        turn_readies = 1;
+      end
+    end
+    $display("- decisions %s, the old-line read waited at most %0d", turn_order, turn_old_most);
+    expect_true(turn_olds == 0, "sequence B: the old-line read was never looked up");
+    $display("- lookup waits: read at most %0d, old-line read at most %0d decisions", read_most, old_most);
 
     $display("- %0d lookup retries, %0d writes merged into ready entries, at most %0d entries open", retries,
              ready_merges, most_entries);
