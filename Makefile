@@ -447,6 +447,20 @@ FORCE:
 bench:
 	tests/run_bench.sh
 
+# Mixed phase of the workload for the default seed and seeds 1 to 3, and a demonstration that the check fails
+# when every seed must reach 32.01
+.PHONY: mixed-seeds mixed-seeds-fails
+
+mixed-seeds:
+	scripts/mixed_seeds.sh
+
+mixed-seeds-fails:
+	@if MIXED_MIN=32.01 MIXED_BUILD=build/mixed-seeds scripts/mixed_seeds.sh > build/mixed-seeds-fails.log 2>&1; then \
+	  echo "mixed-seeds-fails: the check passed a bound of 32.01"; exit 1; fi
+	@grep -E "^mixed_seeds: .*at least 32.01, FAIL$$" build/mixed-seeds-fails.log || { \
+	  echo "mixed-seeds-fails: the check failed for another reason"; tail -5 build/mixed-seeds-fails.log; exit 1; }
+	@echo "mixed-seeds-fails: the check failed as it must"
+
 # Top-level tests at the ports beside the testbench, each with its own failure demonstration
 TESTS := drain read_wait read_fifo fifo_worst ctrl
 
@@ -507,7 +521,7 @@ signoff: handoff
 	$(MAKE) clock-report clock-report-fails || status=1; \
 	$(MAKE) port-report port-report-fails || status=1; \
 	$(MAKE) netlist-benches || status=1; \
-	$(MAKE) unit tests || status=1; \
+	$(MAKE) unit tests mixed-seeds mixed-seeds-fails || status=1; \
 	exit $$status
 
 # The top-level tests of release 1.2 on the routed netlist, each built around the gates
