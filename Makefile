@@ -482,6 +482,40 @@ unit:
 function:
 	signoff run signoff/ibecc.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
+# Proofs that the two surviving mutants of the sign-off draw change no output, the proofs of how the decode path
+# and the return lines use the check word, and the flush rules that the lookup's proof assumes, checked in every
+# testbench run
+.PHONY: mutant-proofs mutant-proofs-fails
+
+mutant-proofs:
+	@failed=0; \
+	formal/prove.sh rd_align_s0_late_enable PASS || failed=1; \
+	formal/prove.sh lookup_tagread_idle PASS || failed=1; \
+	formal/prove.sh decode_check PASS || failed=1; \
+	formal/prove.sh return_line PASS || failed=1; \
+	tests/flush_rules/run.sh || failed=1; \
+	exit $$failed
+
+# Show that the same proofs fail on mutants that change an output or on a weaker guarantee, and the flush rules on
+# RTL whose port stays open during a flush
+mutant-proofs-fails:
+	@failed=0; \
+	formal/prove.sh rd_align_s0_late_inverted FAIL || failed=1; \
+	formal/prove.sh lookup_retry_squash FAIL || failed=1; \
+	formal/prove.sh decode_check_early FAIL || failed=1; \
+	formal/prove.sh return_line_one_beat FAIL || failed=1; \
+	rm -rf build/flush_rules_fails && mkdir -p build/flush_rules_fails && cp -r rtl build/flush_rules_fails/rtl; \
+	sed -i 's/assign port_enable = cfg_enable & drained & ~port_stall;/assign port_enable = cfg_enable \& drained;/' \
+	  build/flush_rules_fails/rtl/ibecc_issue.sv; \
+	if ! grep -q 'assign port_enable = cfg_enable & drained;' build/flush_rules_fails/rtl/ibecc_issue.sv; then \
+	  echo "mutant-proofs-fails: the port stall was not removed"; failed=1; \
+	elif RTL_DIR=build/flush_rules_fails/rtl BUILD_DIR=build/flush_rules_fails/build tests/flush_rules/run.sh; then \
+	  echo "mutant-proofs-fails: the flush rules passed on an open port"; failed=1; \
+	else \
+	  echo "mutant-proofs-fails: the flush rules failed as they must"; \
+	fi; \
+	exit $$failed
+
 # Continuous integration: the function checks beside the flow through placement
 ci:
 	$(MAKE) -j 2 ci-function ci-layout

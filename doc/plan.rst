@@ -1072,6 +1072,54 @@ latches are needed, and no chain ends on a synchronizer's first stage.
 scan_en has its own buffer tree, and every clock gate takes test_mode on its
 test enable. scan_out is tied low in the RTL until the chains are stitched.
 
+Surviving mutants
+=================
+
+Two control mutants of the sign-off command's mutant draw survive every
+testbench run, because neither can change an output of the block. You run
+their proofs with ``make mutant-proofs``, and ``make mutant-proofs-fails``
+shows each proof failing on a mutant that does change an output, or on a
+weaker guarantee than the design gives.
+
+==========================================  ================================================
+mutant                                      proof
+==========================================  ================================================
+s0_late of lane alignment loaded in every   miter of ibecc_rd_align and the mutant from
+cycle, not only with take_read              reset, with free inputs: every output is equal
+                                            in every cycle, and cw_check in the cycle after
+                                            cw_valid (property directed reachability)
+``~tagread_valid_q`` of the lookup's        miter of ibecc_lookup with ibecc_flush against
+lookup_idle stuck at 1                      the mutant with the same walker: every output
+                                            of both units is equal in every cycle
+                                            (k-induction, depth 3)
+==========================================  ================================================
+
+The lane alignment's cw_check differs between the two only in cycles that do
+not follow cw_valid. Two more proofs cover its use. The decode path, with the
+check word unknown in every other cycle, gives known decisions in every
+cycle, and known data and syndromes whenever dec_valid is 1 (x propagation,
+k-induction, depth 8). A return line stores the same contents whatever its
+write port carries in cycles that write no beat (k-induction). The return
+buffer takes dec_data and dec_syn only into a line's write port and into its
+output register on a bypass, both of which need dec_valid. That last step is
+read from the RTL, because its two-copy proof did not finish within five
+minutes (``formal/prove.sh return_buf PASS``).
+
+The lookup's proof holds two rules of the whole design as assumptions. No
+read, old-line read or write lookup is offered while the walker walks or
+finishes, and none is offered or in flight when the walk starts, because the
+walk waits for an empty write-merge buffer and read queue and the port stays
+closed until the flush ends. tests/flush_rules binds a check of both rules
+into every run of the testbench. The proof also asserts that the walker has
+at most its own lookup in flight and none while it finishes, which is why
+lookup_idle never sees a lookup alone in the tag read stage. The tag RAMs
+are replaced by free read data, equal in both copies while their pins are
+equal, which the proof asserts.
+
+Registers without a reset start at zero in both copies, as in the sign-off
+command's own proofs. Test mode is held off in the return line proof,
+because its open clock gates store whatever the write port carries.
+
 Protocol models
 ===============
 
