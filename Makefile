@@ -555,7 +555,7 @@ signoff: handoff
 	$(MAKE) clock-report clock-report-fails || status=1; \
 	$(MAKE) port-report port-report-fails || status=1; \
 	$(MAKE) netlist-benches || status=1; \
-	$(MAKE) unit tests mixed-seeds mixed-seeds-fails || status=1; \
+	$(MAKE) unit tests mixed-seeds mixed-seeds-fails mutant-proofs mutant-proofs-fails || status=1; \
 	exit $$status
 
 # The top-level tests of release 1.2 on the routed netlist, each built around the gates
