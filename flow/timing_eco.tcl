@@ -20,12 +20,13 @@ puts "timing_eco: timing before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair hold with 7 ps in hand and setup with 5 ps on the extracted wires, with the hold cells freed, and
-# give setup slack beyond that back for area. The sign-off's extraction reads about 1 ps less hold on the same
-# paths, which the extra picosecond covers.
+# Repair hold with 10 ps in hand and setup with 5 ps on the extracted wires, with the hold cells freed, and
+# give setup slack beyond that back for area. The sign-off's timer put the tag memories' clock pins 3.2 ps
+# later at FF than this session does, which took their write-data inputs to 4 ps of hold, so the margin
+# covers that as well as the extraction's difference of about 1 ps.
 puts "timing_eco: repair"
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-repair_routed_design [dict create setup_margin 5 hold_margin 7 recover_area 1 extract_args $extract_args \
+repair_routed_design [dict create setup_margin 5 hold_margin 10 recover_area 1 extract_args $extract_args \
   route_args [list -bottom_routing_layer M2 -top_routing_layer M7]]
 
 # Report timing after repair
