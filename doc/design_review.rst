@@ -23,6 +23,8 @@ READ's data in the FIFOs, makes write-back reads wait for ready check words
 and states the drain's bound (rows N9, N12 and N16). Its changed
 specification and the requirements, and nothing else, went to a reviewer who
 had no part in the change, and rows E1 to E10 are that review's findings.
+Rows F1 to F11 are the findings of the review of the changed specification
+for release 2.0.
 
 The column "covered by" names the testbench run (``+test=NAME``) and its
 checks, or the flow run, that covers each case. The status is "passes" when
@@ -693,6 +695,65 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        also in traffic, and accesses at every quarter cycle around the
        release. The RTL of release 1.2 fails it. Unit bench tb_regs.
      - passes
+   * - F1
+     - A register access that the bank answered just before rst_n, with
+       reg_req still 1, is answered again after the release, so reg_ack rises
+       a second time while reg_req is 0 and the handshake stays one phase out
+       of step.
+     - serious
+     - None needed in the RTL, which never had the fault. The request
+       synchronizer has no core reset and the acknowledge flop keeps its state
+       through rst_n while the request is 1, so an answered access is not
+       served again. The cfg_clk side also raises reg_ack only while its own
+       request is up and lowers it only after the request has fallen. The
+       interface document now says that an answered access keeps its answer
+       through rst_n (Requests that meet).
+     - tests/ctrl, rst_n pulses of 1 to 20 cycles at every cycle from 0 to 48
+       cycles into a PIN_FAIL_A write, with a checker of one reg_ack rise per
+       access and none while reg_req is 0. It fails on a copy whose core reset
+       clears the acknowledge and whose reg_ack follows the synchronizer.
+     - passes
+   * - F2
+     - A read that the bank answered just before rst_n is acknowledged
+       during the reset, with the value from before it, while the interface
+       promised the value after the reset.
+     - moderate
+     - Text only. A read that meets the start of rst_n returns the value from
+       before or after the reset, and which is free. The reg_ack row of the
+       reset table says that an answered access can be acknowledged while
+       rst_n is asserted.
+     - tests/ctrl, the run of F1 with reads of WRITE_LAT set to 10, which
+       return 10 or 8 (both seen). It fails on a copy whose core reset
+       overwrites the held answer.
+     - passes
+   * - F3
+     - With both resets asserted together and cfg_rst_n released first, a
+       write in the first cfg_clk cycle after cfg_rst_n is refused, while the
+       interface said that it is served normally.
+     - minor
+     - Text only. An access in the first cycle after either reset is served
+       normally while the other reset is not asserted, and one that starts
+       while rst_n is asserted waits as in reset.
+     - tests/ctrl, both resets released in either order with gaps of 5 to
+       205 ns, a CHK_BASE write and an ID read in the first cfg_clk cycle
+       after each release. It fails on a bank without the stale mark.
+     - passes
+   * - F4
+     - After a planned reset with rclk stopped, the lane-ready flags stay
+       clear and the first read never issues, because nothing in the
+       interface made the PHY run rclk without read data.
+     - serious
+     - Interface rule instead of a design change. After each release of
+       rst_n each rclk gives at least 4 rising edges without waiting for a
+       command. Two release the rclk reset synchronizer, the third sets the
+       flag, and the fourth covers an edge too close to the release. The
+       reset table now says that no command issues before both flags are
+       set.
+     - tests/ctrl, a planned reset whose PHY model gives exactly 4 edges
+       after the release and otherwise runs rclk only with commands in
+       flight. The first 16 reads return. It fails on a copy whose flag waits
+       for read data.
+     - passes
    * - F5
      - The turn of the write priority moved only at a full run, and the
        rotation started at the read after every write. When the priority
@@ -716,6 +777,41 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        and no end in case B). make model (the lookup model's new invariant,
        which its sizes never bring above 1); tests/read_wait
      - passes
+   * - F6
+     - CTRL = 0x2 written during a flush clears CTRL.enable, which stops the
+       write clocks and loses the write-backs.
+     - moderate
+     - The bank refuses with reg_err = 1, and changes nothing, a CTRL write
+       that would clear CTRL.enable while flush_busy is 1 or in the write
+       that starts a flush. The planned reset writes CTRL = 0x3.
+     - tests/ctrl, CTRL = 0x2 while enabled and CTRL = 0x2 and 0x0 at every
+       twelfth cycle of a flush, checking CTRL.enable, one flush end and
+       every write-back in DRAM. It fails on the RTL before the change. Unit
+       bench tb_regs.
+     - passes
+   * - F7
+     - The plan let the walker take a start once it had visited every line,
+       while flush_busy was still 1 and the interface called such a write
+       ignored.
+     - minor
+     - None needed in the RTL, where the walker takes a start only in its idle
+       state, which is flush_busy = 0. The plan now says so.
+     - tests/ctrl, a second CTRL.flush write at every third cycle of a flush
+       and every cycle of its last 60, which must meet the walker in its
+       finishing state. It fails on a copy whose walker restarts there.
+     - passes
+   * - F8
+     - With 32 reads queued at the flush start, flush_busy can fall later
+       than 256 + 4D + 24 cycles.
+     - minor
+     - The walker goes first in the lookup, as the RTL does, and the plan now
+       states it. The bound is kept for empty read and scheduler queues, as
+       after the first step of the planned reset. Queued reads add their own
+       time, which is not bounded.
+     - tests/ctrl, 16 dirty lines and 32 queued reads. Every read and
+       write-back completes, and the flush takes 377 ns against the 344 of
+       the bound, which is reported and not checked.
+     - open
    * - F9
      - The interface gave the read latency in cycles without saying how they
        are counted. In the FIFOs' worst case the two channels capture 2.625
@@ -748,6 +844,18 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
      - tests/fifo_worst, whose hold check finds no held READ at the head
        while its data waits in all four lanes (least margin 2 cycles from
        release to first take)
+     - passes
+   * - F11
+     - A requester that keeps reg_req at 1 through cfg_rst_n gets its access
+       performed a second time after the release.
+     - minor
+     - Text only. The requester lowers reg_req while cfg_rst_n is asserted
+       and raises it again only after the release. A request still 1 after
+       the release is a new access.
+     - tests/ctrl, cfg_rst_n pulses of 1 to 3 cfg_clk cycles at every
+       0.75 cycle of a PIN_FAIL_B write, with the checker of F1 and an ID read
+       after each. It fails on a front end that keeps its request through
+       cfg_rst_n.
      - passes
 
 All ten runs of the testbench pass on release 1.1 and on ECO 1: workload, latency, errors, ordering,

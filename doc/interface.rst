@@ -340,7 +340,8 @@ order is free, the testbench accepts either order.
    * - CTRL.enable cleared during traffic
      - Not supported. The write clocks stop at once, so writes still in the
        block are not guaranteed to reach DRAM. Clear CTRL.enable only after
-       the procedure under `Planned reset`_.
+       the procedure under `Planned reset`_. A CTRL write that would clear
+       it during a flush is refused (see `Registers`_).
    * - CTRL.flush set during traffic
      - The port stalls from the flush until STATUS.flush_busy is 0. Requests
        accepted before the flush complete normally. The cache is walked only
@@ -354,21 +355,29 @@ order is free, the testbench accepts either order.
    * - counter or IRQ_STATUS cleared in the cycle of a new event
      - Whether the event is counted or its bit stays set is free.
    * - rst_n during a register access
-     - The access gets exactly one acknowledge. A read is served once the
-       register bank leaves reset and returns the values after the reset. A
-       write that is waiting for reg_ack when rst_n is asserted, or that you
-       request while rst_n is asserted, never takes effect after the release.
-       If the bank performed it before the reset, it is acknowledged as usual,
-       possibly while rst_n is still asserted, and the reset then returns the
-       register to its reset value. Otherwise it waits, and after the release
-       it is ignored and answered with reg_err = 1. Which of the two applies
-       to a write that meets the start of rst_n is free. A write that you
-       request in the last two cfg_clk cycles before the release is either
-       refused in this way or served as usual after the release, and a write
-       that you request after the release is served as usual.
+     - The access gets exactly one acknowledge. An access that the bank
+       performed before the reset keeps its answer through the reset and is
+       acknowledged as usual, possibly while rst_n is still asserted. A read
+       answered so returns the value from before the reset, and a write
+       answered so is undone by the reset, which returns the register to its
+       reset value. Any other access waits and is served after the release.
+       A read served then returns the value after the reset. A write served
+       then is ignored and answered with reg_err = 1, so a write that is
+       waiting for reg_ack when rst_n is asserted, or that you request while
+       rst_n is asserted, never takes effect after the release. Which of the
+       two applies to an access that meets the start of rst_n is free, so
+       such a read returns the value from before or after the reset. The
+       exception is a write that you request in the last two cfg_clk cycles
+       before the release, which can also come from a short rst_n after the
+       request. It is either refused in this way or served as usual after the
+       release. An access that you request after the release is served as
+       usual.
    * - cfg_rst_n during a register access
      - The access is abandoned without an acknowledge. A write may or may not
-       have taken effect.
+       have taken effect. The requester must lower reg_req while cfg_rst_n is
+       asserted and raise it again only after the release. A request that is
+       still 1 after the release is taken as a new access, so a write would
+       be performed a second time.
    * - rst_n during core traffic
      - Every request not yet completed is dropped without a response. Writes
        not yet driven on the PHY lanes may or may not reach DRAM, and dirty
@@ -443,6 +452,12 @@ them:
   data to transfer.
 * rclk_x runs continuously at 1.0 GHz whenever read data can arrive, and for
   at least 8 rclk cycles after the last read data.
+* After each release of rst_n, rclk_x gives at least 4 rising edges without
+  waiting for a command. The block sends no command until the lane-ready
+  flags of both channels are set (STATUS.lane_ready_a and lane_ready_b), and
+  a flag is set at the third rising edge of its rclk after the release,
+  because the rclk reset synchronizer takes two. The fourth edge covers an
+  edge that comes too close to the release to count.
 
 Register port
 =============
@@ -516,12 +531,15 @@ Notes on the fields:
 * A write of 1 to CTRL.flush while STATUS.flush_busy is 1 is ignored. It
   neither restarts the running flush nor queues another one, so flush_busy
   falls and IRQ_STATUS[1] is set once, when the running flush ends. The write
-  is answered with reg_err = 0, and its bit 0 sets CTRL.enable as in every
-  CTRL write. Nothing is lost, because the core port stalls from the start of
-  a flush until flush_busy falls, so every core write that was accepted
-  before your write is covered by the running flush. A write that meets the
-  end of a flush either is ignored or starts a new flush, which then runs
-  as usual.
+  is answered with reg_err = 0. Nothing is lost, because the core port stalls
+  from the start of a flush until flush_busy falls, so every core write that
+  was accepted before your write is covered by the running flush. A write that
+  meets the end of a flush either is ignored or starts a new flush, which then
+  runs as usual.
+* While CTRL.enable is 1, a CTRL write with bit 0 at 0 is ignored and answered
+  with reg_err = 1 if STATUS.flush_busy is 1 or the write sets CTRL.flush
+  (CTRL = 0x2). The write clocks stop with CTRL.enable, so the write-backs of
+  the flush would be lost. Start a flush with CTRL = 0x3.
 * Writes of CHK_BASE and WRITE_LAT while CTRL.enable is 1 are ignored and
   answered with reg_err = 1.
 * A write of a WRITE_LAT value outside 6 to 12 is ignored and answered with
@@ -551,8 +569,8 @@ asserted, so clk_core and cfg_clk must run while their resets are asserted.
      - normal operation
    * - seq_a_valid, seq_b_valid
      - 0
-     - 0 until STATUS.drained is 1, and for reads of data or check lines
-       also until both lane-ready flags are set
+     - 0 until STATUS.drained is 1, both lane-ready flags are set and you
+       have set CTRL.enable
    * - phy_x_rvalid, phy_x_rdata
      - ignored
      - discarded until STATUS.drained is 1
@@ -563,7 +581,8 @@ asserted, so clk_core and cfg_clk must run while their resets are asserted.
      - low (CTRL.enable is 0)
      - run once you set CTRL.enable
    * - reg_ack
-     - a request waits without an acknowledge
+     - an access that the bank performed before the reset is acknowledged,
+       and any other request waits without an acknowledge
      - a waiting read is served, and a waiting write is refused with
        reg_err = 1 (see `Requests that meet`_)
    * - reg_irq
@@ -573,9 +592,11 @@ asserted, so clk_core and cfg_clk must run while their resets are asserted.
 While cfg_rst_n alone is asserted, reg_ack and reg_irq are 0 and a request is
 not answered. Core traffic and the register values are not affected, and
 reg_irq follows the registers again a few cfg_clk cycles after the release.
-A register access that starts in the first cycle after either reset ends is
-served normally. A core request in the first cycle after rst_n ends waits,
-because CTRL.enable is 0.
+A register access that starts in the first cycle after either reset ends,
+while the other reset is not asserted, is served normally. One that starts
+while rst_n is still asserted waits as above, even if cfg_rst_n has just
+ended. A core request in the first cycle after rst_n ends waits, because
+CTRL.enable is 0.
 
 Planned reset
 -------------
@@ -584,7 +605,7 @@ Dirty check words are lost on rst_n. Before a planned reset:
 
 #. Stop sending core requests and wait until every read has returned and
    every write has been acknowledged.
-#. Set CTRL.flush and wait until STATUS.flush_busy is 0.
+#. Write CTRL = 0x3 and wait until STATUS.flush_busy is 0.
 #. Wait until STATUS.seq_idle_a and STATUS.seq_idle_b are both 1. A
    write-back can still be in the write-data queues after flush_busy falls,
    and a reset would lose it.

@@ -329,16 +329,21 @@ with dirty words and clears their dirty bits. The walk takes one clk_core
 cycle for each clean cache line and five for each line with dirty words.
 While both sequencers accept at once, flush_busy therefore falls at most
 256 + 4D + 24 cycles after the flush starts, where D is the number of cache
-lines with dirty words, when the write-merge buffer is already empty. Open
-entries and held check-word writes are drained first, and that time is not
-in the bound. flush_busy falls once both channels have accepted the
-last write-back. Its data can still wait in the
+lines with dirty words, when the write-merge buffer, the read queue and the
+scheduler queue are already empty, as they are after the first step of the
+planned reset. Open entries and held check-word writes are drained first,
+and that time is not in the bound. Reads accepted before the flush are
+looked up in the cycles in which the walker has no dirty line to offer, and
+their slots issue ahead of the write-backs queued behind them, so their time
+is not in the bound either. flush_busy falls once both channels have
+accepted the last write-back. Its data can still wait in the
 write-data queues for up to WRITE_LAT cycles, and both sequencers report idle
 only once it has been sent.
 
-The walker takes a start only while it is idle. A write of 1 to CTRL.flush
-while a flush is busy is therefore ignored, and the running flush ends as it
-would have, with one fall of flush_busy and one IRQ_STATUS[1] event. No write
+The walker takes a start only while flush_busy is 0, so it counts as busy
+until both sequencers have accepted its last write-back. A write of 1 to
+CTRL.flush while a flush is busy is therefore ignored, and the running flush
+ends as it would have, with one fall of flush_busy and one IRQ_STATUS[1] event. No write
 escapes it, because the core port has stalled since the running flush
 started.
 
@@ -351,11 +356,11 @@ the per-word state in flops is updated and, on allocation, the tag macro is
 written. The next lookup starts after the second cycle, so it reads the
 updated tag without a bypass. Lookups come from the core port (reads and the
 old-line reads of partial writes), from the write-merge buffer's ready entries
-(writes) and from the flush walker. Ready writes go first while the
-write-merge buffer is more than half full, and otherwise the sources take
-turns. A write does not enter the lookup while an older read of the same
-line still waits for its own lookup, because its slot and its check word
-would otherwise pass that read.
+(writes) and from the flush walker. The walker goes first whenever it offers
+a dirty line. Otherwise ready writes go first while the write-merge buffer is
+more than half full, and the sources take turns. A write does not enter the
+lookup while an older read of the same line still waits for its own lookup,
+because its slot and its check word would otherwise pass that read.
 
 Ready writes are looked up in the order in which they became ready. Without
 the priority, a decision goes to the first waiting source after the one that
@@ -445,7 +450,8 @@ WB       masked write, C     each write-data queue has a free entry and
 
 "Both lanes are ready" means that the lane-ready flags of both channels have
 been set since the last reset, so that no read data can arrive while a
-channel's read side is still in reset.
+channel's read side is still in reset. No slot of any kind issues after a
+reset until both flags are set and CTRL.enable has been set once.
 
 A WRITE slot issues in queue order even when an older READ of its line is
 still to read its check word. Its check word then waits in one of four
@@ -677,8 +683,11 @@ reset alone            effect
 rst_n                  Resets the clk_core logic and the register bank (every register
                        to its reset value, so CTRL.enable is 0). Clears the FIFO write
                        pointers and lane-ready flags of both channels at once, so every
-                       FIFO is empty even while rclk is stopped. The
-                       cfg_clk front end keeps running, and a register request waits
+                       FIFO is empty even while rclk is stopped. The cfg_clk front end
+                       keeps running. The request synchronizer, the acknowledge flop and
+                       the held answer keep their state through rst_n while the request
+                       is 1, so an access that the bank answered before the reset is
+                       acknowledged once and never served again. Any other request waits
                        unacknowledged until the bank leaves reset. A request that the
                        clk_core side of the port sees while in reset is marked stale,
                        and the bank refuses a stale write with reg_err = 1, so a write
@@ -687,16 +696,21 @@ rst_n                  Resets the clk_core logic and the register bank (every re
                        check words are lost. After release the block issues nothing
                        and discards all read data from the PHYs until both sequencers
                        report idle and all FIFOs are empty, because commands accepted
-                       before the reset still return data. Each lane's data is discarded on its own,
-                       so a READ whose beats the reset split leaves nothing behind. Reads and fills also wait for both lane-ready
-                       flags. The core port accepts nothing until you set
+                       before the reset still return data. Each lane's data is
+                       discarded on its own, so a READ whose beats the reset split
+                       leaves nothing behind. No slot issues until both lane-ready
+                       flags are set. The core port accepts nothing until you set
                        CTRL.enable.
 cfg_rst_n              Resets only the cfg_clk front end of the register port. Core
                        traffic goes on and the registers keep their values. A register
-                       access in progress is abandoned.
+                       access in progress is abandoned, and the requester must hold
+                       reg_req at 0 until the release.
 rclk_a, rclk_b         These domains have no reset input of their own and are reset
-                       through rst_n as above. Stopping and restarting rclk while no
-                       read data can arrive changes nothing.
+                       through rst_n as above. A lane-ready flag is set at the third rclk
+                       edge after the release of rst_n, so each PHY must give rclk edges
+                       after the release without waiting for a read. Apart from that,
+                       stopping and restarting rclk while no read data can arrive changes
+                       nothing.
 =====================  ==================================================================
 
 The drain ends, and STATUS.drained is set, at most 24 clk_core cycles after
@@ -734,6 +748,8 @@ by at most 2 cycles
 write data is expected exactly WRITE_LAT    write-data queue depth (8) and the encoder
 (6 to 12) cycles after acceptance           latency
 rclk runs whenever read data can arrive     FIFO writes and the lane-ready flags
+rclk gives 4 edges after each release of    the lane-ready flags, and so every slot
+rst_n, without waiting for a command        after a reset
 ==========================================  ===========================================
 
 Sizes and margins
