@@ -92,10 +92,12 @@ module ibecc_regs
                || hit_cnt_corrected || hit_cnt_uncorr || hit_err_addr || hit_err_info || hit_irq_status
                || hit_irq_enable || hit_id;
 
-  // refuse writes that would be ignored
+  // Refuse writes that would be ignored. A CTRL write may not clear CTRL.enable during a flush or in the write that
+  // starts one, because the write clocks stop with it and the write-backs would be lost.
   assign write_lat_legal = bank_wdata[3:0] >= 4'(WRITE_LAT_MIN) && bank_wdata[3:0] <= 4'(WRITE_LAT_MAX);
   assign write_refused = (cfg_enable && (hit_chk_base || hit_write_lat))
                       || (hit_write_lat && !write_lat_legal)
+                      || (cfg_enable && hit_ctrl && !bank_wdata[0] && (flush_busy || bank_wdata[1]))
                       || hit_status || hit_err_addr || hit_id || bank_stale;
   assign access_error = !mapped || (bank_write && write_refused);
   assign write_access = bank_req && bank_write && mapped && !write_refused;

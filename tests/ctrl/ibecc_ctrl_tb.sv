@@ -34,6 +34,9 @@ module ibecc_ctrl_tb;
   localparam bit [27:0] CHK_BASE_VALUE = 28'h600_0000;
   localparam logic [31:0] CHK_BASE_WRITTEN = 32'h0ABC_DEF0;
   localparam int WATCHDOG_CYCLES = 3000000;
+  localparam bit [27:0] READ_FIRST_GROUP = 28'h2200;
+  localparam int RCLK_EDGES_AFTER_RESET = 4;
+  string only;
 
   // clocks and resets
   logic clk_core = 1'b0;
@@ -288,6 +291,31 @@ module ibecc_ctrl_tb;
     if (watch_enabled && core_req_ready === 1'b1)
       ready_cycles++;
 
+  // One reg_ack rise per access and none while reg_req is 0. Both are sampled before each cfg_clk edge acts, so a
+  // rise seen at one edge was made at the edge before, against the request sampled there. An access cut short by
+  // cfg_rst_n gets none.
+  logic ack_request_seen = 1'b0;
+  logic ack_seen = 1'b0;
+  int ack_rises = 0;
+  int ack_checked = 0;
+
+  always @(posedge cfg_clk) begin
+    if (reset_has_acted && cfg_rst_n) begin
+      if (reg_req === 1'b1 && ack_request_seen !== 1'b1)
+        ack_rises = 0;
+      if (reg_ack === 1'b1 && ack_seen !== 1'b1) begin
+        if (ack_request_seen !== 1'b1)
+          fail("register_ack_once", "reg_ack rose while reg_req is 0");
+        else if (ack_rises > 0)
+          fail("register_ack_once", "second reg_ack rise in one access");
+        ack_rises++;
+        ack_checked++;
+      end
+    end
+    ack_request_seen = reg_req;
+    ack_seen = reg_ack;
+  end
+
   // times of the last rise of reg_ack and of every rise of reg_irq
   real ack_time = 0.0;
   real irq_rises [$];
@@ -306,6 +334,33 @@ module ibecc_ctrl_tb;
     if (dut.flush_start === 1'b1)
       start_states.push_back(int'(dut.u_issue.u_flush.state_q));
 
+  // Stop each rclk, when gated, except for the edges owed after a release of rst_n, while the channel has commands
+  // in flight and for 8 edges after. An rclk stops only while low, so it never gives a short pulse.
+  bit rclk_gated = 1'b0;
+  int rclk_owed [2] = '{0, 0};
+  int rclk_tail [2] = '{0, 0};
+  int rclk_edges [2] = '{0, 0};
+
+  function automatic bit rclk_on(int channel);
+    int commands;
+    commands = channel == 0 ? u_seq_a.in_flight() : u_seq_b.in_flight();
+    return !rclk_gated || rclk_owed[channel] > 0 || commands > 0 || rclk_tail[channel] > 0;
+  endfunction
+
+  always @(posedge rclk_a) begin
+    rclk_edges[0]++;
+    if (rclk_owed[0] > 0)
+      rclk_owed[0]--;
+    rclk_tail[0] = u_seq_a.in_flight() > 0 ? 8 : (rclk_tail[0] > 0 ? rclk_tail[0] - 1 : 0);
+  end
+
+  always @(posedge rclk_b) begin
+    rclk_edges[1]++;
+    if (rclk_owed[1] > 0)
+      rclk_owed[1]--;
+    rclk_tail[1] = u_seq_b.in_flight() > 0 ? 8 : (rclk_tail[1] > 0 ? rclk_tail[1] - 1 : 0);
+  end
+
   // clocks
   task automatic start_clocks();
     fork
@@ -316,11 +371,19 @@ module ibecc_ctrl_tb;
       end
       begin
         #(0.3 * period_ns);
-        forever #(period_ns / 2.0) rclk_a = ~rclk_a;
+        forever begin
+          #(period_ns / 2.0);
+          if (rclk_a || rclk_on(0))
+            rclk_a = ~rclk_a;
+        end
       end
       begin
         #(0.7 * period_ns);
-        forever #(period_ns / 2.0) rclk_b = ~rclk_b;
+        forever begin
+          #(period_ns / 2.0);
+          if (rclk_b || rclk_on(1))
+            rclk_b = ~rclk_b;
+        end
       end
     join_none
   endtask
@@ -394,11 +457,15 @@ module ibecc_ctrl_tb;
 
   // Dirty one word of each of FLUSH_LINES check lines, flush, and write CTRL.flush again after a delay. With
   // held set, the sequencers hold the writes back, so the flush waits for them before its walk.
-  task automatic flush_with_second_write(int delay, bit second, bit held, output real duration);
+  task automatic flush_with_second_write(int delay, bit second, bit held, output real duration,
+                                         input logic [31:0] second_data = 32'h3);
     real first_ack;
     real second_ack;
     real irq_time;
     real margin;
+    logic [31:0] ignored;
+    logic error;
+    bit done;
     int flushes;
     int starts_before;
     int waited;
@@ -410,6 +477,8 @@ module ibecc_ctrl_tb;
       what = $sformatf("second flush write %0d cycles after the first, writes held", delay);
     else
       what = $sformatf("second flush write %0d cycles after the first", delay);
+    if (second && second_data != 32'h3)
+      what = $sformatf("CTRL = %h written %0d cycles after the flush write", second_data, delay);
     flush_runs++;
 
     if (held) begin
@@ -437,9 +506,18 @@ module ibecc_ctrl_tb;
     second_ack = 0.0;
     if (second) begin
       wait_cycles(delay);
-      u_regs.write_register(REG_CTRL, 32'h3);
+      if (second_data[0]) begin
+        u_regs.write_register(REG_CTRL, second_data);
+      end else begin
+        u_regs.access(1'b1, REG_CTRL, second_data, ignored, error, done);
+        if (error !== 1'b1)
+          fail("ctrl_enable_in_flush", $sformatf("%s: answered with reg_err %b", what, error));
+      end
       second_ack = ack_time;
-      if (start_states.size() == starts_before + 2)
+      if (!second_data[0]) begin
+        if (start_states.size() != starts_before + 1)
+          fail("ctrl_enable_in_flush", $sformatf("%s: %0d flush starts seen", what, start_states.size() - starts_before));
+      end else if (start_states.size() == starts_before + 2)
         second_start_states[start_states[starts_before + 1]]++;
       else
         fail("test_setup", $sformatf("%s: %0d flush starts seen", what, start_states.size() - starts_before));
@@ -477,7 +555,9 @@ module ibecc_ctrl_tb;
         fail("flush_write_while_busy", $sformatf("%s: the flush took %0.1f ns from the first acknowledge, %0.1f ns without a second write",
                                                  what, duration, flush_baseline_ns));
     end
-    if (second && second_ack > irq_time + margin && flushes != 2)
+    if (second && !second_data[0] && flushes != 1)
+      fail("ctrl_enable_in_flush", $sformatf("%s: %0d flushes ended", what, flushes));
+    if (second && second_data[0] && second_ack > irq_time + margin && flushes != 2)
       fail("flush_after_end", $sformatf("%s: acknowledged %0.1f ns after the flush ended, yet %0d flushes ran",
                                         what, second_ack - irq_time, flushes));
     if (flushes == 2)
@@ -511,7 +591,7 @@ module ibecc_ctrl_tb;
     $display("ctrl: %0d flushes, second start met the walker idle %0d, draining %0d, walking %0d, finishing %0d times; %0d second writes started a new flush",
              flush_runs, second_start_states[0], second_start_states[1], second_start_states[2], second_start_states[3],
              flushes_restarted);
-    for (int state = 0; state < 3; state++)
+    for (int state = 0; state < 4; state++)
       if (second_start_states[state] == 0)
         fail("flush_coverage", $sformatf("no second start met the walker in state %0d", state));
   endtask
@@ -789,6 +869,326 @@ module ibecc_ctrl_tb;
     $display("ctrl: in traffic, %0d writes answered with reg_err = 1 after the release", refused_writes[0] - refused);
   endtask
 
+  // ------------------------------------------------------------------
+  // CTRL writes that would clear CTRL.enable during a flush
+
+  task automatic test_enable_kept_in_flush();
+    real duration;
+    logic [31:0] ignored;
+    logic error;
+    bit done;
+    int starts_before;
+    $display("ctrl: CTRL writes that would clear CTRL.enable during a flush");
+
+    // a flush started with CTRL = 0x2 while enabled
+    starts_before = start_states.size();
+    u_regs.access(1'b1, REG_CTRL, 32'h2, ignored, error, done);
+    if (error !== 1'b1 || start_states.size() != starts_before)
+      fail("ctrl_enable_in_flush", $sformatf("CTRL = 2 while enabled: reg_err %b, %0d flush starts", error,
+                                             start_states.size() - starts_before));
+    u_regs.expect_register("ctrl_enable_in_flush", REG_STATUS, 32'h1, 32'h3);
+
+    // Keep clear of the end of the flush, where a CTRL = 0 write may act.
+    for (int delay = 0; delay * period_ns < flush_baseline_ns - 40.0 * period_ns; delay += 4 * FLUSH_STEP) begin
+      flush_with_second_write(delay, 1'b1, 1'b0, duration, 32'h2);
+      flush_with_second_write(delay + FLUSH_STEP, 1'b1, 1'b0, duration, 32'h0);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // register accesses with a short rst_n anywhere in the handshake
+
+  localparam int RESET_LENGTHS [5] = '{1, 2, 4, 8, 20};
+  localparam int PULSE_LAST = 48;
+  localparam logic [31:0] WRITE_LAT_BEFORE = 32'd10;
+
+  int pulse_outcomes [4];
+
+  // Write PIN_FAIL_A or read WRITE_LAT and pulse rst_n an offset into the handshake.
+  task automatic access_with_reset_pulse(bit write, int offset, int length);
+    logic [31:0] value;
+    logic [31:0] readback;
+    logic error;
+    bit done;
+    real release_time;
+    real request_time;
+    string what;
+    what = $sformatf("%s, rst_n for %0d cycles from %0d cycles after the request", write ? "PIN_FAIL_A write" :
+                     "WRITE_LAT read", length, offset);
+    u_regs.write_register(REG_WRITE_LAT, WRITE_LAT_BEFORE);
+    @(posedge clk_core);
+    #(0.2 * period_ns);
+    request_time = $realtime;
+    release_time = 0.0;
+    fork
+      if (write)
+        u_regs.access(1'b1, REG_PIN_FAIL_A, 32'h1, value, error, done, 1'b0);
+      else
+        u_regs.access(1'b0, REG_WRITE_LAT, '0, value, error, done, 1'b0);
+      begin
+        #(offset * period_ns);
+        rst_n = 1'b0;
+        enable_requested = 1'b0;
+        #(length * period_ns);
+        rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+    if (!done)
+      fail("reset_pulse_access", $sformatf("%s: handshake not completed", what));
+
+    // A read returns the value from before or after the reset.
+    if (!write) begin
+      if (error !== 1'b0 || (value !== WRITE_LAT_BEFORE && value !== 32'(WRITE_LAT_RESET)))
+        fail("reset_pulse_read", $sformatf("%s: %h with reg_err %b", what, value, error));
+      pulse_outcomes[value === WRITE_LAT_BEFORE ? 0 : 1]++;
+      return;
+    end
+
+    // A write never acts after the release unless it was requested within two cfg_clk cycles before it.
+    wait_cycles(20);
+    u_regs.read_register(REG_PIN_FAIL_A, readback);
+    if (readback === 32'h1) begin
+      pulse_outcomes[2]++;
+      if (error !== 1'b0 || request_time < release_time - 2.0 * CFG_PERIODS * period_ns)
+        fail("write_meets_reset", $sformatf("%s: took effect after the release, reg_err %b", what, error));
+      u_regs.write_register(REG_PIN_FAIL_A, 32'h0);
+    end else begin
+      pulse_outcomes[3]++;
+      // reg_err 0 here means that the bank took the write before the reset, which undid it
+      if (readback !== 32'h0)
+        fail("write_meets_reset", $sformatf("%s: PIN_FAIL_A %h", what, readback));
+    end
+  endtask
+
+  task automatic test_reset_pulses();
+    $display("ctrl: PIN_FAIL_A writes and WRITE_LAT reads with rst_n pulses of 1 to 20 cycles, 0 to %0d cycles after the request",
+             PULSE_LAST);
+    u_regs.write_register(REG_CTRL, 32'h0);
+    for (int index = 0; index < 5; index++)
+      for (int offset = 0; offset <= PULSE_LAST; offset++) begin
+        access_with_reset_pulse(1'b0, offset, RESET_LENGTHS[index]);
+        access_with_reset_pulse(1'b1, offset, RESET_LENGTHS[index]);
+      end
+    $display("ctrl: reads returned the value from before the reset %0d times and after it %0d times", pulse_outcomes[0],
+             pulse_outcomes[1]);
+    $display("ctrl: writes took effect after the release %0d times and were undone or refused %0d times",
+             pulse_outcomes[2], pulse_outcomes[3]);
+    if (pulse_outcomes[0] == 0 || pulse_outcomes[1] == 0)
+      fail("reset_coverage", "reads around rst_n saw only one outcome");
+    $display("ctrl: %0d acknowledges checked, one per access", ack_checked);
+  endtask
+
+  // ------------------------------------------------------------------
+  // both resets together, released in either order
+
+  // Write CHK_BASE and read ID in the first cfg_clk cycle after a release, and return the write's reg_err.
+  task automatic access_after_release(string what, output logic error);
+    logic [31:0] value;
+    logic read_error;
+    bit done;
+    u_regs.access(1'b1, REG_CHK_BASE, CHK_BASE_WRITTEN, value, error, done);
+    if (!done)
+      fail("reset_overlap", $sformatf("%s: CHK_BASE write not completed", what));
+    u_regs.access(1'b0, REG_ID, '0, value, read_error, done);
+    if (!done || read_error !== 1'b0 || value !== ID_VALUE)
+      fail("reset_overlap", $sformatf("%s: ID reads %h with reg_err %b", what, value, read_error));
+  endtask
+
+  // Case 0 accesses after cfg_rst_n while rst_n is held, case 1 after rst_n once cfg_rst_n has ended, case 2 after
+  // cfg_rst_n once rst_n has ended.
+  task automatic test_reset_overlap();
+    logic [31:0] value;
+    logic error;
+    real gap_ns;
+    string what;
+    $display("ctrl: rst_n and cfg_rst_n asserted together and released in both orders");
+    for (int gap = 1; gap <= 41; gap += 4) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        gap_ns = gap * 5.0 * period_ns;
+        what = $sformatf("%s released %0.1f ns before %s, access after %s", variant < 2 ? "cfg_rst_n" : "rst_n", gap_ns,
+                         variant < 2 ? "rst_n" : "cfg_rst_n", variant == 1 ? "rst_n" : "cfg_rst_n");
+        @(posedge clk_core);
+        #(0.1 * period_ns);
+        rst_n = 1'b0;
+        cfg_rst_n = 1'b0;
+        enable_requested = 1'b0;
+        wait_cycles(12);
+        #(0.05 * gap * period_ns);
+        if (variant == 0) begin
+          cfg_rst_n = 1'b1;
+          fork
+            access_after_release(what, error);
+            begin
+              #(gap_ns);
+              rst_n = 1'b1;
+            end
+          join
+
+          // refused, unless the request came within the last two cfg_clk cycles of rst_n
+          u_regs.read_register(REG_CHK_BASE, value);
+          if (error === 1'b1 ? value !== 32'h0 : value !== CHK_BASE_WRITTEN)
+            fail("reset_overlap", $sformatf("%s: reg_err %b and CHK_BASE %h", what, error, value));
+          if (error !== 1'b1 && gap_ns > 3.0 * CFG_PERIODS * period_ns)
+            fail("reset_overlap", $sformatf("%s: requested in rst_n, yet served", what));
+        end else begin
+          if (variant == 1)
+            cfg_rst_n = 1'b1;
+          else
+            rst_n = 1'b1;
+          #(gap_ns);
+          if (variant == 1)
+            rst_n = 1'b1;
+          else
+            cfg_rst_n = 1'b1;
+          access_after_release(what, error);
+          u_regs.read_register(REG_CHK_BASE, value);
+          if (error !== 1'b0 || value !== CHK_BASE_WRITTEN)
+            fail("reset_overlap", $sformatf("%s: reg_err %b and CHK_BASE %h", what, error, value));
+        end
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // cfg_rst_n anywhere in a register write
+
+  task automatic test_cfg_reset_in_access();
+    logic [31:0] value;
+    logic error;
+    bit done;
+    int abandoned;
+    abandoned = 0;
+    $display("ctrl: cfg_rst_n pulses through a PIN_FAIL_B write, requester lowers reg_req in reset");
+    for (int length = 1; length <= 3; length++)
+      for (real offset = 0.0; offset < 40.0; offset += 0.75) begin
+        u_regs.write_register(REG_PIN_FAIL_B, 32'h0);
+        @(posedge clk_core);
+        fork
+          u_regs.access(1'b1, REG_PIN_FAIL_B, 32'h00A5, value, error, done, 1'b0);
+          begin
+            #(offset * period_ns);
+            cfg_rst_n = 1'b0;
+            #(length * CFG_PERIODS * period_ns);
+            cfg_rst_n = 1'b1;
+          end
+        join
+        if (!done)
+          abandoned++;
+
+        // leave reg_req low for a while, then check that the next read gets its own answer
+        #(4.0 * CFG_PERIODS * period_ns);
+        u_regs.read_register(REG_ID, value);
+        if (value !== ID_VALUE)
+          fail("cfg_reset_access", $sformatf("cfg_rst_n %0.2f cycles into the write: ID reads %h", offset, value));
+        u_regs.read_register(REG_PIN_FAIL_B, value);
+        if (value !== 32'h0 && value !== 32'h00A5)
+          fail("cfg_reset_access", $sformatf("cfg_rst_n %0.2f cycles into the write: PIN_FAIL_B %h", offset, value));
+      end
+    $display("ctrl: %0d writes abandoned by cfg_rst_n, every next access answered once", abandoned);
+  endtask
+
+  // ------------------------------------------------------------------
+  // flush with the read queue full
+
+  task automatic test_flush_with_reads_queued();
+    real start;
+    real duration;
+    logic [31:0] status;
+    int waited;
+    $display("ctrl: flush of %0d dirty lines with 32 reads queued", FLUSH_LINES);
+    for (int i = 0; i < FLUSH_LINES; i++)
+      model.write({FLUSH_FIRST_GROUP[25:0] + 26'(i), 2'(i)}, model.random_line(), '1);
+    wait_quiet("dirty lines before the queued reads");
+    wait_sequencers_idle();
+
+    // hold the sequencers while the reads fill the queues
+    u_seq_a.hold_low_cycles = 400;
+    u_seq_b.hold_low_cycles = 400;
+    for (int i = 0; i < 32; i++)
+      model.read({READ_FIRST_GROUP[25:0] + 26'(i), 2'(i)});
+    waited = 0;
+    while (model.requests.size() > 0 && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    u_seq_a.hold_low_cycles = 0;
+    u_seq_b.hold_low_cycles = 0;
+    u_regs.write_register(REG_CTRL, 32'h3);
+    start = ack_time;
+    irq_rises.delete();
+    wait_irq_rises(1, 6000);
+    if (irq_rises.size() == 0)
+      fail("flush_with_reads", "no flush-done interrupt");
+    else
+      duration = irq_rises[0] - start;
+    u_regs.write_register(REG_IRQ_STATUS, 32'h2);
+    wait_quiet("reads queued at the flush");
+    wait_sequencers_idle();
+    u_regs.read_register(REG_STATUS, status);
+    if (status[1:0] !== 2'b01)
+      fail("flush_with_reads", $sformatf("STATUS %h after the flush", status));
+    if (model.lines_behind() > 0)
+      fail("flush_with_reads", $sformatf("%0d line halves behind their latest data", model.lines_behind()));
+    model.compare_dram("ctrl: flush with reads queued");
+    $display("ctrl: with %0d of 32 reads accepted before it, the flush ended %0.1f ns after its acknowledge, bound without queued reads %0d cycles",
+             32 - model.requests.size(), duration, 256 + 4 * FLUSH_LINES + 24);
+  endtask
+
+  // ------------------------------------------------------------------
+  // planned reset with rclk stopped whenever no read is outstanding
+
+  task automatic test_reset_with_rclk_stopped();
+    logic [31:0] status;
+    int edges_before [2];
+    int waited;
+    $display("ctrl: planned reset and reads with rclk given only %0d edges after the release", RCLK_EDGES_AFTER_RESET);
+    wait_quiet("traffic before the planned reset");
+    model.preload_groups(FLUSH_FIRST_GROUP, FLUSH_LINES);
+    rclk_gated = 1'b1;
+    u_regs.write_register(REG_CTRL, 32'h3);
+    do
+      u_regs.read_register(REG_STATUS, status);
+    while (status[1] === 1'b1);
+    do
+      u_regs.read_register(REG_STATUS, status);
+    while (status[6:5] !== 2'b11);
+    wait_cycles(40);
+
+    // reset with both read clocks stopped
+    @(posedge clk_core);
+    #(0.1 * period_ns);
+    rst_n = 1'b0;
+    enable_requested = 1'b0;
+    wait_cycles(20);
+    #(0.3 * period_ns);
+    rclk_owed = '{RCLK_EDGES_AFTER_RESET, RCLK_EDGES_AFTER_RESET};
+    rst_n = 1'b1;
+    wait_cycles(100);
+    edges_before = rclk_edges;
+    configure_and_enable();
+    u_regs.read_register(REG_STATUS, status);
+    $display("ctrl: STATUS %h after the release, %0d and %0d rclk edges since", status, rclk_edges[0] - edges_before[0],
+             rclk_edges[1] - edges_before[1]);
+    if (rclk_edges[0] != edges_before[0] || rclk_edges[1] != edges_before[1])
+      fail("test_setup", "rclk ran without a read");
+
+    // the first reads return
+    for (int i = 0; i < FLUSH_LINES; i++)
+      model.read({FLUSH_FIRST_GROUP[25:0] + 26'(i), 2'(i)});
+    waited = 0;
+    while ((model.requests.size() > 0 || u_core.outstanding() > 0) && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (model.requests.size() > 0 || u_core.outstanding() > 0)
+      fail("rclk_after_reset", $sformatf("%0d reads still open %0d cycles after the first, STATUS %h", u_core.outstanding(),
+                                         waited, status));
+    else
+      $display("ctrl: %0d reads returned within %0d cycles", FLUSH_LINES, waited);
+    rclk_gated = 1'b0;
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
@@ -809,13 +1209,33 @@ module ibecc_ctrl_tb;
     chk_base = CHK_BASE_VALUE;
     write_latency = 10;
     model.preload_groups(FLUSH_FIRST_GROUP, FLUSH_LINES);
+    model.preload_groups(READ_FIRST_GROUP, 32);
     configure_and_enable();
     $display("ctrl: block enabled");
 
-    test_flush_while_busy();
-    test_write_at_reset_start();
-    test_access_at_reset_end();
-    test_write_at_reset_in_traffic();
+    // +only=NAME runs one named part, after the flush sweep for the CTRL writes in a flush
+    if (!$value$plusargs("only=%s", only))
+      only = "";
+    if (only == "" || only == "flush" || only == "enable")
+      test_flush_while_busy();
+    if (only == "" || only == "enable")
+      test_enable_kept_in_flush();
+    if (only == "" || only == "queued")
+      test_flush_with_reads_queued();
+    if (only == "" || only == "stale")
+      test_write_at_reset_start();
+    if (only == "" || only == "release")
+      test_access_at_reset_end();
+    if (only == "" || only == "pulses")
+      test_reset_pulses();
+    if (only == "" || only == "overlap")
+      test_reset_overlap();
+    if (only == "" || only == "cfg")
+      test_cfg_reset_in_access();
+    if (only == "" || only == "traffic")
+      test_write_at_reset_in_traffic();
+    if (only == "" || only == "rclk")
+      test_reset_with_rclk_stopped();
     finish_run();
   end
 

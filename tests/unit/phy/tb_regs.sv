@@ -326,13 +326,29 @@ module tb_regs;
     expect_read(REG_WRITE_LAT, 32'd12, 1'b0);
     expect_write(REG_PIN_FAIL_A, 32'h0000_8001, 1'b0);
     expect_read(REG_PIN_FAIL_A, 32'h0000_8001, 1'b0);
+
+    // CTRL.enable kept through a flush
+    expect_write(REG_CTRL, 32'h2, 1'b1);
+    flush_busy = 1'b1;
+    expect_write(REG_CTRL, 32'h0, 1'b1);
+    expect_write(REG_CTRL, 32'h2, 1'b1);
+    expect_write(REG_CTRL, 32'h3, 1'b0);
+    expect_read(REG_CTRL, 32'h1, 1'b0);
+    if (flush_pulses != 2 || cfg_enable !== 1'b1) begin
+      fail($sformatf("enable %b, %0d flush pulses after CTRL writes that would clear it in a flush", cfg_enable,
+                     flush_pulses));
+    end
+    flush_busy = 1'b0;
+
+    // disable, then flush with CTRL.enable at 0
+    expect_write(REG_CTRL, 32'h0, 1'b0);
     expect_write(REG_CTRL, 32'h2, 1'b0);
     expect_write(REG_CHK_BASE, 32'h0123_4567, 1'b0);
     expect_read(REG_CHK_BASE, 32'h0123_4567, 1'b0);
-    if (flush_pulses != 2 || cfg_enable !== 1'b0) begin
+    if (flush_pulses != 3 || cfg_enable !== 1'b0) begin
       fail($sformatf("enable %b, %0d flush pulses", cfg_enable, flush_pulses));
     end
-    $display("  CTRL enable and flush pulse; CHK_BASE and WRITE_LAT refused while enabled");
+    $display("  CTRL enable and flush pulse; CHK_BASE and WRITE_LAT refused while enabled; CTRL.enable not cleared in a flush");
 
     // read-only registers
     expect_write(REG_STATUS, 32'hFFFF_FFFF, 1'b1);
