@@ -1160,7 +1160,12 @@ entry equal to the line with every accepted write applied. An old line can
 come back uncorrectable once in a run, and every write of a poisoned entry
 must then have been acknowledged with status 2. Reads wait in an in-order
 read queue, and a write merges only into the entry of its line that is not
-yet queued. A WRITE's check word waits in one of two places for the older
+yet queued. A write of a line with an older read of the line in the read
+queue opens an entry that counts the reads queued before it, and neither
+the entry's old-line read nor its WRITE is looked up until that count has
+fallen to zero. The write waits instead if its line has an entry that is
+not yet queued or another entry is held back. A WRITE's check word waits
+in one of two places for the older
 READs of its line, and of the check words that wait for no READ the oldest
 is written first. All rules except a new request and the start of a flush
 must lower a weighted count of outstanding work, which is asserted, so no
@@ -1177,7 +1182,14 @@ pins, a read queue of 2, and one write-merge entry that is not yet queued.
 A write of the line merges into that entry until the entry is queued, and a
 later write opens a new entry. The port compares a write with the queued
 flags as they stand at the start of the cycle, so a write in the cycle in
-which the lookup queues the entry still merges into it. Slots issue in order, one every two cycles, and each is
+which the lookup queues the entry still merges into it. A write behind an
+older read of its line, seen at the start of the cycle, opens an entry if
+none is open. The entry counts the reads left in the queue after that
+cycle's lookup, and its old-line read and its write take no lookup decision
+until the count is zero. A read is marked held at its acceptance if its line
+has an open entry, as the design's hold tags do, and an invariant checks
+that the entry counts exactly the reads accepted before it. Slots issue in
+order, one every two cycles, and each is
 offered only after both channels accepted the previous one. A WRITE's check
 word is encoded 3 cycles after issue and waits in one of two places until
 the older READs of its line have read theirs. The oldest encoded check word
@@ -1211,14 +1223,14 @@ liveness property that each accepted request completes.
      - 4 core requests, reads, full writes and partial writes of L0, each
        partial write counting as two (its old-line read and its write)
    * - states
-     - 16,736,866
-     - 1,303,831
+     - 17,609,194
+     - 1,307,981
    * - rules fired
-     - 64,301,517
-     - 6,411,413
+     - 67,631,652
+     - 6,515,374
    * - run time
-     - about 159 to 189 s on 4 threads
-     - about 220 s, of which the search on 4 threads takes 42 to 48 s and the
+     - about 180 s on 4 threads
+     - about 238 s, of which the search on 4 threads takes 43 s and the
        single-threaded liveness proof the rest
 
 Each rule can be broken on its own, by setting its constant in the model to
@@ -1242,7 +1254,8 @@ variants and the property that catches them are:
    * - a read waits until its line's WRITE is queued
      - both
      - read data
-   * - a write waits behind an older read of its line not yet looked up
+   * - a write behind an older read of its line not yet looked up opens a
+       held-back entry or waits at the port
      - both
      - read data
    * - the old-line merge writes only bytes that no write covered
@@ -1343,6 +1356,14 @@ them are stated in this specification and in the interface document.
      - Of the check words that wait for no READ, the oldest is written first.
        A later check word of a word waits for at least the same READs, which
        both models assert, so the two are never written out of order.
+   * - A trial of the message model let a write merge into a held-back entry
+       of its line while an older read of the line was still queued. With a
+       read, a write, a read and a write of L2, the second read is held for
+       the entry, which by then also holds the second write, so the read
+       returns a write that came after it.
+     - A write of a line with an older read of the line in the read queue
+       waits at the port whenever the line has an entry that is not yet
+       queued, the held-back entry included.
 
 The counterexamples are the directed tests "flush with writes in flight"
 and "write-back read collision" of the ordering run (M1 and M2 in *Design
@@ -1351,9 +1372,10 @@ after a read of a queued entry" of the issue side's unit bench (M3 and M4).
 The broken variants of the two newest rules fail on sequences that the unit
 bench also covers. If a write could merge into a queued entry, a full write,
 a read and a full write of L0 would end with the read returning the second
-write's data. The read waits until the entry is queued, the second write
-waits at the port until the read has been looked up, and it then merges into
-the queued WRITE. The case "write after a read of a queued entry" breaks the
+write's data. The read waits until the entry is queued, and the second write,
+which finds no entry of L0 that is not yet queued, then merges into the
+queued WRITE ahead of the read. The case "write after a read of a queued
+entry" breaks the
 same rule with the read arriving after the entry is queued. If any ready
 check word could be written, a read and two writes of L0, the second write
 arriving in the cycle after the first one's entry is queued, would leave
@@ -1377,6 +1399,11 @@ An entry has one place for a merged write whose acknowledge waits. Only L0
 takes partial writes and a line has at most one entry that is not yet
 queued, so at most one such write waits at a time, and the limit of two such
 writes in the whole buffer is never reached.
+A read is held for an entry of its line only while that entry counts no
+older reads, which stands in for the design's hold tags, and the count falls
+in the step that looks up a read.
+The limit of one held-back entry comes from the design's single count and
+is not an ordering rule. A trial of the message model without it passes.
 
 ibecc_lookup also follows the limit on write lookups in a row. A partial
 write of L0 opens its entry waiting for the old line, and the old-line read
@@ -1410,7 +1437,11 @@ of the write-merge buffer.
 ibecc_lookup leaves out the merge of the old line into its entry, the bytes
 of a line, poison and acknowledges, which the message model covers, and the
 flush walker. Its write-merge buffer has one entry that is not yet queued, so a
-write of another line waits for it. It holds 2 check-word places of the
+write of another line waits for it. At most one entry is therefore held
+back, and only the message model, with two entries, follows the limit of one
+held-back entry. It leaves out the wait of a held-back push for
+a cycle without another push into its queue, because no other entry can
+push. It holds 2 check-word places of the
 design's 4. It also leaves out return-buffer credits beyond 2, real DRAM and
 FIFO latencies, the write-data queues, resets, more than two ways or one
 set, and more than 4 requests. It lets the return side

@@ -43,7 +43,7 @@ const
   -- Rules of the design, each true. A broken variant sets one of them false.
   NO_MERGE_INTO_QUEUED: true;
   HOLD_READ_UNTIL_QUEUED: true;
-  WRITE_WAITS_FOR_OLDER_READ: true;
+  HOLD_WRITE_BEHIND_OLDER_READ: true;
   HOLD_CHECK_WORD_WRITE: true;
   OLDEST_READY_FIRST: true;
   READ_WAITS_FOR_CHECK_WORD: true;
@@ -72,18 +72,25 @@ type
   request_kind_t: enum { REQUEST_NONE, REQUEST_READ, REQUEST_WRITE, REQUEST_PARTIAL };
   second_cycle_t: enum { SECOND_NONE, SECOND_READ, SECOND_FILL };
 
+  -- A read is marked held when its line has an open entry at its acceptance,
+  -- and released when that entry is queued
   request_t: record
     present: boolean;
     line: line_t;
     version: version_t;
+    held: boolean;
   end;
 
   -- The open write-merge entry. A partial opener waits until its old-line
-  -- read has returned the line as it was before the opener.
+  -- read has returned the line as it was before the opener. An entry opened
+  -- behind older reads of its line counts the reads accepted before it that
+  -- are still to be looked up, and neither its old-line read nor its write
+  -- is looked up until the count is zero.
   entry_t: record
     present: boolean;
     line: line_t;
     version: version_t;
+    behind: 0..READ_QUEUE_DEPTH;
     old_wait: boolean;
     old_lookup: boolean;
     old_version: version_t;
@@ -368,7 +375,22 @@ end;
 
 function read_held(): boolean;
 begin
-  return HOLD_READ_UNTIL_QUEUED & write_port.present & write_port.line = read_queue[0].line;
+  return HOLD_READ_UNTIL_QUEUED & read_queue[0].held;
+end;
+
+-- The reads that a held-back entry counts are exactly the reads accepted
+-- before it, which are not held for it
+function hold_matches_count(): boolean;
+begin
+  for i: 0..READ_QUEUE_DEPTH-1 do
+    if i < read_count then
+      if read_queue[i].held != (write_port.present & write_port.line = read_queue[i].line
+                                & i >= write_port.behind) then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
 end;
 
 -- Decode the request of a cycle
@@ -404,12 +426,12 @@ end;
 
 function old_waiting(): boolean;
 begin
-  return write_port.present & write_port.old_lookup;
+  return write_port.present & write_port.old_lookup & write_port.behind = 0;
 end;
 
 function write_ready(): boolean;
 begin
-  return write_port.present & !write_port.old_wait;
+  return write_port.present & !write_port.old_wait & write_port.behind = 0;
 end;
 
 function run_full(): boolean;
@@ -438,13 +460,12 @@ begin
   return QUEUE_DEPTH;
 end;
 
+-- With an older read of the line queued, a write opens a held-back entry,
+-- but waits rather than merge into an open entry of the line
 function write_accepted(l: line_t): boolean;
 begin
-  if WRITE_WAITS_FOR_OLDER_READ & read_queued(l) then
-    return false;
-  endif;
   if write_port.present then
-    return write_port.line = l;
+    return write_port.line = l & !(HOLD_WRITE_BEHIND_OLDER_READ & read_queued(l));
   endif;
   return true;
 end;
@@ -690,6 +711,11 @@ begin
     endfor;
     undefine read_queue[READ_QUEUE_DEPTH - 1];
     read_count := read_count - 1;
+    if write_port.present then
+      if write_port.behind > 0 then
+        write_port.behind := write_port.behind - 1;
+      endif;
+    endif;
   case SOURCE_OLD:
     s.kind := SLOT_READ;
     s.version := write_port.old_version;
@@ -700,6 +726,11 @@ begin
     s.version := write_port.version;
     undefine write_port;
     write_port.present := false;
+    for i: 0..READ_QUEUE_DEPTH-1 do
+      if i < read_count then
+        read_queue[i].held := false;
+      endif;
+    endfor;
   endswitch;
   enqueue(s);
   for w: way_t do
@@ -839,8 +870,10 @@ end;
 
 -- Advance one clock cycle with the inputs of this cycle
 
--- A write waits behind a read of its line not yet looked up, and behind the
--- unqueued entry of another line. The oldest ready check word is written,
+-- A write behind a read of its line not yet looked up opens an entry that is
+-- held back until the reads accepted before it are looked up. It waits if its
+-- line already has an unqueued entry, and behind the unqueued entry of another
+-- line, so at most one entry is held back. The oldest ready check word is written,
 -- and only a variant lets the free_place argument pick another one.
 -- A partial write is taken only where it opens an entry, because a merged
 -- partial write is a merged write here. It counts as two requests, for its
@@ -870,9 +903,11 @@ ruleset request: 0..REQUEST_CHOICES-1; ready_a: boolean; ready_b: boolean; retur
   var busy: array [macro_t] of boolean; t: tracker_record_t; w: word_t; s: slot_t; place: 0..ENCODER_SLOTS-1;
       idle: boolean; gap: 0..1; start: boolean; hold: boolean; queued: 0..QUEUE_DEPTH; e: 0..ENCODER_SLOTS-1;
       port_open: boolean; port_line: line_t; open: boolean; rotation: source_t; kind: request_kind_t; l: line_t;
+      older_read: boolean;
   begin
     kind := request_kind(request);
     l := request_line(request);
+    older_read := HOLD_WRITE_BEHIND_OLDER_READ & read_queued(l);
     idle := quiescent();
     queued := queue_count;
     place := free_place;
@@ -1181,6 +1216,8 @@ ruleset request: 0..REQUEST_CHOICES-1; ready_a: boolean; ready_b: boolean; retur
     if kind = REQUEST_WRITE | kind = REQUEST_PARTIAL then
       writes_made[l] := writes_made[l] + 1;
       if write_port.present then
+        cover "a write merges into a held-back entry"
+          write_port.behind > 0;
         write_port.version := writes_made[l];
       elsif port_open & port_line = l then
         assert queue[queue_count - 1].kind = SLOT_WRITE & queue[queue_count - 1].line = l "entry queued in this cycle is not last";
@@ -1193,6 +1230,14 @@ ruleset request: 0..REQUEST_CHOICES-1; ready_a: boolean; ready_b: boolean; retur
         write_port.version := writes_made[l];
         write_port.old_wait := kind = REQUEST_PARTIAL;
         write_port.old_lookup := kind = REQUEST_PARTIAL;
+
+        -- Count the reads still queued after this cycle's lookup
+        write_port.behind := 0;
+        if older_read then
+          write_port.behind := read_count;
+        endif;
+        cover "a write opens an entry behind an older read of its line"
+          write_port.behind > 0;
         if kind = REQUEST_PARTIAL then
           write_port.old_version := writes_made[l] - 1;
           requests_made := requests_made + 1;
@@ -1200,9 +1245,12 @@ ruleset request: 0..REQUEST_CHOICES-1; ready_a: boolean; ready_b: boolean; retur
       endif;
       requests_made := requests_made + 1;
     elsif kind = REQUEST_READ then
+      cover "a read is held for a held-back entry"
+        write_port.present & write_port.line = l & write_port.behind > 0;
       read_queue[read_count].present := true;
       read_queue[read_count].line := l;
       read_queue[read_count].version := writes_made[l];
+      read_queue[read_count].held := write_port.present & write_port.line = l;
       read_count := read_count + 1;
       requests_made := requests_made + 1;
     endif;
@@ -1226,6 +1274,9 @@ invariant "a later check word of a word waits for at least the same reads"
   forall j: 0..ENCODER_SLOTS-1 do
     encoder_waits_as_long(j)
   endforall;
+
+invariant "a held-back entry counts the reads accepted before it"
+  HOLD_WRITE_BEHIND_OLDER_READ -> hold_matches_count();
 
 invariant "cached check word is the latest issued"
   forall w: way_t do

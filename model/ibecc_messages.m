@@ -31,7 +31,7 @@ const
   -- Write-merge rules
   NO_MERGE_INTO_QUEUED: true;
   HOLD_READ_UNTIL_QUEUED: true;
-  WRITE_WAITS_FOR_OLDER_READ: true;
+  HOLD_WRITE_BEHIND_OLDER_READ: true;
   MERGE_UNCOVERED_ONLY: true;
   DEFER_MERGED_ACK: true;
 
@@ -78,6 +78,9 @@ type
 
   -- Bytes hold the number of the write that wrote them. Only an entry that
   -- waits for its old line keeps them, because a ready entry holds the whole line.
+  -- An entry opened behind older reads of its line counts the reads accepted
+  -- before it that are still to be looked up. A partial opener held back that
+  -- way keeps its old-line read, with the line as it was, until the count is zero.
   entry_t: record
     state: entry_state_t;
     line: line_t;
@@ -87,6 +90,10 @@ type
     poisoned: boolean;
     late_ack: boolean;
     acked_clean: boolean;
+    behind: 0..READ_QUEUE_DEPTH;
+    old_held: boolean;
+    old_expected: version_t;
+    old: array [byte_t] of version_t;
   end;
 
   read_t: record
@@ -333,9 +340,28 @@ begin
   return false;
 end;
 
+-- The head read is held only for an entry opened before it, which no longer
+-- counts older reads
 function read_held(l: line_t): boolean;
+var e: entry_search_t;
 begin
-  return HOLD_READ_UNTIL_QUEUED & unqueued_entry(l) != ENTRY_COUNT;
+  e := unqueued_entry(l);
+  if e = ENTRY_COUNT then
+    return false;
+  endif;
+  return HOLD_READ_UNTIL_QUEUED & entries[e].behind = 0;
+end;
+
+function entry_held_back(): boolean;
+begin
+  for e: entry_index_t do
+    if entries[e].state != ENTRY_FREE then
+      if entries[e].behind > 0 then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 function free_entry(): boolean;
@@ -537,12 +563,15 @@ var n: work_t;
 begin
   n := 0;
   if core_head.present then
-    n := n + 44;
+    n := n + 45;
   endif;
   for e: entry_index_t do
     switch entries[e].state
     case ENTRY_WAIT_OLD:
       n := n + 19;
+      if entries[e].old_held then
+        n := n + 25;
+      endif;
     case ENTRY_READY:
       n := n + 18;
     case ENTRY_QUEUED:
@@ -732,6 +761,8 @@ begin
   entries[index].poisoned := false;
   entries[index].late_ack := false;
   entries[index].acked_clean := false;
+  entries[index].behind := 0;
+  entries[index].old_held := false;
   if full then
     entries[index].state := ENTRY_READY;
     send_ack(index);
@@ -784,9 +815,12 @@ begin
   return merge_entry(l) = ENTRY_COUNT & free_entry();
 end;
 
+-- With an older read of the line queued, a write waits if the line has an
+-- unqueued entry or another entry is held back, and else opens a held-back entry
 function write_blocked(l: line_t): boolean;
 begin
-  return flush_state != FLUSH_IDLE | (WRITE_WAITS_FOR_OLDER_READ & read_queued(l));
+  return flush_state != FLUSH_IDLE
+    | (HOLD_WRITE_BEHIND_OLDER_READ & read_queued(l) & (unqueued_entry(l) != ENTRY_COUNT | entry_held_back()));
 end;
 
 startstate
@@ -880,6 +914,8 @@ var work_before: work_t; l: line_t;
 begin
   work_before := work();
   l := core_head.line;
+  cover "a read is held for a held-back entry"
+    unqueued_entry(l) != ENTRY_COUNT & entries[unqueued_entry(l)].behind > 0;
   read_queue[read_count].line := l;
   read_queue[read_count].expected := writes_accepted[l];
   read_count := read_count + 1;
@@ -902,6 +938,13 @@ begin
   endfor;
   undefine read_queue[READ_QUEUE_DEPTH - 1];
   read_count := read_count - 1;
+  for e: entry_index_t do
+    if entries[e].state != ENTRY_FREE then
+      if entries[e].behind > 0 then
+        entries[e].behind := entries[e].behind - 1;
+      endif;
+    endif;
+  endfor;
   tidy();
   assert work() < work_before "rule made no progress";
 end;
@@ -912,10 +955,11 @@ rule "accept write"
   core_head.present & core_head.kind != REQUEST_READ & !write_blocked(core_head.line)
   & (write_may_merge(core_head.line)
      | (write_may_open(core_head.line)
-        & (core_head.kind = REQUEST_FULL_WRITE | read_lookup_possible(core_head.line))))
+        & (core_head.kind = REQUEST_FULL_WRITE | read_lookup_possible(core_head.line)
+           | (HOLD_WRITE_BEHIND_OLDER_READ & read_queued(core_head.line)))))
 ==>
 var work_before: work_t; l: line_t; e: entry_index_t; full: boolean; b: byte_t;
-    old: array [byte_t] of version_t;
+    old: array [byte_t] of version_t; behind: 0..READ_QUEUE_DEPTH;
 begin
   work_before := work();
   l := core_head.line;
@@ -925,11 +969,26 @@ begin
     b := core_head.byte;
   endif;
   if write_may_merge(l) then
+    cover "a write merges into a held-back entry"
+      entries[merge_entry(l)].behind > 0;
     merge_write(merge_entry(l), full, b);
   else
+    behind := 0;
+    if HOLD_WRITE_BEHIND_OLDER_READ & read_queued(l) then
+      behind := read_count;
+    endif;
     old := line_bytes[l];
     open_entry_for(l, full, b, e);
-    if !full then
+    entries[e].behind := behind;
+    cover "a full write opens an entry behind an older read of its line"
+      full & behind > 0;
+    cover "a partial write opens an entry behind an older read of its line"
+      !full & behind > 0;
+    if !full & behind > 0 then
+      entries[e].old_held := true;
+      entries[e].old_expected := writes_accepted[l] - 1;
+      entries[e].old := old;
+    elsif !full then
       read_lookup(l, false, e, writes_accepted[l] - 1);
       queue[queue_count - 1].old := old;
     endif;
@@ -940,11 +999,31 @@ begin
   assert work() < work_before "rule made no progress";
 end;
 
+-- Look up the old line of a held-back partial opener once its older reads are looked up
+
+ruleset e: entry_index_t do
+  rule "look up held-back old line"
+    entries[e].state = ENTRY_WAIT_OLD & entries[e].old_held & entries[e].behind = 0
+    & read_lookup_possible(entries[e].line)
+  ==>
+  var work_before: work_t;
+  begin
+    work_before := work();
+    read_lookup(entries[e].line, false, e, entries[e].old_expected);
+    queue[queue_count - 1].old := entries[e].old;
+    entries[e].old_held := false;
+    undefine entries[e].old_expected;
+    undefine entries[e].old;
+    tidy();
+    assert work() < work_before "rule made no progress";
+  end;
+end;
+
 -- Look up a ready write
 
 ruleset e: entry_index_t do
   rule "look up write"
-    entries[e].state = ENTRY_READY & write_lookup_possible(entries[e].line)
+    entries[e].state = ENTRY_READY & entries[e].behind = 0 & write_lookup_possible(entries[e].line)
   ==>
   var work_before: work_t;
   begin
@@ -1324,6 +1403,11 @@ invariant "a word newer than memory is dirty or being written back"
 invariant "a later check word of a word waits for at least the same reads"
   forall j: 0..CHECK_WRITE_DEPTH-1 do
     check_write_waits_as_long(j)
+  endforall;
+
+invariant "a held-back entry counts only queued reads"
+  forall e: entry_index_t do
+    entries[e].state != ENTRY_FREE -> entries[e].behind <= read_count
   endforall;
 
 invariant "pin count matches outstanding reads and writes"
