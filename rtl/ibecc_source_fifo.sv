@@ -17,6 +17,7 @@ module ibecc_source_fifo #(
   output logic [5:0] hold_tag,
   output logic full,
   output logic empty,
+  output logic [$clog2(DEPTH):0] count,
   output logic lookup_valid,
   output logic [WIDTH-1:0] lookup_data,
   input  logic lookup_take,
@@ -32,7 +33,6 @@ module ibecc_source_fifo #(
   logic [INDEX_W:0] write_ptr_q;
   logic [INDEX_W:0] lookup_ptr_q;
   logic [INDEX_W:0] commit_ptr_q;
-  logic [INDEX_W:0] count;
   logic [DEPTH-1:0][INDEX_W-1:0] offset;
   logic head_held;
 

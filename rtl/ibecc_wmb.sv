@@ -129,10 +129,23 @@ module ibecc_wmb
   logic decide_write_go;
   logic decide_open;
   logic decide_merge;
+  logic decide_behind;
+
+  // entry opened behind older reads of its line
+  logic behind_valid_q;
+  logic [5:0] behind_entry_q;
+  logic [4:0] behind_count_q;
+  logic behind_done_q;
+  logic behind_partial_q;
+  logic behind_clear;
+  logic behind_hold;
+  logic behind_push_ready;
+  logic behind_push_old;
 
   // read request queue
   logic read_full;
   logic read_empty;
+  logic [4:0] read_count;
   logic [READ_DEPTH-1:0] read_pending;
   logic [READ_DEPTH-1:0][35:0] read_slots;
   logic [35:0] read_head;
@@ -218,6 +231,8 @@ module ibecc_wmb
   logic [63:0] mask_write_mask;
   logic ready_push;
   logic [5:0] ready_push_entry;
+  logic old_push;
+  logic [5:0] old_push_entry;
 
   // Take one request every two cycles. The ready flag is registered, so it looks one cycle ahead.
   assign request_accept = core_req_valid & core_req_ready_q;
@@ -323,14 +338,65 @@ module ibecc_wmb
     end
   end
 
-  // A read of an open line waits in the read queue instead of at the port. A write waits behind an older read of
-  // its line that has not been looked up, so that its data cannot reach that read.
+  // A read of an open line waits in the read queue instead of at the port. A write behind an older read of its line
+  // that has not been looked up must not reach that read. If the line has no open entry and no other entry is held
+  // back, the write opens an entry that is held back from the lookup until the older reads have been looked up.
+  // Otherwise the write waits at the port.
   assign decide_read_go = decide_valid_q & ~decide_write_q & ~read_full
                         & ~(hold_hit & hold_busy & (hold_index != hold_tag));
-  assign decide_write_go = decide_valid_q & decide_write_q & ~wait_hit & ~older_read & (beat_count_q != 2'd2)
-                         & (merge_hit | free_valid_q);
+  assign decide_write_go = decide_valid_q & decide_write_q & ~wait_hit & (beat_count_q != 2'd2)
+                         & (merge_hit | free_valid_q) & ~(older_read & (merge_hit | behind_valid_q));
   assign decide_open = decide_write_go & ~merge_hit;
   assign decide_merge = decide_write_go & merge_hit;
+  assign decide_behind = decide_write_go & older_read;
+
+  // Count the older reads down as their lookups commit. The count starts from the reads in the queue, less one
+  // that commits in the cycle of the decision.
+  assign behind_clear = behind_count_q == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      behind_count_q <= '0;
+    end else if (decide_behind) begin
+      behind_count_q <= read_count - 5'(read_commit);
+    end else if (read_commit && !behind_clear) begin
+      behind_count_q <= behind_count_q - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide_behind) begin
+      behind_entry_q <= free_entry_q;
+    end
+  end
+
+  // Keep back the queue push of the entry's completion until the count is clear, then push it in a cycle that
+  // has no other push.
+  assign behind_hold = behind_valid_q & ~behind_clear & (buffer_entry == behind_entry_q);
+  assign behind_push_ready = behind_valid_q & behind_clear & behind_done_q & ~behind_partial_q
+                           & ~complete_full & ~merge_complete;
+  assign behind_push_old = behind_valid_q & behind_clear & behind_done_q & behind_partial_q & ~complete_partial;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      behind_valid_q <= 1'b0;
+      behind_done_q <= 1'b0;
+    end else if (decide_behind) begin
+      behind_valid_q <= 1'b1;
+      behind_done_q <= 1'b0;
+    end else if (behind_clear & (~behind_done_q | behind_push_ready | behind_push_old)) begin
+      behind_valid_q <= 1'b0;
+      behind_done_q <= 1'b0;
+    end else if (behind_hold & (complete_full | complete_partial)) begin
+      behind_done_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (behind_hold & (complete_full | complete_partial)) begin
+      behind_partial_q <= complete_partial;
+    end
+  end
 
   // pick the next free entry
   assign free_vector = ~(filling_q | waiting_q | ready_q | issued_q);
@@ -385,6 +451,7 @@ module ibecc_wmb
     .hold_tag(hold_tag),
     .full(read_full),
     .empty(read_empty),
+    .count(read_count),
     .lookup_valid(read_valid),
     .lookup_data(read_head),
     .lookup_take(read_take),
@@ -715,8 +782,19 @@ module ibecc_wmb
   assign write_priority = used_count_q > 7'(WMB_ENTRIES / 2);
 
   // queue entries for their lookups
-  assign ready_push = complete_full | merge_complete;
-  assign ready_push_entry = merge_stage_valid_q ? merge_stage_entry_q : buffer_entry;
+  assign ready_push = (complete_full & ~behind_hold) | merge_complete | behind_push_ready;
+  assign old_push = (complete_partial & ~behind_hold) | behind_push_old;
+  assign old_push_entry = behind_push_old ? behind_entry_q : buffer_entry;
+
+  always_comb begin
+    if (behind_push_ready) begin
+      ready_push_entry = behind_entry_q;
+    end else if (merge_stage_valid_q) begin
+      ready_push_entry = merge_stage_entry_q;
+    end else begin
+      ready_push_entry = buffer_entry;
+    end
+  end
 
   ibecc_source_fifo #(
     .WIDTH(6),
@@ -734,6 +812,7 @@ module ibecc_wmb
     .hold_tag(),
     .full(),
     .empty(),
+    .count(),
     .lookup_valid(ready_valid),
     .lookup_data(ready_entry),
     .lookup_take(ready_take),
@@ -749,8 +828,8 @@ module ibecc_wmb
   ) u_old_queue (
     .clk(clk),
     .rst(rst),
-    .push_valid(complete_partial),
-    .push_data(buffer_entry),
+    .push_valid(old_push),
+    .push_data(old_push_entry),
     .push_hold(1'b0),
     .push_hold_tag('0),
     .release_valid(1'b0),
@@ -759,6 +838,7 @@ module ibecc_wmb
     .hold_tag(),
     .full(),
     .empty(),
+    .count(),
     .lookup_valid(old_valid),
     .lookup_data(old_entry),
     .lookup_take(old_take),
