@@ -554,11 +554,11 @@ signoff: handoff
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) clock-report clock-report-fails || status=1; \
 	$(MAKE) port-report port-report-fails || status=1; \
-	$(MAKE) netlist-benches || status=1; \
 	$(MAKE) unit tests mixed-seeds mixed-seeds-fails mutant-proofs mutant-proofs-fails || status=1; \
 	exit $$status
 
-# The top-level tests of release 1.2 on the routed netlist, each built around the gates
+# The top-level tests of release 1.2 on the routed netlist, each built around the gates. Each build takes 15 to 30
+# minutes, so make signoff leaves them out; the sign-off command's gate-level runs take the testbench
 TB_LIBRARY := model/ref/ibecc_ref_gf_pkg.sv model/ref/ibecc_ref_rs_pkg.sv model/ref/ibecc_ref_map_pkg.sv \
   model/ref/ibecc_ref_memory_pkg.sv tb/ibecc_tb_pkg.sv tb/ibecc_tb_core.sv tb/ibecc_tb_sequencer.sv tb/ibecc_tb_regs.sv
 
