@@ -24,7 +24,9 @@ and states the drain's bound (rows N9, N12 and N16). Its changed
 specification and the requirements, and nothing else, went to a reviewer who
 had no part in the change, and rows E1 to E10 are that review's findings.
 Rows F1 to F11 are the findings of the review of the changed specification
-for release 2.0.
+for release 2.0. Rows G1 to G13 are the findings of a second review of the
+changed specification for release 2.0, which covered the held-back entry and
+the fixes of rows F1 to F11.
 
 The column "covered by" names the testbench run (``+test=NAME``) and its
 checks, or the flow run, that covers each case. The status is "passes" when
@@ -804,8 +806,10 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
      - With 32 reads queued at the flush start, flush_busy can fall later
        than 256 + 4D + 24 cycles.
      - minor
-     - The walker goes first in the lookup, as the RTL does, and the plan now
-       states it. The bound is kept for empty read and scheduler queues, as
+     - The walk starts only once the write-merge buffer and the read queue
+       are empty, so reads queued at the flush start are looked up during
+       the drain, before the walk, and none meets the walker in the lookup
+       (row G3). The bound is kept for empty read and scheduler queues, as
        after the first step of the planned reset. Queued reads add their own
        time, which is not bounded.
      - tests/ctrl, 16 dirty lines and 32 queued reads. Every read and
@@ -856,6 +860,161 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        0.75 cycle of a PIN_FAIL_B write, with the checker of F1 and an ID read
        after each. It fails on a front end that keeps its request through
        cfg_rst_n.
+     - passes
+   * - G1
+     - The held-back count left open when a read leaves the read queue and
+       whether a commit in the cycle of the write's decision is subtracted.
+       Counted one too high (R commits while W1 of its line is decided), the
+       entry waits for a read held behind it and the port stops. Counted one
+       too low, R reads W1's data.
+     - serious
+     - None needed in the RTL, which never had the fault. A read leaves the
+       queue when its lookup commits, and a retry leaves it there. The count
+       loaded at the decision is the reads in the queue at the start of the
+       cycle less one whose lookup commits in it, and only later commits
+       lower it. The specification now says so (Write path). The count has
+       no assertion of its own in the RTL.
+     - make model (the lookup model's invariant that the count is exactly
+       the reads accepted before the entry, which fails on a count one off
+       either way, with requests free to arrive in any cycle);
+       tests/unit/issue, case "write behind a read of the same line"
+     - passes
+   * - G2
+     - The model text did not contain the held-back entry, its count or the
+       limit of one held-back entry.
+     - moderate
+     - Text only. Both models were brought up to the rule after the reviewed
+       copy (rule HOLD_WRITE_BEHIND_OLDER_READ), and the section Protocol
+       models describes the count, its load after the cycle's lookup, the
+       invariant and the limit, consistent with the RTL. One broken variant
+       removes the whole rule. The separate variants for a commit missed in
+       the load cycle, a push while the count is not zero and two held-back
+       entries are not written. The lookup model's size figures are updated
+       from a new run (1,328,937 states, 242 s).
+     - make model; make model-variants (variant HOLD_WRITE_BEHIND_OLDER_READ)
+     - passes, variants open
+   * - G3
+     - The write path let the flush walk start with a read still queued,
+       the flush text had reads looked up between walker lookups, and the
+       proof of the lookup_idle mutant assumed that none is.
+     - moderate
+     - Text only. The walk waits for an empty read queue as well as an empty
+       write-merge buffer (drain_idle includes it), with the port stalled,
+       so no read is looked up during the walk. Reads queued at the flush
+       start are looked up during the drain. The write path, the flush text,
+       the lookup text and row F8 now say so, and the proof stands.
+     - tests/flush_rules, bound into every testbench run; tests/ctrl, flush
+       of 16 dirty lines with 32 reads queued
+     - passes
+   * - G4
+     - The Stalls list released a write that waits for an older read of its
+       line when either the read was looked up or another held-back entry
+       was released. With R_L, W1_L held back, W0_M, R_M held for F and
+       W2_M, W2_M merged into F ahead of R_M.
+     - moderate
+     - None needed in the RTL, which releases by cause. A write of a line
+       with an entry not yet queued waits for the older reads of its line. A
+       write whose only cause is another held-back entry waits for those
+       reads or the release of that entry, and then opens its own held-back
+       entry. The Stalls list, the interface row and the write path now give
+       both.
+     - not tested by a directed case; random traffic of tests/unit/issue
+       and ``+test=random`` check every read's data
+     - passes
+   * - G5
+     - "Then opens a new entry" is wrong for R, W1, W2 of one line. W2 waits
+       for R's lookup while W1's held-back entry E is still not queued.
+     - moderate
+     - None needed in the RTL. After R's lookup W2 merges into E by the
+       usual rule, and E is still held back for older reads of other lines.
+       A new entry is opened only when the read was held for the line's
+       entry, which is queued by then. The write path and the row "two
+       writes of L" now say so.
+     - make model (the lookup model's R, W1, W2 of L0, with the cover "a
+       write merges into a held-back entry" and the read data checked); no
+       directed unit-bench case
+     - passes
+   * - G6
+     - A READ fetched at once after the drain leaves the tracker empty, and
+       the discard rule then dropped its data.
+     - moderate
+     - None needed in the RTL. After the drain, data is discarded only while
+       the tracker holds no record and the queue of fetched records is
+       empty. The read path now says so.
+     - ``+test=latency``, whose 144 timed reads each go alone into an empty
+       tracker; tests/drain for the discards
+     - passes
+   * - G7
+     - The CTRL refusal ends when flush_busy falls, up to WRITE_LAT + 1
+       cycles before the last write-back is driven. A retried CTRL = 0x0
+       then stops the write clocks and the write-back is lost.
+     - moderate
+     - Text only. The RTL refuses a write that clears CTRL.enable only while
+       flush_busy is 1. The interface now says that the refusal ends there
+       and that CTRL.enable is cleared only after both seq_idle flags are 1,
+       as the planned reset does. A refusal that also covers data in the
+       write-data queues would need a change of the register bank.
+     - not tested (tests/ctrl keeps its CTRL = 0x0 writes clear of the end of
+       the flush)
+     - open
+   * - G8
+     - CTRL = 0x2 during a flush met both the note that ignores a flush
+       write with reg_err = 0 and the note that refuses it.
+     - minor
+     - Text only. The first note now speaks of CTRL = 0x3. The RTL refuses
+       CTRL = 0x2 while enabled and ignores CTRL = 0x3 during a flush.
+     - tests/ctrl, CTRL = 0x2 and 0x0 during a flush and a second CTRL.flush
+       write at every third cycle of one
+     - passes
+   * - G9
+     - "After a write, the rotation starts with the one that does not hold
+       the turn" also reads as a cyclic order that gives the next decision to
+       a write when no old-line read waits.
+     - minor
+     - Text only. After a write the order is the one that does not hold the
+       turn, then the other, then the write, as the RTL's two after-write
+       codes of the rotation register do.
+     - tests/unit/issue, turn sequences A and B with the priority on; the
+       priority off with no old-line read waiting is not tested directly
+     - passes
+   * - G10
+     - A read whose lookup is retried, because every way of its set is
+       pinned, is not looked up at its eighth decision.
+     - minor
+     - Text only. The source is given the eighth decision, the retry counts
+       as its decision, and it then waits again under the same bound.
+     - tests/unit/issue, whose check of every decision counts a retry as a
+       decision of its source; all four ways pinned is not a directed case
+     - passes
+   * - G11
+     - A read that would be held on a second entry waits at the port, while
+       the interface said that a read never stalls the port by itself.
+     - minor
+     - Text only. The RTL has one hold tag for the read queue, so a read of a
+       line with an entry not yet queued waits at the port while reads are
+       held for another entry, with or without a held-back entry. The Stalls
+       list now has the case.
+     - ``+test=random +seed=2``, in which the idle-slot monitor finds this
+       wait (specification, Idle slots in the mixed phase)
+     - passes
+   * - G12
+     - A write performed just before rst_n is acknowledged after the reset
+       has undone it, against "a write has taken effect when reg_ack rises".
+     - minor
+     - Text only. The sentence now has the exception.
+     - tests/ctrl, rst_n pulses through PIN_FAIL_A writes, which count the
+       writes undone by the reset
+     - passes
+   * - G13
+     - The pipeline table gave 7 or 8 cycles of clean-read latency and the
+       targets table 10 measured, with nothing to explain the difference.
+     - minor
+     - Table corrected from the RTL. The erasure path has two stages, so the
+       output register is loaded 8 or 9 edges after the capture, and the
+       testbench samples core_rd_last at the next edge. The run measures
+       8.75 to 9.50 cycles of time, reported rounded up as 10. The margin is
+       half a cycle of time.
+     - ``+test=latency`` (FIGURE clean_read_latency_cycles 10)
      - passes
 
 All ten runs of the testbench pass on release 1.1 and on ECO 1: workload, latency, errors, ordering,

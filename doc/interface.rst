@@ -233,10 +233,15 @@ core_req_ready is 0 while any of these holds:
 * the drain after rst_n is not finished (STATUS.drained is 0),
 * a flush is in progress (STATUS.flush_busy is 1),
 * the request is a write of a line with an older read that has not yet been
-  looked up, while the line has an entry that is not yet queued or another
-  write's entry is held back for older reads (see `Requests that meet`_),
-  until that read has been looked up or the other entry is no longer held
-  back, or
+  looked up, while the line has an entry that is not yet queued, until the
+  older reads of the line have been looked up (see `Requests that meet`_),
+* the request is such a write while the line has no entry that is not yet
+  queued but another write's entry is held back for older reads, until the
+  older reads of the line have been looked up or the other entry is no
+  longer held back,
+* the request is a read of a line with an entry that is not yet queued while
+  the read queue holds reads that wait for another entry, until that entry
+  has been queued, or
 * the request is a write of a line whose open entry already holds a write
   whose acknowledge waits for the old line, or while both places for such
   writes in the buffer are taken, until that entry's old line has merged.
@@ -244,14 +249,16 @@ core_req_ready is 0 while any of these holds:
 It can also be 0 while the write-merge buffer (64 entries), the read queue
 (16 reads), the scheduler queue (16 slots) or the acknowledge queue (4) is
 full, or while all four check-word places are taken.
-A read never stalls the port by itself: a read of a line with an open entry
-waits in the read queue (see `Requests that meet`_).
+Apart from these cases a read of a line with an open entry waits in the read
+queue, not at the port (see `Requests that meet`_).
 
 While the write-merge buffer is more than half full, buffered writes go
 first in the lookup, but never more than three in a row while a read or an
 old-line read waits. A read at the head of the read queue that is not held
-for its line's entry waits at most seven lookup decisions and is looked up at
-the eighth, and so does the old-line read of a partial write. Lookups of the
+for its line's entry waits at most seven lookup decisions and is given the
+eighth, and so does the old-line read of a partial write. If that lookup is
+retried because every way of its set is in use, the read waits again under
+the same bound. Lookups of the
 flush walker are not counted. Decisions are at least two clk_core cycles
 apart, and further apart while the scheduler queue is full. Writes keep at
 least three of every four lookups while reads wait.
@@ -274,9 +281,13 @@ order is free, the testbench accepts either order.
        entry that is not yet queued and no other entry is held back, the
        write is accepted and opens an entry, which is held back from the
        lookup until every read accepted before the write has been looked up.
-       Otherwise the write waits at the port until the read has been looked
-       up. Either way the write's slots issue in queue order, behind the
-       read's, and only its check-word update in the cache waits until every
+       If L has an entry that is not yet queued, the write waits at the port
+       until the older reads of L have been looked up, and then merges into
+       that entry if it is still not queued. If only another entry is held
+       back, the write waits until the older reads of L have been looked up
+       or that entry is no longer held back, and then opens an entry, held
+       back if a read of L still waits. Either way the write's slots issue
+       in queue order, behind the read's, and only its check-word update in the cache waits until every
        older read of L has read its check word. Later check-word updates wait
        behind it. A held-back entry takes later writes and holds later reads
        of L like any entry that is not yet queued.
@@ -290,7 +301,8 @@ order is free, the testbench accepts either order.
    * - two writes of L
      - The later write merges into the earlier one's entry until the
        entry's WRITE slot has been queued for issue: while its beats arrive,
-       while it waits for its old line, and while it is ready. The later
+       while it waits for its old line, while it is ready, and while it is
+       held back. The later
        write's strobed bytes overwrite, the masks combine, and the old-line
        merge fills only the bytes that no write of the entry covered. An
        entry takes at most one write whose acknowledge waits for the old
@@ -340,18 +352,23 @@ order is free, the testbench accepts either order.
    * - CTRL.enable cleared during traffic
      - Not supported. The write clocks stop at once, so writes still in the
        block are not guaranteed to reach DRAM. Clear CTRL.enable only after
-       the procedure under `Planned reset`_. A CTRL write that would clear
-       it during a flush is refused (see `Registers`_).
+       the procedure under `Planned reset`_, which waits for both
+       seq_idle flags. A CTRL write that would clear it while flush_busy is 1
+       is refused (see `Registers`_), but one after flush_busy has fallen is
+       performed even while the last write-back's data still waits in the
+       write-data queues, and that data is then lost.
    * - CTRL.flush set during traffic
      - The port stalls from the flush until STATUS.flush_busy is 0. Requests
        accepted before the flush complete normally. The cache is walked only
        after every write accepted before the flush has issued and written its
        check word. flush_busy falls once both sequencers have accepted the
        last write-back, but its data can still wait in the write-data queues
-       until WRITE_LAT cycles after that acceptance (see `Planned reset`_).
+       until WRITE_LAT + 1 cycles after that acceptance (see `Planned
+       reset`_).
    * - CTRL.flush set while a flush is busy
      - The write does not start or queue another flush, and the running
-       flush goes on unchanged (see `Registers`_).
+       flush goes on unchanged. CTRL = 0x3 is ignored with reg_err = 0, and
+       CTRL = 0x2 is refused with reg_err = 1 (see `Registers`_).
    * - counter or IRQ_STATUS cleared in the cycle of a new event
      - Whether the event is counted or its bit stays set is free.
    * - rst_n during a register access
@@ -473,7 +490,9 @@ An access uses a four-phase handshake on cfg_clk:
 
 The next access starts only after reg_ack is low. The number of cycles to the
 acknowledge is not fixed, because the access crosses to clk_core and back. A
-write has taken effect in the registers when reg_ack rises. reg_irq is a level
+write has taken effect in the registers when reg_ack rises, unless rst_n is
+asserted after the bank performed it, in which case the reset has undone it
+(see `Requests that meet`_). reg_irq is a level
 that follows IRQ_STATUS and IRQ_ENABLE through a synchronizer.
 
 Registers
@@ -528,7 +547,7 @@ Notes on the fields:
 * IRQ_STATUS[0] is set for every uncorrectable codeword and IRQ_STATUS[1] when
   flush_busy falls. reg_irq is 1 while any bit of IRQ_STATUS AND IRQ_ENABLE
   is 1.
-* A write of 1 to CTRL.flush while STATUS.flush_busy is 1 is ignored. It
+* A write of CTRL = 0x3 while STATUS.flush_busy is 1 is ignored. It
   neither restarts the running flush nor queues another one, so flush_busy
   falls and IRQ_STATUS[1] is set once, when the running flush ends. The write
   is answered with reg_err = 0. Nothing is lost, because the core port stalls
@@ -539,7 +558,10 @@ Notes on the fields:
 * While CTRL.enable is 1, a CTRL write with bit 0 at 0 is ignored and answered
   with reg_err = 1 if STATUS.flush_busy is 1 or the write sets CTRL.flush
   (CTRL = 0x2). The write clocks stop with CTRL.enable, so the write-backs of
-  the flush would be lost. Start a flush with CTRL = 0x3.
+  the flush would be lost. Start a flush with CTRL = 0x3. The refusal ends
+  when flush_busy falls, up to WRITE_LAT + 1 cycles before the last
+  write-back has been driven, so wait for both seq_idle flags before you
+  clear CTRL.enable.
 * Writes of CHK_BASE and WRITE_LAT while CTRL.enable is 1 are ignored and
   answered with reg_err = 1.
 * A write of a WRITE_LAT value outside 6 to 12 is ignored and answered with

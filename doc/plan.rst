@@ -206,35 +206,48 @@ still in time. A READ that follows a WRITE of its check word is held at the
 tracker head until that word is in the cache (see `Scheduler and slots`_),
 and its data waits in the FIFOs meanwhile. It is released in the cycle after
 the write and then fetched like any other READ. Read data
-is discarded only while the tracker holds no record at all, which is the case
-for the drain after rst_n and for data that no command asked for. The two codewords then pass the
+is discarded until STATUS.drained is set after rst_n. After that it is
+discarded only while the tracker holds no record, held or not, and the queue
+of fetched records is empty, which is the case only for data that no command
+asked for. A READ fetched at once after the drain keeps its data, although
+the tracker is empty when it arrives. The two codewords then pass the
 syndrome unit and the decision stage. A clean line goes straight to the output
 register when the return buffer is empty. Otherwise it waits in the return
 buffer, and lines leave the buffer in order.
 
-The clean-read latency is counted in clk_core edges from the capture of the
-later channel's second cycle to the cycle in which core_rd_valid is high with
-core_rd_last.
-The specification's bound is 10 clk_core cycles without contention. The
-planned pipeline takes 7 or 8, depending on the rclk phase.
+The clean-read latency is the time from the capture edge of the later
+channel's second cycle to the clk_core edge at which core_rd_valid is sampled
+high with core_rd_last, rounded up to whole cycles. The specification's bound
+is 10 clk_core cycles without contention. In the table, edge k is the k-th
+clk_core edge after the capture, and the first one follows it by a fraction
+p of a cycle (0 < p <= 1).
 
 ==================  ========================================================
 clk_core edge       step
 ==================  ========================================================
 0.5                 FIFO entry and Gray write pointer written on the falling
                     rclk edge, half a cycle after the capture
-1 or 2              first synchronizer stage takes the write pointer (the
-                    rclk phase is unknown)
+1 or 2              first synchronizer stage takes the write pointer (edge 1
+                    if p > 0.5)
 2 or 3              second synchronizer stage, the lanes read as non-empty
 3 or 4              pop of all four lanes into the alignment register, with
                     the check word read at the fetch, in this cycle at the
                     latest
 4 or 5              syndrome stage 1
 5 or 6              syndrome stage 2
-6 or 7              clean decision and erasure path
-7 or 8              output register, the line is on the core port in the
+6 or 7              erasure path stage 1, syndromes and mask terms registered
+7 or 8              erasure path stage 2, clean or fixed decision registered
+8 or 9              output register, the line is on the core port in the
                     cycle that begins here
+9 or 10             the core samples core_rd_last
 ==================  ========================================================
+
+The time to the sampling edge is therefore 8 + p cycles if p > 0.5 and 9 + p
+cycles otherwise, that is 8.5 to 9.5 cycles, which rounds up to 9 or 10. The
+latency run gives 8.75 to 9.50 cycles over its six rclk phase steps and
+reports 10. The margin to the bound is half a cycle of time at the worst
+phase and none in whole cycles. A line repaired by the erasure path takes the
+same stages.
 
 Beat 0 (codeword 0) was captured one cycle earlier and may leave one cycle
 before beat 1.
@@ -281,21 +294,37 @@ reads wait behind the held read, and writes of other lines go on.
 
 A write of a line with an older read of the line in the read queue must not
 reach that read (the request in the decision stage is compared with the
-queue, which already holds the read before it). If the line has no entry
-that is not yet queued, the write opens a new entry at once, and the entry
-is held back from the lookup until every read accepted before the write has
-been looked up. The count of reads in the queue is taken when the write is
-decided and falls by one as each of their lookups commits. While it is not
-zero, the entry's completion does not push the entry into the old-line or
-ready-write queue. The push is made once the count is zero, in a cycle in
+queue, which already holds the read before it). A read leaves the read queue
+when its lookup commits, and a retried lookup leaves it in the queue. If the
+line has no entry that is not yet queued and no other entry is held back, the
+write opens a new entry at once, and the entry is held back from the lookup
+until every read accepted before the write has been looked up. The count
+loaded at the write's decision is the number of reads in the queue at the
+start of that cycle, less one if a read's lookup commits in that cycle. It
+covers the reads of every line. It falls by one at each later commit of a
+read until it is zero, and because reads commit in order, these are the
+commits of the counted reads. A retry does not lower it. While the count is
+not zero, the entry's completion does not push the entry into the old-line
+or ready-write queue. The push is made once the count is zero, in a cycle in
 which that queue takes no other push. The entry's old-line READ and its
 WRITE are therefore queued behind the read's READ. Only one entry is held
-back at a time. A write of such a line waits at the port if the line has an
-entry that is not yet queued, until the read has been looked up, and then
-opens a new entry, because the read's entry is queued by then. It also
-waits while another entry is held back. Either way no write that follows a
-read merges into what the read must not see. Later writes and reads of the
-line meet the held-back entry as any open entry.
+back at a time.
+
+Otherwise the write waits at the port, and how long depends on the cause:
+
+* If the line has an entry that is not yet queued, the write waits until
+  the older reads of the line have been looked up. It then merges or opens
+  an entry by the usual rules. A held-back entry of the line is still not
+  queued at that point and takes the write as a merge. An entry for which
+  the read was held is queued by then, so the write opens a new entry.
+* If the line has no such entry but another entry is held back, the write
+  waits until the older reads of its line have been looked up or the other
+  entry is no longer held back, whichever comes first. In the second case
+  the write then opens its own held-back entry.
+
+Either way no write that follows a read merges into what the read must not
+see. Later writes and reads of the line meet the held-back entry as any open
+entry.
 
 A slot is issued in the cycle in which the scheduler first offers it to both
 sequencers. When a WRITE slot issues, the dirty bit of word L[1:0] is set
@@ -322,8 +351,9 @@ WB slot are pushed three cycles after the offer and those of a WRITE four
 cycles after it, so the pushes keep slot order.
 
 A flush starts when you write 1 to CTRL.flush, and the core port stalls until
-STATUS.flush_busy is 0. The walk starts once the write-merge buffer is
-empty, every buffered write has issued and every check-word write is done.
+STATUS.flush_busy is 0. The walk starts once the write-merge buffer and the
+read queue are empty, every buffered write has issued and every check-word
+write is done.
 The walker then visits every cache line once, queues a WB slot for each line
 with dirty words and clears their dirty bits. The walk takes one clk_core
 cycle for each clean cache line and five for each line with dirty words.
@@ -331,18 +361,20 @@ While both sequencers accept at once, flush_busy therefore falls at most
 256 + 4D + 24 cycles after the flush starts, where D is the number of cache
 lines with dirty words, when the write-merge buffer, the read queue and the
 scheduler queue are already empty, as they are after the first step of the
-planned reset. Open entries and held check-word writes are drained first,
-and that time is not in the bound. Reads accepted before the flush are
-looked up in the cycles in which the walker has no dirty line to offer, and
-their slots issue ahead of the write-backs queued behind them, so their time
-is not in the bound either. flush_busy falls once both channels have
-accepted the last write-back. Its data can still wait in the
-write-data queues for up to WRITE_LAT cycles, and both sequencers report idle
-only once it has been sent.
+planned reset. Open entries, held check-word writes and reads accepted
+before the flush are drained first, and that time is not in the bound. No
+read is looked up while the walker walks, and the slots of the queued reads
+issue ahead of the write-backs. flush_busy falls once both channels have
+accepted the last write-back. Its data can still wait in the write-data
+queues for up to WRITE_LAT + 1 cycles, and both sequencers report idle only
+once it has been sent. The register bank refuses a CTRL write that clears
+CTRL.enable only while flush_busy is 1, and clearing it stops the write
+clocks at once. You therefore clear CTRL.enable after a flush only once
+both seq_idle flags are 1.
 
 The walker takes a start only while flush_busy is 0, so it counts as busy
-until both sequencers have accepted its last write-back. A write of 1 to
-CTRL.flush while a flush is busy is therefore ignored, and the running flush
+until both sequencers have accepted its last write-back. A write of
+CTRL = 0x3 while a flush is busy is therefore ignored, and the running flush
 ends as it would have, with one fall of flush_busy and one IRQ_STATUS[1] event. No write
 escapes it, because the core port has stalled since the running flush
 started.
@@ -356,9 +388,11 @@ the per-word state in flops is updated and, on allocation, the tag macro is
 written. The next lookup starts after the second cycle, so it reads the
 updated tag without a bypass. Lookups come from the core port (reads and the
 old-line reads of partial writes), from the write-merge buffer's ready entries
-(writes) and from the flush walker. The walker goes first whenever it offers
-a dirty line. Otherwise ready writes go first while the write-merge buffer is
-more than half full, and the sources take turns. A write does not enter the
+(writes) and from the flush walker. The walker has the lookup to itself,
+because the walk starts only once the write-merge buffer and the read queue
+are empty and the port stays stalled until the flush ends. Ready writes go
+first while the write-merge buffer is more than half full, and otherwise the
+sources take turns. A write does not enter the
 lookup while an older read of the same line still waits for its own lookup,
 because its slot and its check word would otherwise pass that read.
 
@@ -366,9 +400,9 @@ Ready writes are looked up in the order in which they became ready. Without
 the priority, a decision goes to the first waiting source after the one that
 took the last decision, in the rotation read, old-line read, ready write. A
 turn register records which of the read and the old-line read took the latest
-decision given to either of them. After a write, the rotation starts with
-the one that does not hold the turn, so the read and the old-line read take
-turns whether the priority is on or off. A read counts as waiting only when
+decision given to either of them. After a write, the order is the one of
+the two that does not hold the turn, then the other, then the write, so the
+read and the old-line read take turns whether the priority is on or off. A read counts as waiting only when
 it can be looked up, so a read held for its line's entry is not waiting (see
 `Write path`_). Lookups of the flush walker are not decisions in this sense,
 and they change neither the rotation nor the count below.
@@ -391,8 +425,10 @@ share of the decisions that writes keep while reads wait    at least 3 of 4
 share that writes keep while no read waits                  all
 ==========================================================  ==================
 
-A read or an old-line read waits at most 7 decisions and is looked up at the
-8th. The worst case for a read is three writes, the old-line read and three
+A read or an old-line read waits at most 7 decisions and is given the 8th.
+If that lookup is retried because every way of its set is pinned, the retry
+counts as its decision, and the source then waits again under the same
+bound. The worst case for a read is three writes, the old-line read and three
 more writes, and the same holds with the two exchanged. Decisions
 are at least two cycles apart, and further apart while the scheduler queue
 is full or a lookup is retried. A read held for its line's entry waits until
@@ -1184,9 +1220,11 @@ later write opens a new entry. The port compares a write with the queued
 flags as they stand at the start of the cycle, so a write in the cycle in
 which the lookup queues the entry still merges into it. A write behind an
 older read of its line, seen at the start of the cycle, opens an entry if
-none is open. The entry counts the reads left in the queue after that
-cycle's lookup, and its old-line read and its write take no lookup decision
-until the count is zero. A read is marked held at its acceptance if its line
+none is open. A read leaves the queue when its lookup commits, and the
+entry counts the reads left in the queue after that cycle's lookup, which is
+the design's count with a commit in the cycle of the write's decision
+subtracted. Its old-line read and its write take no lookup decision until
+the count is zero. A read is marked held at its acceptance if its line
 has an open entry, as the design's hold tags do, and an invariant checks
 that the entry counts exactly the reads accepted before it. Slots issue in
 order, one every two cycles, and each is
@@ -1224,13 +1262,13 @@ liveness property that each accepted request completes.
        partial write counting as two (its old-line read and its write)
    * - states
      - 17,609,194
-     - 1,307,981
+     - 1,328,937
    * - rules fired
      - 67,631,652
-     - 6,515,374
+     - 6,591,709
    * - run time
      - about 180 s on 4 threads
-     - about 238 s, of which the search on 4 threads takes 43 s and the
+     - about 242 s, of which the search on 4 threads takes 45 s and the
        single-threaded liveness proof the rest
 
 Each rule can be broken on its own, by setting its constant in the model to
