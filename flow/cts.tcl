@@ -113,6 +113,36 @@ foreach port [get_ports {phy_a_w* phy_b_w*}] {
 }
 puts "cts: $resized cells of the write lanes' output paths resized"
 
+# Give a write lane flop whose shift output leaves its lane a buffer beside it for that load. A chain that
+# left the strip from phy_b_wdata[119] put 10.9 fF of shift wire on its QN and took the bit 10 ps past the
+# write window (run13). Repair must keep the buffers, since the window is left out of its timing.
+set isolated 0
+set block_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach channel {a b} {
+  foreach cell [get_cells "u_wr_queue_$channel.phy_w*"] {
+    set inst [sta::sta_to_db_inst $cell]
+    set output [$inst findITerm QN]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set leaving {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI" && ![string match "u_wr_queue_$channel.phy_w*" [[$iterm getInst] getName]]} {
+        lappend leaving $iterm
+      }
+    }
+    foreach iterm $leaving {
+      lassign [$inst getLocation] x y
+      incr isolated
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [timing_pin $iterm]] \
+        -location [list [expr {double($x) / $block_dbu}] [expr {double($y) / $block_dbu}]] \
+        -buffer_name shift_out_$channel$isolated -net_name shift_out_$channel$isolated]
+      [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+    }
+  }
+}
+puts "cts: $isolated shift outputs of the write lanes buffered beside their flops"
+
 # Set the matched delay after each wclk gate, two LVT and two SLVT buffers, which centres wclk in the data
 # window at SS and at FF with the output paths above
 foreach channel {a b} {
