@@ -9,25 +9,44 @@ on its south edge, and firmware reaches its registers on the west edge. Its
 ports, registers and the rules at them are specified in the interface
 document (*crowberry-ibecc interface*), and its design and budgets in the
 specification (*crowberry-ibecc specification*). The block is delivered as
-release 1.2, which is release 1.1's routed database with a functional ECO
-(ECO 1, run12), and its weak points are listed under `Known misses`_.
-Release 1.1 kept release 1.0's outline, pins and views, and changed the
-ordering of requests that meet on one line (interface document, *Requests
-that meet*). ECO 1 keeps release 1.1's ports, pins, outline, clock tree and
-the place of every cell. It bounds how long a read waits behind buffered
-writes while the write-merge buffer is more than half full (interface
-document, *Stalls*), and it keeps the data of a READ that waits for its
-check word, which release 1.1 could lose, so take release 1.2 in place of
-release 1.1.
+release 2.0 (run13), and its weak points are listed under `Known misses`_.
+
+Release 2.0 is a respin. Release 1.2's functional ECO (ECO 1) is now part of
+the RTL, and the block was built anew from synthesis on release 1.1's fixed
+outline, floorplan, clocking and constraints. The ports, the outline and the
+order of the pin groups are unchanged, but the cells are placed anew, and
+channel B's read lane lies about 3 um further east than before. As in release
+1.2, a read waits only a bounded time behind buffered writes while the
+write-merge buffer is more than half full (interface document, *Stalls*), and
+the data of a READ that waits for its check word is kept. The block also
+carries spare cells for metal-only fixes (`Metal-only fixes`_).
+
+Since release 1.2 the interface document states these rules, and you must
+meet them or rely on them:
+
+* Each rclk gives at least 4 rising edges after each release of rst_n,
+  without waiting for a command (`PHY lanes and sequencers`_).
+* A register write that meets the start of rst_n is refused after the
+  release with reg_err = 1 (`Resets`_).
+* The requester lowers reg_req while cfg_rst_n is asserted (`Resets`_).
+* While CTRL.enable is 1, a CTRL write that would clear CTRL.enable during a
+  flush is refused, and you clear CTRL.enable only after both seq_idle flags
+  are 1 after a flush (`Resets`_).
+* The planned reset starts its flush with CTRL = 0x3 (`Resets`_).
+
+The core port's stalls around a write that meets an older read of its line
+have also changed. Such a write now usually opens its write-merge entry at
+once instead of waiting at the port (interface document, *Stalls* and
+*Requests that meet*).
 
 Outline and pins
 ================
 
 The outline is fixed at 309.096 x 206.010 um (63,677 um2), 3:2 with the long
 edge south, and the core inside it is 304.776 x 201.690 um. The pin figures
-in this section are those of run10 and run11, which place the pins alike. The
-LEF abstract gives the exact pin positions of each build, and ``make
-check-views`` checks the rules below on it.
+in this section are those of run13's abstract. The LEF abstract gives the
+exact pin positions of each build, and ``make check-views`` checks the rules
+below on it.
 
 =====  =====  ======  =========================================================
 edge   layer  pins    ports, from west to east or from south to north
@@ -61,7 +80,7 @@ phy_a_wdata, phy_a_wdmi,       145     wclk_a    49.3 to 77.1
 phy_a_wvalid
 phy_a_rdata, phy_a_rdmi,       145     rclk_a    126.7 to 154.5
 phy_a_rvalid
-phy_b_rdata, phy_b_rdmi,       145     rclk_b    157.2 to 185.1
+phy_b_rdata, phy_b_rdmi,       145     rclk_b    160.3 to 188.1
 phy_b_rvalid
 phy_b_wdata, phy_b_wdmi,       145     wclk_b    231.9 to 259.7
 phy_b_wvalid
@@ -98,7 +117,7 @@ on wclk_a and wclk_b, not on its own copy of clk_core, because the output
 window is met only against the forwarded clock.
 
 The clock trees inside the block were measured on the routed design with its
-extracted parasitics (run11). The figures run from the earliest early to the
+extracted parasitics (run13). The figures run from the earliest early to the
 latest late arrival, with OCV, and count from the clock edge with the
 constraints' driving cell (BUFx2_ASAP7_75t_R) on the clock pin, as the clock
 report does. Balance your clk_core tree against the block's insertion, which
@@ -107,19 +126,20 @@ the timing views carry.
 ====================================  ===============  ===============
 clock path                            SS (ps)          FF (ps)
 ====================================  ===============  ===============
-clk_core pin to registers and         226.6 to 318.1   145.8 to 206.0
+clk_core pin to registers and         252.5 to 332.7   160.9 to 216.1
 memories
-clk_core pin to the wclk_a and        345.3 to 416.4   213.8 to 255.6
+clk_core pin to the wclk_a and        368.0 to 440.9   227.5 to 274.7
 wclk_b pins
-cfg_clk pin to registers              97.2 to 114.8    68.7 to 80.4
-rclk_a pin to the falling-edge FIFO   170.8 to 214.5   105.8 to 132.7
+cfg_clk pin to registers              102.2 to 120.5   73.0 to 85.4
+rclk_a pin to the falling-edge FIFO   182.4 to 227.0   111.8 to 141.6
 flops
 ====================================  ===============  ===============
 
 Each read clock reaches its capture flops on a short tree of its own. The
-latest arrival at a lane's capture flops is 73.0 to 73.1 ps (rclk_a) and
-78.5 to 79.8 ps (rclk_b) at SS, and 42.3 to 46.4 ps at FF, with at most
-2.1 ps of spread within a lane (run11 clock report, extracted parasitics).
+latest arrival at a lane's capture flops is 74.3 ps (rclk_a) and 77.0 ps
+(rclk_b) at SS, and 43.1 ps (rclk_a) and 45.0 ps (rclk_b) at FF, with at
+most 2.8 ps of spread within a lane (run13 clock report, extracted
+parasitics).
 
 Resets
 ======
@@ -143,16 +163,30 @@ rst_n       The clk_core logic and the          The core side runs from the seco
             lane-ready flags of both channels   issues nothing and drops read data
             clear at once, even with rclk       until STATUS.drained is 1, and
             stopped. The cfg_clk front end      issues reads only once both
-            keeps running, and a register       lane-ready flags are set. The core
-            request waits without an            port accepts nothing until you set
-            acknowledge.                        CTRL.enable.
+            keeps running. An access that the   lane-ready flags are set. The core
+            bank performed before the reset is  port accepts nothing until you set
+            acknowledged, and any other         CTRL.enable. A waiting register
+            register request waits without an   read is served, and a waiting
+            acknowledge.                        write is refused with reg_err = 1.
 cfg_rst_n   Only the cfg_clk front end is in    reg_irq follows the registers again
             reset. reg_ack and reg_irq are 0,   a few cfg_clk cycles later, and an
             an access in progress is abandoned  access in the first cycle after the
-            without an acknowledge, and core    release is served.
-            traffic and the register values
+            without an acknowledge, and core    release is served while rst_n is
+            traffic and the register values     not asserted.
             are not affected.
 ==========  ==================================  =====================================
+
+A register write that meets the start of rst_n, or that you request while
+rst_n is asserted, therefore never takes effect after the release, and the
+reset undoes a write that the bank performed before it. Write the registers
+again after the release, as the bring-up below does. The one exception is a
+write requested in the last two cfg_clk cycles before the release, which is
+either refused in this way or served as usual (interface document,
+*Requests that meet*).
+
+Lower reg_req while cfg_rst_n is asserted, and raise it again only after the
+release. A request that is still 1 after the release is taken as a new
+access, so a write would be performed twice.
 
 The read channels have no reset input of their own. A channel whose rclk is
 stopped when rst_n is released stays in reset, with STATUS.lane_ready_a or
@@ -164,7 +198,8 @@ Bring the block up in this order:
 
 #. Run clk_core and cfg_clk, assert rst_n and cfg_rst_n, and release them.
 #. Train the PHYs and start the sequencers, so that rclk_a and rclk_b run as
-   the interface document requires.
+   the interface document requires, with at least 4 rising edges after the
+   release of rst_n before any command.
 #. Program CHK_BASE with the base of the check region, WRITE_LAT with the
    write latency of your PHYs in clk_core cycles, and PIN_FAIL_A and
    PIN_FAIL_B with the pins already known to have failed (0 on a first start).
@@ -181,24 +216,36 @@ addresses, and point CHK_BASE at it (specification, section *Check lines and
 address map*).
 
 Dirty check words are held only in the block's cache and are lost on rst_n.
-Before a planned reset, or before you clear CTRL.enable, you stop core traffic
-and flush the cache as the interface document describes (section *Planned
-reset*). After an unplanned reset, lines written since the last flush can read
-back as uncorrectable.
+Before a planned reset, or before you clear CTRL.enable, follow the
+interface document (section *Planned reset*):
+
+#. Stop core traffic and wait until every read has returned and every write
+   has been acknowledged.
+#. Write CTRL = 0x3 and wait until STATUS.flush_busy is 0.
+#. Wait until STATUS.seq_idle_a and STATUS.seq_idle_b are both 1.
+
+Only then clear CTRL.enable or assert rst_n. While CTRL.enable is 1, a CTRL
+write that would clear it is refused with reg_err = 1 if STATUS.flush_busy is
+1 or if the write sets CTRL.flush (CTRL = 0x2), because the write clocks stop
+with CTRL.enable and the flush's write-backs would be lost. The refusal ends
+when flush_busy falls, up to WRITE_LAT + 1 cycles before the last write-back
+has been driven, so you must still wait for both seq_idle flags. After an
+unplanned reset, lines written since the last flush can read back as
+uncorrectable.
 
 PHY lanes and sequencers
 ========================
 
 The block captures the read lanes and launches the write lanes at its pins,
 and it meets these windows there on every lane at SS and FF. The margins are
-those of the port report on the routed design (run11).
+those of the port report on the routed design (run13).
 
 =============  ===================================================  ==========================
-lane           window at the pins                                   least margin (run11)
+lane           window at the pins                                   least margin (run13)
 =============  ===================================================  ==========================
-read           data changes 100 to 450 ps after the rising rclk_x   setup 478.7 ps (a1), hold
-               edge                                                 40.1 ps (b1), both at SS
-write          data and mask switch within 60 ps of the rising      7.3 ps (a0, SS)
+read           data changes 100 to 450 ps after the rising rclk_x   setup 489.9 ps (a1), hold
+               edge                                                 40.9 ps (b1), both at SS
+write          data and mask switch within 60 ps of the rising      11.1 ps (b0, SS)
                wclk_x edge
 =============  ===================================================  ==========================
 
@@ -213,7 +260,7 @@ each sequencer executes its commands in     pairing of the two read halves, writ
 acceptance order                            in push order
 the last read beat is captured 16 to 36     return-buffer size
 clk_core cycles after acceptance
-the read latencies of the two channels      FIFO depth, 7 of 8 entries used
+the read latencies of the two channels      FIFO depth, 6 of 8 entries used
 differ by at most 2 cycles
 write data is taken exactly WRITE_LAT       write-data queue depth and the encoder
 (6 to 12) cycles after acceptance           latency
@@ -222,6 +269,9 @@ command still has data to transfer
 rclk_x runs whenever read data can          FIFO writes and the lane-ready flags
 arrive, and for at least 8 rclk cycles
 after the last read data
+rclk_x gives at least 4 rising edges        the lane-ready flags, set at the third rclk
+after each release of rst_n, without        edge after the release, for which the first
+waiting for a command                       command waits
 ==========================================  =============================================
 
 Configure the DRAM with read DBI off and with the DMI pins acting as the write
@@ -284,13 +334,13 @@ VSS    M9      vertical    28         1.6 um     10.8 um
 =====  ======  ==========  =========  =========  =========
 
 Each VSS stripe lies 3.2 um from its VDD stripe. The stripe counts are those
-of the run10 and run11 abstracts, which are alike.
+of run13's abstract.
 
 The specification limits the static IR drop to 3% per rail, and in a
 hierarchy the limit is shared between the levels because their drops add.
-The block takes 2.24% (VDD) and 1.97% (VSS) from its
-supply pins to its cells (run11, at TT with the power of the sustained
-workload, 112.1 mW), which leaves 0.76% for your grid up to the block's pins.
+The block takes 2.23% (VDD) and 1.97% (VSS) from its
+supply pins to its cells (run13, at TT with the power of the sustained
+workload, 111.9 mW), which leaves 0.77% for your grid up to the block's pins.
 Agree the split before you size your grid.
 
 Signals inside the block route on M1 to M7, and its mesh takes M8 and M9. The
@@ -304,9 +354,9 @@ Test
 The block has 16 scan chains. Chain i runs from scan_in[i] to scan_out[i].
 
 =========  =========  ==================  ===============================
-chains     clock      flops (run11)       first flops
+chains     clock      flops (run13)       first flops
 =========  =========  ==================  ===============================
-0 to 12    clk_core   3,215 to 3,225      rising edge
+0 to 12    clk_core   3,217 to 3,228      rising edge
 13         rclk_a     1,153               falling edge (FIFO storage)
 14         rclk_b     1,153               falling edge (FIFO storage)
 15         cfg_clk    77                  rising edge
@@ -320,29 +370,30 @@ within a mode, and both scan_en and test_mode are 0 in the functional mode.
 Metal-only fixes
 ================
 
-The block holds 120 spare gates and 10 spare scan flops in clusters beside
-the lookup, the tracker, the alignment stage and the cache data's port
-arbitration, and thinly over the rest of the core (specification, *Spare
-cells*). You find them by name (spare_*, which takes in the tie cells), and
-their cell is the last part of the name. Each gate's inputs are on its
-cluster's tie-low cell and its output is open. Each spare flop is clocked by clk_core from a leaf of the tree, has
-its D tied low and sits in a scan chain. A fix on the routed database moves
-the needed inputs from the tie net to the fix's nets, connects the outputs,
-and reroutes only the changed nets (incremental global routing, the wires of
-each changed net removed, then detailed routing). A spare flop keeps its
-clock, scan enable and chain when you take its D and QN into the fix, so
-the chains and their flush are unchanged. No cell is added or moved, so the
-base layers stay as they are and only the metal and via masks change.
+Release 2.0 carries 120 spare gates, 10 spare scan flops (SDFHx1) and 14
+tie-low cells (TIELOx1) in clusters beside the lookup, the tracker, the
+alignment stage and the cache data's port arbitration, and thinly over the
+rest of the core (specification, *Spare cells*). Together they take 15.89 um2,
+and run13's routed design fills 55.62% of the core with them and would fill
+55.59% without them. Releases 1.2 and earlier have no spares. You find them by
+name (spare_*, which takes in the tie cells), and their cell is the last part
+of the name. Each gate's inputs are on its cluster's tie-low cell and its
+output is open. Each spare flop is clocked by clk_core from a leaf of the
+tree, has its D tied low and sits in a scan chain. A fix on the routed
+database moves the needed inputs from the tie net to the fix's nets, connects
+the outputs, and reroutes only the changed nets (incremental global routing,
+the wires of each changed net removed, then detailed routing). A spare flop
+keeps its clock, scan enable and chain when you take its D and QN into the
+fix, so the chains and their flush are unchanged. No cell is added or moved,
+so the base layers stay as they are and only the metal and via masks change.
 
 Hand-off views
 ==============
 
-``make eco1-handoff`` builds release 1.2's views from the ECO's routed
-database into build/eco1/ and build/eco1/views/, and ``make handoff`` builds
-release 1.1's into build/flow/ and build/flow/views/, with the same names.
-The table gives release 1.1's paths, and release 1.2's replace build/flow
-by build/eco1 and build/port-report by build/port-report-eco1. The timing
-views and parasitics are written one corner a session. ``make check-views`` then reads each view as you will use it and
+``make handoff`` builds release 2.0's views from the routed database into
+build/flow/ and build/flow/views/. The timing views and parasitics are
+written one corner a session. ``make check-views`` then reads each view as
+you will use it and
 fails on a bad one, and ``make check-views-fails`` shows it failing on an
 abstract with one pin on the wrong edge and on a timing view with one arc
 changed.
@@ -373,7 +424,7 @@ the netlist in a timer session of their own. It then compares the timing
 views with the block's own timing at the same corner, with its parasitics and
 the functional constraints, for a read data pin, a core input, a core output,
 a write data pin and its wclk, and the register port, within 3 ps or 1%. On
-run11's routed database the views and the block agree within 0.8 ps.
+run13's routed database the views and the block agree within 0.6 ps.
 
 The netlist instantiates the kit's standard cells and four memory types
 (fakeram_256x128, fakeram7_64x28, fakeregfile_128x64 and fakeregfile_64x64).
@@ -416,13 +467,16 @@ A Liberty view cannot state that wclk_a and wclk_b are clocks generated from
 clk_core inside the block. The view shows each of them as a plain delay from
 clk_core, and it shows each write data pin as a separate delay from the same
 pin. The long clock path that a lane's data and its wclk share inside the
-block is lost, so your timer applies OCV to the whole of both paths. In run10
-at SS, the views put phy_b_wdata[100] 340.2 to 397.1 ps and wclk_b 354.2 to
-406.6 ps after the clk_core edge at its pin, with no driving cell. Timed from
-the views, the data edge then lies between 66.4 ps before and 42.9 ps after
-the wclk_b edge, and both edges of the window fail by 13 to 14 ps once the
-uncertainty is taken off. The block meets the window with 7.3 ps to spare
-on its worst lane in run11, because the port report credits the shared path.
+block is lost, so your timer applies OCV to the whole of both paths. In run13
+at SS, as the views check times them, the views put phy_b_wdata[100] 354.5
+to 413.2 ps and wclk_b 369.3 to 423.4 ps after the clk_core edge at its pin.
+Timed from the views, the data edge then lies between 68.9 ps before and
+43.9 ps after the wclk_b edge. Its early side falls 8.9 ps outside the
+window of +/-60 ps, and with the clock uncertainty taken off (the port
+report's 52 ps before to 30 ps after) both sides fail, by 16.9 and
+13.9 ps. The block meets the window
+with 11.1 ps to spare on its worst lane in run13, because the port report
+credits the shared path.
 
 Do not judge the write window from the timing views. Define wclk_a and wclk_b
 as generated clocks (divide by 1) on the block's wclk pins, with clk_core at
@@ -459,26 +513,47 @@ must be at least 0.
 Known misses
 ============
 
-The figures below are those of run12 (release 1.2) unless an item says
-otherwise.
+The layout figures below are those of run13 (release 2.0), and the traffic
+figures are those of the RTL.
 
-* Release 1.2 is not signed off: one point of the sign-off's equivalence
-  check, a register of the correction unit that the ECO does not touch,
-  stays undecided at the check's conflict limit, and a proof with more
-  effort stands in for it (README, Status). Every other check passed.
-* A READ held for its check word can leave a read FIFO with all 8 entries
-  held at the pop, in the worst acceptance pattern of the two channels, so
-  the FIFOs have no entry to spare there (specification, *Crossing FIFOs*).
-  The tests reached at most 6.
-
-* Mixed read and write traffic reaches 31.92 PHY bytes per cycle with the
-  sign-off's traffic and 31.66 to 31.96 by seed. The seed that stays below
-  31.9 loses its idle cycles to reads that wait at the core port while
-  another read is held on a different write-merge entry (specification,
-  section *Idle slots in the mixed phase*).
-* The slack is thin. Setup is +7.3 ps at SS and hold +10.2 ps, and the least
-  write-window margin is 7.3 ps (lane a0, SS). The latest clk_core sink is a
-  memory clock pin at 318.1 ps at SS against 350 ps.
+* Mixed read and write traffic reaches 31.90 to 32.00 PHY bytes per cycle by
+  seed (``make mixed-seeds``), so it meets 31.9 on every seed, but seed 2
+  meets it with nothing to spare (11 idle cycles in 3,677).
+* The margins are thin. The least write-window margin is 11.1 ps (lane b0,
+  SS), and the latest clk_core sink is a memory clock pin at 332.7 ps at SS
+  against 350 ps.
+* Hold at FF is +6.7 ps at the block alone, at the write-merge mask
+  memory's inputs. A top that times the block flat, with its own netlist and
+  parasitics around it, can find hold inside a block a few picoseconds worse
+  than the block alone, so time hold at FF flat before you accept it.
+* The flush bound of the specification holds only when the read and
+  scheduler queues are empty at the flush, as they are after the first step
+  of the planned reset. With 32 reads queued at the flush, a flush took
+  377 ns against the bound's 344 ns, which the tests report and do not check
+  (review row F8).
+* Clearing CTRL.enable before both seq_idle flags are 1 after a flush loses
+  the last write-back, and the register bank does not refuse it once
+  flush_busy has fallen. This case is not tested (review row G7).
+* If your fabric keeps the second beat of a write whose first beat the
+  block took before rst_n alone, a later write takes it as its own beat. The
+  block drops every request that is not complete at rst_n, so make your
+  fabric drop the rest of such a write as well. This is not tested (review
+  row N11).
+* A write-back accepted but not driven before rst_n can overwrite the clean
+  words of its check line as well, so every line whose check line had such a
+  write-back can read back as uncorrectable. This is not tested (review row
+  N13).
+* The tests of release 1.2's faults (tests/read_wait, tests/read_fifo and
+  tests/drain) were not run on release 2.0's routed netlist, and
+  tests/fifo_worst, tests/ctrl and tests/flush_rules read internal signals,
+  so they run on the RTL only. The sign-off's gate-level runs take the
+  testbench.
+* The lookup's wait bound rests on the unit bench, because the protocol
+  model's invariant for it has no force at the model's size.
+* Two control mutants survive every test, and ``make mutant-proofs`` proves
+  that they change no output. The last step of the alignment stage's proof, in
+  the return buffer, is read from the RTL, because its own proof did not
+  finish within five minutes.
 * The sign-off configuration lists the read capture flops as registers
   clocked apart for pin timing. The specification bounds rclk at the capture
   flops, while the falling-edge FIFO flops set each rclk's mean arrival about

@@ -1017,12 +1017,11 @@ unit      8         2 INVx1, 2 NAND2x1, 2 NOR2x1, AND2x2,        1 each, 2
 core      6         INVx1, NAND2x1, NOR2x1, AOI22x1              none
 ========  ========  ===========================================  =========
 
-This gives 120 gates, 10 scan flops and 14 tie cells, 15.9 um^2 or 0.03% of
-the core. That is less than the spread between runs of the same flow: the
-routed design measured 55.87% of the core with the spares and 55.97% without
-them, the difference lying mostly in the buffers of repair and the timing
-ECO. A fix of the size of ECO 1's lookup part (29 gates and 3 flops) takes
-the two lookup clusters and the nearest tracker cluster.
+This gives 120 gates, 10 scan flops and 14 tie cells, 15.89 um^2 or 0.03% of
+the core. Release 2.0's routed design (run13) fills 55.62% of the core with
+the spares and 55.59% without them. A fix of the size of ECO 1's lookup
+part (29 gates and 3 flops) takes the two lookup clusters and the nearest
+tracker cluster.
 
 The unit clusters lie beside the four units that ECO 1 changed
 (u_issue.u_lookup, u_issue.u_tracker, u_return.u_rd_align and

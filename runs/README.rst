@@ -133,3 +133,39 @@ otherwise. A dash means that the stage did not produce the figure.
      - 0 judged markers, 0 router violations
      - 135,076
      - SIGNOFF OPEN (equivalence point undecided, a tool row); release 1.1 SIGNOFF PASS again; utilization 55.88%
+   * - `run13a <run13_respin.rst>`_
+     - release 2.0 trial: ECO 1 in the RTL, spare cells, flow to the views, timing checks of the sign-off
+     - +10.8 (extracted, SS)
+     - 0
+     - +4.0 ps at FF
+     - 0 gcell edges
+     - 0 router violations
+     - 135,754
+     - utilization 55.70%; hold at the tag memories' inputs led to a 10 ps margin
+   * - `run13b <run13_respin.rst>`_
+     - as run13a with the 10 ps hold margin
+     - +8.0 (extracted, SS)
+     - 0
+     - +6.5 ps at FF
+     - 0 gcell edges
+     - 0 router violations
+     - --
+     - utilization 55.72%
+   * - `run13c <run13_respin.rst>`_
+     - release 2.0 design, make signoff from a clean checkout
+     - -10.1 (extracted, SS, write window of phy_b_wdata[119])
+     - -10.1
+     - +11.2 ps at FF
+     - 0 gcell edges
+     - 0 judged markers, 0 router violations
+     - --
+     - FAIL: slack only (every check up to ir passed); run stopped
+   * - `run13 <run13_respin.rst>`_
+     - release 2.0: make signoff from a clean checkout, then the release bars
+     - +11.3 (extracted, SS)
+     - 0
+     - +6.7 ps at FF
+     - 0 gcell edges
+     - 0 judged markers, 0 router violations
+     - 136,022
+     - SIGNOFF PASS (28 checks, goals 4 of 4); utilization 55.62%
