@@ -543,11 +543,10 @@ figures are those of the RTL.
   words of its check line as well, so every line whose check line had such a
   write-back can read back as uncorrectable. This is not tested (review row
   N13).
-* The tests of release 1.2's faults (tests/read_wait, tests/read_fifo and
-  tests/drain) were not run on release 2.0's routed netlist, and
-  tests/fifo_worst, tests/ctrl and tests/flush_rules read internal signals,
-  so they run on the RTL only. The sign-off's gate-level runs take the
-  testbench.
+* tests/fifo_worst, tests/ctrl and tests/flush_rules read internal signals,
+  so they run on the RTL only. The tests of release 1.2's faults
+  (tests/read_wait, tests/read_fifo and tests/drain) passed on release 2.0's
+  routed netlist, and the sign-off's gate-level runs take the testbench.
 * The lookup's wait bound rests on the unit bench, because the protocol
   model's invariant for it has no force at the model's size.
 * Two control mutants survive every test, and ``make mutant-proofs`` proves

@@ -168,4 +168,4 @@ otherwise. A dash means that the stage did not produce the figure.
      - 0 gcell edges
      - 0 judged markers, 0 router violations
      - 136,022
-     - SIGNOFF PASS (28 checks, goals 4 of 4); utilization 55.62%
+     - SIGNOFF PASS (28 checks, goals 4 of 4), every project check passed; release bars at 53852a2 SIGNOFF PASS (29 checks); utilization 55.62%

@@ -213,8 +213,54 @@ reports of the documents were taken. The sign-off command's summary::
    N/A   record       21 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS ibecc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The project's checks ran after it in the same make call, on the same
-build; their results follow with the release bars.
+The project's checks then ran in the same make call, on the same build, and
+all passed; the call ended with exit status 0. Each check's failure
+demonstration failed as it must.
+
+=====================  ==========================================================
+check                  result (run13)
+=====================  ==========================================================
+views                  PASS at SS and FF (28 arcs, views against the block within
+                       0.6 ps); both modes' constraints read with the netlist
+scan flush             PASS, 16 of 16 chains of the routed netlist, right length
+                       and polarity, spare flops included
+utilization, SLVT      55.62% of the core (limit 56%, floor 55.5%); SLVT 3.3% of
+                       136,022 cells
+four-state reset       PASS, 2,241 samples of 28 control outputs, 0 unknown
+clock report           PASS at SS and FF, every sink class found, clk_core and
+                       lanes a0, a1, b0, b1 within the specification's limits
+port report            PASS, every lane inside its read and write windows at SS
+                       and FF; least write-window margin 11.1 ps (b0, SS)
+                       (runs/run13_ports.txt)
+unit benches           PASS, every bench of the ecc, phy, issue and return
+                       groups
+top-level tests        PASS: drain (122 cases), read_wait, read_fifo (highest
+                       occupancy 6 of 8), fifo_worst (derived worst case 6,
+                       reached 6; checker fires at 5 deep; late-release copy
+                       reaches 7), ctrl (and its nine failure cases)
+mixed phase by seed    PASS, 31.99, 32.00, 31.90 and 32.00 bytes per cycle
+mutant proofs          PASS, four proofs; each failure demonstration failed, and
+                       the flush rules failed on their broken copy
+=====================  ==========================================================
+
+The make call took 3 hours: the flow 11 minutes, the sign-off command 124
+minutes on 12 jobs, the project's checks 47 minutes, with a netlist build
+and, from its sixth minute, the release bars running beside them.
+
+Release bars
+------------
+
+``signoff run signoff/ibecc.toml --release`` then ran at the release commit
+53852a2 (25cee7e with the record and documents added), on the same build,
+with an empty HOME::
+
+   SIGNOFF PASS ibecc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+
+It took 110 minutes on 12 jobs. A clean clone of 53852a2 with an empty HOME
+then passed ``.ci/run`` in 22 minutes, with the release bars and the
+netlist builds running beside it (about 11 minutes on an idle machine).
 
 Before and after
 ================
@@ -259,10 +305,35 @@ What failed or went unchecked
 - F8: the flush bound holds only with empty read and scheduler queues; with
   32 reads queued at the flush the flush took 377 ns against the bound's
   344, which is reported, not checked. G7 is not tested.
-- The three release 1.2 tests were not run on the routed netlist of release
-  2.0 (make netlist-benches, 15 to 30 minutes a build); the sign-off's
-  gate-level runs take the testbench. tests/fifo_worst, tests/ctrl and
+- make signoff leaves the three release 1.2 tests on the routed netlist to
+  make netlist-benches (about 30 minutes a build on a loaded machine). They
+  ran here by hand on run13's routed netlist, beside the release bars, with
+  the same script, and all passed: drain (built in 30 minutes, ran 99 s),
+  read_wait (49 minutes, 19 s) and the read FIFO bound (31 minutes, 83 s).
+  tests/fifo_worst, tests/ctrl and
   tests/flush_rules read internal signals and run on the RTL only.
+- The sign-off's coverage leaves six branches uncovered: four that no input
+  reaches (the flush walk's rewind, a late check word at beat 1 of rd_align,
+  the saturation of the two 32-bit error counters) and two that the
+  testbench does not reach: the write-merge buffer's mask bypass (reached by
+  the unit bench's sweep) and the error acknowledge of a write merged into an
+  entry whose old line is uncorrectable (row N15).
+- The mutant proofs rest on two rules of the whole design that
+  tests/flush_rules checks in every testbench run, not for every input, and
+  the return buffer's step of the rd_align argument is read from the RTL.
+- Hold at FF came out at +6.7 ps, against +10.2 ps in releases 1.1 and 1.2.
+  The worst hold paths end at the write-merge mask memory's wmask_in pins
+  (typical-only timing view). The timing ECO's session, with both corners
+  loaded and its own extraction, left the same pins at +10.2 ps; the
+  sign-off's timer, one corner at a time, reads +6.7 ps. The 3.5 ps between
+  the two were not traced to a pin in this release; in run13a a like
+  difference at the tag memories was the memory's clock pin, 3.2 ps later
+  in the sign-off's timing.
+  Setup (+11.3 ps) and the least write-window margin (11.1 ps) are better
+  than release 1.1's 7.3 ps.
+- runs/signoff.csv still holds release 1.2's rows (ibecc_eco1), which the
+  sign-off command keeps when it records; that configuration is no longer
+  on main.
 - Seed 2 of the mixed phase meets 31.9 with no margin.
 - The lookup model's wait-bound invariant has no force at the model's size;
   the bound rests on the unit bench.

@@ -14,19 +14,23 @@ built anew from synthesis.
 
 ## Release 2.0
 
-Release 2.0 is the commit that records run13 on the design commit
-`25cee7e`. It adds to `25cee7e` only the recorded figures
-(runs/signoff.csv), the run records and documents, none of them an input of
-the design. The record of
+Release 2.0 is commit `53852a2`. It adds to the design commit `25cee7e`
+only the recorded figures (runs/signoff.csv), the run records and documents,
+none of them an input of the design. The record of
 the build is [runs/run13_respin.rst](runs/run13_respin.rst).
 
 One `make signoff` from a clean checkout of `25cee7e`, with an empty build
 folder and an empty HOME, rebuilt every stage from synthesis to the GDS and
 the hand-off views and ran the sign-off command with `--record`: SIGNOFF
-PASS, with 28 checks passed and the goals 4 of 4 (run13). The project's
-checks then ran in the same call on the same build; their results, and
-those of the release bars (`signoff run signoff/ibecc.toml --release`) at
-the release commit, are in the run13 record.
+PASS, with 28 checks passed and the goals 4 of 4 (run13). Every project
+check then passed in the same call on the same build (views, scan flush of
+all 16 chains, utilization, SLVT, reset, clock report, port report, unit
+benches, top-level tests, mixed phase by seed, mutant proofs, each failure
+demonstration failing as it must). The release bars,
+`signoff run signoff/ibecc.toml --release`, then ran on the same build at
+`53852a2` with an empty HOME and gave SIGNOFF PASS, with 29 checks passed,
+the record (23 of 23 figures) and the four goals among them. The design is
+signed off; signoff/pending is empty.
 
 What changed since release 1.2, and why:
 
@@ -175,10 +179,10 @@ Open:
   the rd_align argument, through the return buffer, is read from the RTL,
   since its two-copy proof did not finish within five minutes.
 - tests/fifo_worst, tests/ctrl and tests/flush_rules read internal signals
-  and run on the RTL only. The drain, read_wait and read_fifo tests ran on
-  the routed netlist of release 1.2; `make netlist-benches` runs them on
-  release 2.0's; the run13 record gives
-  the result.
+  and run on the RTL only. `make signoff` leaves the drain, read_wait and
+  read_fifo tests on the routed netlist to `make netlist-benches`; they were
+  run with its script on run13's routed netlist, outside the make call, and
+  passed.
 - The lookup model's wait-bound invariant has no force at the model's size;
   the bound of seven decisions rests on the issue unit bench.
 - The write-merge buffer's mask bypass (a merged beat written in the cycle
@@ -193,8 +197,8 @@ Open:
   N15).
 - Hold at FF is +6.7 ps, below release 1.1's +10.2 ps: the worst paths
   end at the write-merge mask memory's inputs, whose timing view is
-  typical-only and which the timing ECO repaired with 10 ps in hand at its
-  own estimate. A top that times the block flat can see hold inside a block
+  typical-only, and which the timing ECO's own session left at +10.2 ps;
+  the 3.5 ps by which the sign-off's timer differs were not traced. A top that times the block flat can see hold inside a block
   4 to 6 ps worse than the block alone (integration notes, "Known misses").
 - Clean-read latency is exactly at its limit of 10 cycles.
 - The memories have typical-only timing views, so paths through them are
@@ -211,7 +215,8 @@ coverage, mutants) and the four-state reset check beside the flow through
 global placement, equivalence of the placed netlist with the RTL, the
 floorplan and scan check, the scan flush, the utilization and SLVT checks
 (each with its deliberate failure, the utilization floor too), and the early
-sign-off of the placed design. It takes about 11 minutes.
+sign-off of the placed design. It takes about 11 minutes on an idle machine (22 minutes with the
+release bars running beside it, run13).
 
 Other targets:
 
@@ -226,7 +231,7 @@ Other targets:
 | `make route`, `make handoff` | every stage to the final DEF, and to the GDS and views |
 | `make check-views`, `make clock-report`, `make port-report` | the project's checks on the views and the routed design, each with a `-fails` target |
 | `make netlist-benches` | the drain, read_wait and read_fifo tests on the routed netlist (15 to 30 minutes a build; not in `make signoff`) |
-| `make signoff` | every stage to the views, the sign-off command with `--record`, then every project check; about 2 hours 40 minutes on 12 jobs (run13) |
+| `make signoff` | every stage to the views, the sign-off command with `--record`, then every project check; about 3 hours on 12 jobs (run13) |
 
 The sign-off command refuses `--record` together with `--release`, so the
 release bars run separately on the same build:
