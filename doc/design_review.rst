@@ -26,7 +26,10 @@ had no part in the change, and rows E1 to E10 are that review's findings.
 Rows F1 to F11 are the findings of the review of the changed specification
 for release 2.0. Rows G1 to G13 are the findings of a second review of the
 changed specification for release 2.0, which covered the held-back entry and
-the fixes of rows F1 to F11.
+the fixes of rows F1 to F11. The changed specification of release 2.1, a
+metal-only change on release 2.0 that fixes row G7, went with the
+requirements, and nothing else, to a reviewer who had no part in the change,
+and rows H1 onward are that review's findings.
 
 The column "covered by" names the testbench run (``+test=NAME``) and its
 checks, or the flow run, that covers each case. The status is "passes" when
@@ -949,14 +952,20 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        cycles before the last write-back is driven. A retried CTRL = 0x0
        then stops the write clocks and the write-back is lost.
      - moderate
-     - Text only. The RTL refuses a write that clears CTRL.enable only while
-       flush_busy is 1. The interface now says that the refusal ends there
-       and that CTRL.enable is cleared only after both seq_idle flags are 1,
-       as the planned reset does. A refusal that also covers data in the
-       write-data queues would need a change of the register bank.
-     - not tested (tests/ctrl keeps its CTRL = 0x0 writes clear of the end of
-       the flush)
-     - open
+     - Release 2.1, a metal-only change. While CTRL.enable is 1, the
+       register bank also refuses a CTRL write with bit 0 at 0 if
+       seq_a_idle or seq_b_idle was 0 in the cycle before it takes the
+       write. seq_x_idle is 0 from the cycle after the acceptance of the last
+       write-back until its data has been taken, and flush_busy falls one
+       cycle after that acceptance at the earliest, so the refusal covers the
+       fall of flush_busy without a gap. The
+       specification (Write path) and the interface (Registers, Requests
+       that meet, Resets at the ports) now say so.
+     - tests/ctrl_retry, a port-level test that retries CTRL = 0x0 in every
+       cycle from the fall of flush_busy until after the last write-back is
+       driven, at WRITE_LAT 6 and 12, on both channels. It fails on release
+       2.0's RTL.
+     - passes
    * - G8
      - CTRL = 0x2 during a flush met both the note that ignores a flush
        write with reg_err = 0 and the note that refuses it.

@@ -350,13 +350,26 @@ order is free, the testbench accepts either order.
    * - CHK_BASE or WRITE_LAT written while CTRL.enable is 1
      - The write is ignored and answered with reg_err = 1.
    * - CTRL.enable cleared during traffic
-     - Not supported. The write clocks stop at once, so writes still in the
-       block are not guaranteed to reach DRAM. Clear CTRL.enable only after
-       the procedure under `Planned reset`_, which waits for both
-       seq_idle flags. A CTRL write that would clear it while flush_busy is 1
-       is refused (see `Registers`_), but one after flush_busy has fallen is
-       performed even while the last write-back's data still waits in the
-       write-data queues, and that data is then lost.
+     - The refusal of a CTRL write that would clear CTRL.enable (see
+       `Registers`_) also holds while only reads are in flight, because
+       seq_x_idle covers every command. When such a write is performed, every write command that a sequencer accepted before the
+       edge at which the bank takes it has had its data taken, so that data
+       reaches DRAM. Writes that no sequencer has accepted by then, in the
+       write-merge buffer, the scheduler queue or the write-data queues,
+       still issue after the port closes but are driven without a write
+       clock, so they are not guaranteed to reach DRAM. This includes a write
+       command accepted at that same edge. Clearing CTRL.enable during
+       traffic is therefore still not supported. Clear it only after the
+       procedure under `Planned reset`_.
+   * - CTRL written after flush_busy falls, while the last write-back waits
+     - CTRL = 0x0 and CTRL = 0x2 are refused with reg_err = 1. CTRL = 0x1 is
+       performed and changes nothing. CTRL = 0x3 is performed with
+       reg_err = 0 and starts a new flush, because flush_busy is 0. The port
+       stalls again, and the new flush drains, walks the cache and ends with
+       a second fall of flush_busy and a second IRQ_STATUS[1] event. Only
+       check lines made dirty since the first flush ended are written back.
+       In every case the write clocks keep running and the waiting
+       write-back is driven as usual.
    * - CTRL.flush set during traffic
      - The port stalls from the flush until STATUS.flush_busy is 0. Requests
        accepted before the flush complete normally. The cache is walked only
@@ -555,13 +568,22 @@ Notes on the fields:
   was accepted before your write is covered by the running flush. A write that
   meets the end of a flush either is ignored or starts a new flush, which then
   runs as usual.
-* While CTRL.enable is 1, a CTRL write with bit 0 at 0 is ignored and answered
-  with reg_err = 1 if STATUS.flush_busy is 1 or the write sets CTRL.flush
-  (CTRL = 0x2). The write clocks stop with CTRL.enable, so the write-backs of
-  the flush would be lost. Start a flush with CTRL = 0x3. The refusal ends
-  when flush_busy falls, up to WRITE_LAT + 1 cycles before the last
-  write-back has been driven, so wait for both seq_idle flags before you
-  clear CTRL.enable.
+* While CTRL.enable is 1, a CTRL write with bit 0 at 0 is refused, that is,
+  ignored and answered with reg_err = 1, if STATUS.flush_busy is 1, if the
+  write sets CTRL.flush (CTRL = 0x2), or if seq_a_idle or seq_b_idle
+  (STATUS.seq_idle_a or seq_idle_b) was 0 in the clk_core cycle before the
+  one in which the register bank takes the write. The write clocks stop with CTRL.enable, so write data
+  that a sequencer has accepted but not yet taken would be lost. Start a
+  flush with CTRL = 0x3. The seq_idle terms are new in release 2.1. They hold
+  the refusal from the acceptance of the last write-back of a flush until
+  one cycle after its data has been taken, so it covers the fall of flush_busy without a
+  gap. Release 2.0 ended the refusal when flush_busy fell.
+* Each CTRL write is judged by flush_busy in the cycle in which the bank
+  takes it and by the seq_x_idle inputs of the cycle before. A refused write can be repeated, and the first attempt in a
+  cycle in which no condition holds is performed. A seq_x_idle input that
+  rises between commands during traffic lets such an attempt through, so the
+  refusal protects only commands that a sequencer has already accepted (see
+  `Requests that meet`_).
 * Writes of CHK_BASE and WRITE_LAT while CTRL.enable is 1 are ignored and
   answered with reg_err = 1.
 * A write of a WRITE_LAT value outside 6 to 12 is ignored and answered with
@@ -630,8 +652,54 @@ Dirty check words are lost on rst_n. Before a planned reset:
 #. Write CTRL = 0x3 and wait until STATUS.flush_busy is 0.
 #. Wait until STATUS.seq_idle_a and STATUS.seq_idle_b are both 1. A
    write-back can still be in the write-data queues after flush_busy falls,
-   and a reset would lose it.
+   and a reset would lose it. A CTRL = 0x0 written before both flags are 1
+   is refused with reg_err = 1, so you can instead repeat CTRL = 0x0 until
+   it is answered with reg_err = 0, which also clears CTRL.enable. rst_n is
+   never refused, so assert it only after the flags or that answer.
 #. Assert rst_n, or clear CTRL.enable.
 
 After the reset, program CHK_BASE, WRITE_LAT and the PIN_FAIL registers, and
 then set CTRL.enable.
+
+Resets at the end of a flush
+----------------------------
+
+flush_busy falls once both sequencers have accepted the last write-back of
+a flush, and the write-data queues drive its data up to WRITE_LAT + 1 cycles
+after that acceptance. A reset of one domain alone in this window has the
+outcomes below.
+
+When rst_n alone is asserted, every register returns to its reset value at
+the first clk_core edge after the assertion, CTRL.enable and IRQ_STATUS[1]
+included. The write-data queues are cleared at the same edge, so from then on
+phy_x_wvalid, phy_x_wdata and phy_x_wdmi are 0, and wclk_a and wclk_b give
+no rising edge after it. The part of the write-back not yet driven is never
+driven, although its sequencer has accepted it, so its check line can read
+as uncorrectable (row "rst_n during core traffic" under `Requests that
+meet`_). The cache comes out
+empty, and the flush has left no dirty word in it. The register port keeps
+its handshake through rst_n (row "rst_n during a register access"):
+
+* A CTRL write that the bank took before the reset is acknowledged with the
+  answer it got then. A CTRL = 0x0 taken in the window got reg_err = 1. A
+  CTRL write that was performed is undone by the reset.
+* A CTRL write that the bank had not taken waits, and after the release it
+  is refused with reg_err = 1, so it is never performed. The exception is a
+  write requested in the last two cfg_clk cycles before the release, which
+  can also be served as usual. Because CTRL.enable is then 0, a CTRL = 0x0
+  served so is performed with reg_err = 0.
+* A waiting read is served after the release with reg_err = 0 and returns
+  the value after the reset.
+* An access that you request after the release is served as usual.
+
+When cfg_rst_n alone is asserted, only the cfg_clk front end of the register
+port is reset. CTRL.enable stays 1, the write clocks keep running, the
+write-back is driven as usual and every register keeps its value,
+IRQ_STATUS[1] included. reg_ack, reg_err and reg_irq are 0 while cfg_rst_n
+is asserted. The access in progress is abandoned without an acknowledge. If
+it is a CTRL write, it either never reaches the bank, or the bank takes it
+and judges it as usual, so a CTRL = 0x0 taken while
+the write-back waits is refused and cannot stop the write clocks. Read CTRL
+after the release to see whether such a write took effect. The next access
+after the release is served as usual, and a CTRL = 0x0 is refused until both
+seq_idle flags are 1.

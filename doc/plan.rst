@@ -367,10 +367,25 @@ read is looked up while the walker walks, and the slots of the queued reads
 issue ahead of the write-backs. flush_busy falls once both channels have
 accepted the last write-back. Its data can still wait in the write-data
 queues for up to WRITE_LAT + 1 cycles, and both sequencers report idle only
-once it has been sent. The register bank refuses a CTRL write that clears
-CTRL.enable only while flush_busy is 1, and clearing it stops the write
-clocks at once. You therefore clear CTRL.enable after a flush only once
-both seq_idle flags are 1.
+once it has been sent. Clearing CTRL.enable stops the write clocks at once,
+so from release 2.1 the register bank refuses a CTRL write that clears it
+while flush_busy is 1, or while either seq_x_idle input was 0 in the cycle
+before the bank takes the write (the interface document gives the whole rule
+under Registers). The bank samples both inputs in a register of its own,
+because they arrive 450 ps into the cycle at the pins and the refusal reaches
+the load enable of every register in the bank, which leaves too little of
+the cycle for both. flush_busy falls at the earliest one cycle after the
+later channel's acceptance, and each channel's seq_x_idle is 0 from the
+cycle after its own acceptance until the data has been taken, WRITE_LAT + 1
+cycles after it. The sampled value therefore refuses in the first cycle in
+which flush_busy is 0 and holds the refusal until one cycle after both
+inputs are 1 again, which is after the last write-back has been driven.
+Release 2.0 refused only while flush_busy was 1, so a CTRL = 0x0 retried
+after a refusal could stop the write clocks in that window (review row G7).
+The seq_x_idle inputs were chosen because both already reach the register
+bank for STATUS, so the rule adds one term and one register to the bank's
+refusal and no new signal from another unit. rst_n is not refused, so you
+still assert it after a flush only once both seq_idle flags are 1.
 
 The walker takes a start only while flush_busy is 0, so it counts as busy
 until both sequencers have accepted its last write-back. A write of
@@ -1367,7 +1382,9 @@ them are stated in this specification and in the interface document.
    * - A write-back can still be in the write-data queues after flush_busy
        falls.
      - Before a planned reset, you wait for flush_busy = 0 and for both
-       seq_idle flags (interface document, Planned reset).
+       seq_idle flags (interface document, Planned reset). From release 2.1
+       the register bank also refuses to clear CTRL.enable until then (see
+       `Write path`_).
    * - A WRITE that issued ahead of an older READ of its line set the word's
        valid bit at issue. The FILL that the READ waited for then skipped
        the word, and the READ was decoded with a check word that was never
