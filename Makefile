@@ -1,6 +1,7 @@
 # ibecc build
 
 include tools/tools.mk
+include tools/eco2.mk
 include model/model.mk
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -438,6 +439,139 @@ scan-flush-fails: $(NETLIST)
 	@grep -E "^scan_flush: (chain 5 broken|trace chain 5: FAIL|chain 5 on .*FAIL|FAIL)" build/scan-flush/broken.log
 	@grep -qE "^scan_flush: chain 5 on .*FAIL" build/scan-flush/broken.log || { echo "scan-flush-fails: the simulation did not fail on chain 5"; exit 1; }
 	@echo "scan-flush-fails: the flush failed on the broken chain as it must"
+
+# ECO 2 on release 2.0's routed database: a metal-only change of the CTRL refusal that uses the spare cells in
+# place. The RTL change is a patch applied to a copy of rtl/ and tests/, so the stages above still rebuild release
+# 2.0's database from the frozen sources.
+ECO2 := build/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_RTL := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL))
+ECO2_PATCH := eco/ibecc_eco2.patch
+ECO2_ANCHORS := eco/eco2_anchors.sh eco/eco2_anchors.tsv eco/find_nets.py
+
+.PHONY: eco2-source eco2-synth eco2 eco2-timing eco2-views eco2-handoff eco2-function eco2-picture
+
+eco2-source: $(ECO2_SRC)/rtl/ibecc.sv
+
+$(ECO2)/source.stamp: FORCE
+	$(call stamp,$(ECO2_PATCH) $(RTL) $(wildcard tests/*/*.sv tests/*/*.sh tb/*.sv))
+
+$(ECO2_SRC)/rtl/ibecc.sv: $(ECO2)/source.stamp
+	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	@cp -r rtl tests tb model $(ECO2_SRC)/
+	patch -s -p1 -d $(ECO2_SRC) < $(ECO2_PATCH)
+	@touch $@
+
+# The sign-off command's function checks on the ECO's configuration
+eco2-function: eco2-source
+	signoff run signoff/ibecc_eco2.toml --only lock,design,bench --out build/signoff-eco2-function
+
+# The patched RTL resynthesized with the release's settings and built like release 2.0's synthesis: the ECO's
+# reference for equivalence. Release 2.0's synthesis runs again to write its build choices, and its netlist must
+# equal the one that the flow placed.
+eco2-synth: $(ECO2)/synth/ibecc.v
+
+$(ECO2)/synth.stamp: $(ECO2_SRC)/rtl/ibecc.sv $(BUILD)/synth/ibecc.v FORCE
+	$(call stamp,$(ECO2_RTL) $(RTL) $(SDC) $(BUILD)/synth/ibecc.v tools/eco2_synth.tcl tools/eco2.mk)
+
+$(ECO2)/synth/ibecc.v: $(ECO2)/synth.stamp
+	@rm -rf $(ECO2)/synth.new && mkdir -p $(ECO2)/synth.new
+	$(ECO2_SYNTHESIS) $(ECO2)/synth.new/release.v $(ECO2)/synth.new/release_stages report $(ECO2)/synth.new/choices.txt $(RTL) \
+	  > $(ECO2)/synth.new/release.log 2>&1 || { tail -20 $(ECO2)/synth.new/release.log; exit 1; }
+	@cmp -s $(ECO2)/synth.new/release.v $(BUILD)/synth/ibecc.v || { echo "eco2-synth: release 2.0's synthesis did not repeat"; exit 1; }
+	@rm -rf $(ECO2)/synth.new/release.v $(ECO2)/synth.new/release_stages
+	$(ECO2_SYNTHESIS) $(ECO2)/synth.new/ibecc.v $(ECO2)/synth.new/stages like $(ECO2)/synth.new/choices.txt $(ECO2_RTL) \
+	  > $(ECO2)/synth.new/synth.log 2>&1 || { tail -20 $(ECO2)/synth.new/synth.log; exit 1; }
+	@grep -E "^synthesis: .* source files|^(cells|registers|area) |FLOW-063" $(ECO2)/synth.new/synth.log | tee $(ECO2)/synth.new/summary.txt
+	@rm -rf $(ECO2)/synth && mv $(ECO2)/synth.new $(ECO2)/synth
+
+# Stage 1: the nets that the edit joins, found by their function in release 2.0's netlist
+$(ECO2)/anchors.stamp: $(BUILD)/final.def FORCE
+	$(call stamp,$(BUILD)/final.v $(ECO2_ANCHORS))
+
+$(ECO2)/anchors/done: $(ECO2)/anchors.stamp
+	@rm -rf $(ECO2)/anchors
+	eco/eco2_anchors.sh $(BUILD)/final.v $(ECO2)/anchors > $(ECO2)/anchors.log 2>&1 || { cat $(ECO2)/anchors.log; exit 1; }
+	@grep "^eco2_anchors: .*nets" $(ECO2)/anchors.log
+	@touch $@
+
+# Stage 2: the edit on release 2.0's final DEF, which moves pins onto the spare cells and changes no cell
+$(ECO2)/edit.stamp: $(ECO2)/anchors/done FORCE
+	$(call stamp,$(BUILD)/final.def $(wildcard $(ECO2)/anchors/*.txt) eco/eco2_edit.tcl $(SETUP_TCL))
+
+$(ECO2)/edit.def: $(ECO2)/edit.stamp
+	ECO_START=$(BUILD) ECO_OUT=$(ECO2) $(LAYOUT) eco/eco2_edit.tcl > $(ECO2)/edit.log 2>&1 || { tail -20 $(ECO2)/edit.log; exit 1; }
+	@grep -E "^eco2_edit: (spares|net|[0-9]+ nets|refusal)" $(ECO2)/edit.log
+
+# Stage 3: the changed nets routed with every other wire held, then spliced into release 2.0's DEF
+$(ECO2)/route.stamp: $(ECO2)/edit.def FORCE
+	$(call stamp,$(ECO2)/edit.def $(ECO2)/touched_nets.txt eco/eco2_route.tcl eco/eco2_splice.py)
+
+$(ECO2)/final.def: $(ECO2)/route.stamp
+	ECO_OUT=$(ECO2) $(LAYOUT) eco/eco2_route.tcl > $(ECO2)/route.log 2>&1 || { tail -20 $(ECO2)/route.log; exit 1; }
+	@grep -E "^eco2_route:" $(ECO2)/route.log
+	@grep -q "^eco2_route: 0 violations" $(ECO2)/route.log || { echo "eco2: the router left violations"; exit 1; }
+	python3 eco/eco2_splice.py $(BUILD)/final.def $(ECO2)/route_scratch.def $(ECO2)/touched_nets.txt $(ECO2)/final.def
+
+# Stage 4: the final database and netlist
+$(ECO2)/final.odb: $(ECO2)/final.def eco/eco2_finish.tcl
+	ECO_OUT=$(ECO2) $(LAYOUT) eco/eco2_finish.tcl > $(ECO2)/finish.log 2>&1 || { tail -20 $(ECO2)/finish.log; exit 1; }
+	@grep -E "^eco2_finish:" $(ECO2)/finish.log
+
+$(ECO2)/final.v: $(ECO2)/final.odb ;
+
+# Stage 5: timing through the edit at SS and FF, one corner a session; a missed margin fails, since a metal-only
+# change can't resize or add cells
+eco2-timing: $(ECO2)/timing.done
+
+# The parasitics come from OpenROAD's extractor, which the sign-off's timer reads, since the layout tool's own
+# extraction read release 2.0's least hold 3.5 ps better than the sign-off
+$(ECO2)/final.spef: $(ECO2)/final.def eco/eco2_extract.tcl
+	ECO_OUT=$(ECO2) openroad -no_init -threads 8 -exit eco/eco2_extract.tcl > $(ECO2)/extract.log 2>&1 || { tail -20 $(ECO2)/extract.log; exit 1; }
+	@grep -E "^eco2_extract: done" $(ECO2)/extract.log
+
+$(ECO2)/timing.done: $(ECO2)/final.odb $(ECO2)/final.spef eco/eco2_timing.tcl
+	@status=0; for corner in slow fast; do \
+	  CORNERS=$$corner ECO_OUT=$(ECO2) $(LAYOUT) eco/eco2_timing.tcl > $(ECO2)/timing_$$corner.log 2>&1 || status=1; \
+	  grep -E "^eco2_timing: ($$corner|FAIL)" $(ECO2)/timing_$$corner.log || { tail -5 $(ECO2)/timing_$$corner.log; status=1; }; \
+	done; \
+	if [ $$status = 0 ]; then touch $@; fi; exit $$status
+
+eco2: $(ECO2)/timing.done $(ECO2)/synth/ibecc.v
+
+$(ECO2)/klayout.lyt:
+	@mkdir -p $(ECO2)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(CELL_LEFS) --reference-dir $(ECO2)
+
+$(ECO2)/final.gds: $(ECO2)/final.def $(ECO2)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ibecc -rd in_def=$(ECO2)/final.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file="" -rd out_file=$(ECO2)/final.new.gds -rd tech_file=$(ECO2)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO2)/gds.log 2>&1 || { tail -20 $(ECO2)/gds.log; exit 1; }
+	@mv $(ECO2)/final.new.gds $@
+	@grep -E "ERROR|WARNING" $(ECO2)/gds.log | head -20; ls -l $@
+
+eco2-views: $(ECO2)/views/ibecc_fast.lib
+
+$(ECO2)/views/ibecc_slow.lib: $(ECO2)/final.odb flow/views.tcl
+	FLOW_OUT=$(ECO2) CORNERS=slow $(LAYOUT) flow/views.tcl > $(ECO2)/views_slow.log 2>&1 || { tail -20 $(ECO2)/views_slow.log; exit 1; }
+	@grep "^views:" $(ECO2)/views_slow.log
+
+$(ECO2)/views/ibecc_fast.lib: $(ECO2)/views/ibecc_slow.lib
+	FLOW_OUT=$(ECO2) CORNERS=fast $(LAYOUT) flow/views.tcl > $(ECO2)/views_fast.log 2>&1 || { tail -20 $(ECO2)/views_fast.log; exit 1; }
+	@grep "^views:" $(ECO2)/views_fast.log
+
+eco2-handoff: eco2 $(ECO2)/final.gds eco2-views
+	@ls -l $(ECO2)/final.gds $(ECO2)/views
+
+eco2-picture: doc/figures/ibecc_eco2_routed.png
+
+doc/figures/ibecc_eco2_routed.png: $(ECO2)/final.def flow/picture.tcl
+	@mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2)/final.def PICTURE=$(ECO2)/routed.png PICTURE_HIDE="M1 V1 M8 M9 V7 V8" \
+	  openroad -no_init -exit flow/picture.tcl
+	convert $(ECO2)/routed.png -resize 800x $@
+
 
 FORCE:
 
