@@ -449,7 +449,8 @@ ECO2_RTL := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL))
 ECO2_PATCH := eco/ibecc_eco2.patch
 ECO2_ANCHORS := eco/eco2_anchors.sh eco/eco2_anchors.tsv eco/find_nets.py
 
-.PHONY: eco2-source eco2-synth eco2 eco2-timing eco2-views eco2-handoff eco2-function eco2-picture
+.PHONY: eco2-source eco2-synth eco2 eco2-timing eco2-views eco2-handoff eco2-function eco2-picture eco2-tests \
+  eco2-netlist-bench eco2-checks
 
 eco2-source: $(ECO2_SRC)/rtl/ibecc.sv
 
@@ -458,7 +459,7 @@ $(ECO2)/source.stamp: FORCE
 
 $(ECO2_SRC)/rtl/ibecc.sv: $(ECO2)/source.stamp
 	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
-	@cp -r rtl tests tb model $(ECO2_SRC)/
+	@cp -r rtl tests tb model design.json $(ECO2_SRC)/
 	patch -s -p1 -d $(ECO2_SRC) < $(ECO2_PATCH)
 	@touch $@
 
@@ -563,6 +564,46 @@ $(ECO2)/views/ibecc_fast.lib: $(ECO2)/views/ibecc_slow.lib
 
 eco2-handoff: eco2 $(ECO2)/final.gds eco2-views
 	@ls -l $(ECO2)/final.gds $(ECO2)/views
+
+# ECO 2's test on the patched RTL, on edited copies of it, and on release 2.0's RTL, where it must fail on a lost
+# write-back; then the top-level tests of release 2.0 on the patched copy, run from it, as the patch changes a test
+ECO2_TESTS := $(ECO2)/tests
+
+eco2-tests: eco2-source
+	@mkdir -p $(ECO2_TESTS)
+	@status=0; \
+	RTL_DIR=$(ECO2_SRC)/rtl BUILD_DIR=$(ECO2_TESTS)/ctrl_retry tests/ctrl_retry/run.sh || status=1; \
+	RTL_DIR=$(ECO2_SRC)/rtl BUILD_DIR=$(ECO2_TESTS)/ctrl_retry_fails tests/ctrl_retry/run.sh fails || status=1; \
+	if BUILD_DIR=$(ECO2_TESTS)/ctrl_retry_release tests/ctrl_retry/run.sh > $(ECO2_TESTS)/ctrl_retry_release.log 2>&1; then \
+	  echo "eco2-tests: ctrl_retry passed on release 2.0's RTL"; status=1; \
+	elif grep -m 1 "^BENCH FAIL write_back_lost:" $(ECO2_TESTS)/ctrl_retry_release/run.log; then \
+	  echo "eco2-tests: ctrl_retry failed on release 2.0's RTL as it must"; \
+	else \
+	  echo "eco2-tests: ctrl_retry failed on release 2.0's RTL, but lost no write-back"; status=1; \
+	fi; \
+	for test in $(TESTS); do \
+	  echo "eco2-tests: $$test on the patched copy"; \
+	  (cd $(ECO2_SRC) && BUILD_DIR=$(abspath $(ECO2_TESTS))/$$test tests/$$test/run.sh) || status=1; \
+	done; \
+	(cd $(ECO2_SRC) && BUILD_DIR=$(abspath $(ECO2_TESTS))/ctrl_fails tests/ctrl/run.sh fails) || status=1; \
+	(cd $(ECO2_SRC) && BUILD_DIR=$(abspath $(ECO2_TESTS))/flush_rules tests/flush_rules/run.sh) || status=1; \
+	if [ $$status = 0 ]; then echo "eco2-tests: PASS"; else echo "eco2-tests: FAIL"; fi; exit $$status
+
+# ECO 2's test on the ECO's routed netlist, built around the gates in 15 to 30 minutes
+eco2-netlist-bench: $(ECO2)/final.v
+	scripts/netlist_bench.sh $(ECO2)/final.v ibecc_ctrl_retry_tb $(TB_LIBRARY) tests/ctrl_retry/ibecc_ctrl_retry_tb.sv
+
+# The project's layout checks and reports on ECO 2's database, each in a folder of its own
+eco2-checks: eco2-handoff
+	@status=0; \
+	$(MAKE) check-views check-views-fails VIEWS_DIR=$(ECO2)/views VIEWS_DB=$(ECO2)/final.odb VIEWS_GDS=$(ECO2)/final.gds \
+	  VIEWS_CHECK=build/views-check-eco2 || status=1; \
+	$(MAKE) scan-flush NETLIST=$(ECO2)/final.v || status=1; \
+	$(MAKE) utilization slvt-share LAYOUT_DEF=$(ECO2)/final.def CHECK_ROUTED=1 CHECKS=build/checks-eco2 || status=1; \
+	$(MAKE) clock-report port-report REPORT_INPUTS="$(ECO2)/final.def $(ECO2)/views/ibecc_fast.lib" PORT_REPORT=build/port-report-eco2 \
+	  CLOCK_DESIGN=$(ECO2)/final.odb CLOCK_SPEF_SS=$(ECO2)/views/ibecc_slow.spef CLOCK_SPEF_FF=$(ECO2)/views/ibecc_fast.spef \
+	  PORT_DESIGN=$(ECO2)/final.odb PORT_SPEF_SS=$(ECO2)/views/ibecc_slow.spef PORT_SPEF_FF=$(ECO2)/views/ibecc_fast.spef || status=1; \
+	if [ $$status = 0 ]; then echo "eco2-checks: PASS"; else echo "eco2-checks: FAIL"; fi; exit $$status
 
 eco2-picture: doc/figures/ibecc_eco2_routed.png
 
