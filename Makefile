@@ -699,6 +699,7 @@ ci-function:
 	scripts/ci_step.sh reset-x $(MAKE) reset-x
 	scripts/ci_step.sh reset-x-fails $(MAKE) reset-x-fails
 	scripts/ci_step.sh function $(MAKE) function
+	scripts/ci_step.sh eco2-function $(MAKE) eco2-function
 
 ci-layout:
 	scripts/ci_step.sh ci-flow $(MAKE) ci-flow
@@ -714,15 +715,17 @@ ci-layout:
 	scripts/ci_step.sh slvt-share-fails $(MAKE) slvt-share-fails
 	scripts/ci_step.sh early $(MAKE) early
 
-# Full sign-off: every stage to the GDS and the views, the sign-off command with its record, then the
-# project's own checks on the final design. Each step runs even when one before it fails. The sign-off command
-# refuses to record in a release run, so a release runs `signoff run signoff/ibecc.toml --release` after this,
-# on the same build and commit.
+# Full sign-off of release 2.1: every stage of release 2.0 to the GDS and the views, ECO 2 on its routed
+# database, the sign-off command with its record on both configurations, one after the other since each needs
+# most of the memory, then the project's own checks on both databases and ECO 2's tests. Each step runs even when
+# one before it fails. The sign-off command refuses to record in a release run, so a release runs
+# `signoff run signoff/ibecc_eco2.toml --release` after this, on the same build and commit.
 SIGNOFF_JOBS ?= 12
 
-signoff: handoff
+signoff: handoff eco2-handoff
 	@status=0; \
 	signoff run signoff/ibecc.toml --out build/signoff -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/ibecc_eco2.toml --out build/signoff-eco2 -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) check-views check-views-fails || status=1; \
 	$(MAKE) scan-flush NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) utilization slvt-share LAYOUT_DEF=$(BUILD)/final.def CHECK_ROUTED=1 || status=1; \
@@ -730,6 +733,7 @@ signoff: handoff
 	$(MAKE) clock-report clock-report-fails || status=1; \
 	$(MAKE) port-report port-report-fails || status=1; \
 	$(MAKE) unit tests mixed-seeds mixed-seeds-fails mutant-proofs mutant-proofs-fails || status=1; \
+	$(MAKE) eco2-checks eco2-tests || status=1; \
 	exit $$status
 
 # The top-level tests of release 1.2 on the routed netlist, each built around the gates. Each build takes 15 to 30
