@@ -29,7 +29,7 @@ changed specification for release 2.0, which covered the held-back entry and
 the fixes of rows F1 to F11. The changed specification of release 2.1, a
 metal-only change on release 2.0 that fixes row G7, went with the
 requirements, and nothing else, to a reviewer who had no part in the change,
-and rows H1 onward are that review's findings.
+and rows H1 to H12 are that review's findings.
 
 The column "covered by" names the testbench run (``+test=NAME``) and its
 checks, or the flow run, that covers each case. The status is "passes" when
@@ -1024,6 +1024,203 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        8.75 to 9.50 cycles of time, reported rounded up as 10. The margin is
        half a cycle of time.
      - ``+test=latency`` (FIGURE clean_read_latency_cycles 10)
+     - passes
+   * - H1
+     - A CTRL = 0x0 repeated in the first cycle in which flush_busy is 0
+       seemed to meet neither term, because the text gave the cycles of the
+       two terms but not the edges at which flush_busy falls and seq_x_idle
+       falls, so the write clocks could seem to stop one cycle early.
+     - major as raised
+     - None needed in the RTL, which has no such cycle. The specification
+       (Write path) now gives the edges once. With E the later channel's
+       acceptance of the last write-back, flush_busy falls at E + 1, the
+       sample that the bank takes at E + 1 shows that channel busy in the
+       first cycle with flush_busy at 0, and the first CTRL = 0x0 that can
+       be performed takes effect at E + WRITE_LAT + 3, two edges after the
+       last beat. A table shows the overlap.
+     - tests/ctrl_retry, CTRL = 0x0 at every W from E - 4 to
+       E + WRITE_LAT + 6 at WRITE_LAT 6 and 12, with both channels in one
+       cycle and 5 cycles apart either way, checking that every write-back
+       is driven while wclk runs and reads back after a planned reset.
+       Every W up to E + WRITE_LAT + 2 is refused. On release 2.0's RTL the
+       writes at E + 2 to E + WRITE_LAT are performed and lose the last
+       write-back.
+     - passes
+   * - H2
+     - A write command accepted at edge W - 1 is not in the sample that the
+       bank takes at W - 1, so a CTRL = 0x0 performed at W stops wclk_x
+       before its data, while the row "CTRL.enable cleared during traffic"
+       promised every command accepted before W. The row also both
+       guaranteed and disclaimed.
+     - moderate
+     - None needed in the RTL. The row now says first that clearing
+       CTRL.enable during traffic is not supported. Write commands accepted
+       at edge W - 2 or earlier have their data taken. Later ones, writes
+       still in the buffer or the queues, and their check words are not
+       guaranteed. You recover with rst_n, after which lines written since
+       the last flush can read as uncorrectable. A term from the write-data
+       queues was not taken, because the flush is the case that the fault
+       concerns and the traffic case stays unsupported.
+     - not tested
+     - open
+   * - H3
+     - A WRITE slot offered before the walk and not yet accepted by one
+       channel when flush_busy falls would have its data outside both
+       terms. The text said only that flush_busy falls once both sequencers
+       have accepted the last write-back.
+     - moderate as raised
+     - None needed in the RTL, which has no such case. The walker's
+       finishing state ends only at an edge at which no slot is offered, so
+       flush_busy falls one edge after both channels have accepted every
+       offered slot, at E + 1 at the earliest. The specification (Write
+       path) and the interface (row "CTRL.flush set during traffic") now say
+       so.
+     - tests/ctrl_retry, whose last write-backs stay offered past the end of
+       the walk while both seq_x_idle inputs are 1, so that only flush_busy
+       refuses the CTRL = 0x0 repeated meanwhile, and every write-back is
+       driven. Its skews of 5 cycles are shorter than the write latency, so
+       there the earlier channel's sample covers as well. tests/flush_rules
+       does not check this rule.
+     - passes
+   * - H4
+     - The timing of seq_x_idle was stated only in the specification. The
+       interface's Sequencer rules said only that it is 1 when nothing is in
+       flight, which a sequencer that lowers it a cycle late also meets.
+     - moderate
+     - None needed in the RTL. The interface's Sequencer rules and the
+       specification's table of sequencer assumptions now say that for a
+       command accepted at edge t, seq_x_idle is 0 in every cycle from the
+       cycle after t until its last data beat has been taken, and that the
+       block does not depend on when it rises again, except in the drain
+       after rst_n and the refusal.
+     - the testbench's sequencer model, which drives seq_x_idle so in every
+       run. No assertion checks it.
+     - passes
+   * - H5
+     - The text gave no edge for W against the register handshake, for the
+       stop of wclk_x after CTRL.enable is cleared or for the last beat of a
+       write, so a test could not place a retry against the fall of
+       flush_busy.
+     - moderate
+     - None needed in the RTL. The interface now gives W = k + 3, with k the
+       first clk_core edge at which the request synchronizer takes the
+       request, the answer at k + 4 and reg_ack at the third cfg_clk edge
+       after it (Register port). When CTRL.enable is cleared at W, the last
+       rising edge of wclk_x belongs to W, and when it is set at W, the first
+       belongs to W + 1. The last beat of a write accepted at t is taken at
+       t + WRITE_LAT + 1 (PHY lanes, Write data).
+     - tests/ctrl_retry, which checks that wclk_a and wclk_b stop at the same
+       edge, the same number of edges after the request in every phase, and
+       whose outcomes place the first performed CTRL = 0x0 at
+       W = E + WRITE_LAT + 3 in all four configurations
+     - passes
+   * - H6
+     - A register write requested in the last two cfg_clk cycles before the
+       release of rst_n can be served after the release. The new subsection
+       Resets at the end of a flush stated this exception again in its own
+       words, beside the row "rst_n during a register access", so the two
+       read as different rules.
+     - moderate
+     - None needed in the RTL. The exception is stated once, in the row
+       "rst_n during a register access", and the subsection refers to it.
+     - tests/ctrl, CHK_BASE writes, CTRL = 0x1 writes and ID reads requested
+       at every quarter cycle from 16 cycles before to 6 cycles after the
+       release of rst_n, which count the writes of the last two cfg_clk
+       cycles served and refused; both resets released in either order, and
+       rst_n pulses through PIN_FAIL_A writes. A CTRL = 0x0 in that window
+       is not a case.
+     - passes
+   * - H7
+     - After rst_n, a write-back that a sequencer accepted but that was never
+       clocked out could keep seq_x_idle at 0, so the drain after rst_n
+       never ends. The Sequencer rules did not say when a sequencer retires
+       a write whose data never came.
+     - moderate
+     - None needed in the RTL. The interface's Sequencer rules now require a
+       sequencer to retire a write command at edge t + WRITE_LAT + 1 whether
+       or not wclk_x gave its edges.
+     - not tested. The testbench's sequencer model retires writes so.
+     - open
+   * - H8
+     - The text gave no minimum length for cfg_rst_n and did not say how the
+       acknowledge of an abandoned access is retired, so a short pulse
+       seemed able to leave it up for the next access.
+     - minor
+     - None needed in the RTL. The interface (Resets at the ports) now says
+       that cfg_rst_n needs no minimum length of its own, because its
+       synchronizer clears at once and releases two cfg_clk edges after the
+       release. The front end drops its request at the next cfg_clk edge,
+       the clk_core side lowers the acknowledge within six clk_core cycles,
+       and the front end samples it again only from the third cfg_clk edge
+       after the release.
+     - tests/ctrl, cfg_rst_n pulses of 1 to 3 cfg_clk cycles at every 0.75
+       cycle from 0 to 40 cycles into a PIN_FAIL_B write, each followed by
+       an ID read that must return its own answer. Pulses shorter than one
+       cfg_clk cycle and an access at the first edge that the front end
+       allows after the release are not cases.
+     - passes, shorter pulses open
+   * - H9
+     - CTRL = 0x2 written while CTRL.enable is 0 had no stated outcome.
+     - minor
+     - None needed in the RTL, whose refusal of CTRL writes needs
+       CTRL.enable at 1. The interface (Registers) now says that the write is
+       performed with reg_err = 0, leaves CTRL.enable at 0 and starts a
+       flush, which on a clean cache walks it and ends as usual, while
+       write-backs of dirty lines would be driven without a write clock.
+     - unit bench tb_regs, "disable, then flush with CTRL.enable at 0"
+       (reg_err = 0, one flush start, CTRL.enable at 0), which passes on
+       release 2.0's bank with the same term. On release 2.1's bank the
+       bench fails before this case, because it holds both seq_x_idle
+       inputs at 0 and its CTRL = 0x0 writes are refused.
+     - open
+   * - H10
+     - "Up to WRITE_LAT + 1 cycles" after the fall of flush_busy does not
+       follow from a fall one edge after the acceptance. The Sequencer rules
+       said that write data is taken exactly WRITE_LAT cycles after
+       acceptance, and Write data gave the edges t + WRITE_LAT and
+       t + WRITE_LAT + 1.
+     - minor
+     - None needed in the RTL. The interface (PHY lanes, Write data) gives
+       the edges once. The write-data queue launches the two halves at
+       t + WRITE_LAT - 1 and t + WRITE_LAT, and the PHY takes them at
+       t + WRITE_LAT and t + WRITE_LAT + 1, so the last beat is taken at
+       t + WRITE_LAT + 1. After a fall at E + 1, the last write-back's last
+       beat comes at E + WRITE_LAT + 1, up to WRITE_LAT cycles later. The
+       Sequencer rules and the specification refer to these edges.
+     - every testbench run, whose sequencer model checks phy_x_wvalid at
+       exactly t + WRITE_LAT and t + WRITE_LAT + 1 (``write_latency``);
+       tests/ctrl_retry at the end of a flush
+     - passes
+   * - H11
+     - The text did not say whether STATUS.seq_idle_a and seq_idle_b show
+       the inputs or the bank's sample, so a STATUS read that shows
+       flush_busy = 0 with a sequencer busy seemed to contradict the end of
+       the flush.
+     - moderate
+     - None needed in the RTL, where STATUS reads the seq_x_idle inputs
+       directly. The interface (Registers) now says that STATUS shows the
+       inputs of the cycle in which the bank performs the read, so after a
+       flush a read that shows flush_busy = 0 can show a sequencer busy
+       until the last beat of the last write-back.
+     - tests/ctrl_retry, STATUS read with each seq_x_idle input held at 0
+       and with both at 1, checking bits 5 and 6; ``+test=ordering``, which
+       after a flush with writes in flight reads STATUS until flush_busy is
+       0 and both bits are 1
+     - passes
+   * - H12
+     - The refusal was stated seven times in different words, in the
+       interface's Registers notes, three rows of Requests that meet,
+       Planned reset, Resets at the end of a flush and the specification,
+       with release history and the reason for the choice inside the
+       interface and several names for the same signals.
+     - minor
+     - Text only. The rule is stated once, in the interface's Registers
+       notes, and the other places refer to it. The reason why there is no
+       gap is derived once, in the specification's Write path, with one
+       sentence of history and the reason for the choice. The interface
+       has no release history. The inputs are called seq_x_idle and the
+       register bits STATUS.seq_idle_a and seq_idle_b.
+     - tests/ctrl_retry, for the behaviour of the rule as in H1 and H5
      - passes
 
 All ten runs of the testbench pass on release 1.1 and on ECO 1: workload, latency, errors, ordering,

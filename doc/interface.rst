@@ -350,19 +350,18 @@ order is free, the testbench accepts either order.
    * - CHK_BASE or WRITE_LAT written while CTRL.enable is 1
      - The write is ignored and answered with reg_err = 1.
    * - CTRL.enable cleared during traffic
-     - The refusal of a CTRL write that would clear CTRL.enable (see
-       `Registers`_) also holds while only reads are in flight, because
-       seq_x_idle covers every command. When such a write is performed, every write command that a sequencer accepted before the
-       edge at which the bank takes it has had its data taken, so that data
-       reaches DRAM. Writes that no sequencer has accepted by then, in the
-       write-merge buffer, the scheduler queue or the write-data queues,
-       still issue after the port closes but are driven without a write
-       clock, so they are not guaranteed to reach DRAM. This includes a write
-       command accepted at that same edge. Clearing CTRL.enable during
-       traffic is therefore still not supported. Clear it only after the
-       procedure under `Planned reset`_.
+     - Not supported. Clear CTRL.enable only after the procedure under
+       `Planned reset`_. If a CTRL write clears it during traffic at edge W
+       (see `Registers`_), the data of every write command that a sequencer
+       accepted at edge W - 2 or earlier has been taken. The data of write
+       commands accepted later, of writes still in the write-merge buffer,
+       the scheduler queue or the write-data queues, and their check words
+       are not guaranteed to reach DRAM, because those writes still issue
+       but are driven without a write clock. Recover with rst_n. Lines
+       written since the last flush can then read as uncorrectable.
    * - CTRL written after flush_busy falls, while the last write-back waits
-     - CTRL = 0x0 and CTRL = 0x2 are refused with reg_err = 1. CTRL = 0x1 is
+     - CTRL = 0x0 and CTRL = 0x2 are refused with reg_err = 1 by the rule
+       under `Registers`_, which covers this whole wait. CTRL = 0x1 is
        performed and changes nothing. CTRL = 0x3 is performed with
        reg_err = 0 and starts a new flush, because flush_busy is 0. The port
        stalls again, and the new flush drains, walks the cache and ends with
@@ -374,10 +373,12 @@ order is free, the testbench accepts either order.
      - The port stalls from the flush until STATUS.flush_busy is 0. Requests
        accepted before the flush complete normally. The cache is walked only
        after every write accepted before the flush has issued and written its
-       check word. flush_busy falls once both sequencers have accepted the
-       last write-back, but its data can still wait in the write-data queues
-       until WRITE_LAT + 1 cycles after that acceptance (see `Planned
-       reset`_).
+       check word. flush_busy never falls while a slot is offered to either
+       channel. If E is the edge at which the later channel accepts the last
+       slot, flush_busy falls at edge E + 1 at the earliest, and the last
+       beat of the last write-back is taken at edge E + WRITE_LAT + 1 (see
+       `PHY write data`_), up to WRITE_LAT cycles after the fall. Wait for that
+       beat before a reset (see `Planned reset`_).
    * - CTRL.flush set while a flush is busy
      - The write does not start or queue another flush, and the running
        flush goes on unchanged. CTRL = 0x3 is ignored with reg_err = 0, and
@@ -398,10 +399,10 @@ order is free, the testbench accepts either order.
        two applies to an access that meets the start of rst_n is free, so
        such a read returns the value from before or after the reset. The
        exception is a write that you request in the last two cfg_clk cycles
-       before the release, which can also come from a short rst_n after the
-       request. It is either refused in this way or served as usual after the
-       release. An access that you request after the release is served as
-       usual.
+       before the release, also when a short rst_n begins after the request.
+       Such a write is either refused in this way or served as usual after
+       the release. An access that you request after the release is served
+       as usual.
    * - cfg_rst_n during a register access
      - The access is abandoned without an acknowledge. A write may or may not
        have taken effect. The requester must lower reg_req while cfg_rst_n is
@@ -428,21 +429,32 @@ data on the rising edge of rclk_x and ignores phy_x_rdmi. Read data that
 arrives while no read is outstanding is discarded, and after such data the
 result of later reads is not specified.
 
+.. _PHY write data:
+
 Write data
 ----------
 
 For every write command that a channel accepted, the block raises
 phy_x_wvalid in two consecutive cycles with the channel's half of codeword 0
-and then of codeword 1. A testbench that samples at rising clk_core edges
-sees the command transfer at edge t and phy_x_wvalid at 1 at edges
-t + WRITE_LAT and t + WRITE_LAT + 1. Data lines are written whole, with
-phy_x_wdmi at 0. In a check-line write-back, a cycle that carries a clean word
-has all 16 bits of phy_x_wdmi at 1. While no write data is driven,
-phy_x_wvalid, phy_x_wdata and phy_x_wdmi are 0.
+and then of codeword 1. wclk_x is clk_core delayed to match the data, and
+its edge n is clk_core edge n delayed. For a command accepted at edge t, the block
+launches the half of codeword 0 at edge t + WRITE_LAT - 1 and the half of
+codeword 1 at edge t + WRITE_LAT, and the PHY takes them at the next wclk_x
+edges, t + WRITE_LAT and t + WRITE_LAT + 1. A testbench that samples at
+rising clk_core edges sees phy_x_wvalid at 1 at these two edges. The last beat
+of a write command accepted at edge t is thus taken at edge
+t + WRITE_LAT + 1. Data lines are written whole, with phy_x_wdmi at 0. In a
+check-line write-back, a cycle that carries a clean word has all 16 bits of
+phy_x_wdmi at 1. While no write data is driven, phy_x_wvalid, phy_x_wdata and
+phy_x_wdmi are 0.
 
-wclk_x is clk_core delayed to match the data, and the data and mask switch at
-its rising edges. It runs while CTRL.enable is 1 or test_mode is 1, and it is
-held low otherwise.
+wclk_x runs while CTRL.enable is 1 or test_mode is 1, and it is held low
+otherwise. The data and mask switch at its rising edges. Its clock gate takes
+a change of CTRL.enable only after the edge at which the register changes. If
+CTRL.enable is cleared at edge W, the rising edge of wclk_a and wclk_b that
+belongs to edge W is their last one, and if it is set at W, their first
+rising edge belongs to W + 1. rst_n clears CTRL.enable at the first clk_core
+edge after its assertion, with the same effect.
 
 Sequencer commands
 ==================
@@ -476,10 +488,18 @@ them:
   clk_core, so the two channels' captures of one slot can lie almost 3
   cycles apart in time. The lower bound covers the few cycles for which a read's
   tracker record can wait behind an older write's check word.
-* Write data is taken from the PHY lane exactly WRITE_LAT cycles after
-  acceptance, as above.
+* The PHY takes the data of a write command accepted at edge t at the wclk_x
+  edges t + WRITE_LAT and t + WRITE_LAT + 1 (see `PHY write data`_).
 * seq_x_idle is 1 only when no accepted command of that channel still has
-  data to transfer.
+  data to transfer. For a command accepted at edge t, seq_x_idle is 0 in every
+  cycle from the cycle after t until the command's last data beat has been
+  taken, which for a write is edge t + WRITE_LAT + 1. The block does not
+  depend on when seq_x_idle rises again, except in the drain after rst_n and
+  in the refusal of CTRL writes (both under `Registers`_).
+* A sequencer retires a write command at edge t + WRITE_LAT + 1 whether or
+  not wclk_x gave its edges, as after rst_n or after CTRL.enable has been
+  cleared. Otherwise its seq_x_idle could stay 0, and the drain after rst_n
+  would never end.
 * rclk_x runs continuously at 1.0 GHz whenever read data can arrive, and for
   at least 8 rclk cycles after the last read data.
 * After each release of rst_n, rclk_x gives at least 4 rising edges without
@@ -502,7 +522,14 @@ An access uses a four-phase handshake on cfg_clk:
 #. The block lowers reg_ack.
 
 The next access starts only after reg_ack is low. The number of cycles to the
-acknowledge is not fixed, because the access crosses to clk_core and back. A
+acknowledge is not fixed, because the access crosses to clk_core and back.
+Once the request has crossed, the clk_core side takes a fixed number of
+edges. Let k be the first clk_core edge at which the request synchronizer
+takes the request, which is the first clk_core edge after the cfg_clk edge
+that samples reg_req at 1, or the next one if the two edges are too close.
+The register bank performs the access at edge k + 3, so a write changes its
+register at that edge, called W below. The answer is registered at edge
+k + 4, and reg_ack rises at the third cfg_clk edge after it. A
 write has taken effect in the registers when reg_ack rises, unless rst_n is
 asserted after the bank performed it, in which case the reset has undone it
 (see `Requests that meet`_). reg_irq is a level
@@ -569,21 +596,30 @@ Notes on the fields:
   meets the end of a flush either is ignored or starts a new flush, which then
   runs as usual.
 * While CTRL.enable is 1, a CTRL write with bit 0 at 0 is refused, that is,
-  ignored and answered with reg_err = 1, if STATUS.flush_busy is 1, if the
-  write sets CTRL.flush (CTRL = 0x2), or if seq_a_idle or seq_b_idle
-  (STATUS.seq_idle_a or seq_idle_b) was 0 in the clk_core cycle before the
-  one in which the register bank takes the write. The write clocks stop with CTRL.enable, so write data
-  that a sequencer has accepted but not yet taken would be lost. Start a
-  flush with CTRL = 0x3. The seq_idle terms are new in release 2.1. They hold
-  the refusal from the acceptance of the last write-back of a flush until
-  one cycle after its data has been taken, so it covers the fall of flush_busy without a
-  gap. Release 2.0 ended the refusal when flush_busy fell.
-* Each CTRL write is judged by flush_busy in the cycle in which the bank
-  takes it and by the seq_x_idle inputs of the cycle before. A refused write can be repeated, and the first attempt in a
-  cycle in which no condition holds is performed. A seq_x_idle input that
-  rises between commands during traffic lets such an attempt through, so the
-  refusal protects only commands that a sequencer has already accepted (see
-  `Requests that meet`_).
+  ignored and answered with reg_err = 1, if any of these holds for the edge W
+  at which the bank takes it:
+
+  - the write sets CTRL.flush (CTRL = 0x2),
+  - STATUS.flush_busy is 1 in the cycle that ends at edge W, or
+  - either seq_x_idle input is 0 in the cycle that ends at edge W - 1. The
+    bank samples both inputs at every clk_core edge and uses the sample
+    taken at W - 1.
+
+  The write clocks stop with CTRL.enable, and the rule keeps them running
+  for write data that a sequencer has accepted. A refused write can be
+  repeated, and the first attempt for which no condition holds is performed.
+  Start a flush with CTRL = 0x3. During traffic the rule protects only write
+  commands accepted at edge W - 2 or earlier (see `Requests that meet`_).
+* While CTRL.enable is 0 these conditions do not apply. CTRL = 0x2 is then
+  performed with reg_err = 0, leaves CTRL.enable at 0 and starts a flush. On a
+  clean cache, as after rst_n or a completed flush, the flush walks the cache
+  and ends as usual. Write-backs of dirty lines would be driven without a
+  write clock and are not guaranteed to reach DRAM.
+* STATUS.seq_idle_a and seq_idle_b show the seq_x_idle inputs of the cycle in
+  which the bank performs the read, not the sample that the bank keeps for
+  CTRL writes. After a flush, a STATUS read that shows flush_busy = 0 can
+  therefore still show a sequencer busy, until the last beat of the last
+  write-back has been taken.
 * Writes of CHK_BASE and WRITE_LAT while CTRL.enable is 1 are ignored and
   answered with reg_err = 1.
 * A write of a WRITE_LAT value outside 6 to 12 is ignored and answered with
@@ -636,6 +672,13 @@ asserted, so clk_core and cfg_clk must run while their resets are asserted.
 While cfg_rst_n alone is asserted, reg_ack and reg_irq are 0 and a request is
 not answered. Core traffic and the register values are not affected, and
 reg_irq follows the registers again a few cfg_clk cycles after the release.
+cfg_rst_n needs no minimum length of its own. Its synchronizer clears at once
+and holds the front end in reset until the second cfg_clk edge after the
+release, so even a short pulse resets the front end at the next cfg_clk edge,
+where it drops its request. The clk_core side finishes or drops the abandoned
+access and lowers its acknowledge within six clk_core cycles of that edge.
+The front end samples the acknowledge again only from the third cfg_clk edge
+after the release, so the next access gets its own answer.
 A register access that starts in the first cycle after either reset ends,
 while the other reset is not asserted, is served normally. One that starts
 while rst_n is still asserted waits as above, even if cfg_rst_n has just
@@ -650,12 +693,11 @@ Dirty check words are lost on rst_n. Before a planned reset:
 #. Stop sending core requests and wait until every read has returned and
    every write has been acknowledged.
 #. Write CTRL = 0x3 and wait until STATUS.flush_busy is 0.
-#. Wait until STATUS.seq_idle_a and STATUS.seq_idle_b are both 1. A
-   write-back can still be in the write-data queues after flush_busy falls,
-   and a reset would lose it. A CTRL = 0x0 written before both flags are 1
-   is refused with reg_err = 1, so you can instead repeat CTRL = 0x0 until
-   it is answered with reg_err = 0, which also clears CTRL.enable. rst_n is
-   never refused, so assert it only after the flags or that answer.
+#. Wait until STATUS.seq_idle_a and seq_idle_b are both 1, because the last
+   write-back can still wait in the write-data queues after flush_busy
+   falls, and rst_n, which is never refused, would lose it. Instead you can
+   repeat CTRL = 0x0 until it is answered with reg_err = 0 (see
+   `Registers`_), which also clears CTRL.enable.
 #. Assert rst_n, or clear CTRL.enable.
 
 After the reset, program CHK_BASE, WRITE_LAT and the PIN_FAIL registers, and
@@ -664,10 +706,10 @@ then set CTRL.enable.
 Resets at the end of a flush
 ----------------------------
 
-flush_busy falls once both sequencers have accepted the last write-back of
-a flush, and the write-data queues drive its data up to WRITE_LAT + 1 cycles
-after that acceptance. A reset of one domain alone in this window has the
-outcomes below.
+After flush_busy falls, the last write-back of a flush can still wait in the
+write-data queues until its last beat is taken (row "CTRL.flush set during
+traffic" under `Requests that meet`_). A reset of one domain alone in this
+window has the outcomes below.
 
 When rst_n alone is asserted, every register returns to its reset value at
 the first clk_core edge after the assertion, CTRL.enable and IRQ_STATUS[1]
@@ -684,10 +726,9 @@ its handshake through rst_n (row "rst_n during a register access"):
   answer it got then. A CTRL = 0x0 taken in the window got reg_err = 1. A
   CTRL write that was performed is undone by the reset.
 * A CTRL write that the bank had not taken waits, and after the release it
-  is refused with reg_err = 1, so it is never performed. The exception is a
-  write requested in the last two cfg_clk cycles before the release, which
-  can also be served as usual. Because CTRL.enable is then 0, a CTRL = 0x0
-  served so is performed with reg_err = 0.
+  is refused with reg_err = 1, apart from the exception in the row "rst_n
+  during a register access". A CTRL = 0x0 served under that exception is
+  performed with reg_err = 0, because CTRL.enable is 0 after the reset.
 * A waiting read is served after the release with reg_err = 0 and returns
   the value after the reset.
 * An access that you request after the release is served as usual.
@@ -701,5 +742,5 @@ it is a CTRL write, it either never reaches the bank, or the bank takes it
 and judges it as usual, so a CTRL = 0x0 taken while
 the write-back waits is refused and cannot stop the write clocks. Read CTRL
 after the release to see whether such a write took effect. The next access
-after the release is served as usual, and a CTRL = 0x0 is refused until both
-seq_idle flags are 1.
+after the release is served as usual, and a CTRL = 0x0 is judged by the rule
+under `Registers`_.

@@ -333,10 +333,12 @@ entry. The entry's two rows are then read from the write-merge macros and encode
 check word is written into the cache macro of word L[1:0], and both
 half-lines are pushed into the two write-data queues. The rows are free for
 reuse once they have been read. The push happens at most 4 cycles after
-issue, counted from the offer and not from either channel's acceptance. Each
-queue drives its half-line exactly WRITE_LAT cycles after its own channel
-accepted the command, and WRITE_LAT is at least 6, so the data is always in
-the queue at least two cycles before it is needed, whenever each channel
+issue, counted from the offer and not from either channel's acceptance. If
+its own channel accepted the command at edge t, each queue launches the two
+halves of its half-line at edges t + WRITE_LAT - 1 and t + WRITE_LAT, and the
+PHY takes them at t + WRITE_LAT and t + WRITE_LAT + 1 (interface document,
+Write data of the PHY lanes). WRITE_LAT is at least 6, so the data is always
+in the queue at least two cycles before it is needed, whenever each channel
 accepts. A poisoned entry gets the poison pattern on its check symbols at
 this point.
 
@@ -364,28 +366,60 @@ scheduler queue are already empty, as they are after the first step of the
 planned reset. Open entries, held check-word writes and reads accepted
 before the flush are drained first, and that time is not in the bound. No
 read is looked up while the walker walks, and the slots of the queued reads
-issue ahead of the write-backs. flush_busy falls once both channels have
-accepted the last write-back. Its data can still wait in the write-data
-queues for up to WRITE_LAT + 1 cycles, and both sequencers report idle only
-once it has been sent. Clearing CTRL.enable stops the write clocks at once,
-so from release 2.1 the register bank refuses a CTRL write that clears it
-while flush_busy is 1, or while either seq_x_idle input was 0 in the cycle
-before the bank takes the write (the interface document gives the whole rule
-under Registers). The bank samples both inputs in a register of its own,
-because they arrive 450 ps into the cycle at the pins and the refusal reaches
-the load enable of every register in the bank, which leaves too little of
-the cycle for both. flush_busy falls at the earliest one cycle after the
-later channel's acceptance, and each channel's seq_x_idle is 0 from the
-cycle after its own acceptance until the data has been taken, WRITE_LAT + 1
-cycles after it. The sampled value therefore refuses in the first cycle in
-which flush_busy is 0 and holds the refusal until one cycle after both
-inputs are 1 again, which is after the last write-back has been driven.
-Release 2.0 refused only while flush_busy was 1, so a CTRL = 0x0 retried
-after a refusal could stop the write clocks in that window (review row G7).
-The seq_x_idle inputs were chosen because both already reach the register
-bank for STATUS, so the rule adds one term and one register to the bank's
-refusal and no new signal from another unit. rst_n is not refused, so you
-still assert it after a flush only once both seq_idle flags are 1.
+issue ahead of the write-backs.
+
+The walker's finishing state ends, and flush_busy falls, at the first edge at
+which the scheduler queue is empty, the lookup is idle and no slot is
+offered. Each channel's valid falls at the edge at which that channel
+accepts, so flush_busy never falls while a slot waits for either channel. If
+E is the edge at which the later channel accepts the last write-back,
+flush_busy falls at edge E + 1 at the earliest, and the last beat of that
+write-back is taken at edge E + WRITE_LAT + 1.
+
+Clearing CTRL.enable stops the write clocks after the edge at which it
+changes, so the register bank refuses a CTRL write that would clear it while
+accepted write data can still be lost (interface document, Registers). Release
+2.0 refused only while flush_busy was 1, so a CTRL = 0x0 repeated after a
+refusal could stop the write clocks up to WRITE_LAT cycles before the last
+beat (review row G7), and release 2.1 adds a term from the seq_x_idle inputs
+as a metal-only change. Both inputs already reach the bank for STATUS, so the
+term needs one flop and no signal from another unit. The bank refuses while
+its sample of the two inputs, taken at every clk_core edge, shows either
+sequencer busy. It does not use the inputs directly, because they arrive
+450 ps into the cycle at the pins and the refusal reaches the load enable of
+every register in the bank, which leaves too little of the cycle for both. A
+term from the write-data queues would also cover a write command accepted at
+the edge before the bank takes the CTRL write or at that edge. It was not
+taken, because the flush is the case that needs the refusal, and clearing
+CTRL.enable during traffic stays unsupported.
+
+The sample leaves no gap at the fall of flush_busy. The later channel's
+seq_x_idle is 0 from the cycle after E until the last beat has been taken
+(interface document, Sequencer commands), so the sample taken at edge E + 1
+shows it busy in the cycle after E + 1, the first cycle in which flush_busy is
+0. The table gives the outcome of a CTRL = 0x0 by the edge W at which the bank
+would take it, with flush_busy falling at E + 1, no command after the last
+write-back and both sequencers reporting idle once the last beat has been
+taken.
+
+==========================  ==================  ===================  ==========================
+W                           flush_busy in the   sample taken at      outcome
+                            cycle before W      W - 1
+==========================  ==================  ===================  ==========================
+E + 1 or earlier            1                   any                  refused by flush_busy
+E + 2                       0                   busy                 refused by the sample
+E + 3 to E + WRITE_LAT + 2  0                   busy                 refused by the sample
+E + WRITE_LAT + 3           0                   idle                 performed, and the last
+                                                                     rising edge of wclk_x
+                                                                     belongs to W
+==========================  ==================  ===================  ==========================
+
+The first CTRL = 0x0 that can be performed thus takes effect two edges after
+the last beat. The CTRL retry test drives a CTRL = 0x0 at every W from
+E - 4 to E + WRITE_LAT + 6 at WRITE_LAT 6 and 12 and finds this boundary in
+each case (review row H1). rst_n is never refused, so before a planned reset
+you also wait for STATUS.seq_idle_a and seq_idle_b (interface document,
+Planned reset).
 
 The walker takes a start only while flush_busy is 0, so it counts as busy
 until both sequencers have accepted its last write-back. A write of
@@ -786,22 +820,32 @@ The design relies on these properties of the sequencers and PHYs. The
 interface document states them as rules at the ports, and the testbench's
 sequencer model obeys them.
 
-==========================================  ===========================================
-assumption                                  what depends on it
-==========================================  ===========================================
-each sequencer executes commands in         pairing of read halves and release of
-acceptance order                            write data in push order
-read data follows a fixed latency, with     return-buffer size (24 lines)
-the last beat at most 36 cycles after
-acceptance
-the two channels' read latencies differ     FIFO occupancy (6 of 8)
-by at most 2 cycles
-write data is expected exactly WRITE_LAT    write-data queue depth (8) and the encoder
-(6 to 12) cycles after acceptance           latency
-rclk runs whenever read data can arrive     FIFO writes and the lane-ready flags
-rclk gives 4 edges after each release of    the lane-ready flags, and so every slot
-rst_n, without waiting for a command        after a reset
-==========================================  ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - assumption
+     - what depends on it
+   * - each sequencer executes commands in acceptance order
+     - pairing of read halves and release of write data in push order
+   * - read data follows a fixed latency, with the last beat at most 36
+       cycles after acceptance
+     - return-buffer size (24 lines)
+   * - the two channels' read latencies differ by at most 2 cycles
+     - FIFO occupancy (6 of 8)
+   * - the PHY takes write data at edges t + WRITE_LAT and
+       t + WRITE_LAT + 1 after acceptance at t (WRITE_LAT 6 to 12)
+     - write-data queue depth (8) and the encoder latency
+   * - seq_x_idle is 0 from the cycle after each acceptance until the
+       command's last beat is taken, and a write is retired at
+       t + WRITE_LAT + 1 even without wclk_x
+     - the drain after rst_n, and the refusal of CTRL writes that clear
+       CTRL.enable
+   * - rclk runs whenever read data can arrive
+     - FIFO writes and the lane-ready flags
+   * - rclk gives 4 edges after each release of rst_n, without waiting for
+       a command
+     - the lane-ready flags, and so every slot after a reset
 
 Sizes and margins
 =================
@@ -1381,9 +1425,9 @@ them are stated in this specification and in the interface document.
        offer.
    * - A write-back can still be in the write-data queues after flush_busy
        falls.
-     - Before a planned reset, you wait for flush_busy = 0 and for both
-       seq_idle flags (interface document, Planned reset). From release 2.1
-       the register bank also refuses to clear CTRL.enable until then (see
+     - Before a planned reset, you wait for flush_busy = 0 and for
+       STATUS.seq_idle_a and seq_idle_b (interface document, Planned reset).
+       The register bank also refuses to clear CTRL.enable until then (see
        `Write path`_).
    * - A WRITE that issued ahead of an older READ of its line set the word's
        valid bit at issue. The FILL that the READ waited for then skipped
