@@ -566,7 +566,8 @@ eco2-handoff: eco2 $(ECO2)/final.gds eco2-views
 	@ls -l $(ECO2)/final.gds $(ECO2)/views
 
 # ECO 2's test on the patched RTL, on edited copies of it, and on release 2.0's RTL, where it must fail on a lost
-# write-back; then the top-level tests of release 2.0 on the patched copy, run from it, as the patch changes a test
+# write-back; then the unit benches and the top-level tests on the patched copy, run from it, since the patch also
+# changes the register unit bench and the failure edit of tests/ctrl
 ECO2_TESTS := $(ECO2)/tests
 
 eco2-tests: eco2-source
@@ -581,6 +582,10 @@ eco2-tests: eco2-source
 	else \
 	  echo "eco2-tests: ctrl_retry failed on release 2.0's RTL, but lost no write-back"; status=1; \
 	fi; \
+	for bench in ecc phy issue return; do \
+	  echo "eco2-tests: unit bench $$bench on the patched copy"; \
+	  BUILD_DIR=$(abspath $(ECO2_TESTS))/unit/$$bench $(ECO2_SRC)/tests/unit/$$bench/run.sh || status=1; \
+	done; \
 	for test in $(TESTS); do \
 	  echo "eco2-tests: $$test on the patched copy"; \
 	  (cd $(ECO2_SRC) && BUILD_DIR=$(abspath $(ECO2_TESTS))/$$test tests/$$test/run.sh) || status=1; \
