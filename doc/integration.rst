@@ -379,13 +379,42 @@ and run13's routed design fills 55.62% of the core with them and would fill
 name (spare_*, which takes in the tie cells), and their cell is the last part
 of the name. Each gate's inputs are on its cluster's tie-low cell and its
 output is open. Each spare flop is clocked by clk_core from a leaf of the
-tree, has its D tied low and sits in a scan chain. A fix on the routed
-database moves the needed inputs from the tie net to the fix's nets, connects
-the outputs, and reroutes only the changed nets (incremental global routing,
-the wires of each changed net removed, then detailed routing). A spare flop
-keeps its clock, scan enable and chain when you take its D and QN into the
-fix, so the chains and their flush are unchanged. No cell is added or moved,
-so the base layers stay as they are and only the metal and via masks change.
+tree, has its D tied low and sits in a scan chain. No cluster lies beside the
+register bank. The nearest, at the cache data, is about 50 um from the bank's
+refusal logic.
+
+Release 2.1 (ECO 2) used three of them: an OR2x2, the SDFHx1 and the AND2x2
+of the cache data's first cluster (spare_cache_data_22_OR2x2,
+spare_cache_data_27_SDFHx1 and spare_cache_data_21_AND2x2). What it found
+corrects the earlier advice:
+
+* A path from an input port into the register bank's write enables cannot
+  take a spare gate or two in the same cycle. The ports' input delay of
+  450 ps leaves about 450 ps, and the bank's refusal logic takes about
+  500 ps at SS, so a first try that gated the refusal with the seq_idle
+  inputs directly missed setup by 290 ps. The fix samples them in the spare
+  flop first.
+* A spare flop's QN drives the next flop of its scan chain, so a fix that
+  uses QN adds a load to that chain net, and the net is rerouted. The chain
+  and its order stay as they are, so the scan flush is unchanged.
+* Left to itself, the router moves the wires of neighbouring nets and of the
+  clock trunks when it routes a few changed nets, even where those wires are
+  marked FIXED. ECO 2 therefore routes the changed nets in a scratch copy of
+  the design in which every other net is held as special wiring of the same
+  shapes, and splices the new wiring into release 2.0's DEF, so that no
+  other wire moves. The sign-off's frozen check counts 7 rerouted nets.
+* The changed nets ran on M1 to M7 in release 2.0, so their new wiring
+  changes the masks of M1 to M7 and V1 to V6. M8, M9, V7 and V8 are
+  unchanged, and so is every base layer, since no cell is added, moved or
+  resized and the fill stays in place.
+* The layout tool's own extraction reads release 2.0's least hold at FF,
+  at the write-merge mask memory's inputs, 3.5 ps better than the sign-off's
+  timer, because it gives the clock root's nets 2.6 to 3.9% less
+  capacitance and small data nets 8 to 16% more. ECO 2's timing therefore
+  reads OpenROAD's extraction (OpenRCX) with the platform's via resistances,
+  which agrees with the sign-off within 0.1 ps there.
+
+ECO 2 leaves 141 spares: 118 gates, 9 scan flops and the 14 tie cells.
 
 Hand-off views
 ==============
