@@ -722,23 +722,34 @@ ci-layout:
 
 # Full sign-off of release 2.1: every stage of release 2.0 to the GDS and the views, ECO 2 on its routed
 # database, the sign-off command with its record on both configurations, one after the other since each needs
-# most of the memory, then the project's own checks on both databases and ECO 2's tests. Each step runs even when
-# one before it fails. The sign-off command refuses to record in a release run, so a release runs
-# `signoff run signoff/ibecc_eco2.toml --release` after this, on the same build and commit.
+# most of the memory, then the project's layout checks on both databases. The project's simulations and proofs,
+# which need little memory, run one after another beside the sign-off runs, each with its log in
+# build/signoff-sims. Each step runs even when one before it fails. The sign-off command refuses to record in a
+# release run, so a release runs `signoff run signoff/ibecc_eco2.toml --release` after this, on the same build
+# and commit.
 SIGNOFF_JOBS ?= 12
+SIGNOFF_SIMS := reset-x unit tests mixed-seeds mixed-seeds-fails mutant-proofs mutant-proofs-fails eco2-tests
 
 signoff: handoff eco2-handoff
+	@rm -rf build/signoff-sims && mkdir -p build/signoff-sims
+	@( for target in $(SIGNOFF_SIMS); do \
+	    echo "signoff: $$target started $$(date +%H:%M:%S)" >> build/signoff-sims/progress; \
+	    $(MAKE) $$target > build/signoff-sims/$$target.log 2>&1 || echo $$target >> build/signoff-sims/failed; \
+	  done; touch build/signoff-sims/done ) &
 	@status=0; \
 	signoff run signoff/ibecc.toml --out build/signoff -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/ibecc_eco2.toml --out build/signoff-eco2 -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) check-views check-views-fails || status=1; \
 	$(MAKE) scan-flush NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) utilization slvt-share LAYOUT_DEF=$(BUILD)/final.def CHECK_ROUTED=1 || status=1; \
-	$(MAKE) reset-x || status=1; \
 	$(MAKE) clock-report clock-report-fails || status=1; \
 	$(MAKE) port-report port-report-fails || status=1; \
-	$(MAKE) unit tests mixed-seeds mixed-seeds-fails mutant-proofs mutant-proofs-fails || status=1; \
-	$(MAKE) eco2-checks eco2-tests || status=1; \
+	$(MAKE) eco2-checks || status=1; \
+	while [ ! -f build/signoff-sims/done ]; do sleep 30; done; \
+	for target in $(SIGNOFF_SIMS); do \
+	  echo "signoff: $$target"; tail -n 4 build/signoff-sims/$$target.log; \
+	done; \
+	if [ -f build/signoff-sims/failed ]; then echo "signoff: failed: $$(cat build/signoff-sims/failed)"; status=1; fi; \
 	exit $$status
 
 # The top-level tests of release 1.2 on the routed netlist, each built around the gates. Each build takes 15 to 30
