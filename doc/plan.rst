@@ -1104,6 +1104,21 @@ covers them. Each spare is named spare_<unit>_<n>_<cell> (for example
 spare_lookup_3_NAND2x1), where unit is lookup, tracker, rd_align, cache_data
 or core.
 
+Release 2.1 (ECO 2) takes three spares into the register bank's refusal
+(see *Write path*). No cluster lies beside the bank, so the edit takes the
+cluster that holds a free OR2, scan flop and AND2 nearest the four nets it
+joins: the cache data's first cluster at about (225, 139) um, 170 um of pin
+distance in all, about 50 um from the refusal logic and 15 to 30 um from
+the seq_idle complements and the flush idle net. The OR2x2
+(spare_cache_data_22_OR2x2) combines the two seq_idle complements, the
+SDFHx1 (spare_cache_data_27_SDFHx1) samples them, since a path from the
+ports into the bank's load enables does not fit one cycle, and the AND2x2
+(spare_cache_data_21_AND2x2) gates the flush idle net with the sample.
+Through these cells setup has 98 ps to spare at SS and hold 21 ps at FF. The
+seven changed nets ran on M1 to M7 and run on M1 to M7, so the masks of M1
+to M7 and V1 to V6 change, and M8, M9, V7, V8 and every base layer stay.
+141 spares remain: 118 gates, 9 scan flops and the 14 tie cells.
+
 Clocking
 ========
 
