@@ -5,6 +5,10 @@ set out $::env(ECO_OUT)
 read_def $out/final.def
 set block [ord::get_db_block]
 
+# Give the database the platform's layer and via resistances, as the flow's databases carry them, since a DEF holds
+# none and the views' extraction and the reports read them
+source $platform/setRC.tcl
+
 # Count the design and its fill
 set cells 0
 set fill 0
