@@ -169,3 +169,21 @@ otherwise. A dash means that the stage did not produce the figure.
      - 0 judged markers, 0 router violations
      - 136,022
      - SIGNOFF PASS (28 checks, goals 4 of 4), every project check passed; release bars at 53852a2 SIGNOFF PASS (29 checks); utilization 55.62%
+   * - `run14a <run14_eco2.rst>`_
+     - ECO 2 on release 2.0's database, sign-off of its configuration on a working build
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - killed by the out-of-memory killer after 16 checks had passed, when a second sign-off run started beside it
+   * - `run14b <run14_eco2.rst>`_
+     - as run14a, the whole run again
+     - +11.3 (extracted, SS)
+     - 0
+     - +6.7 ps at FF
+     - --
+     - 0 judged markers, 0 router violations
+     - 136,022
+     - 29 checks passed, record failed (no recorded row for ibecc_eco2 yet); 0 cells added, removed, resized or moved, 7 nets rerouted; G7 test passed on the routed netlist

@@ -7,10 +7,66 @@ in-band in a check region that the block caches on chip. The decoder corrects
 four symbol errors per codeword, or a failed DQ pin as erasures at full rate.
 The block is one flat level, `ibecc`, in ASAP7 at a 1.0 GHz core clock, with
 13 SRAM macros, on a fixed outline of 309.096 x 206.010 um. Release 2.0 is a
-respin: release 1.2's functional ECO is part of the RTL, and the block is
-built anew from synthesis.
+respin with release 1.2's functional ECO in the RTL. Release 2.1 is a
+metal-only ECO on release 2.0's routed database that uses the spare cells.
 
-<img src="doc/figures/ibecc_routed.png" alt="Routed layout of release 2.0 (run13)" width="480">
+<img src="doc/figures/ibecc_eco2_routed.png" alt="Routed layout of release 2.1 (run14a)" width="480">
+
+## Release 2.1 (in progress)
+
+Release 2.1 (ECO 2) fixes review row G7: a CTRL = 0x0 retried after a
+refusal could clear CTRL.enable after flush_busy fell but before the flush's
+last write-back was driven, which stopped the write clocks and lost the
+write-back. The register bank now also refuses such a write while either
+sequencer was busy in the cycle before. Every cell, its place and the fill
+stay as in release 2.0, and only the wires and vias of M1 to M7 change. The
+record is [runs/run14_eco2.rst](runs/run14_eco2.rst).
+
+- The fault first: tests/ctrl_retry retries CTRL = 0x0 in every cycle
+  through the end of a flush at WRITE_LAT 6 and 12, on both channels. It
+  fails on release 2.0's RTL (32 of 80 flushes lose a write-back) and passes
+  on the patched RTL.
+- The rule went into the specification and the interface first, and a
+  review of the changed text gave rows H1 to H12 of the review table.
+- rtl/, tests/ and the flow stay release 2.0's. The RTL change, with the
+  changes of the register unit bench and of one failure edit of tests/ctrl,
+  is eco/ibecc_eco2.patch, which make applies to a copy. The ECO is a staged
+  script on release 2.0's final DEF (eco/): it finds the nets by query,
+  uses an OR2x2, a scan flop and an AND2x2 of the cache data's spare
+  cluster, routes the 7 changed nets with every other wire held, and splices
+  them into release 2.0's DEF.
+- The equivalence reference is the patched RTL built like release 2.0's
+  synthesis, and the sign-off's equivalence check proves the ECO's netlist
+  against it with no undecided point.
+- The 3.5 ps of hold at FF that release 2.0 left untraced come from the
+  layout tool's extraction, which the ECO's timing stage therefore replaces
+  with OpenROAD's, as the sign-off reads it. The ECO's session then agrees
+  with the sign-off.
+
+The sign-off command on ECO 2's configuration (signoff/ibecc_eco2.toml) ran
+on a working build whose release 2.0 stages came from run13's build
+(run14b): 29 checks passed, with 0 cells added, removed, resized or moved
+and 7 nets rerouted, and every timing, power and IR figure at release 2.0's
+value. The one failed check is the record, since no run has recorded ECO
+2's figures yet. tests/ctrl_retry also passed on the ECO's routed netlist,
+and `make eco2-checks` and `make eco2-tests` passed. Still to run for the
+release: one
+`make signoff` from a clean checkout with an empty build folder and an empty
+HOME, which signs off both configurations with `--record`, and then the
+release bars on signoff/ibecc_eco2.toml. Until then release 2.0 is the
+signed-off release.
+
+ECO 2's hand-off views come from its own database: `make eco2-handoff`
+writes the merged GDS (build/eco2/final.gds) and the LEF abstract, Liberty
+at SS and FF, SPEF at SS and FF, the routed netlist and both modes'
+constraints into build/eco2/views/, as `make handoff` does for release 2.0
+into build/flow/. The abstract holds release 2.0's lines in another order,
+since no cell, pin or port moved. The constraints differ only in the
+register whose clock arrival the port budgets count from, which the
+sign-off's mean-arrival helper picks from the database and which comes out
+as another register near the same mean arrival. Release 2.0's database still rebuilds
+from this checkout (`make handoff`), because rtl/, tests/ and the flow are
+unchanged, and release 2.0 also rebuilds from its own commit `53852a2`.
 
 ## Release 2.0
 
@@ -169,10 +225,20 @@ Open:
   other seeds reach 31.99 to 32.00.
 - Review rows F8 (the flush bound holds only with empty read and scheduler
   queues; with 32 reads queued the flush took 377 ns against the bound's 344,
-  which tests/ctrl reports and does not check), G7 (CTRL.enable cleared
-  between the end of flush_busy and the last write-back; not tested), N11
-  and N13 stay open as interface notes, each with its reason in the review
-  table.
+  which tests/ctrl reports and does not check), N11 and N13 stay open as
+  interface notes, each with its reason in the review table. G7 is fixed by
+  release 2.1, which is not released yet (above), so in release 2.0 it
+  stays open.
+- Release 2.1: the review of its specification left H2 (clearing
+  CTRL.enable under traffic still loses a write accepted at the edge before
+  the register bank's, and writes still in the block), H7 (a sequencer must
+  retire a write-back after rst_n whether or not wclk ran) and H9 (CTRL =
+  0x2 with CTRL.enable at 0 starts a flush without write clocks) open and
+  untested. The sampled refusal has no cycle to spare at the fall of
+  flush_busy: it relies on the sequencer rule that seq_x_idle is 0 from the
+  cycle after the acceptance, which the testbench's sequencer model follows
+  and no assertion checks, so a sequencer that lowers it a cycle late opens
+  a one-cycle window.
 - The mutant proofs rest on two things that are not proved: the lookup
   proof assumes two rules of the whole design, which tests/flush_rules
   checks in every testbench run, not for every input; and the last step of
@@ -197,9 +263,14 @@ Open:
   N15).
 - Hold at FF is +6.7 ps, below release 1.1's +10.2 ps: the worst paths
   end at the write-merge mask memory's inputs, whose timing view is
-  typical-only, and which the timing ECO's own session left at +10.2 ps;
-  the 3.5 ps by which the sign-off's timer differs were not traced. A top that times the block flat can see hold inside a block
-  4 to 6 ps worse than the block alone (integration notes, "Known misses").
+  typical-only. The timing ECO's own session read +10.2 ps there because the
+  layout tool's extraction gives the clock root's nets less capacitance and
+  small data nets more than the OpenROAD extraction that the sign-off's
+  timer reads (run14 record). The hand-off SPEF files are the layout tool's,
+  so a top that times the block with them reads that hold about 3.5 ps
+  better than the sign-off. A top that times the block flat can also see
+  hold inside a block 4 to 6 ps worse than the block alone (integration
+  notes, "Known misses").
 - Clean-read latency is exactly at its limit of 10 cycles.
 - The memories have typical-only timing views, so paths through them are
   estimates, and their layouts are abstracts.
@@ -211,12 +282,13 @@ The test command is
     make ci
 
 which runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants) and the four-state reset check beside the flow through
-global placement, equivalence of the placed netlist with the RTL, the
-floorplan and scan check, the scan flush, the utilization and SLVT checks
-(each with its deliberate failure, the utilization floor too), and the early
-sign-off of the placed design. It takes about 11 minutes on an idle machine (22 minutes with the
-release bars running beside it, run13).
+coverage, mutants), its lock, design and bench checks on ECO 2's
+configuration and the four-state reset check beside the flow through global
+placement, equivalence of the placed netlist with the RTL, the floorplan and
+scan check, the scan flush, the utilization and SLVT checks (each with its
+deliberate failure, the utilization floor too), and the early sign-off of
+the placed design. It took about 11 minutes on an idle machine at release
+2.0 (run13); the timing with ECO 2's checks is in the run14 record.
 
 Other targets:
 
@@ -231,12 +303,16 @@ Other targets:
 | `make route`, `make handoff` | every stage to the final DEF, and to the GDS and views |
 | `make check-views`, `make clock-report`, `make port-report` | the project's checks on the views and the routed design, each with a `-fails` target |
 | `make netlist-benches` | the drain, read_wait and read_fifo tests on the routed netlist (15 to 30 minutes a build; not in `make signoff`) |
-| `make signoff` | every stage to the views, the sign-off command with `--record`, then every project check; about 3 hours on 12 jobs (run13) |
+| `make eco2`, `make eco2-handoff` | ECO 2 on release 2.0's routed database, with its equivalence reference and timing, and its GDS and views in build/eco2/ |
+| `make eco2-tests` | tests/ctrl_retry on the patched RTL, on edited copies and on release 2.0's RTL (where it must fail), then the unit benches and top-level tests on the patched copy |
+| `make eco2-netlist-bench` | tests/ctrl_retry on ECO 2's routed netlist (about an hour to build; not in `make signoff`) |
+| `make eco2-checks` | the views check, scan flush, utilization, SLVT share, clock and port reports on ECO 2's database |
+| `make signoff` | every stage of release 2.0 to the views, ECO 2, the sign-off command with `--record` on both configurations, and every project check on both databases; the simulations run beside the sign-off runs |
 
 The sign-off command refuses `--record` together with `--release`, so the
 release bars run separately on the same build:
-`signoff run signoff/ibecc.toml --release --out build/signoff-release`,
-about an hour.
+`signoff run signoff/ibecc_eco2.toml --release --out build/signoff-release`
+for release 2.1 (signoff/ibecc.toml for release 2.0), about two hours.
 
 ## Tools
 
@@ -244,8 +320,9 @@ The project needs the machine's sign-off command, `signoff`, which is the
 project's sign-off; only its SIGNOFF PASS counts as signed off. Synthesis,
 place and route, simulation and equivalence run on the tools named in
 [tools/README.rst](tools/README.rst), with their versions and the step each
-one runs. Verilator 5 builds the testbench; OpenROAD draws the layout pictures
-and reads the DEF for the floorplan, utilization and SLVT checks; OpenSTA
+one runs. Verilator 5 builds the testbench; OpenROAD draws the layout pictures,
+reads the DEF for the floorplan, utilization and SLVT checks, and extracts
+ECO 2's parasitics for its timing stage; OpenSTA
 reads the hand-off netlist and constraints in the views check; KLayout
 merges the GDS; Yosys writes the cell models for the scan flush; SymbiYosys
 runs the mutant proofs; Murphi models are checked with rumur. The flow uses
@@ -262,8 +339,9 @@ the ASAP7 platform of OpenROAD-flow-scripts from `$FLOW_HOME`.
 | formal/ | the mutant proofs: miters, the mutation script and the prover's wrapper |
 | constraints/ | SDC for the functional and shift modes |
 | flow/ | floorplan, pins, macros, grid, scan, placement, spare cells, clock tree, routing, timing ECO, routing repair and view scripts |
+| eco/ | ECO 2: the RTL and test patch, its design file, and the stages of the metal-only edit on release 2.0's database |
 | tools/ | everything that names the project's tools |
 | scripts/ | the project's checks (floorplan, scan flush, reset, utilization, SLVT, hand-off views, clock and port reports, mixed phase by seed) and the CI step wrapper |
-| signoff/ | the sign-off configuration and the locked limits |
+| signoff/ | the sign-off configurations of release 2.0 and of ECO 2, and the locked limits |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | the run table and records |
