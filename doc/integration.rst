@@ -31,7 +31,12 @@ meet them or rely on them:
 * The requester lowers reg_req while cfg_rst_n is asserted (`Resets`_).
 * While CTRL.enable is 1, a CTRL write that would clear CTRL.enable during a
   flush is refused, and you clear CTRL.enable only after both seq_idle flags
-  are 1 after a flush (`Resets`_).
+  are 1 after a flush (`Resets`_). From release 2.1 the register bank also
+  refuses such a write while either sequencer was busy in the cycle before,
+  so that a retried CTRL = 0x0 cannot stop the write clocks before the
+  flush's last write-back (interface document, *Registers*). This rule
+  needs each sequencer to lower seq_x_idle from the cycle after it accepts
+  a command (interface document, *Sequencer rules*).
 * The planned reset starts its flush with CTRL = 0x3 (`Resets`_).
 
 The core port's stalls around a write that meets an older read of its line
@@ -554,15 +559,20 @@ figures are those of the RTL.
 * Hold at FF is +6.7 ps at the block alone, at the write-merge mask
   memory's inputs. A top that times the block flat, with its own netlist and
   parasitics around it, can find hold inside a block a few picoseconds worse
-  than the block alone, so time hold at FF flat before you accept it.
+  than the block alone, so time hold at FF flat before you accept it. The
+  hand-off SPEF files come from the layout tool's extraction, which reads
+  that hold about 3.5 ps better than the sign-off's OpenROAD extraction.
 * The flush bound of the specification holds only when the read and
   scheduler queues are empty at the flush, as they are after the first step
   of the planned reset. With 32 reads queued at the flush, a flush took
   377 ns against the bound's 344 ns, which the tests report and do not check
   (review row F8).
-* Clearing CTRL.enable before both seq_idle flags are 1 after a flush loses
-  the last write-back, and the register bank does not refuse it once
-  flush_busy has fallen. This case is not tested (review row G7).
+* In release 2.0, clearing CTRL.enable before both seq_idle flags are 1
+  after a flush loses the last write-back, and the register bank does not
+  refuse it once flush_busy has fallen (review row G7). Release 2.1 refuses
+  it, and tests/ctrl_retry shows the loss on release 2.0's RTL and none on
+  release 2.1's RTL and routed netlist. Clearing CTRL.enable under traffic
+  is still not supported (review row H2).
 * If your fabric keeps the second beat of a write whose first beat the
   block took before rst_n alone, a later write takes it as its own beat. The
   block drops every request that is not complete at rst_n, so make your
