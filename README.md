@@ -287,8 +287,9 @@ configuration and the four-state reset check beside the flow through global
 placement, equivalence of the placed netlist with the RTL, the floorplan and
 scan check, the scan flush, the utilization and SLVT checks (each with its
 deliberate failure, the utilization floor too), and the early sign-off of
-the placed design. It took about 11 minutes on an idle machine at release
-2.0 (run13); the timing with ECO 2's checks is in the run14 record.
+the placed design. It took 16 minutes on a clean clone with an empty HOME at
+this release's commits (run14), against about 11 minutes before ECO 2's
+checks were added (run13).
 
 Other targets:
 
