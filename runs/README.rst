@@ -187,3 +187,12 @@ otherwise. A dash means that the stage did not produce the figure.
      - 0 judged markers, 0 router violations
      - 136,022
      - 29 checks passed, record failed (no recorded row for ibecc_eco2 yet); 0 cells added, removed, resized or moved, 7 nets rerouted; G7 test passed on the routed netlist
+   * - `run14c <run14_eco2.rst>`_
+     - as run14b, with --record
+     - +11.3 (extracted, SS)
+     - 0
+     - +6.7 ps at FF
+     - --
+     - 0 judged markers, 0 router violations
+     - 136,022
+     - SIGNOFF PASS (29 checks) on the working build; ECO 2's figures recorded; the clean-checkout make signoff and the release bars still to run

@@ -235,6 +235,17 @@ does. Excerpts::
             error run: runs/signoff.csv has no row for ibecc_eco2: run once with --record, and commit it
     SIGNOFF FAIL ibecc_eco2 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
+run14c ran the same configuration again on the same build with ``--record``
+(build/signoff-eco2, 12 jobs, 86 minutes), which wrote ECO 2's 21 main
+figures to runs/signoff.csv::
+
+    PASS  routing      5 of 5 items passed, 3676 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ibecc_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+So ECO 2's configuration is signed off on the working build. The release
+still needs the same from one clean-checkout ``make signoff``.
+
 The frozen check's figures are the goals' bounds exactly: 0 cells added,
 removed, resized or moved, and 7 nets rerouted. The mixed phase reached
 32.00 bytes per cycle on the sign-off's traffic, and the bench passed 16 of
@@ -283,8 +294,8 @@ spare cells                                   22 INVx1, 22 NAND2x1, 22 NOR2x1,  
                                               14 AOI22x1, 8 each of AND2x2, OR2x2,      9 SDFHx1
                                               OAI21x1, AO22x1, XOR2x1; 10 SDFHx1;
                                               14 TIELOx1
-sign-off                                      SIGNOFF PASS, release bars passed         29 checks passed, the record open
-                                                                                        (no recorded run yet)
+sign-off                                      SIGNOFF PASS, release bars passed         SIGNOFF PASS with --record (run14c,
+                                                                                        working build); release bars not run
 ============================================  ========================================  ========================================
 
 Power fell by 0.0003 mW, from the seven nets' new capacitance and the spare
@@ -300,7 +311,8 @@ What failed or went unchecked
 - The release itself: one ``make signoff`` from a clean checkout with an
   empty build folder and an empty HOME, which signs off both
   configurations with ``--record``, and the release bars on
-  signoff/ibecc_eco2.toml have not run yet. Together they take about six
+  signoff/ibecc_eco2.toml have not run yet. run14c's SIGNOFF PASS was on a
+  working build, not from a clean checkout. Together they take about six
   hours on this machine, more than was left. Until they pass, release 2.0
   is the signed-off release.
 - The review of the changed specification left H2 (clearing CTRL.enable
@@ -319,8 +331,14 @@ What failed or went unchecked
   its refused attempts by a constant offset from the request that it checks
   on every performed attempt, and flushes only check lines, with no other
   traffic in the window.
+- After a performed CTRL = 0x0 stops the write clocks, the write-data
+  queues still drive phy_x_wvalid and the data of writes accepted later on
+  clk_core, without a clock. The interface allows it (those writes are not
+  guaranteed, row H2), but a PHY sees data without wclk.
 - The hand-off SPEF files of both releases come from the layout tool's
   extraction, which reads the least hold at FF about 3.5 ps better than the
   sign-off.
 - runs/signoff.csv still holds release 1.2's ibecc_eco1 rows, which the
   sign-off command keeps when it records.
+- CI (.ci/run on a clean clone of de67627 with an empty HOME) passed in
+  966 s with ECO 2's function checks added.

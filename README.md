@@ -45,10 +45,10 @@ record is [runs/run14_eco2.rst](runs/run14_eco2.rst).
 
 The sign-off command on ECO 2's configuration (signoff/ibecc_eco2.toml) ran
 on a working build whose release 2.0 stages came from run13's build
-(run14b): 29 checks passed, with 0 cells added, removed, resized or moved
-and 7 nets rerouted, and every timing, power and IR figure at release 2.0's
-value. The one failed check is the record, since no run has recorded ECO
-2's figures yet. tests/ctrl_retry also passed on the ECO's routed netlist,
+(run14b, and run14c with `--record`): SIGNOFF PASS, 29 checks, with 0
+cells added, removed, resized or moved and 7 nets rerouted, and every
+timing, power and IR figure at release 2.0's value. runs/signoff.csv holds
+its figures. tests/ctrl_retry also passed on the ECO's routed netlist,
 and `make eco2-checks` and `make eco2-tests` passed. Still to run for the
 release: one
 `make signoff` from a clean checkout with an empty build folder and an empty
