@@ -100,9 +100,10 @@ if [ "${1:-}" = fails ]; then
   # a front end that keeps its request through cfg_rst_n
   expect_failure request_kept ibecc_cfg_port.sv '0,/cross_req_q <= 1.b0;/s//cross_req_q <= cross_req_q;/' \
     register_ack_once cfg || failed=1
-  # CTRL.enable cleared by a CTRL write in a flush, as release 1.2 did
+  # CTRL.enable cleared by a CTRL write in a flush, as release 1.2 did, with any terms that later releases add to
+  # the refusal removed as well
   expect_failure enable_cleared ibecc_regs.sv \
-    's/|| (cfg_enable \&\& hit_ctrl \&\& !bank_wdata\[0\] \&\& (flush_busy || bank_wdata\[1\]))//' \
+    's/|| (cfg_enable \&\& hit_ctrl \&\& !bank_wdata\[0\] \&\& (flush_busy || bank_wdata\[1\][^)]*))//' \
     ctrl_enable_in_flush enable || failed=1
   # a lane-ready flag that waits for read data
   expect_failure lane_ready_late ibecc_rd_channel.sv 's/lane_ready_q <= 1.b1;/lane_ready_q <= capture_valid_q;/' \

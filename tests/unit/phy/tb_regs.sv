@@ -340,6 +340,19 @@ module tb_regs;
     end
     flush_busy = 1'b0;
 
+    // CTRL.enable kept while either sequencer was busy a cycle earlier
+    seq_a_idle = 1'b0;
+    seq_b_idle = 1'b1;
+    expect_write(REG_CTRL, 32'h0, 1'b1);
+    seq_a_idle = 1'b1;
+    seq_b_idle = 1'b0;
+    expect_write(REG_CTRL, 32'h0, 1'b1);
+    expect_read(REG_CTRL, 32'h1, 1'b0);
+    if (cfg_enable !== 1'b1) begin
+      fail("CTRL.enable cleared while a sequencer was busy");
+    end
+    seq_b_idle = 1'b1;
+
     // disable, then flush with CTRL.enable at 0
     expect_write(REG_CTRL, 32'h0, 1'b0);
     expect_write(REG_CTRL, 32'h2, 1'b0);
@@ -348,7 +361,7 @@ module tb_regs;
     if (flush_pulses != 3 || cfg_enable !== 1'b0) begin
       fail($sformatf("enable %b, %0d flush pulses", cfg_enable, flush_pulses));
     end
-    $display("  CTRL enable and flush pulse; CHK_BASE and WRITE_LAT refused while enabled; CTRL.enable not cleared in a flush");
+    $display("  CTRL enable and flush pulse; CHK_BASE and WRITE_LAT refused while enabled; CTRL.enable not cleared in a flush or while a sequencer was busy");
 
     // read-only registers
     expect_write(REG_STATUS, 32'hFFFF_FFFF, 1'b1);
@@ -672,7 +685,11 @@ module tb_regs;
       expect_read(REG_ID, ID_VALUE, 1'b0);
       expect_read(REG_PIN_FAIL_A, 32'h1234, 1'b0);
     end
+    seq_a_idle = 1'b1;
+    seq_b_idle = 1'b1;
     expect_write(REG_CTRL, 32'h0, 1'b0);
+    seq_a_idle = 1'b0;
+    seq_b_idle = 1'b0;
     $display("  24 handshakes abandoned by cfg_rst_n, each next access answered correctly");
   endtask
 
