@@ -4,6 +4,7 @@
 // bits (_x).
 module decode_check_top (
   input  logic clk,
+  input  logic rst,
   input  logic in_valid,
   input  logic [255:0] in_data,
   input  logic [63:0] check,
@@ -30,7 +31,7 @@ module decode_check_top (
   logic dec_beat_x;
 
   decode_check_x u_check (
-    .clk, .in_valid, .in_data, .check, .in_era_mask, .in_line, .in_beat,
+    .clk, .rst, .in_valid, .in_data, .check, .in_era_mask, .in_line, .in_beat,
     .dec_valid_d, .dec_valid_x, .dec_clean_d, .dec_clean_x, .dec_fixed_d, .dec_fixed_x, .dec_to_unit_d,
     .dec_to_unit_x, .dec_data_d, .dec_data_x, .dec_syn_d, .dec_syn_x, .dec_line_d, .dec_line_x, .dec_beat_d,
     .dec_beat_x

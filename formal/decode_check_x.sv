@@ -6,6 +6,7 @@ module decode_check_x #(
   parameter bit CHECK_DELAY = 1'b1
 ) (
   input  logic clk,
+  input  logic rst,
   input  logic in_valid,
   input  logic [255:0] in_data,
   input  logic [63:0] check,
@@ -32,7 +33,7 @@ module decode_check_x #(
   assign check_known = CHECK_DELAY ? valid_q : in_valid;
 
   ibecc_decode_path u_decode (
-    .clk, .in_valid, .in_data, .in_check(check_known ? check : 64'bx), .in_era_mask, .in_line, .in_beat,
+    .clk, .rst, .in_valid, .in_data, .in_check(check_known ? check : 64'bx), .in_era_mask, .in_line, .in_beat,
     .dec_valid, .dec_clean, .dec_fixed, .dec_to_unit, .dec_data, .dec_syn, .dec_line, .dec_beat
   );
 

@@ -5,6 +5,7 @@ module ibecc_decode_path
   import ibecc_gf_pkg::*;
 (
   input  logic clk,
+  input  logic rst,
 
   // aligned codeword, check word one cycle later
   input  logic in_valid,
@@ -57,6 +58,7 @@ module ibecc_decode_path
   // data by a cycle.
   ibecc_syndrome u_syndrome (
     .clk(clk),
+    .rst(rst),
     .in_valid(in_valid),
     .in_data(in_data),
     .in_check(64'h0),
@@ -82,6 +84,7 @@ module ibecc_decode_path
   // The erasure path takes the mask a cycle ahead of the syndromes.
   ibecc_erasure_fix u_erasure_fix (
     .clk(clk),
+    .rst(rst),
     .in_valid(syn_valid),
     .in_syn(syn),
     .in_era_mask(era_delay[SYN_LAT-2]),

@@ -193,6 +193,7 @@ module ibecc_encode_path
 
   ibecc_encoder u_encoder (
     .clk(clk),
+    .rst(rst),
     .in_valid(encode_valid),
     .in_data(encode_data),
     .out_valid(check_valid),

@@ -2,6 +2,7 @@
 
 module ibecc_erasure_fix (
   input  logic         clk,
+  input  logic         rst,
   input  logic         in_valid,
   input  logic [63:0]  in_syn,
   input  logic [39:0]  in_era_mask,
@@ -132,7 +133,15 @@ module ibecc_erasure_fix (
 
   // register the mask terms and the syndromes
   always_ff @(posedge clk) begin
-    valid_q <= in_valid;
+    if (rst) begin
+      valid_q <= 1'b0;
+    end
+    else begin
+      valid_q <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     syn_q <= in_syn;
     data_mask_q <= mask_data_q;
     count_q <= mask_count_q;
@@ -173,10 +182,21 @@ module ibecc_erasure_fix (
   assign fixed = !clean && pair_explained && (count_q == 2'd2 || (count_q == 2'd1 && single_explained));
 
   always_ff @(posedge clk) begin
-    out_valid <= valid_q;
-    out_clean <= valid_q && clean;
-    out_fixed <= valid_q && fixed;
-    out_to_unit <= valid_q && !clean && !fixed;
+    if (rst) begin
+      out_valid <= 1'b0;
+      out_clean <= 1'b0;
+      out_fixed <= 1'b0;
+      out_to_unit <= 1'b0;
+    end
+    else begin
+      out_valid <= valid_q;
+      out_clean <= valid_q && clean;
+      out_fixed <= valid_q && fixed;
+      out_to_unit <= valid_q && !clean && !fixed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     out_err <= values & {256{fixed}};
   end
 

@@ -161,6 +161,7 @@ module ibecc_return (
   // syndrome and erasure path
   ibecc_decode_path u_decode_path (
     .clk(clk),
+    .rst(rst),
     .in_valid(cw_valid),
     .in_data(cw_data),
     .in_check(cw_check),

@@ -293,7 +293,7 @@ module ibecc_return_buf
     end
   end
 
-  assign core_rd_valid = o_valid & ~o_merge;
+  assign core_rd_valid = o_valid & ~o_merge & ~rst;
   assign core_rd_data = o_data;
   assign core_rd_id = o_id;
   assign core_rd_status = o_status;

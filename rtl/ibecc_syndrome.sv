@@ -2,6 +2,7 @@
 
 module ibecc_syndrome (
   input  logic         clk,
+  input  logic         rst,
   input  logic         in_valid,
   input  logic [255:0] in_data,
   input  logic [63:0]  in_check,
@@ -61,10 +62,19 @@ module ibecc_syndrome (
 
   // register both stages
   always_ff @(posedge clk) begin
-    valid_q <= in_valid;
     partial_q <= partial;
-    out_valid <= valid_q;
     out_syn <= total;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= 1'b0;
+      out_valid <= 1'b0;
+    end
+    else begin
+      valid_q <= in_valid;
+      out_valid <= valid_q;
+    end
   end
 
 endmodule

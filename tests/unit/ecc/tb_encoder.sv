@@ -10,6 +10,7 @@ module tb_encoder;
   localparam int PACKAGE_LATENCY = ibecc_pkg::ENC_LAT;
 
   logic clk;
+  logic rst;
   logic in_valid;
   logic [255:0] in_data;
   logic out_valid;
@@ -21,6 +22,7 @@ module tb_encoder;
 
   ibecc_encoder dut (
     .clk       (clk),
+    .rst       (rst),
     .in_valid  (in_valid),
     .in_data   (in_data),
     .out_valid (out_valid),
@@ -30,6 +32,7 @@ module tb_encoder;
   // Run every encoded word through the syndrome calculator.
   ibecc_syndrome u_syndrome (
     .clk       (clk),
+    .rst       (rst),
     .in_valid  (out_valid),
     .in_data   (encoded_data),
     .in_check  (out_check),
@@ -126,6 +129,24 @@ module tb_encoder;
     checked = 0;
     zero_checked = 0;
     $display("tb_encoder: seed %0d, %0d random words", seed, count);
+    // drop a word in flight at a reset
+    rst = 1'b1;
+    in_valid = 1'b0;
+    checking = 1'b0;
+    repeat (2) @(negedge clk);
+    rst = 1'b0;
+    in_valid = 1'b1;
+    @(negedge clk);
+    in_valid = 1'b0;
+    rst = 1'b1;
+    @(negedge clk);
+    rst = 1'b0;
+    repeat (8) begin
+      if (out_valid !== 1'b0) begin
+        fail("a word in flight at a reset came out after it");
+      end
+      @(negedge clk);
+    end
     // measure the latency with a single word
     in_valid = 1'b0;
     checking = 1'b0;

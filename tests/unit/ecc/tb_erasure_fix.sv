@@ -29,6 +29,7 @@ module tb_erasure_fix;
   } expect_t;
 
   logic clk;
+  logic rst;
   logic in_valid;
   logic [63:0] in_syn;
   logic [39:0] in_era_mask;
@@ -48,6 +49,7 @@ module tb_erasure_fix;
 
   ibecc_erasure_fix dut (
     .clk         (clk),
+    .rst         (rst),
     .in_valid    (syn_valid_q),
     .in_syn      (syn_q),
     .in_era_mask (in_era_mask),
@@ -239,6 +241,25 @@ module tb_erasure_fix;
     errors_seen = 0;
     checked = 0;
     $display("tb_erasure_fix: seed %0d, %0d words per kind", seed, count);
+    // drop a word in flight at a reset
+    rst = 1'b1;
+    in_valid = 1'b0;
+    checking = 1'b0;
+    repeat (2) @(negedge clk);
+    rst = 1'b0;
+    in_valid = 1'b1;
+    @(negedge clk);
+    in_valid = 1'b0;
+    @(negedge clk);
+    rst = 1'b1;
+    @(negedge clk);
+    rst = 1'b0;
+    repeat (8) begin
+      if (out_valid !== 1'b0) begin
+        fail("a word in flight at a reset came out after it");
+      end
+      @(negedge clk);
+    end
     // measure the latency with a single word
     in_valid = 1'b0;
     checking = 1'b0;

@@ -10,6 +10,7 @@ module tb_syndrome;
   localparam int PACKAGE_LATENCY = ibecc_pkg::SYN_LAT;
 
   logic clk;
+  logic rst;
   logic in_valid;
   logic [255:0] in_data;
   logic [63:0] in_check;
@@ -18,6 +19,7 @@ module tb_syndrome;
 
   ibecc_syndrome dut (
     .clk       (clk),
+    .rst       (rst),
     .in_valid  (in_valid),
     .in_data   (in_data),
     .in_check  (in_check),
@@ -101,6 +103,24 @@ module tb_syndrome;
     errors_seen = 0;
     checked = 0;
     $display("tb_syndrome: seed %0d, %0d words per kind", seed, count);
+    // drop a word in flight at a reset
+    rst = 1'b1;
+    in_valid = 1'b0;
+    checking = 1'b0;
+    repeat (2) @(negedge clk);
+    rst = 1'b0;
+    in_valid = 1'b1;
+    @(negedge clk);
+    in_valid = 1'b0;
+    rst = 1'b1;
+    @(negedge clk);
+    rst = 1'b0;
+    repeat (8) begin
+      if (out_valid !== 1'b0) begin
+        fail("a word in flight at a reset came out after it");
+      end
+      @(negedge clk);
+    end
     // measure the latency with a single word
     in_valid = 1'b0;
     checking = 1'b0;
