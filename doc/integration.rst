@@ -36,7 +36,7 @@ meet them or rely on them:
   so that a retried CTRL = 0x0 cannot stop the write clocks before the
   flush's last write-back (interface document, *Registers*). This rule
   needs each sequencer to lower seq_x_idle from the cycle after it accepts
-  a command (interface document, *Sequencer rules*).
+  a command (interface document, *Sequencer commands*).
 * The planned reset starts its flush with CTRL = 0x3 (`Resets`_).
 
 The core port's stalls around a write that meets an older read of its line
@@ -230,11 +230,11 @@ interface document (section *Planned reset*):
 #. Wait until STATUS.seq_idle_a and STATUS.seq_idle_b are both 1.
 
 Only then clear CTRL.enable or assert rst_n. While CTRL.enable is 1, a CTRL
-write that would clear it is refused with reg_err = 1 if STATUS.flush_busy is
-1 or if the write sets CTRL.flush (CTRL = 0x2), because the write clocks stop
-with CTRL.enable and the flush's write-backs would be lost. The refusal ends
-when flush_busy falls, up to WRITE_LAT + 1 cycles before the last write-back
-has been driven, so you must still wait for both seq_idle flags. After an
+write that would clear it is refused with reg_err = 1 by the rule in the
+interface document (section *Registers*), because the write clocks stop with
+CTRL.enable and the flush's write-backs would be lost. That rule covers the
+flush and the wait for both seq_idle flags, so instead of the third step you
+can repeat CTRL = 0x0 until it is answered with reg_err = 0. After an
 unplanned reset, lines written since the last flush can read back as
 uncorrectable.
 

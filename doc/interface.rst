@@ -90,7 +90,7 @@ seq_a_ready  in   1      command accepted when valid and ready are 1
 seq_a_write  out  1      1 for a write, 0 for a read
 seq_a_mask   out  1      1 for a masked write (check-line write-back)
 seq_a_addr   out  28     DRAM line address (a data line or a check line)
-seq_a_idle   in   1      1 when the sequencer has no command in flight
+seq_a_idle   in   1      1 only when the sequencer has no command in flight
 ===========  ===  =====  ====================================================
 
 Register port
@@ -152,7 +152,8 @@ Handshakes
 Once a sender raises valid, it keeps valid at 1 and the payload stable until
 the transfer. This holds for the SoC on core_req and core_wr, and for the
 block on core_rd and core_wack. The block may lower a ready output without a
-transfer.
+transfer. rst_n ends this rule for the block, which lowers its valid and
+ready outputs as soon as rst_n is asserted, without a transfer.
 
 The SoC must not make core_rd_ready or core_wack_ready wait for any other
 output of the block, and it must deliver the beats of an accepted write
@@ -245,6 +246,11 @@ core_req_ready is 0 while any of these holds:
 * the request is a write of a line whose open entry already holds a write
   whose acknowledge waits for the old line, or while both places for such
   writes in the buffer are taken, until that entry's old line has merged.
+
+core_req_ready follows CTRL.enable and a flush one cycle late, so a request
+can still be accepted at edge W + 1 after a CTRL write at edge W (see
+`Registers`_) that clears CTRL.enable or starts a flush, and a flush covers
+such a request.
 
 It can also be 0 while the write-merge buffer (64 entries), the read queue
 (16 reads), the scheduler queue (16 slots) or the acknowledge queue (4) is
@@ -370,19 +376,22 @@ order is free, the testbench accepts either order.
        In every case the write clocks keep running and the waiting
        write-back is driven as usual.
    * - CTRL.flush set during traffic
-     - The port stalls from the flush until STATUS.flush_busy is 0. Requests
-       accepted before the flush complete normally. The cache is walked only
-       after every write accepted before the flush has issued and written its
-       check word. flush_busy never falls while a slot is offered to either
-       channel. If E is the edge at which the later channel accepts the last
-       slot, flush_busy falls at edge E + 1 at the earliest, and the last
-       beat of the last write-back is taken at edge E + WRITE_LAT + 1 (see
+     - For a CTRL write performed at edge W, the port stalls from edge W + 2
+       until STATUS.flush_busy is 0. Requests accepted up to edge W + 1
+       complete normally. The cache is walked only after every write accepted
+       up to edge W + 1 has issued and written its check word. flush_busy
+       never falls while a slot is offered to either channel. If E is the
+       edge at which the later channel accepts the last slot, flush_busy
+       falls at edge E + 1 at the earliest, and the last beat of the last
+       write-back is taken at edge E + WRITE_LAT + 1 (see
        `PHY write data`_), up to WRITE_LAT cycles after the fall. Wait for that
        beat before a reset (see `Planned reset`_).
    * - CTRL.flush set while a flush is busy
      - The write does not start or queue another flush, and the running
-       flush goes on unchanged. CTRL = 0x3 is ignored with reg_err = 0, and
-       CTRL = 0x2 is refused with reg_err = 1 (see `Registers`_).
+       flush goes on unchanged. CTRL = 0x3 sets CTRL.enable and is answered
+       with reg_err = 0. While CTRL.enable is 1, CTRL = 0x2 is refused with
+       reg_err = 1 (see `Registers`_). While CTRL.enable is 0, CTRL = 0x2 is
+       answered with reg_err = 0 and starts no second flush either.
    * - counter or IRQ_STATUS cleared in the cycle of a new event
      - Whether the event is counted or its bit stays set is free.
    * - rst_n during a register access
@@ -564,8 +573,9 @@ address  name            access               bits
                                               recorded in ERR_INFO
 0x24     ERR_INFO        read, write 1 to     [31] valid, [1:0] kind: 1 read
                          [31] clears          uncorrectable, 2 poisoned write
-0x28     IRQ_STATUS      read, write 1 to     [0] uncorrectable codeword seen,
-                         clear                [1] flush done
+0x28     IRQ_STATUS      read, write 1 to     [0] uncorrectable codeword seen or
+                         clear                line written poisoned, [1] flush
+                                              done
 0x2C     IRQ_ENABLE      read/write           [1:0] enables of the IRQ_STATUS bits
 0x30     ID              read-only            0x1BEC0100
 =======  ==============  ===================  =======================================
@@ -577,24 +587,29 @@ Notes on the fields:
   value clears the counter.
 * ERR_ADDR and ERR_INFO record the first uncorrectable codeword or poisoned
   write while ERR_INFO[31] is 0, and keep it until you write 1 to
-  ERR_INFO[31].
+  ERR_INFO[31], which clears ERR_ADDR and ERR_INFO.
 * STATUS.drained is set after rst_n once both seq_x_idle inputs have been 1
   and all four read FIFOs empty for 16 consecutive clk_core cycles, and it
   stays set until the next rst_n. Every read beat that arrives before it is
   set is discarded, each lane on its own. It is set at most 24 clk_core
   cycles after the later of the release of rst_n and the cycle from which
   both seq_x_idle inputs stay 1.
-* IRQ_STATUS[0] is set for every uncorrectable codeword and IRQ_STATUS[1] when
-  flush_busy falls. reg_irq is 1 while any bit of IRQ_STATUS AND IRQ_ENABLE
-  is 1.
-* A write of CTRL = 0x3 while STATUS.flush_busy is 1 is ignored. It
-  neither restarts the running flush nor queues another one, so flush_busy
+* IRQ_STATUS[0] is set for every uncorrectable codeword and for every line
+  written poisoned, and IRQ_STATUS[1] when flush_busy falls. reg_irq is 1
+  while any bit of IRQ_STATUS AND IRQ_ENABLE is 1.
+* A codeword is counted, recorded and flagged at an edge between its capture
+  and the fourth clk_core edge after its beat is transferred on core_rd (for
+  the old line of a partial write, after it merges). A line written poisoned
+  is recorded (kind 2), and sets IRQ_STATUS[0], at the clk_core edge after
+  the one at which its data write is offered to the sequencers.
+* A write of CTRL = 0x3 while STATUS.flush_busy is 1 sets CTRL.enable, but
+  it neither restarts the running flush nor queues another one, so flush_busy
   falls and IRQ_STATUS[1] is set once, when the running flush ends. The write
   is answered with reg_err = 0. Nothing is lost, because the core port stalls
-  from the start of a flush until flush_busy falls, so every core write that
-  was accepted before your write is covered by the running flush. A write that
-  meets the end of a flush either is ignored or starts a new flush, which then
-  runs as usual.
+  from the start of a flush until flush_busy falls, so every core write
+  accepted up to edge W + 1 is covered by the running flush. A write that
+  meets the end of a flush either starts no flush or starts a new one, which
+  then runs as usual.
 * While CTRL.enable is 1, a CTRL write with bit 0 at 0 is refused, that is,
   ignored and answered with reg_err = 1, if any of these holds for the edge W
   at which the bank takes it:
@@ -611,19 +626,20 @@ Notes on the fields:
   Start a flush with CTRL = 0x3. During traffic the rule protects only write
   commands accepted at edge W - 2 or earlier (see `Requests that meet`_).
 * While CTRL.enable is 0 these conditions do not apply. CTRL = 0x2 is then
-  performed with reg_err = 0, leaves CTRL.enable at 0 and starts a flush. On a
-  clean cache, as after rst_n or a completed flush, the flush walks the cache
-  and ends as usual. Write-backs of dirty lines would be driven without a
-  write clock and are not guaranteed to reach DRAM.
-* STATUS.seq_idle_a and seq_idle_b show the seq_x_idle inputs of the cycle in
-  which the bank performs the read, not the sample that the bank keeps for
-  CTRL writes. After a flush, a STATUS read that shows flush_busy = 0 can
-  therefore still show a sequencer busy, until the last beat of the last
-  write-back has been taken.
+  performed with reg_err = 0, leaves CTRL.enable at 0 and starts a flush
+  unless one is running. On a clean cache, as after rst_n or a completed
+  flush, the flush walks the cache and ends as usual. Write-backs of dirty
+  lines would be driven without a write clock and are not guaranteed to
+  reach DRAM.
+* STATUS.seq_idle_a and seq_idle_b show the seq_x_idle inputs of the cycle
+  that ends at edge W, at which the bank performs the read, not the sample
+  that the bank keeps for CTRL writes. After a flush, a STATUS read that
+  shows flush_busy = 0 can therefore still show a sequencer busy, until the
+  last beat of the last write-back has been taken.
 * Writes of CHK_BASE and WRITE_LAT while CTRL.enable is 1 are ignored and
   answered with reg_err = 1.
-* A write of a WRITE_LAT value outside 6 to 12 is ignored and answered with
-  reg_err = 1, and WRITE_LAT keeps its value.
+* A write to WRITE_LAT whose bits [3:0] lie outside 6 to 12 is ignored and
+  answered with reg_err = 1, and WRITE_LAT keeps its value.
 * A read of an address that is not listed, including one that is not a
   multiple of 4, returns 0 with reg_err = 1. A write to such an address, or to
   STATUS, ERR_ADDR or ID, is ignored and answered with reg_err = 1.
