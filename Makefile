@@ -1,7 +1,6 @@
 # ibecc build
 
 include tools/tools.mk
-include tools/eco2.mk
 include model/model.mk
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -440,185 +439,6 @@ scan-flush-fails: $(NETLIST)
 	@grep -qE "^scan_flush: chain 5 on .*FAIL" build/scan-flush/broken.log || { echo "scan-flush-fails: the simulation did not fail on chain 5"; exit 1; }
 	@echo "scan-flush-fails: the flush failed on the broken chain as it must"
 
-# ECO 2 on release 2.0's routed database: a metal-only change of the CTRL refusal that uses the spare cells in
-# place. The RTL change is a patch applied to a copy of rtl/ and tests/, so the stages above still rebuild release
-# 2.0's database from the frozen sources.
-ECO2 := build/eco2
-ECO2_SRC := $(ECO2)/src
-ECO2_RTL := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL))
-ECO2_PATCH := eco/ibecc_eco2.patch
-ECO2_ANCHORS := eco/eco2_anchors.sh eco/eco2_anchors.tsv eco/find_nets.py
-
-.PHONY: eco2-source eco2-synth eco2 eco2-timing eco2-views eco2-handoff eco2-function eco2-picture eco2-tests \
-  eco2-netlist-bench eco2-checks
-
-eco2-source: $(ECO2_SRC)/rtl/ibecc.sv
-
-$(ECO2)/source.stamp: FORCE
-	$(call stamp,$(ECO2_PATCH) $(RTL) $(wildcard tests/*/*.sv tests/*/*.sh tb/*.sv))
-
-$(ECO2_SRC)/rtl/ibecc.sv: $(ECO2)/source.stamp
-	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
-	@cp -r rtl tests tb model design.json $(ECO2_SRC)/
-	patch -s -p1 -d $(ECO2_SRC) < $(ECO2_PATCH)
-	@touch $@
-
-# The sign-off command's function checks on the ECO's configuration
-eco2-function: eco2-source
-	signoff run signoff/ibecc_eco2.toml --only lock,design,bench --out build/signoff-eco2-function
-
-# The patched RTL resynthesized with the release's settings and built like release 2.0's synthesis: the ECO's
-# reference for equivalence. Release 2.0's synthesis runs again to write its build choices, and its netlist must
-# equal the one that the flow placed.
-eco2-synth: $(ECO2)/synth/ibecc.v
-
-$(ECO2)/synth.stamp: $(ECO2_SRC)/rtl/ibecc.sv $(BUILD)/synth/ibecc.v FORCE
-	$(call stamp,$(ECO2_RTL) $(RTL) $(SDC) $(BUILD)/synth/ibecc.v tools/eco2_synth.tcl tools/eco2.mk)
-
-$(ECO2)/synth/ibecc.v: $(ECO2)/synth.stamp
-	@rm -rf $(ECO2)/synth.new && mkdir -p $(ECO2)/synth.new
-	$(ECO2_SYNTHESIS) $(ECO2)/synth.new/release.v $(ECO2)/synth.new/release_stages report $(ECO2)/synth.new/choices.txt $(RTL) \
-	  > $(ECO2)/synth.new/release.log 2>&1 || { tail -20 $(ECO2)/synth.new/release.log; exit 1; }
-	@cmp -s $(ECO2)/synth.new/release.v $(BUILD)/synth/ibecc.v || { echo "eco2-synth: release 2.0's synthesis did not repeat"; exit 1; }
-	@rm -rf $(ECO2)/synth.new/release.v $(ECO2)/synth.new/release_stages
-	$(ECO2_SYNTHESIS) $(ECO2)/synth.new/ibecc.v $(ECO2)/synth.new/stages like $(ECO2)/synth.new/choices.txt $(ECO2_RTL) \
-	  > $(ECO2)/synth.new/synth.log 2>&1 || { tail -20 $(ECO2)/synth.new/synth.log; exit 1; }
-	@grep -E "^synthesis: .* source files|^(cells|registers|area) |FLOW-063" $(ECO2)/synth.new/synth.log | tee $(ECO2)/synth.new/summary.txt
-	@rm -rf $(ECO2)/synth && mv $(ECO2)/synth.new $(ECO2)/synth
-
-# Stage 1: the nets that the edit joins, found by their function in release 2.0's netlist
-$(ECO2)/anchors.stamp: $(BUILD)/final.def FORCE
-	$(call stamp,$(BUILD)/final.v $(ECO2_ANCHORS))
-
-$(ECO2)/anchors/done: $(ECO2)/anchors.stamp
-	@rm -rf $(ECO2)/anchors
-	eco/eco2_anchors.sh $(BUILD)/final.v $(ECO2)/anchors > $(ECO2)/anchors.log 2>&1 || { cat $(ECO2)/anchors.log; exit 1; }
-	@grep "^eco2_anchors: .*nets" $(ECO2)/anchors.log
-	@touch $@
-
-# Stage 2: the edit on release 2.0's final DEF, which moves pins onto the spare cells and changes no cell
-$(ECO2)/edit.stamp: $(ECO2)/anchors/done FORCE
-	$(call stamp,$(BUILD)/final.def $(wildcard $(ECO2)/anchors/*.txt) eco/eco2_edit.tcl $(SETUP_TCL))
-
-$(ECO2)/edit.def: $(ECO2)/edit.stamp
-	ECO_START=$(BUILD) ECO_OUT=$(ECO2) $(LAYOUT) eco/eco2_edit.tcl > $(ECO2)/edit.log 2>&1 || { tail -20 $(ECO2)/edit.log; exit 1; }
-	@grep -E "^eco2_edit: (spares|net|[0-9]+ nets|refusal)" $(ECO2)/edit.log
-
-# Stage 3: the changed nets routed with every other wire held, then spliced into release 2.0's DEF
-$(ECO2)/route.stamp: $(ECO2)/edit.def FORCE
-	$(call stamp,$(ECO2)/edit.def $(ECO2)/touched_nets.txt eco/eco2_route.tcl eco/eco2_splice.py)
-
-$(ECO2)/final.def: $(ECO2)/route.stamp
-	ECO_OUT=$(ECO2) $(LAYOUT) eco/eco2_route.tcl > $(ECO2)/route.log 2>&1 || { tail -20 $(ECO2)/route.log; exit 1; }
-	@grep -E "^eco2_route:" $(ECO2)/route.log
-	@grep -q "^eco2_route: 0 violations" $(ECO2)/route.log || { echo "eco2: the router left violations"; exit 1; }
-	python3 eco/eco2_splice.py $(BUILD)/final.def $(ECO2)/route_scratch.def $(ECO2)/touched_nets.txt $(ECO2)/final.def
-
-# Stage 4: the final database and netlist
-$(ECO2)/final.odb: $(ECO2)/final.def eco/eco2_finish.tcl
-	ECO_OUT=$(ECO2) $(LAYOUT) eco/eco2_finish.tcl > $(ECO2)/finish.log 2>&1 || { tail -20 $(ECO2)/finish.log; exit 1; }
-	@grep -E "^eco2_finish:" $(ECO2)/finish.log
-
-$(ECO2)/final.v: $(ECO2)/final.odb ;
-
-# Stage 5: timing through the edit at SS and FF, one corner a session; a missed margin fails, since a metal-only
-# change can't resize or add cells
-eco2-timing: $(ECO2)/timing.done
-
-# The parasitics come from OpenROAD's extractor, which the sign-off's timer reads, since the layout tool's own
-# extraction read release 2.0's least hold 3.5 ps better than the sign-off
-$(ECO2)/final.spef: $(ECO2)/final.def eco/eco2_extract.tcl
-	ECO_OUT=$(ECO2) openroad -no_init -threads 8 -exit eco/eco2_extract.tcl > $(ECO2)/extract.log 2>&1 || { tail -20 $(ECO2)/extract.log; exit 1; }
-	@grep -E "^eco2_extract: done" $(ECO2)/extract.log
-
-$(ECO2)/timing.done: $(ECO2)/final.odb $(ECO2)/final.spef eco/eco2_timing.tcl
-	@status=0; for corner in slow fast; do \
-	  CORNERS=$$corner ECO_OUT=$(ECO2) $(LAYOUT) eco/eco2_timing.tcl > $(ECO2)/timing_$$corner.log 2>&1 || status=1; \
-	  grep -E "^eco2_timing: ($$corner|FAIL)" $(ECO2)/timing_$$corner.log || { tail -5 $(ECO2)/timing_$$corner.log; status=1; }; \
-	done; \
-	if [ $$status = 0 ]; then touch $@; fi; exit $$status
-
-eco2: $(ECO2)/timing.done $(ECO2)/synth/ibecc.v
-
-$(ECO2)/klayout.lyt:
-	@mkdir -p $(ECO2)
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
-	  --output $@ --lef-files $(CELL_LEFS) --reference-dir $(ECO2)
-
-$(ECO2)/final.gds: $(ECO2)/final.def $(ECO2)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ibecc -rd in_def=$(ECO2)/final.def -rd in_files="$(CELL_GDS)" \
-	  -rd seal_file="" -rd out_file=$(ECO2)/final.new.gds -rd tech_file=$(ECO2)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO2)/gds.log 2>&1 || { tail -20 $(ECO2)/gds.log; exit 1; }
-	@mv $(ECO2)/final.new.gds $@
-	@grep -E "ERROR|WARNING" $(ECO2)/gds.log | head -20; ls -l $@
-
-eco2-views: $(ECO2)/views/ibecc_fast.lib
-
-$(ECO2)/views/ibecc_slow.lib: $(ECO2)/final.odb flow/views.tcl
-	FLOW_OUT=$(ECO2) CORNERS=slow $(LAYOUT) flow/views.tcl > $(ECO2)/views_slow.log 2>&1 || { tail -20 $(ECO2)/views_slow.log; exit 1; }
-	@grep "^views:" $(ECO2)/views_slow.log
-
-$(ECO2)/views/ibecc_fast.lib: $(ECO2)/views/ibecc_slow.lib
-	FLOW_OUT=$(ECO2) CORNERS=fast $(LAYOUT) flow/views.tcl > $(ECO2)/views_fast.log 2>&1 || { tail -20 $(ECO2)/views_fast.log; exit 1; }
-	@grep "^views:" $(ECO2)/views_fast.log
-
-eco2-handoff: eco2 $(ECO2)/final.gds eco2-views
-	@ls -l $(ECO2)/final.gds $(ECO2)/views
-
-# ECO 2's test on the patched RTL, on edited copies of it, and on release 2.0's RTL, where it must fail on a lost
-# write-back; then the unit benches and the top-level tests on the patched copy, run from it, since the patch also
-# changes the register unit bench and the failure edit of tests/ctrl
-ECO2_TESTS := $(ECO2)/tests
-
-eco2-tests: eco2-source
-	@mkdir -p $(ECO2_TESTS)
-	@status=0; \
-	RTL_DIR=$(ECO2_SRC)/rtl BUILD_DIR=$(ECO2_TESTS)/ctrl_retry tests/ctrl_retry/run.sh || status=1; \
-	RTL_DIR=$(ECO2_SRC)/rtl BUILD_DIR=$(ECO2_TESTS)/ctrl_retry_fails tests/ctrl_retry/run.sh fails || status=1; \
-	if BUILD_DIR=$(ECO2_TESTS)/ctrl_retry_release tests/ctrl_retry/run.sh > $(ECO2_TESTS)/ctrl_retry_release.log 2>&1; then \
-	  echo "eco2-tests: ctrl_retry passed on release 2.0's RTL"; status=1; \
-	elif grep -m 1 "^BENCH FAIL write_back_lost:" $(ECO2_TESTS)/ctrl_retry_release/run.log; then \
-	  echo "eco2-tests: ctrl_retry failed on release 2.0's RTL as it must"; \
-	else \
-	  echo "eco2-tests: ctrl_retry failed on release 2.0's RTL, but lost no write-back"; status=1; \
-	fi; \
-	for bench in ecc phy issue return; do \
-	  echo "eco2-tests: unit bench $$bench on the patched copy"; \
-	  BUILD_DIR=$(abspath $(ECO2_TESTS))/unit/$$bench $(ECO2_SRC)/tests/unit/$$bench/run.sh || status=1; \
-	done; \
-	for test in $(TESTS); do \
-	  echo "eco2-tests: $$test on the patched copy"; \
-	  (cd $(ECO2_SRC) && BUILD_DIR=$(abspath $(ECO2_TESTS))/$$test tests/$$test/run.sh) || status=1; \
-	done; \
-	(cd $(ECO2_SRC) && BUILD_DIR=$(abspath $(ECO2_TESTS))/ctrl_fails tests/ctrl/run.sh fails) || status=1; \
-	(cd $(ECO2_SRC) && BUILD_DIR=$(abspath $(ECO2_TESTS))/flush_rules tests/flush_rules/run.sh) || status=1; \
-	if [ $$status = 0 ]; then echo "eco2-tests: PASS"; else echo "eco2-tests: FAIL"; fi; exit $$status
-
-# ECO 2's test on the ECO's routed netlist, built around the gates in 15 to 30 minutes
-eco2-netlist-bench: $(ECO2)/final.v
-	scripts/netlist_bench.sh $(ECO2)/final.v ibecc_ctrl_retry_tb $(TB_LIBRARY) tests/ctrl_retry/ibecc_ctrl_retry_tb.sv
-
-# The project's layout checks and reports on ECO 2's database, each in a folder of its own
-eco2-checks: eco2-handoff
-	@status=0; \
-	$(MAKE) check-views check-views-fails VIEWS_DIR=$(ECO2)/views VIEWS_DB=$(ECO2)/final.odb VIEWS_GDS=$(ECO2)/final.gds \
-	  VIEWS_CHECK=build/views-check-eco2 || status=1; \
-	$(MAKE) scan-flush NETLIST=$(ECO2)/final.v || status=1; \
-	$(MAKE) utilization slvt-share LAYOUT_DEF=$(ECO2)/final.def CHECK_ROUTED=1 CHECKS=build/checks-eco2 || status=1; \
-	$(MAKE) clock-report port-report REPORT_INPUTS="$(ECO2)/final.def $(ECO2)/views/ibecc_fast.lib" PORT_REPORT=build/port-report-eco2 \
-	  CLOCK_DESIGN=$(ECO2)/final.odb CLOCK_SPEF_SS=$(ECO2)/views/ibecc_slow.spef CLOCK_SPEF_FF=$(ECO2)/views/ibecc_fast.spef \
-	  PORT_DESIGN=$(ECO2)/final.odb PORT_SPEF_SS=$(ECO2)/views/ibecc_slow.spef PORT_SPEF_FF=$(ECO2)/views/ibecc_fast.spef || status=1; \
-	if [ $$status = 0 ]; then echo "eco2-checks: PASS"; else echo "eco2-checks: FAIL"; fi; exit $$status
-
-eco2-picture: doc/figures/ibecc_eco2_routed.png
-
-doc/figures/ibecc_eco2_routed.png: $(ECO2)/final.def flow/picture.tcl
-	@mkdir -p doc/figures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2)/final.def PICTURE=$(ECO2)/routed.png PICTURE_HIDE="M1 V1 M8 M9 V7 V8" \
-	  openroad -no_init -exit flow/picture.tcl
-	convert $(ECO2)/routed.png -resize 800x $@
-
-
 FORCE:
 
 # Testbench, unit benches and the sign-off groups that need only the sources
@@ -642,7 +462,7 @@ mixed-seeds-fails:
 	@echo "mixed-seeds-fails: the check failed as it must"
 
 # Top-level tests at the ports beside the testbench, each with its own failure demonstration
-TESTS := drain read_wait read_fifo fifo_worst ctrl
+TESTS := drain read_wait read_fifo fifo_worst ctrl ctrl_retry reset_pulse reset_read_valid
 
 .PHONY: tests
 
@@ -650,7 +470,9 @@ tests:
 	@status=0; for test in $(TESTS); do \
 	  echo "tests: $$test"; tests/$$test/run.sh || status=1; \
 	done; \
-	tests/ctrl/run.sh fails || status=1; \
+	for test in ctrl ctrl_retry reset_pulse reset_read_valid; do \
+	  tests/$$test/run.sh fails || status=1; \
+	done; \
 	if [ $$status = 0 ]; then echo "tests: PASS"; else echo "tests: FAIL"; fi; exit $$status
 
 unit:
@@ -704,7 +526,6 @@ ci-function:
 	scripts/ci_step.sh reset-x $(MAKE) reset-x
 	scripts/ci_step.sh reset-x-fails $(MAKE) reset-x-fails
 	scripts/ci_step.sh function $(MAKE) function
-	scripts/ci_step.sh eco2-function $(MAKE) eco2-function
 
 ci-layout:
 	scripts/ci_step.sh ci-flow $(MAKE) ci-flow
@@ -720,17 +541,15 @@ ci-layout:
 	scripts/ci_step.sh slvt-share-fails $(MAKE) slvt-share-fails
 	scripts/ci_step.sh early $(MAKE) early
 
-# Full sign-off of release 2.1: every stage of release 2.0 to the GDS and the views, ECO 2 on its routed
-# database, the sign-off command with its record on both configurations, one after the other since each needs
-# most of the memory, then the project's layout checks on both databases. The project's simulations and proofs,
-# which need little memory, run one after another beside the sign-off runs, each with its log in
-# build/signoff-sims. Each step runs even when one before it fails. The sign-off command refuses to record in a
-# release run, so a release runs `signoff run signoff/ibecc_eco2.toml --release` after this, on the same build
-# and commit.
+# Full sign-off: every stage from synthesis to the GDS and the views, the sign-off command with its record, then
+# the project's layout checks. The project's simulations and proofs, which need little memory, run one after
+# another beside the sign-off run, each with its log in build/signoff-sims. Each step runs even when one before it
+# fails. The sign-off command refuses to record in a release run, so a release runs
+# `signoff run signoff/ibecc.toml --release` after this, on the same build and commit.
 SIGNOFF_JOBS ?= 12
-SIGNOFF_SIMS := reset-x unit tests mixed-seeds mixed-seeds-fails mutant-proofs mutant-proofs-fails eco2-tests
+SIGNOFF_SIMS := reset-x unit tests mixed-seeds mixed-seeds-fails mutant-proofs mutant-proofs-fails
 
-signoff: handoff eco2-handoff
+signoff: handoff
 	@rm -rf build/signoff-sims && mkdir -p build/signoff-sims
 	@( for target in $(SIGNOFF_SIMS); do \
 	    echo "signoff: $$target started $$(date +%H:%M:%S)" >> build/signoff-sims/progress; \
@@ -738,13 +557,11 @@ signoff: handoff eco2-handoff
 	  done; touch build/signoff-sims/done ) &
 	@status=0; \
 	signoff run signoff/ibecc.toml --out build/signoff -j $(SIGNOFF_JOBS) --record || status=1; \
-	signoff run signoff/ibecc_eco2.toml --out build/signoff-eco2 -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) check-views check-views-fails || status=1; \
 	$(MAKE) scan-flush NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) utilization slvt-share LAYOUT_DEF=$(BUILD)/final.def CHECK_ROUTED=1 || status=1; \
 	$(MAKE) clock-report clock-report-fails || status=1; \
 	$(MAKE) port-report port-report-fails || status=1; \
-	$(MAKE) eco2-checks || status=1; \
 	while [ ! -f build/signoff-sims/done ]; do sleep 30; done; \
 	for target in $(SIGNOFF_SIMS); do \
 	  echo "signoff: $$target"; tail -n 4 build/signoff-sims/$$target.log; \
