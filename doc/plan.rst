@@ -378,16 +378,16 @@ write-back is taken at edge E + WRITE_LAT + 1.
 
 Clearing CTRL.enable stops the write clocks after the edge at which it
 changes, so the register bank refuses a CTRL write that would clear it while
-accepted write data can still be lost (interface document, Registers). Release
-2.0 refused only while flush_busy was 1, so a CTRL = 0x0 repeated after a
-refusal could stop the write clocks up to WRITE_LAT cycles before the last
-beat (review row G7), and release 2.1 adds a term from the seq_x_idle inputs
-as a metal-only change. Both inputs already reach the bank for STATUS, so the
-term needs one flop and no signal from another unit. The bank refuses while
-its sample of the two inputs, taken at every clk_core edge, shows either
-sequencer busy. It does not use the inputs directly, because they arrive
-450 ps into the cycle at the pins and the refusal reaches the load enable of
-every register in the bank, which leaves too little of the cycle for both. A
+accepted write data can still be lost (interface document, Registers). A
+refusal that ended with flush_busy would let a CTRL = 0x0 repeated after a
+refusal stop the write clocks up to WRITE_LAT cycles before the last beat
+(review row G7), so the refusal also takes a term from the seq_x_idle inputs.
+Both inputs already reach the bank for STATUS, so the term needs one flop
+and no signal from another unit. The bank refuses while its sample of the
+two inputs, taken at every clk_core edge, shows either sequencer busy. It
+does not use the inputs directly, because they arrive 450 ps into the cycle
+at the pins and the refusal reaches the load enable of every register in the
+bank, which leaves too little of the cycle for both. A
 term from the write-data queues would also cover a write command accepted at
 the edge before the bank takes the CTRL write or at that edge. It was not
 taken, because the flush is the case that needs the refusal, and clearing
@@ -756,8 +756,11 @@ Resets
 
 There are two reset inputs, rst_n and cfg_rst_n. Each is asserted
 asynchronously and released synchronously in every domain it reaches, through
-a reset synchronizer. All other flops use a synchronous reset from those
-synchronizers, because no ASAP7 scan flop has an asynchronous reset. The
+a reset synchronizer. Every other control flop, including each pipeline
+stage's valid flag, uses a synchronous reset from those synchronizers,
+because no ASAP7 scan flop has an asynchronous reset. Data flops, samples
+of input ports that are taken anew at every edge, and the flags of a cache
+line that an allocation rewrites have no reset. The
 exceptions are the FIFO write pointers and the lane-ready flag of each rclk
 domain, which reset asynchronously so that a FIFO is empty even while rclk is
 stopped. These flops and the reset synchronizers are not scanned.
@@ -1103,21 +1106,6 @@ the stitcher links each into the chain of its stripe, so the scan flush
 covers them. Each spare is named spare_<unit>_<n>_<cell> (for example
 spare_lookup_3_NAND2x1), where unit is lookup, tracker, rd_align, cache_data
 or core.
-
-Release 2.1 (ECO 2) takes three spares into the register bank's refusal
-(see *Write path*). No cluster lies beside the bank, so the edit takes the
-cluster that holds a free OR2, scan flop and AND2 nearest the four nets it
-joins: the cache data's first cluster at about (225, 139) um, 170 um of pin
-distance in all, about 50 um from the refusal logic and 15 to 30 um from
-the seq_idle complements and the flush idle net. The OR2x2
-(spare_cache_data_22_OR2x2) combines the two seq_idle complements, the
-SDFHx1 (spare_cache_data_27_SDFHx1) samples them, since a path from the
-ports into the bank's load enables does not fit one cycle, and the AND2x2
-(spare_cache_data_21_AND2x2) gates the flush idle net with the sample.
-Through these cells setup has 98 ps to spare at SS and hold 21 ps at FF. The
-seven changed nets ran on M1 to M7 and run on M1 to M7, so the masks of M1
-to M7 and V1 to V6 change, and M8, M9, V7, V8 and every base layer stay.
-141 spares remain: 118 gates, 9 scan flops and the 14 tie cells.
 
 Clocking
 ========
