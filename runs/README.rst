@@ -196,3 +196,12 @@ otherwise. A dash means that the stage did not produce the figure.
      - 0 judged markers, 0 router violations
      - 136,022
      - SIGNOFF PASS (29 checks) on the working build; ECO 2's figures recorded; the clean-checkout make signoff and the release bars still to run
+   * - `run15 <run15_release_3_0.rst>`_
+     - release 3.0: make signoff from a clean checkout, then the release bars
+     - +10.3 (extracted, SS)
+     - 0
+     - +10.5 ps at FF
+     - 0 gcell edges
+     - 0 judged markers, 0 router violations
+     - 138,525
+     - SIGNOFF PASS (28 checks, goals 4 of 4), every project check passed; utilization 55.97%

@@ -6,20 +6,20 @@ ibecc,bench_marked_pin_errors_bytes_per_cycle,19.56
 ibecc,bench_mixed_core_bytes_per_cycle,22.24
 ibecc,bench_mixed_phy_bytes_per_cycle,32
 ibecc,bench_phy_bytes_per_cycle,31.99
-ibecc,cell_area_um2,26643.7
+ibecc,cell_area_um2,26859
 ibecc,core_area_um2,61470.3
 ibecc,die_area_um2,63676.9
 ibecc,excepted_endpoints,4272
 ibecc,exceptions,20
-ibecc,hold_slack_ns,0.006652
+ibecc,hold_slack_ns,0.010458
 ibecc,max_delays_ns,1
 ibecc,multicycles,-1
 ibecc,period_ns,1
-ibecc,power_mw,111.913
-ibecc,setup_slack_ns,0.011333
-ibecc,synth_cells,121739
-ibecc,timed_endpoints,181713
-ibecc,wire_length_um,1.3078e+06
+ibecc,power_mw,112.195
+ibecc,setup_slack_ns,0.010328
+ibecc,synth_cells,121905
+ibecc,timed_endpoints,181717
+ibecc,wire_length_um,1.32681e+06
 ibecc_eco1,bench_clean_read_latency_cycles,10
 ibecc_eco1,bench_core_bytes_per_cycle,26.96
 ibecc_eco1,bench_marked_pin_bytes_per_cycle,31.95
