@@ -952,7 +952,8 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        cycles before the last write-back is driven. A retried CTRL = 0x0
        then stops the write clocks and the write-back is lost.
      - moderate
-     - Release 2.1, a metal-only change. While CTRL.enable is 1, the
+     - In the RTL from release 3.0 (release 2.1 had it as a metal-only
+       change). While CTRL.enable is 1, the
        register bank also refuses a CTRL write with bit 0 at 0 if
        seq_a_idle or seq_b_idle was 0 in the cycle before it takes the
        write. seq_x_idle is 0 from the cycle after the acceptance of the last
@@ -1169,9 +1170,8 @@ that testbench run passes, "done" when the flow run is recorded in runs/, and
        write-backs of dirty lines would be driven without a write clock.
      - unit bench tb_regs, "disable, then flush with CTRL.enable at 0"
        (reg_err = 0, one flush start, CTRL.enable at 0), which passes on
-       release 2.0's bank with the same term. On release 2.1's bank the
-       bench fails before this case, because it holds both seq_x_idle
-       inputs at 0 and its CTRL = 0x0 writes are refused.
+       release 2.0's bank and on release 3.0's, where the bench holds both
+       seq_x_idle inputs at 1 around its CTRL = 0x0 writes.
      - open
    * - H10
      - "Up to WRITE_LAT + 1 cycles" after the fall of flush_busy does not

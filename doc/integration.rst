@@ -9,39 +9,39 @@ on its south edge, and firmware reaches its registers on the west edge. Its
 ports, registers and the rules at them are specified in the interface
 document (*crowberry-ibecc interface*), and its design and budgets in the
 specification (*crowberry-ibecc specification*). The block is delivered as
-release 2.0 (run13), and its weak points are listed under `Known misses`_.
+release 3.0 (run15), and its weak points are listed under `Known misses`_.
+The README lists what changed in this release.
 
-Release 2.0 is a respin. Release 1.2's functional ECO (ECO 1) is now part of
-the RTL, and the block was built anew from synthesis on release 1.1's fixed
-outline, floorplan, clocking and constraints. The ports, the outline and the
-order of the pin groups are unchanged, but the cells are placed anew, and
-channel B's read lane lies about 3 um further east than before. As in release
-1.2, a read waits only a bounded time behind buffered writes while the
-write-merge buffer is more than half full (interface document, *Stalls*), and
-the data of a READ that waits for its check word is kept. The block also
-carries spare cells for metal-only fixes (`Metal-only fixes`_).
+Release 3.0 is built from synthesis on the fixed outline, floorplan, clocking
+and constraints of the earlier releases. The ports, the outline and the order
+of the pin groups are those of release 2.0, and the cells are placed anew. A
+read waits only a bounded time behind buffered writes while the write-merge
+buffer is more than half full (interface document, *Stalls*), and the data
+of a READ that waits for its check word is kept. The block carries spare
+cells for metal-only fixes (`Metal-only fixes`_).
 
-Since release 1.2 the interface document states these rules, and you must
-meet them or rely on them:
+The interface document states these rules, and you must meet them or rely on
+them:
 
 * Each rclk gives at least 4 rising edges after each release of rst_n,
   without waiting for a command (`PHY lanes and sequencers`_).
 * A register write that meets the start of rst_n is refused after the
   release with reg_err = 1 (`Resets`_).
 * The requester lowers reg_req while cfg_rst_n is asserted (`Resets`_).
-* While CTRL.enable is 1, a CTRL write that would clear CTRL.enable during a
-  flush is refused, and you clear CTRL.enable only after both seq_idle flags
-  are 1 after a flush (`Resets`_). From release 2.1 the register bank also
-  refuses such a write while either sequencer was busy in the cycle before,
-  so that a retried CTRL = 0x0 cannot stop the write clocks before the
-  flush's last write-back (interface document, *Registers*). This rule
-  needs each sequencer to lower seq_x_idle from the cycle after it accepts
-  a command (interface document, *Sequencer commands*).
+* While CTRL.enable is 1, a CTRL write that would clear CTRL.enable is
+  refused during a flush and while either sequencer was busy in the cycle
+  before, so that it cannot stop the write clocks before the flush's last
+  write-back (`Resets`_). This rule needs each sequencer to lower seq_x_idle
+  from the cycle after it accepts a command (interface document, *Sequencer
+  commands*).
 * The planned reset starts its flush with CTRL = 0x3 (`Resets`_).
+* The block lowers core_rd_valid and its other valid and ready outputs as
+  soon as rst_n is asserted, and drops every request that is not complete,
+  however short the pulse (interface document, *Handshakes* and *Resets at
+  the ports*).
 
-The core port's stalls around a write that meets an older read of its line
-have also changed. Such a write now usually opens its write-merge entry at
-once instead of waiting at the port (interface document, *Stalls* and
+A write that meets an older read of its line usually opens its write-merge
+entry at once instead of waiting at the port (interface document, *Stalls* and
 *Requests that meet*).
 
 Outline and pins
@@ -49,7 +49,7 @@ Outline and pins
 
 The outline is fixed at 309.096 x 206.010 um (63,677 um2), 3:2 with the long
 edge south, and the core inside it is 304.776 x 201.690 um. The pin figures
-in this section are those of run13's abstract. The LEF abstract gives the
+in this section are those of run15's abstract. The LEF abstract gives the
 exact pin positions of each build, and ``make check-views`` checks the rules
 below on it.
 
@@ -85,7 +85,7 @@ phy_a_wdata, phy_a_wdmi,       145     wclk_a    49.3 to 77.1
 phy_a_wvalid
 phy_a_rdata, phy_a_rdmi,       145     rclk_a    126.7 to 154.5
 phy_a_rvalid
-phy_b_rdata, phy_b_rdmi,       145     rclk_b    160.3 to 188.1
+phy_b_rdata, phy_b_rdmi,       145     rclk_b    155.5 to 183.3
 phy_b_rvalid
 phy_b_wdata, phy_b_wdmi,       145     wclk_b    231.9 to 259.7
 phy_b_wvalid
@@ -122,7 +122,7 @@ on wclk_a and wclk_b, not on its own copy of clk_core, because the output
 window is met only against the forwarded clock.
 
 The clock trees inside the block were measured on the routed design with its
-extracted parasitics (run13). The figures run from the earliest early to the
+extracted parasitics (run15). The figures run from the earliest early to the
 latest late arrival, with OCV, and count from the clock edge with the
 constraints' driving cell (BUFx2_ASAP7_75t_R) on the clock pin, as the clock
 report does. Balance your clk_core tree against the block's insertion, which
@@ -131,19 +131,19 @@ the timing views carry.
 ====================================  ===============  ===============
 clock path                            SS (ps)          FF (ps)
 ====================================  ===============  ===============
-clk_core pin to registers and         252.5 to 332.7   160.9 to 216.1
+clk_core pin to registers and         239.7 to 325.5   155.4 to 211.1
 memories
-clk_core pin to the wclk_a and        368.0 to 440.9   227.5 to 274.7
+clk_core pin to the wclk_a and        361.0 to 426.3   227.3 to 261.7
 wclk_b pins
-cfg_clk pin to registers              102.2 to 120.5   73.0 to 85.4
-rclk_a pin to the falling-edge FIFO   182.4 to 227.0   111.8 to 141.6
+cfg_clk pin to registers              98.7 to 116.7    70.1 to 82.2
+rclk_a pin to the falling-edge FIFO   173.7 to 218.0   106.0 to 134.8
 flops
 ====================================  ===============  ===============
 
 Each read clock reaches its capture flops on a short tree of its own. The
-latest arrival at a lane's capture flops is 74.3 ps (rclk_a) and 77.0 ps
-(rclk_b) at SS, and 43.1 ps (rclk_a) and 45.0 ps (rclk_b) at FF, with at
-most 2.8 ps of spread within a lane (run13 clock report, extracted
+latest arrival at a lane's capture flops is 73.4 ps (rclk_a) and 79.5 ps
+(rclk_b) at SS, and 42.4 ps (rclk_a) and 45.9 ps (rclk_b) at FF, with at
+most 2.7 ps of spread within a lane (run15 clock report, extracted
 parasitics).
 
 Resets
@@ -243,14 +243,14 @@ PHY lanes and sequencers
 
 The block captures the read lanes and launches the write lanes at its pins,
 and it meets these windows there on every lane at SS and FF. The margins are
-those of the port report on the routed design (run13).
+those of the port report on the routed design (run15).
 
 =============  ===================================================  ==========================
-lane           window at the pins                                   least margin (run13)
+lane           window at the pins                                   least margin (run15)
 =============  ===================================================  ==========================
-read           data changes 100 to 450 ps after the rising rclk_x   setup 489.9 ps (a1), hold
-               edge                                                 40.9 ps (b1), both at SS
-write          data and mask switch within 60 ps of the rising      11.1 ps (b0, SS)
+read           data changes 100 to 450 ps after the rising rclk_x   setup 483.6 ps (b1), hold
+               edge                                                 38.8 ps (b0), both at SS
+write          data and mask switch within 60 ps of the rising      10.0 ps (a0, SS)
                wclk_x edge
 =============  ===================================================  ==========================
 
@@ -339,13 +339,13 @@ VSS    M9      vertical    28         1.6 um     10.8 um
 =====  ======  ==========  =========  =========  =========
 
 Each VSS stripe lies 3.2 um from its VDD stripe. The stripe counts are those
-of run13's abstract.
+of run15's abstract.
 
 The specification limits the static IR drop to 3% per rail, and in a
 hierarchy the limit is shared between the levels because their drops add.
 The block takes 2.23% (VDD) and 1.97% (VSS) from its
-supply pins to its cells (run13, at TT with the power of the sustained
-workload, 111.9 mW), which leaves 0.77% for your grid up to the block's pins.
+supply pins to its cells (run15, at TT with the power of the sustained
+workload, 112.2 mW), which leaves 0.77% for your grid up to the block's pins.
 Agree the split before you size your grid.
 
 Signals inside the block route on M1 to M7, and its mesh takes M8 and M9. The
@@ -359,9 +359,9 @@ Test
 The block has 16 scan chains. Chain i runs from scan_in[i] to scan_out[i].
 
 =========  =========  ==================  ===============================
-chains     clock      flops (run13)       first flops
+chains     clock      flops (run15)       first flops
 =========  =========  ==================  ===============================
-0 to 12    clk_core   3,217 to 3,228      rising edge
+0 to 12    clk_core   3,217 to 3,227      rising edge
 13         rclk_a     1,153               falling edge (FIFO storage)
 14         rclk_b     1,153               falling edge (FIFO storage)
 15         cfg_clk    77                  rising edge
@@ -375,56 +375,43 @@ within a mode, and both scan_en and test_mode are 0 in the functional mode.
 Metal-only fixes
 ================
 
-Release 2.0 carries 120 spare gates, 10 spare scan flops (SDFHx1) and 14
+The block carries 120 spare gates, 10 spare scan flops (SDFHx1) and 14
 tie-low cells (TIELOx1) in clusters beside the lookup, the tracker, the
 alignment stage and the cache data's port arbitration, and thinly over the
 rest of the core (specification, *Spare cells*). Together they take 15.89 um2,
-and run13's routed design fills 55.62% of the core with them and would fill
-55.59% without them. Releases 1.2 and earlier have no spares. You find them by
-name (spare_*, which takes in the tie cells), and their cell is the last part
-of the name. Each gate's inputs are on its cluster's tie-low cell and its
-output is open. Each spare flop is clocked by clk_core from a leaf of the
-tree, has its D tied low and sits in a scan chain. No cluster lies beside the
-register bank. The nearest, at the cache data, is about 50 um from the bank's
-refusal logic.
+and run15's routed design fills 55.97% of the core with them and would fill
+55.94% without them. You find them by name (spare_*, which takes in the tie
+cells), and their cell is the last part of the name. Each gate's inputs are
+on its cluster's tie-low cell and its output is open. Each spare flop is
+clocked by clk_core from a leaf of the tree, has its D tied low and sits in a
+scan chain. No cluster lies beside the register bank. The nearest, at the
+cache data, is about 50 um from the bank's refusal logic.
 
-Release 2.1 (ECO 2) used three of them: an OR2x2, the SDFHx1 and the AND2x2
-of the cache data's first cluster (spare_cache_data_22_OR2x2,
-spare_cache_data_27_SDFHx1 and spare_cache_data_21_AND2x2). What it found
-corrects the earlier advice:
+A metal-only fix of this block must allow for the following:
 
 * A path from an input port into the register bank's write enables cannot
   take a spare gate or two in the same cycle. The ports' input delay of
   450 ps leaves about 450 ps, and the bank's refusal logic takes about
-  500 ps at SS, so a first try that gated the refusal with the seq_idle
-  inputs directly missed setup by 290 ps. The fix samples them in the spare
-  flop first.
+  500 ps at SS, so such an input must be sampled in a spare flop first.
 * A spare flop's QN drives the next flop of its scan chain, so a fix that
   uses QN adds a load to that chain net, and the net is rerouted. The chain
   and its order stay as they are, so the scan flush is unchanged.
 * Left to itself, the router moves the wires of neighbouring nets and of the
   clock trunks when it routes a few changed nets, even where those wires are
-  marked FIXED. ECO 2 therefore routes the changed nets in a scratch copy of
-  the design in which every other net is held as special wiring of the same
-  shapes, and splices the new wiring into release 2.0's DEF, so that no
-  other wire moves. The sign-off's frozen check counts 7 rerouted nets.
-* The changed nets ran on M1 to M7 in release 2.0, so their new wiring
-  changes the masks of M1 to M7 and V1 to V6. M8, M9, V7 and V8 are
-  unchanged, and so is every base layer, since no cell is added, moved or
-  resized and the fill stays in place.
-* The layout tool's own extraction reads release 2.0's least hold at FF,
-  at the write-merge mask memory's inputs, 3.5 ps better than the sign-off's
-  timer, because it gives the clock root's nets 2.6 to 3.9% less
-  capacitance and small data nets 8 to 16% more. ECO 2's timing therefore
-  reads OpenROAD's extraction (OpenRCX) with the platform's via resistances,
-  which agrees with the sign-off within 0.1 ps there.
-
-ECO 2 leaves 141 spares: 118 gates, 9 scan flops and the 14 tie cells.
+  marked FIXED. Route the changed nets in a scratch copy of the design in
+  which every other net is held as special wiring of the same shapes, and
+  splice the new wiring into the routed DEF, as the scripts in eco/ do for
+  release 2.0 (they run at commit 9e97ade).
+* The layout tool's own extraction gives the clock root's nets 2.6 to 3.9%
+  less capacitance and small data nets 8 to 16% more than OpenROAD's
+  extraction (OpenRCX), which the sign-off reads, so it can read hold at FF a
+  few picoseconds better than the sign-off (3.5 ps at release 2.0's least
+  hold). Time a fix with OpenRCX and the platform's via resistances.
 
 Hand-off views
 ==============
 
-``make handoff`` builds release 2.0's views from the routed database into
+``make handoff`` builds the views from the routed database into
 build/flow/ and build/flow/views/. The timing views and parasitics are
 written one corner a session. ``make check-views`` then reads each view as
 you will use it and
@@ -458,7 +445,7 @@ the netlist in a timer session of their own. It then compares the timing
 views with the block's own timing at the same corner, with its parasitics and
 the functional constraints, for a read data pin, a core input, a core output,
 a write data pin and its wclk, and the register port, within 3 ps or 1%. On
-run13's routed database the views and the block agree within 0.6 ps.
+run15's routed database the views and the block agree within 0.6 ps.
 
 The netlist instantiates the kit's standard cells and four memory types
 (fakeram_256x128, fakeram7_64x28, fakeregfile_128x64 and fakeregfile_64x64).
@@ -501,16 +488,15 @@ A Liberty view cannot state that wclk_a and wclk_b are clocks generated from
 clk_core inside the block. The view shows each of them as a plain delay from
 clk_core, and it shows each write data pin as a separate delay from the same
 pin. The long clock path that a lane's data and its wclk share inside the
-block is lost, so your timer applies OCV to the whole of both paths. In run13
-at SS, as the views check times them, the views put phy_b_wdata[100] 354.5
-to 413.2 ps and wclk_b 369.3 to 423.4 ps after the clk_core edge at its pin.
-Timed from the views, the data edge then lies between 68.9 ps before and
-43.9 ps after the wclk_b edge. Its early side falls 8.9 ps outside the
+block is lost, so your timer applies OCV to the whole of both paths. In run15
+at SS, as the views check times them, the views put phy_b_wdata[100] 339.7
+to 397.4 ps and wclk_b 356.3 to 410.1 ps after the clk_core edge at its pin.
+Timed from the views, the data edge then lies between 70.4 ps before and
+41.1 ps after the wclk_b edge. Its early side falls 10.4 ps outside the
 window of +/-60 ps, and with the clock uncertainty taken off (the port
-report's 52 ps before to 30 ps after) both sides fail, by 16.9 and
-13.9 ps. The block meets the window
-with 11.1 ps to spare on its worst lane in run13, because the port report
-credits the shared path.
+report's 52 ps before to 30 ps after) both sides fail, by 18.4 and
+11.1 ps. The block meets the window with 10.0 ps to spare on its worst lane
+in run15, because the port report credits the shared path.
 
 Do not judge the write window from the timing views. Define wclk_a and wclk_b
 as generated clocks (divide by 1) on the block's wclk pins, with clk_core at
@@ -547,32 +533,34 @@ must be at least 0.
 Known misses
 ============
 
-The layout figures below are those of run13 (release 2.0), and the traffic
-figures are those of the RTL.
+The layout figures below are those of run15, and the traffic figures are
+those of the RTL.
 
 * Mixed read and write traffic reaches 31.90 to 32.00 PHY bytes per cycle by
   seed (``make mixed-seeds``), so it meets 31.9 on every seed, but seed 2
   meets it with nothing to spare (11 idle cycles in 3,677).
-* The margins are thin. The least write-window margin is 11.1 ps (lane b0,
-  SS), and the latest clk_core sink is a memory clock pin at 332.7 ps at SS
+* The margins are thin. The least write-window margin is 10.0 ps (lane a0,
+  SS), and the latest clk_core sink is a memory clock pin at 325.5 ps at SS
   against 350 ps.
-* Hold at FF is +6.7 ps at the block alone, at the write-merge mask
+* Hold at FF is +10.5 ps at the block alone, at the write-merge mask
   memory's inputs. A top that times the block flat, with its own netlist and
   parasitics around it, can find hold inside a block a few picoseconds worse
   than the block alone, so time hold at FF flat before you accept it. The
   hand-off SPEF files come from the layout tool's extraction, which reads
-  that hold about 3.5 ps better than the sign-off's OpenROAD extraction.
+  the least hold at FF 1.8 ps better (12.3 ps) than the sign-off's OpenROAD
+  extraction.
 * The flush bound of the specification holds only when the read and
   scheduler queues are empty at the flush, as they are after the first step
   of the planned reset. With 32 reads queued at the flush, a flush took
   377 ns against the bound's 344 ns, which the tests report and do not check
   (review row F8).
-* In release 2.0, clearing CTRL.enable before both seq_idle flags are 1
-  after a flush loses the last write-back, and the register bank does not
-  refuse it once flush_busy has fallen (review row G7). Release 2.1 refuses
-  it, and tests/ctrl_retry shows the loss on release 2.0's RTL and none on
-  release 2.1's RTL and routed netlist. Clearing CTRL.enable under traffic
-  is still not supported (review row H2).
+* Clearing CTRL.enable under traffic is not supported (review row H2). The
+  refusal covers a flush and its write-backs, but not a write accepted at
+  the edge before the register bank takes the CTRL write, or writes still
+  in the block. The refusal after a flush has no cycle to spare at the fall
+  of flush_busy and relies on each sequencer lowering seq_x_idle from the
+  cycle after it accepts a command. The testbench's sequencer model follows
+  that rule, and no assertion checks it at your sequencers.
 * If your fabric keeps the second beat of a write whose first beat the
   block took before rst_n alone, a later write takes it as its own beat. The
   block drops every request that is not complete at rst_n, so make your
@@ -583,9 +571,11 @@ figures are those of the RTL.
   write-back can read back as uncorrectable. This is not tested (review row
   N13).
 * tests/fifo_worst, tests/ctrl and tests/flush_rules read internal signals,
-  so they run on the RTL only. The tests of release 1.2's faults
-  (tests/read_wait, tests/read_fifo and tests/drain) passed on release 2.0's
-  routed netlist, and the sign-off's gate-level runs take the testbench.
+  so they run on the RTL only, and tests/ctrl_retry, tests/reset_pulse and
+  tests/reset_read_valid ran on the RTL only. The sign-off's gate-level runs
+  take the testbench, and its equivalence checks prove the routed netlist
+  equal to the RTL. tests/read_wait, tests/read_fifo and tests/drain are
+  extra benches of the sign-off configuration.
 * The lookup's wait bound rests on the unit bench, because the protocol
   model's invariant for it has no force at the model's size.
 * Two control mutants survive every test, and ``make mutant-proofs`` proves

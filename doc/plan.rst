@@ -1080,8 +1080,8 @@ core      6         INVx1, NAND2x1, NOR2x1, AOI22x1              none
 ========  ========  ===========================================  =========
 
 This gives 120 gates, 10 scan flops and 14 tie cells, 15.89 um^2 or 0.03% of
-the core. Release 2.0's routed design (run13) fills 55.62% of the core with
-the spares and 55.59% without them. A fix of the size of ECO 1's lookup
+the core. The routed design (run15) fills 55.97% of the core with the
+spares and 55.94% without them. A fix of the size of ECO 1's lookup
 part (29 gates and 3 flops) takes the two lookup clusters and the nearest
 tracker cluster.
 
