@@ -204,4 +204,4 @@ otherwise. A dash means that the stage did not produce the figure.
      - 0 gcell edges
      - 0 judged markers, 0 router violations
      - 138,525
-     - SIGNOFF PASS (28 checks, goals 4 of 4), every project check passed; utilization 55.97%
+     - SIGNOFF PASS (28 checks, goals 4 of 4), every project check passed; release bars at 6b8cff3 SIGNOFF PASS (29 checks); utilization 55.97%

@@ -82,6 +82,13 @@ build of the same commit's design files gave the same final DEF and
 abstract byte for byte. The sign-off's timing ran first on that working
 build (``--only timing``, 45 minutes), with the same slacks.
 
+The release bars, ``signoff run signoff/ibecc.toml --release``, then ran on
+the same build at 6b8cff3, which adds only the recorded figures, this record
+and documents to 034bc81, with an empty HOME, in 55 minutes::
+
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ibecc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The sign-off's ``rtl`` check notes that 564 of 134,843 compare points,
 the decode path's check_syn_delay flops among them, rest on 20,000 random
 cycles and not on a proof. The ``equiv`` check proves the routed netlist

@@ -51,7 +51,12 @@ with `--record`: SIGNOFF PASS, with 28 checks passed and the goals 4 of 4
 (views, scan flush of all 16 chains, utilization, SLVT, reset, clock
 report, port report, unit benches, top-level tests, mixed phase by seed,
 mutant proofs, each failure demonstration failing as it must).
-signoff/pending is empty. The release bars are still to run (below).
+The release bars, `signoff run signoff/ibecc.toml --release`, then ran on
+the same build at commit `6b8cff3`, which adds to the design commit only the
+recorded figures, the run record and documents, with an empty HOME: SIGNOFF
+PASS, with 29 checks passed, the record (23 of 23 figures) and the four
+goals among them. Release 3.0 is commit `6b8cff3`, and the design is signed
+off; signoff/pending is empty.
 
 ECO 2's patch and scripts (eco/, tools/eco2.mk, tools/eco2_synth.tcl,
 signoff/ibecc_eco2.toml) are not used by the build or CI any more. They run
@@ -198,8 +203,6 @@ Open:
   block alone (integration notes, "Known misses").
 - Utilization is 55.97% against 56%, with 0.03 points in hand, and the least
   setup slack and write-window margin are about 10 ps.
-- The release bars (`signoff run signoff/ibecc.toml --release`) have not
-  run yet at this commit.
 - Clean-read latency is exactly at its limit of 10 cycles.
 - The memories have typical-only timing views, so paths through them are
   estimates, and their layouts are abstracts.
