@@ -462,7 +462,7 @@ mixed-seeds-fails:
 	@echo "mixed-seeds-fails: the check failed as it must"
 
 # Top-level tests at the ports beside the testbench, each with its own failure demonstration
-TESTS := drain read_wait read_fifo fifo_worst ctrl ctrl_retry reset_pulse reset_read_valid
+TESTS := drain read_wait read_fifo fifo_worst ctrl ctrl_retry reset_pulse reset_read_valid reset_counters
 
 .PHONY: tests
 
@@ -470,7 +470,7 @@ tests:
 	@status=0; for test in $(TESTS); do \
 	  echo "tests: $$test"; tests/$$test/run.sh || status=1; \
 	done; \
-	for test in ctrl ctrl_retry reset_pulse reset_read_valid; do \
+	for test in ctrl ctrl_retry reset_pulse reset_read_valid reset_counters; do \
 	  tests/$$test/run.sh fails || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "tests: PASS"; else echo "tests: FAIL"; fi; exit $$status
@@ -518,13 +518,16 @@ mutant-proofs-fails:
 	fi; \
 	exit $$failed
 
-# Continuous integration: the function checks beside the flow through placement
+# Continuous integration: the function checks, with the test of the error counters across rst_n, beside the flow
+# through placement
 ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function:
 	scripts/ci_step.sh reset-x $(MAKE) reset-x
 	scripts/ci_step.sh reset-x-fails $(MAKE) reset-x-fails
+	scripts/ci_step.sh reset-counters tests/reset_counters/run.sh
+	scripts/ci_step.sh reset-counters-fails tests/reset_counters/run.sh fails
 	scripts/ci_step.sh function $(MAKE) function
 
 ci-layout:
