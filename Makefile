@@ -351,7 +351,8 @@ LAYOUT_DEF ?= $(BUILD)/place.def
 
 .PHONY: reset-x reset-x-fails utilization utilization-fails utilization-floor-fails slvt-share slvt-share-fails
 
-# Control outputs known after reset, in a four-state simulation from X
+# Control outputs known after reset, and every register read after the release known and at its reset value, in a
+# four-state simulation from X
 reset-x:
 	SIMULATION="$(SIMULATION)" RESET_X_BUILD=$(CHECKS)/reset scripts/reset_x.sh
 
@@ -368,6 +369,23 @@ reset-x-fails:
 	  echo "reset-x-fails: the check failed for another reason, see $(CHECKS)/reset_bad/check.log"; exit 1; }
 	@grep -E "is unknown|after reset:" $(CHECKS)/reset_bad/check.log
 	@echo "reset-x-fails: the check failed as it must"
+	@$(MAKE) --no-print-directory reset-x-count-fails
+
+# Show that the check fails when the return buffer's count of corrected codewords loses its reset, so that the
+# register bank adds a count held from before the reset to CNT_CORRECTED
+.PHONY: reset-x-count-fails
+reset-x-count-fails:
+	@mkdir -p $(CHECKS)/reset_count_bad
+	sed "s/^\( *\)ev_corrected_count <= '0;\$$/\1;/" rtl/ibecc_return_buf.sv > $(CHECKS)/reset_count_bad/ibecc_return_buf.sv
+	@if cmp -s rtl/ibecc_return_buf.sv $(CHECKS)/reset_count_bad/ibecc_return_buf.sv; then \
+	  echo "reset-x-count-fails: the edit left ibecc_return_buf.sv unchanged"; exit 1; fi
+	@if SIMULATION="$(SIMULATION)" RESET_X_BUILD=$(CHECKS)/reset_count_bad scripts/reset_x.sh \
+	    rtl/ibecc_return_buf.sv=$(CHECKS)/reset_count_bad/ibecc_return_buf.sv > $(CHECKS)/reset_count_bad/check.log 2>&1; then \
+	  echo "reset-x-count-fails: the check passed the count without its reset"; exit 1; fi
+	@grep -q "register CNT_CORRECTED is unknown" $(CHECKS)/reset_count_bad/check.log || { \
+	  echo "reset-x-count-fails: the check failed for another reason, see $(CHECKS)/reset_count_bad/check.log"; exit 1; }
+	@grep -E "register CNT_CORRECTED|after reset:" $(CHECKS)/reset_count_bad/check.log
+	@echo "reset-x-count-fails: the check failed as it must"
 
 # Standard cells, taps and macros over the core; CHECK_ROUTED=1 adds the floor for the routed design
 CHECK_ROUTED ?= 0

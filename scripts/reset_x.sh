@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Reset X check
+# Reset X check: control outputs during and after reset, and every register read after the release
 
 set -u
 cd "$(dirname "$0")/.."
@@ -59,12 +59,19 @@ status=$?
 seconds=$(echo "$(date +%s.%N) - $start" | bc)
 grep '^reset_x:' "$log"
 grep -o 'reset_x: [a-z_]* is unknown.*' "$log" | head -20
+grep -o 'reset_x: register .*' "$log" | head -20
 
 # judge by the exit code and the last verdict
 verdict=$(grep -E '^reset_x: (PASS|FAIL)' "$log" | tail -n 1)
 if [ $status -ne 0 ] || [ "$verdict" != "reset_x: PASS" ]; then
-  printf "reset_x: control outputs after reset: FAIL (exit %d, %.1f s), see %s\n" $status "$seconds" "$log"
+  printf "reset_x: control outputs and registers after reset: FAIL (exit %d, %.1f s), see %s\n" $status "$seconds" "$log"
   exit 1
 fi
 outputs=$(sed -n 's/^reset_x: [0-9]* samples of \([0-9]*\) control outputs.*/\1/p' "$log")
-printf "reset_x: control outputs after reset: %s known on every sample, pass (%.1f s)\n" "$outputs" "$seconds"
+registers=$(sed -n 's/^reset_x: \([0-9]*\) registers read after the release, 0 unknown.*/\1/p' "$log")
+if [ -z "$outputs" ] || [ -z "$registers" ]; then
+  echo "reset_x: FAIL, the log lacks the count of control outputs or of registers read, see $log"
+  exit 1
+fi
+printf "reset_x: after reset: %s control outputs known on every sample, %s registers read known and at their reset values (STATUS live), pass (%.1f s)\n" \
+  "$outputs" "$registers" "$seconds"

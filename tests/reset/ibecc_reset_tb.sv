@@ -160,6 +160,69 @@ module ibecc_reset_tb;
     end
   endtask
 
+  // Registers after the release. A register whose flops, or the flops that feed it, keep no reset would read
+  // unknown here, such as a counter that adds an event count held from before the reset. STATUS shows the live state
+  // and must be known; every other register must read its reset value from the interface document.
+  localparam int REGISTERS = 13;
+  localparam logic [7:0] REG_ADDRESS [REGISTERS] = '{
+    8'h00, 8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20, 8'h24, 8'h28, 8'h2C, 8'h30
+  };
+  localparam string REG_NAME [REGISTERS] = '{
+    "CTRL", "STATUS", "CHK_BASE", "WRITE_LAT", "PIN_FAIL_A", "PIN_FAIL_B", "CNT_CORRECTED", "CNT_UNCORR",
+    "ERR_ADDR", "ERR_INFO", "IRQ_STATUS", "IRQ_ENABLE", "ID"
+  };
+  localparam logic [31:0] REG_RESET [REGISTERS] = '{
+    32'h0, 32'h0, 32'h0, 32'h8, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h1BEC_0100
+  };
+  localparam int STATUS_INDEX = 1;
+  localparam int ACK_LIMIT = 100;
+  int wrong_registers = 0;
+
+  // one read with the four-phase handshake, inputs changed at the falling edge of cfg_clk
+  task automatic read_register(input logic [7:0] address, output logic [31:0] value, output bit answered);
+    int waited;
+    @(negedge cfg_clk);
+    reg_write = 1'b0;
+    reg_addr = address;
+    reg_req = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < ACK_LIMIT) begin
+      @(negedge cfg_clk);
+      waited++;
+    end
+    answered = reg_ack === 1'b1;
+    value = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < ACK_LIMIT) begin
+      @(negedge cfg_clk);
+      waited++;
+    end
+    answered = answered && reg_ack === 1'b0;
+  endtask
+
+  task automatic read_registers();
+    logic [31:0] value;
+    bit answered;
+    for (int index = 0; index < REGISTERS; index++) begin
+      read_register(REG_ADDRESS[index], value, answered);
+      if (!answered) begin
+        wrong_registers++;
+        $error("reset_x: register %s at 0x%h: no complete handshake within %0d cfg_clk cycles", REG_NAME[index],
+               REG_ADDRESS[index], ACK_LIMIT);
+      end else if ($isunknown(value)) begin
+        wrong_registers++;
+        $error("reset_x: register %s is unknown after the release, reads %b", REG_NAME[index], value);
+      end else if (index != STATUS_INDEX && value !== REG_RESET[index]) begin
+        wrong_registers++;
+        $error("reset_x: register %s reads 0x%h after the release, reset value 0x%h", REG_NAME[index], value,
+               REG_RESET[index]);
+      end
+    end
+    $display("reset_x: %0d registers read after the release, %0d unknown or off their reset value", REGISTERS,
+             wrong_registers);
+  endtask
+
   // Assert both resets from the start, with every register unknown
   initial begin
     $display("reset_x: resets asserted for %0d core and %0d cfg_clk cycles", RESET_CYCLES,
@@ -188,10 +251,14 @@ module ibecc_reset_tb;
     end
     $display("reset_x: %0d samples of %0d control outputs in all, up to %0d cycles after the release, %0d unknown",
              samples, PORTS, QUIET_CYCLES, unknown);
-    if (unknown == 0) begin
+
+    // read every register through the register port
+    read_registers();
+    if (unknown == 0 && wrong_registers == 0) begin
       $display("reset_x: PASS");
     end else begin
-      $display("reset_x: FAIL, control outputs unknown: %0d", unknown_ports.num());
+      $display("reset_x: FAIL, control outputs unknown: %0d, registers unknown or off their reset value: %0d",
+               unknown_ports.num(), wrong_registers);
     end
     $finish;
   end
