@@ -571,8 +571,8 @@ those of the RTL.
   write-back can read back as uncorrectable. This is not tested (review row
   N13).
 * tests/fifo_worst, tests/ctrl and tests/flush_rules read internal signals,
-  so they run on the RTL only, and tests/ctrl_retry, tests/reset_pulse and
-  tests/reset_read_valid ran on the RTL only. The sign-off's gate-level runs
+  so they run on the RTL only, and tests/ctrl_retry, tests/reset_pulse,
+  tests/reset_read_valid and tests/reset_counters ran on the RTL only. The sign-off's gate-level runs
   take the testbench, and its equivalence checks prove the routed netlist
   equal to the RTL. tests/read_wait, tests/read_fifo and tests/drain are
   extra benches of the sign-off configuration.

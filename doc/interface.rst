@@ -602,6 +602,9 @@ Notes on the fields:
   the old line of a partial write, after it merges). A line written poisoned
   is recorded (kind 2), and sets IRQ_STATUS[0], at the clk_core edge after
   the one at which its data write is offered to the sequencers.
+* rst_n clears CNT_CORRECTED, CNT_UNCORR, ERR_ADDR, ERR_INFO and IRQ_STATUS,
+  and no codeword of a read that rst_n dropped is counted, recorded or
+  flagged after the release.
 * A write of CTRL = 0x3 while STATUS.flush_busy is 1 sets CTRL.enable, but
   it neither restarts the running flush nor queues another one, so flush_busy
   falls and IRQ_STATUS[1] is set once, when the running flush ends. The write

@@ -757,7 +757,8 @@ Resets
 There are two reset inputs, rst_n and cfg_rst_n. Each is asserted
 asynchronously and released synchronously in every domain it reaches, through
 a reset synchronizer. Every other control flop, including each pipeline
-stage's valid flag, uses a synchronous reset from those synchronizers,
+stage's valid flag and the event counts and flags that the return buffer
+hands to the register bank, uses a synchronous reset from those synchronizers,
 because no ASAP7 scan flop has an asynchronous reset. Data flops, samples
 of input ports that are taken anew at every edge, and the flags of a cache
 line that an allocation rewrites have no reset. The

@@ -58,6 +58,11 @@ PASS, with 29 checks passed, the record (23 of 23 figures) and the four
 goals among them. Release 3.0 is commit `6b8cff3`, and the design is signed
 off; signoff/pending is empty.
 
+After the release, tests/reset_counters and the register reads of the
+four-state reset check were added (both in `make ci`). They test the reset
+of the error counters, the error log and IRQ_STATUS; rtl/ is unchanged, so
+release 3.0's sign-off stands.
+
 ECO 2's patch and scripts (eco/, tools/eco2.mk, tools/eco2_synth.tcl,
 signoff/ibecc_eco2.toml) are not used by the build or CI any more. They run
 at commit `9e97ade`, whose `make eco2-handoff` rebuilds release 2.0's
@@ -174,8 +179,9 @@ Open:
   the rd_align argument, through the return buffer, is read from the RTL,
   since its two-copy proof did not finish within five minutes.
 - tests/fifo_worst, tests/ctrl and tests/flush_rules read internal signals
-  and run on the RTL only. tests/ctrl_retry, tests/reset_pulse and
-  tests/reset_read_valid ran on the RTL only. tests/reset_pulse does not
+  and run on the RTL only. tests/ctrl_retry, tests/reset_pulse,
+  tests/reset_read_valid and tests/reset_counters ran on the RTL only.
+  tests/reset_pulse does not
   cover writes in flight at a pulse, so the encoder's new reset is covered
   by its unit bench alone, and its pulses stay clear of the clock edges.
   `make signoff` leaves the drain, read_wait and read_fifo tests on the
@@ -214,7 +220,9 @@ The test command is
     make ci
 
 which runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants) and the four-state reset check beside the flow through global
+coverage, mutants), the four-state reset check (control outputs, and every
+register read after the release) and tests/reset_counters with its failure
+demonstrations beside the flow through global
 placement, equivalence of the placed netlist with the RTL, the floorplan and
 scan check, the scan flush, the utilization and SLVT checks (each with its
 deliberate failure, the utilization floor too), and the early sign-off of
@@ -227,7 +235,7 @@ Other targets:
 |---|---|
 | `make bench` | the testbench alone |
 | `make unit` | the unit benches |
-| `make tests` | the eight top-level tests (drain, read_wait, read_fifo, fifo_worst, ctrl, ctrl_retry, reset_pulse, reset_read_valid) and the failure demonstrations of the last four, about 16 minutes |
+| `make tests` | the nine top-level tests (drain, read_wait, read_fifo, fifo_worst, ctrl, ctrl_retry, reset_pulse, reset_read_valid, reset_counters) and the failure demonstrations of the last five, about 21 minutes |
 | `make mixed-seeds`, `make mixed-seeds-fails` | the workload's mixed phase for the default seed and seeds 1 to 3, with idle cycles by cause, and its check failing on a raised bar |
 | `make mutant-proofs`, `make mutant-proofs-fails` | the proofs that the two surviving control mutants change no output, and each proof failing on a mutant that does |
 | `make model`, `make model-variants` | the Murphi protocol models, and their broken variants that must fail (needs the Debian package `rumur`; not in CI) |
