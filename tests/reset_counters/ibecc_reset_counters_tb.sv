@@ -13,7 +13,8 @@ module ibecc_reset_counters_tb;
   localparam line_address_t CHK_BASE_VALUE = 28'h400000;
   localparam int WRITE_LATENCY = 9;
   localparam line_address_t FIRST_LINE = 28'h3000;
-  localparam int LINES = 8;
+  localparam int ERROR_LINES = 8;
+  localparam int LINES = 16;
   localparam logic [7:0] BURST_ID = 8'h40;
 
   // STATUS bits
@@ -21,10 +22,15 @@ module ibecc_reset_counters_tb;
   localparam int STATUS_LANE_READY_A = 3;
   localparam int STATUS_LANE_READY_B = 4;
 
-  // read latency of each channel, per sweep
-  localparam int SWEEPS = 2;
-  localparam int SWEEP_LATENCY_A [SWEEPS] = '{16, 35};
-  localparam int SWEEP_LATENCY_B [SWEEPS] = '{18, 34};
+  // Read latency of each channel, per sweep. The first two sweeps read the lines with symbol errors, whose
+  // codewords the correction units resolve. The third marks a failed pin of channel A that reads 1, and reads
+  // those lines between lines without symbol errors, whose codewords the erasure path repairs, so that both
+  // sources of corrected codewords meet in one burst.
+  localparam int SWEEPS = 3;
+  localparam int SWEEP_LATENCY_A [SWEEPS] = '{16, 35, 17};
+  localparam int SWEEP_LATENCY_B [SWEEPS] = '{18, 34, 16};
+  localparam bit SWEEP_MARKED [SWEEPS] = '{1'b0, 1'b0, 1'b1};
+  localparam logic [15:0] MARKED_PIN = 16'h0008;
 
   // The reset is held over RESET_EDGES clk_core edges. Its edges stay clear of the rclk edges, 0.43 and 0.61 periods
   // after each clk_core edge, and of the cfg_clk edges, so that no synchronizer meets a reset edge and a clock edge in
@@ -176,6 +182,7 @@ module ibecc_reset_counters_tb;
 
   int requests [$];
   logic [7:0] request_ids [$];
+  int burst_lines [$];
   open_read_t open_reads [$];
   int read_beat = 0;
 
@@ -237,8 +244,8 @@ module ibecc_reset_counters_tb;
     read.id = request_ids.pop_front();
     version = model.memory.latest(line_of(read.index));
     model.read_errors(line_of(read.index), version, 1'b0, data_error, check_error);
-    read.status = model.memory.read_outcome(line_of(read.index), version, data_error, check_error, 16'h0, 16'h0,
-                                            read.data);
+    read.status = model.memory.read_outcome(line_of(read.index), version, data_error, check_error, pin_fail_a,
+                                            pin_fail_b, read.data);
     for (int k = 0; k < 2; k++) begin
       if (read.status[2*k +: 2] == STATUS_CORRECTED)
         expected_corrected++;
@@ -356,8 +363,8 @@ module ibecc_reset_counters_tb;
     int polls;
     u_regs.write_register(REG_CHK_BASE, 32'(CHK_BASE_VALUE));
     u_regs.write_register(REG_WRITE_LAT, 32'(WRITE_LATENCY));
-    u_regs.write_register(REG_PIN_FAIL_A, 32'h0);
-    u_regs.write_register(REG_PIN_FAIL_B, 32'h0);
+    u_regs.write_register(REG_PIN_FAIL_A, 32'(pin_fail_a));
+    u_regs.write_register(REG_PIN_FAIL_B, 32'(pin_fail_b));
     u_regs.write_register(REG_IRQ_ENABLE, 32'h1);
     polls = 0;
     do begin
@@ -415,15 +422,15 @@ module ibecc_reset_counters_tb;
   // ------------------------------------------------------------------
   // traffic
 
-  // Queue a read of every line at a falling edge and present the first at once. A burst planned into a reset is
-  // dropped.
+  // Queue a read of every line of the sweep at a falling edge and present the first at once. A burst planned into a
+  // reset is dropped.
   function automatic void queue_burst(logic [7:0] first_id);
     first_accept_edge = -1;
     if (!rst_n)
       return;
-    for (int index = 0; index < LINES; index++) begin
-      requests.push_back(index);
-      request_ids.push_back(first_id + 8'(index));
+    foreach (burst_lines[position]) begin
+      requests.push_back(burst_lines[position]);
+      request_ids.push_back(first_id + 8'(position));
     end
     drive_inputs();
   endfunction
@@ -461,10 +468,10 @@ module ibecc_reset_counters_tb;
     check_counts(what == "read-back" ? "count_after_release" : "count");
   endtask
 
-  // Errors on every line: corrected symbols in both codewords, and in every fourth line an uncorrectable codeword
-  // beside a corrected one. Errors hit data and check symbols.
+  // Errors on every line of the first ERROR_LINES: corrected symbols in both codewords, and in every fourth line an
+  // uncorrectable codeword beside a corrected one. Errors hit data and check symbols.
   task automatic inject();
-    for (int index = 0; index < LINES; index++) begin
+    for (int index = 0; index < ERROR_LINES; index++) begin
       if (index % 4 == 3) begin
         model.inject_errors(line_of(index), (index / 4) % 2, 5 + index % 3, 1'b1);
         model.inject_errors(line_of(index), 1 - (index / 4) % 2, 1 + index % 4, 1'b1);
@@ -479,8 +486,33 @@ module ibecc_reset_counters_tb;
   // sweeps
 
   function automatic string sweep_name(int sweep);
+    if (SWEEP_MARKED[sweep])
+      return $sformatf("read latency %0d/%0d, pin marked", SWEEP_LATENCY_A[sweep], SWEEP_LATENCY_B[sweep]);
     return $sformatf("read latency %0d/%0d", SWEEP_LATENCY_A[sweep], SWEEP_LATENCY_B[sweep]);
   endfunction
+
+  // the lines of a sweep's burst, and its pin marks, which the bring-up after each reset programs again
+  task automatic set_up_sweep(int sweep);
+    burst_lines.delete();
+    if (SWEEP_MARKED[sweep]) begin
+      for (int index = 0; index < ERROR_LINES; index++) begin
+        burst_lines.push_back(index);
+        burst_lines.push_back(ERROR_LINES + index);
+      end
+      pin_fail_a = MARKED_PIN;
+      model.stuck_mask[0] = MARKED_PIN;
+      model.stuck_value[0] = MARKED_PIN;
+    end else begin
+      for (int index = 0; index < ERROR_LINES; index++)
+        burst_lines.push_back(index);
+      pin_fail_a = 16'h0;
+      model.stuck_mask[0] = 16'h0;
+      model.stuck_value[0] = 16'h0;
+    end
+    pin_fail_b = 16'h0;
+    u_regs.write_register(REG_PIN_FAIL_A, 32'(pin_fail_a));
+    u_regs.write_register(REG_PIN_FAIL_B, 32'(pin_fail_b));
+  endtask
 
   // read every line without a reset, measure the burst and check the counts
   task automatic probe(int sweep, output int window);
@@ -489,6 +521,7 @@ module ibecc_reset_counters_tb;
     wait_sequencers_idle();
     u_seq_a.read_latency = SWEEP_LATENCY_A[sweep];
     u_seq_b.read_latency = SWEEP_LATENCY_B[sweep];
+    set_up_sweep(sweep);
     u_regs.write_register(REG_CNT_CORRECTED, 32'h0);
     u_regs.write_register(REG_CNT_UNCORR, 32'h0);
     u_regs.write_register(REG_ERR_INFO, 32'h8000_0000);
@@ -504,7 +537,7 @@ module ibecc_reset_counters_tb;
                                             first_accept_edge, last_beat_edge, expected_corrected,
                                             expected_uncorrectable, MINIMUM_WINDOW));
     $display("reset_counters: %s: the burst of %0d reads, %0d codewords corrected and %0d uncorrectable, runs from its first issue at edge %0d to its last beat at edge %0d, offsets 0 to %0d",
-             sweep_name(sweep), LINES, expected_corrected, expected_uncorrectable, first_accept_edge, last_beat_edge,
+             sweep_name(sweep), burst_lines.size(), expected_corrected, expected_uncorrectable, first_accept_edge, last_beat_edge,
              window);
   endtask
 
