@@ -460,7 +460,7 @@ scan-flush-fails: $(NETLIST)
 FORCE:
 
 # Testbench, unit benches and the sign-off groups that need only the sources
-.PHONY: bench unit function ci ci-function ci-layout signoff
+.PHONY: bench unit function ci ci-function ci-tests ci-layout signoff
 
 bench:
 	tests/run_bench.sh
@@ -536,17 +536,19 @@ mutant-proofs-fails:
 	fi; \
 	exit $$failed
 
-# Continuous integration: the function checks, with the test of the error counters across rst_n, beside the flow
-# through placement
+# Continuous integration: the function checks, the test of the error counters across rst_n and the flow through
+# placement, side by side
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 3 ci-function ci-tests ci-layout
 
 ci-function:
 	scripts/ci_step.sh reset-x $(MAKE) reset-x
 	scripts/ci_step.sh reset-x-fails $(MAKE) reset-x-fails
+	scripts/ci_step.sh function $(MAKE) function
+
+ci-tests:
 	scripts/ci_step.sh reset-counters tests/reset_counters/run.sh
 	scripts/ci_step.sh reset-counters-fails tests/reset_counters/run.sh fails
-	scripts/ci_step.sh function $(MAKE) function
 
 ci-layout:
 	scripts/ci_step.sh ci-flow $(MAKE) ci-flow
