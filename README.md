@@ -60,7 +60,10 @@ off; signoff/pending is empty.
 
 After the release, tests/reset_counters and the register reads of the
 four-state reset check were added (both in `make ci`). They test the reset
-of the error counters, the error log and IRQ_STATUS; rtl/ is unchanged, so
+of the error counters, the error log and IRQ_STATUS: with the reset of the
+return buffer's count of corrected codewords dropped, the first fails in 52
+of its 678 resets (CNT_CORRECTED reads 1 after the release) and the second
+reads CNT_CORRECTED as unknown after power-up. rtl/ is unchanged, so
 release 3.0's sign-off stands.
 
 ECO 2's patch and scripts (eco/, tools/eco2.mk, tools/eco2_synth.tcl,
@@ -219,15 +222,15 @@ The test command is
 
     make ci
 
-which runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants), the four-state reset check (control outputs, and every
-register read after the release) and tests/reset_counters with its failure
-demonstrations beside the flow through global
-placement, equivalence of the placed netlist with the RTL, the floorplan and
-scan check, the scan flush, the utilization and SLVT checks (each with its
-deliberate failure, the utilization floor too), and the early sign-off of
-the placed design. It took 10 minutes on a clean clone of 034bc81 with an
-empty HOME (run15).
+which runs three jobs side by side: the sign-off command's function checks
+(lock, design, bench, coverage, mutants) after the four-state reset check
+(control outputs, and every register read after the release);
+tests/reset_counters with its failure demonstrations; and the flow through
+global placement, equivalence of the placed netlist with the RTL, the
+floorplan and scan check, the scan flush, the utilization and SLVT checks
+(each with its deliberate failure, the utilization floor too), and the early
+sign-off of the placed design. It took 11 minutes on a clean clone of
+8fb2787 with an empty HOME, with `make tests` running beside it.
 
 Other targets:
 
@@ -235,7 +238,7 @@ Other targets:
 |---|---|
 | `make bench` | the testbench alone |
 | `make unit` | the unit benches |
-| `make tests` | the nine top-level tests (drain, read_wait, read_fifo, fifo_worst, ctrl, ctrl_retry, reset_pulse, reset_read_valid, reset_counters) and the failure demonstrations of the last five, about 21 minutes |
+| `make tests` | the nine top-level tests (drain, read_wait, read_fifo, fifo_worst, ctrl, ctrl_retry, reset_pulse, reset_read_valid, reset_counters) and the failure demonstrations of the last five, 24 minutes on a clean clone of 8fb2787 |
 | `make mixed-seeds`, `make mixed-seeds-fails` | the workload's mixed phase for the default seed and seeds 1 to 3, with idle cycles by cause, and its check failing on a raised bar |
 | `make mutant-proofs`, `make mutant-proofs-fails` | the proofs that the two surviving control mutants change no output, and each proof failing on a mutant that does |
 | `make model`, `make model-variants` | the Murphi protocol models, and their broken variants that must fail (needs the Debian package `rumur`; not in CI) |
